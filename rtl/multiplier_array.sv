@@ -1,0 +1,74 @@
+module multiplier_array (
+    input  logic         clk,
+    input  logic [3:0]   phase,
+    input  logic [191:0] correlator_a,
+    input  logic [191:0] correlator_b,
+    input  logic [101:0] fit_a,
+    input  logic [101:0] fit_b,
+    input  logic [63:0]  gain_a,
+    input  logic [63:0]  gain_b,
+    output logic [407:0] product
+);
+
+    localparam logic [3:0] PHASE_REFINE = 4'd8;
+
+    logic refine;
+
+    assign refine = phase == PHASE_REFINE;
+
+    for (genvar lane = 0; lane < 12; lane++) begin : g_lane
+
+        // lanes 4 and 5 square the 17-bit NMSE differences
+        localparam int WIDTH = (lane == 4 || lane == 5) ? 17 : 16;
+
+        logic signed [WIDTH-1:0]   a;
+        logic signed [WIDTH-1:0]   b;
+        logic signed [WIDTH+8:0]   low_part;
+        logic signed [2*WIDTH-9:0] high_part;
+        logic signed [2*WIDTH-1:0] low_extended;
+        logic signed [2*WIDTH-1:0] high_shifted;
+        logic signed [2*WIDTH-1:0] full;
+
+        // operand select
+        if (lane < 6) begin : g_fit
+            logic signed [16:0] correlator_a_lane;
+            logic signed [16:0] correlator_b_lane;
+            logic signed [16:0] a_wide;
+            logic signed [16:0] b_wide;
+
+            assign correlator_a_lane = {correlator_a[16*lane+15], correlator_a[16*lane +: 16]};
+            assign correlator_b_lane = {correlator_b[16*lane+15], correlator_b[16*lane +: 16]};
+            assign a_wide = refine ? correlator_a_lane : fit_a[17*lane +: 17];
+            assign b_wide = refine ? correlator_b_lane : fit_b[17*lane +: 17];
+            assign a = a_wide[WIDTH-1:0];
+            assign b = b_wide[WIDTH-1:0];
+        end else if (lane < 10) begin : g_gain
+            assign a = refine ? correlator_a[16*lane +: 16] : gain_a[16*(lane-6) +: 16];
+            assign b = refine ? correlator_b[16*lane +: 16] : gain_b[16*(lane-6) +: 16];
+        end else begin : g_correlator
+            assign a = correlator_a[16*lane +: 16];
+            assign b = correlator_b[16*lane +: 16];
+        end
+
+        // stage 1, two partial products on the halves of b
+        always_ff @(posedge clk) begin
+            low_part <= a * $signed({1'b0, b[7:0]});
+            high_part <= a * $signed(b[WIDTH-1:8]);
+        end
+
+        // stage 2
+        assign low_extended = low_part;
+        assign high_shifted = {high_part, 8'd0};
+
+        always_ff @(posedge clk) begin
+            full <= high_shifted + low_extended;
+        end
+
+        logic signed [33:0] product_lane;
+
+        assign product_lane = full;
+        assign product[34*lane +: 34] = product_lane;
+
+    end
+
+endmodule
