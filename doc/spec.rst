@@ -10,23 +10,23 @@ Operation
 
 An alignment runs through the phases below, one after another. Every phase but the capture runs on clk_core. The cycle figures are the planned counts with one butterfly.
 
-===========  ===================================================================  =======
-phase        work                                                                 cycles
-===========  ===================================================================  =======
-capture      1,024 reference and 1,024 feedback samples into the capture banks    1,560
-fft_ref      forward transform of the reference into spectrum banks 0 and 1       5,200
-fft_fb       forward transform of the feedback into spectrum banks 2 and 3        5,200
-product      X[k] conj(Y[k]) into spectrum banks 0 and 1                          1,040
-inverse      inverse transform of the product, with the peak search               5,200
-peak         read back of the two neighbours, first parabola                         60
-refine       resample at the coarse delay, three-lag correlation, second parabola  1,100
-align        resample at the refined delay, aligned feedback written, fit sums     1,120
-gain         complex gain                                                             80
-stream       aligned pairs on the stream, NMSE sums (tready high)                  1,100
-nmse         NMSE ratio                                                               40
-aclr         windowed transform of the aligned feedback with band power sums      5,300
-ratio        lower and upper ACLR ratios                                              80
-===========  ===================================================================  =======
+=======  ====================================================================  ======
+phase    work                                                                  cycles
+=======  ====================================================================  ======
+capture  1,024 reference and 1,024 feedback samples into the capture banks     1,560
+fft_ref  forward transform of the reference into spectrum banks 0 and 1        5,200
+fft_fb   forward transform of the feedback into spectrum banks 2 and 3         5,200
+product  X[k] conj(Y[k]) into spectrum banks 0 and 1                           1,040
+inverse  inverse transform of the product, with the peak search                5,200
+peak     read back of the two neighbours, first parabola                       60
+refine   resample at the coarse delay, three-lag correlation, second parabola  1,100
+align    resample at the refined delay, aligned feedback written, fit sums     1,120
+gain     complex gain                                                          80
+stream   aligned pairs on the stream, NMSE sums (tready high)                  1,100
+nmse     NMSE ratio                                                            40
+aclr     windowed transform of the aligned feedback with band power sums       5,300
+ratio    lower and upper ACLR ratios                                           80
+=======  ====================================================================  ======
 
 The total is about 27,000 cycles, inside the specification's limit of 31,000 core cycles from trigger to done with one butterfly. Each transform stage takes 512 butterfly cycles and about 8 cycles to drain the pipeline before the next stage reads what this one wrote.
 
@@ -40,18 +40,18 @@ Numeric formats
 
 Every number in the datapath is an integer. Fixed-point formats are written Qm.n (m integer bits including the sign, n fraction bits) or Q0.n for unsigned fractions. ``>>>`` is an arithmetic shift right, which rounds toward minus infinity. ``sat16(v)`` limits v to [-32768, 32767]. ``rnd(v, s)`` is ``(v + h) >>> s`` with h = 2^(s-1) for s > 0 and ``rnd(v, 0) = v``. A complex word holds the real part in bits 15:0 and the imaginary part in bits 31:16, both 16-bit two's complement.
 
-=======================  =========================================================
-quantity                 format
-=======================  =========================================================
-reference sample         16-bit I and Q, as received
-feedback sample          14-bit I and Q, sign-extended to 16 bits in the bank
+===========================================================================  ====================================================
+quantity                                                                     format
+===========================================================================  ====================================================
+reference sample                                                             16-bit I and Q, as received
+feedback sample                                                              14-bit I and Q, sign-extended to 16 bits in the bank
 spectrum and correlation 16-bit I and Q with a block exponent per transform
-twiddle table entry      cos and sin, Q1.15 (bits 15:0 cos, bits 31:16 sin)
-delay                    signed Q16.16 samples (register ``DELAY``)
-fraction mu              Q0.16, the low 16 bits of the delay
-gain                     signed Q4.12 per component (register ``GAIN``)
-NMSE, ACLR ratios        unsigned Q8.24 (2^24 is a ratio of 1)
-=======================  =========================================================
+twiddle table entry                                                          cos and sin, Q1.15 (bits 15:0 cos, bits 31:16 sin)
+delay                                                                        signed Q16.16 samples (register ``DELAY``)
+fraction mu                                                                  Q0.16, the low 16 bits of the delay
+gain                                                                         signed Q4.12 per component (register ``GAIN``)
+NMSE, ACLR ratios                                                            unsigned Q8.24 (2^24 is a ratio of 1)
+===========================================================================  ====================================================
 
 The reference model in ``model/`` implements every rule in this section bit for bit. The testbench compares the stream and every result register with it exactly.
 
@@ -60,14 +60,14 @@ Twiddle table
 
 The twiddle bank holds a quarter wave. Entry k (k = 0 to 255) holds c_k = round(32767 cos(2 pi k / 1024)) and s_k = round(32767 sin(2 pi k / 1024)), written by firmware before the first alignment. The engine treats the entries as data and never checks them. The twiddle W^m = exp(-j 2 pi m / 1024) for m = 0 to 511 is expanded as follows.
 
-=================  ===============  ===============
-m                  real part        imaginary part
-=================  ===============  ===============
-0 to 255           c_m              -s_m
-256 to 511         -s_(m-256)       -c_(m-256)
-=================  ===============  ===============
+==========  ==========  ==============
+m           real part   imaginary part
+==========  ==========  ==============
+0 to 255    c_m         -s_m
+256 to 511  -s_(m-256)  -c_(m-256)
+==========  ==========  ==============
 
-The inverse transform uses the conjugate, which negates the imaginary part.
+The inverse transform uses the conjugate, which negates the imaginary part. Every negation in the expansion is exact, so an entry of -32768 gives +32768 in 17 bits.
 
 Transform
 ~~~~~~~~~
@@ -76,16 +76,16 @@ The transform is radix-2 with 1,024 points in 10 stages of 512 butterflies, comp
 
 In forward stage s (s = 0 to 9) the span is h = 512 >> s. Each butterfly takes positions i and i + h, where bit (9 - s) of i is 0, with twiddle exponent m = (i mod h) << s:
 
-* sum: s = a + b, difference d = a - b, in 17 bits per component
+* sum u = a + b and difference d = a - b, in 17 bits per component
 * t_re = (d_re w_re - d_im w_im + 2^14) >>> 15, and t_im = (d_re w_im + d_im w_re + 2^14) >>> 15
-* position i receives sat16(rnd(s, sh)) and position i + h receives sat16(rnd(t, sh)), per component
+* position i receives sat16(rnd(u, sh)) and position i + h receives sat16(rnd(t, sh)), per component
 
 In inverse stage s the span is h = 1 << s, the pair is i and i + h with bit s of i equal to 0, and the twiddle exponent is m = (i mod h) << (9 - s), with the conjugate twiddle w:
 
 * t_re = (b_re w_re - b_im w_im + 2^14) >>> 15, and t_im = (b_re w_im + b_im w_re + 2^14) >>> 15
 * position i receives sat16(rnd(a + t, sh)) and position i + h receives sat16(rnd(a - t, sh))
 
-The stage shift sh is 1 in stage 0 of every transform. In stage s > 0 it is 1 when any component of any word written by stage s - 1 lies outside [-8192, 8191], and 0 otherwise. The block exponent of a transform is the sum of its ten stage shifts, and register ``EXPONENTS`` reports it for each transform. With this rule no sum or difference can exceed 16 bits by more than the saturation, which only a full-scale complex input can reach in stage 0.
+The stage shift sh is 1 in stage 0 of every transform. In stage s > 0 it is 1 when any component of any word written by stage s - 1 lies outside [-8192, 8191], and 0 otherwise. The block exponent of a transform is the sum of its ten stage shifts, and register ``EXPONENTS`` reports it for each transform. A stage without a shift cannot leave 16 bits, and a stage with a shift never increases the largest modulus. Saturation therefore needs a word whose modulus exceeds 32,767, which only an input with both components near full scale can supply, and such a word can saturate in any stage that shifts.
 
 The forward stage 0 of fft_ref and fft_fb reads the capture banks (sample n at word n mod 512 of bank n div 512). Every other stage reads and writes the spectrum banks.
 
@@ -102,11 +102,11 @@ The inverse transform of P gives the circular correlation r[k] = sum over n of x
 Peak search and first parabola
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The peak search forms M[k] = r_re[k]^2 + r_im[k]^2 (unsigned, 31 bits) for every output of the inverse's last stage. The peak index k* is the k of the largest M[k]. Of equal values the smallest k is taken. After the inverse, M[k* - 1] and M[k* + 1] (indices modulo 1,024) are formed from words read back from the bank.
+The peak search forms M[k] = r_re[k]^2 + r_im[k]^2 (unsigned, 32 bits, because two components of -32768 give 2^31) for every output of the inverse's last stage. The peak index k* is the k of the largest M[k]. Of equal values the smallest k is taken. After the inverse, M[k* - 1] and M[k* + 1] (indices modulo 1,024) are formed from words read back from the bank.
 
-The parabola through three values m_-1, m_0 and m_+1 gives an offset p in Q16.16:
+The parabola through three values m\_-1, m_0 and m\_+1 gives an offset p in Q16.16:
 
-* num = m_-1 - m_+1 and den = 2 (m_-1 - 2 m_0 + m_+1), both signed
+* num = m\_-1 - m\_+1 and den = 2 (m\_-1 - 2 m_0 + m\_+1), both signed
 * p = 0 when den >= 0
 * otherwise q = min(floor(abs(num) 2^16 / abs(den)), 32768), and p = -q when num > 0, p = q when num < 0, p = 0 when num = 0
 
@@ -115,9 +115,9 @@ The first parabola uses M[k* - 1], M[k*] and M[k* + 1]. With k_s = k* for k* < 5
 Lag range and valid span
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The accepted integer lag is -128 <= D <= 128. An alignment whose D_1 or D_2 lies outside it ends with error code 1 (lag out of range) and reports the delay it measured.
+The accepted integer lag is -128 <= D <= 128. An alignment whose D_1 lies outside it ends with error code 1 (lag out of range) after the peak phase, with ``DELAY_COARSE``, ``PEAK_INDEX`` and the first three exponents written and ``DELAY`` at 0. An alignment whose D_2 lies outside it ends with error code 1 after the refine phase, with ``DELAY`` written as well. In both cases ``GAIN``, ``PAIR_COUNT``, ``NMSE`` and the ACLR results stay 0 and the stream is empty. Note that D is the floor of the delay, so a delay of -128.4 samples has D = -129 and is refused.
 
-The resampler needs feedback samples n + D - 1 to n + D + 2 for output n, so output n is valid for n_first = max(0, 1 - D) <= n <= n_last = min(1023, 1021 - D). The span holds n_last - n_first + 1 pairs, 1,021 at D = 0 and 893 at D = 128. Only the span is correlated, fitted, streamed and summed. The aligned feedback outside it is written as zero.
+The resampler needs feedback samples n + D - 1 to n + D + 2 for output n, so output n is valid for n_first = max(0, 1 - D) <= n <= n_last = min(1023, 1021 - D). The span holds n_last - n_first + 1 pairs: 1,021 at D = 0, 894 at D = 128 and 895 at D = -128. Only the span is correlated, fitted, streamed and summed. The aligned feedback outside it is written as zero.
 
 Farrow resampler
 ~~~~~~~~~~~~~~~~
@@ -128,12 +128,12 @@ Output n at integer lag D and fraction mu is a cubic Lagrange interpolation thro
 * h2 = k2 + ((k3 mu) >>> 16), h1 = k1 + ((h2 mu) >>> 16), h0 = k0 + ((h1 mu) >>> 16)
 * z = sat16((h0 43691 + 2^17) >>> 18)
 
-The last step divides by 6 with a constant of 43691 / 2^18. The cubic response droops toward half the sample rate, by up to 3 dB at 0.3 times the sample rate with mu = 0.5 and by nothing at mu = 0. The measured ACLR of a signal with energy in the adjacent bands can therefore read up to 3 dB low at mu = 0.5.
+The last step divides by 6 with a constant of 43691 / 2^18, which returns b exactly at mu = 0. The cubic response droops toward half the sample rate. At mu = 0.5 it is 0.1 dB down at 9.0 MHz, 2.2 dB down at 18.4 MHz (0.3 times the sample rate) and 17.5 dB down at 29.0 MHz, the upper edge of the adjacent band. It is flat at mu = 0. The measured ACLR of a flat adjacent band therefore reads 3.1 dB low at mu = 0.5 and 1.9 dB low at mu = 0.25, relative to the continuous signal.
 
 Three-lag correlation and refinement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the refine phase the feedback is resampled at D_1 and mu_1 into z_1[n] over the span of D_1. For l = -1, 0 and +1, c_l = sum of x[n] conj(z_1[n + l]) over n_first + 1 <= n <= n_last - 1, accumulated exactly in 48-bit components. The six components are then shifted right together by the smallest shift e >= 0 that brings each of them into [-32768, 32767], and m_l = (c_l,re >>> e)^2 + (c_l,im >>> e)^2. The parabola of the previous section through m_-1, m_0 and m_+1 gives p_2, and the refined delay is tau_2 = tau_1 + p_2. A fraction outside [0, 1) carries into the integer part, so D_2 = tau_2 >>> 16 and mu_2 = tau_2 mod 2^16, and the lag range is checked on D_2.
+In the refine phase the feedback is resampled at D_1 and mu_1 into z_1[n] over the span of D_1. For l = -1, 0 and +1, c_l = sum of x[n] conj(z_1[n + l]) over n_first + 1 <= n <= n_last - 1, accumulated exactly in 48-bit components. The six components are then shifted right together by the smallest shift e >= 0 that brings each of them into [-32768, 32767], and m_l = (c_l,re >>> e)^2 + (c_l,im >>> e)^2. The parabola of the previous section through m\_-1, m_0 and m\_+1 gives p_2, and the refined delay is tau_2 = tau_1 + p_2. A fraction outside [0, 1) carries into the integer part, so D_2 = tau_2 >>> 16 and mu_2 = tau_2 mod 2^16, and the lag range is checked on D_2.
 
 The register ``DELAY`` reports tau_2 - phi, where phi corrects for the clk_tx phase at the trigger: 0, 21845 or 43691 for the trigger phases 0, 1 and 2 that the interface specification defines (section "Trigger and capture").
 
@@ -166,28 +166,28 @@ The aclr phase transforms the aligned feedback in spectrum banks 2 and 3 by the 
 
 Position i of the result holds bin k = bitrev10(i), taken as signed f = k for k < 512 and k - 1024 otherwise. Each word of the last stage adds its Z_re^2 + Z_im^2 to one of three band sums:
 
-=========  ====================  ==========================
-band       bins                  at 61.44 MS/s
-=========  ====================  ==========================
-main       -150 <= f <= 150      18.1 MHz centred on DC
-upper      184 <= f <= 483       11.0 to 29.0 MHz
-lower      -483 <= f <= -184     -29.0 to -11.0 MHz
-=========  ====================  ==========================
+=====  =================  ======================
+band   bins               at 61.44 MS/s
+=====  =================  ======================
+main   -150 <= f <= 150   18.1 MHz centred on DC
+upper  184 <= f <= 483    11.0 to 29.0 MHz
+lower  -483 <= f <= -184  -29.0 to -11.0 MHz
+=====  =================  ======================
 
 ACLR_LOWER = min(floor(P_lower 2^24 / P_main), 2^32 - 1) and ACLR_UPPER likewise, both 2^32 - 1 when P_main is 0.
 
 Clocks
 ------
 
-============  ===========  ========  ==================================================
-clock         frequency    period    relation
-============  ===========  ========  ==================================================
-clk_core      92.16 MHz    10.850    main clock, 3/2 of the sample rate
-clk_tx        61.44 MHz    16.275    synchronous, rising edges coincide every 32.55 ns
-clk_cfg       46.08 MHz    21.700    synchronous, half of clk_core
-clk_orx       61.44 MHz    16.275    asynchronous to all others (nominal frequency)
-clk_scan      20 MHz       50.000    scan shift only
-============  ===========  ========  ==================================================
+========  =========  ======  =================================================
+clock     frequency  period  relation
+========  =========  ======  =================================================
+clk_core  92.16 MHz  10.850  main clock, 3/2 of the sample rate
+clk_tx    61.44 MHz  16.275  synchronous, rising edges coincide every 32.55 ns
+clk_cfg   46.08 MHz  21.700  synchronous, half of clk_core
+clk_orx   61.44 MHz  16.275  asynchronous to all others (nominal frequency)
+clk_scan  20 MHz     50.000  scan shift only
+========  =========  ======  =================================================
 
 Setup uncertainty is 3% of each period and hold uncertainty is 50 ps. clk_core, clk_tx and clk_cfg are defined with exact ratios, so every path between them is timed. clk_tx to clk_core has a worst setup window of 5.425 ns (a clk_tx edge at 16.275 ns, the clk_core edge at 21.700 ns) and a hold check at coincident edges. The clk_tx launch registers and the clk_core capture registers are placed together at the north edge. clk_cfg to clk_core and back are timed over one clk_core period.
 
@@ -224,17 +224,17 @@ The grid has met1 rails, met4 straps and met5 straps at the chip grid's pitch. S
 Timing budgets
 --------------
 
-================================  ==================================================================
-path                              budget at ss
-================================  ==================================================================
-SRAM dout to its register         half a period: 5.425 ns less 0.58 ns read delay (typical plus 10%),
-                                  0.33 ns uncertainty and setup, so about 4.3 ns of wire
-register to SRAM input            a full period
-16x16 multiply                    two pipeline stages
-clk_tx to clk_core                5.425 ns window less 0.49 ns uncertainty
-clock latencies                   clk_core, clk_tx and clk_cfg within 0.5 ns of each other
-clock trees                       skew under 0.6 ns, insertion under 3.5 ns, in each functional domain
-================================  ==================================================================
+=========================  ====================================================================
+path                       budget at ss
+=========================  ====================================================================
+SRAM dout to its register  half a period: 5.425 ns less 0.58 ns read delay (typical plus 10%),
+                           0.33 ns uncertainty and setup, so about 4.3 ns of wire
+register to SRAM input     a full period
+16x16 multiply             two pipeline stages
+clk_tx to clk_core         5.425 ns window less 0.49 ns uncertainty
+clock latencies            clk_core, clk_tx and clk_cfg within 0.5 ns of each other
+clock trees                skew under 0.6 ns, insertion under 3.5 ns, in each functional domain
+=========================  ====================================================================
 
 Hold buffers and delay cells must stay under 8% of the standard-cell area.
 

@@ -1,0 +1,497 @@
+module cfg_regs (
+    input  logic        clk_cfg,
+    input  logic        rst_cfg_n,
+    input  logic        cfg_rst_n,
+    input  logic        cfg_sync_rst_n,
+    input  logic        scan_mode,
+    input  logic [11:0] s_axil_awaddr,
+    input  logic        s_axil_awvalid,
+    output logic        s_axil_awready,
+    input  logic [31:0] s_axil_wdata,
+    input  logic [3:0]  s_axil_wstrb,
+    input  logic        s_axil_wvalid,
+    output logic        s_axil_wready,
+    output logic [1:0]  s_axil_bresp,
+    output logic        s_axil_bvalid,
+    input  logic        s_axil_bready,
+    input  logic [11:0] s_axil_araddr,
+    input  logic        s_axil_arvalid,
+    output logic        s_axil_arready,
+    output logic [31:0] s_axil_rdata,
+    output logic [1:0]  s_axil_rresp,
+    output logic        s_axil_rvalid,
+    input  logic        s_axil_rready,
+    output logic        irq,
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        sync_rst_n,
+    output logic        trigger_enable,
+    output logic        software_start,
+    output logic        cfg_reset,
+    input  logic        busy,
+    input  logic        alignment_done,
+    input  logic        alignment_error,
+    input  logic [3:0]  error_code,
+    input  logic [1:0]  trigger_phase,
+    input  logic        done_event,
+    input  logic        error_event,
+    input  logic        refused_event,
+    input  logic        results_begin,
+    input  logic        results_fail,
+    input  logic        load_ref_first,
+    input  logic        load_fb_first,
+    input  logic [3:0]  load_exponent,
+    input  logic        load_peak_index,
+    input  logic        load_delay_coarse,
+    input  logic        load_delay,
+    input  logic        load_pair_count,
+    input  logic        load_gain,
+    input  logic        load_nmse,
+    input  logic        load_aclr,
+    input  logic        load_cycles,
+    input  logic [31:0] ref_first_word,
+    input  logic [31:0] fb_first_word,
+    input  logic [15:0] exponents,
+    input  logic [9:0]  peak_index,
+    input  logic [31:0] delay_coarse,
+    input  logic [31:0] delay,
+    input  logic [9:0]  pair_count,
+    input  logic [31:0] gain,
+    input  logic [31:0] nmse,
+    input  logic [31:0] aclr_lower,
+    input  logic [31:0] aclr_upper,
+    input  logic [31:0] elapsed,
+    output logic        twid_cs,
+    output logic        twid_we,
+    output logic [3:0]  twid_wmask,
+    output logic [7:0]  twid_addr,
+    output logic [31:0] twid_wdata,
+    input  logic [31:0] twid_rdata
+);
+
+    localparam logic [31:0] ID_VALUE = 32'h0CA1_0001;
+
+    localparam logic [1:0] OKAY   = 2'b00;
+    localparam logic [1:0] SLVERR = 2'b10;
+
+    localparam logic [9:0] WORD_ID           = 10'd0;
+    localparam logic [9:0] WORD_CTRL         = 10'd1;
+    localparam logic [9:0] WORD_COMMAND      = 10'd2;
+    localparam logic [9:0] WORD_STATUS       = 10'd3;
+    localparam logic [9:0] WORD_IRQ_STATUS   = 10'd4;
+    localparam logic [9:0] WORD_DELAY        = 10'd8;
+    localparam logic [9:0] WORD_DELAY_COARSE = 10'd9;
+    localparam logic [9:0] WORD_PEAK_INDEX   = 10'd10;
+    localparam logic [9:0] WORD_GAIN         = 10'd11;
+    localparam logic [9:0] WORD_PAIR_COUNT   = 10'd12;
+    localparam logic [9:0] WORD_NMSE         = 10'd13;
+    localparam logic [9:0] WORD_ACLR_LOWER   = 10'd14;
+    localparam logic [9:0] WORD_ACLR_UPPER   = 10'd15;
+    localparam logic [9:0] WORD_ALIGN_CYCLES = 10'd16;
+    localparam logic [9:0] WORD_EXPONENTS    = 10'd17;
+    localparam logic [9:0] WORD_REF_FIRST    = 10'd18;
+    localparam logic [9:0] WORD_FB_FIRST     = 10'd19;
+
+    typedef enum logic [1:0] {
+        AXI_IDLE,
+        AXI_ACCEPT,
+        AXI_CORE,
+        AXI_RESPOND
+    } axi_state_t;
+
+    typedef enum logic [1:0] {
+        CORE_IDLE,
+        CORE_READ,
+        CORE_ACKED
+    } core_state_t;
+
+    axi_state_t  axi_state;
+    logic        core_rst_synced_n;
+    logic        core_in_reset;
+    logic        cfg_core_sync_rst_n;
+
+    logic        request;
+    logic        request_write;
+    logic [9:0]  request_word;
+    logic [31:0] request_wdata;
+    logic [3:0]  request_wstrb;
+    logic        cfg_word;
+    logic        core_word;
+
+    logic [2:0]  irq_enable;
+    logic [2:0]  irq_status;
+    logic [2:0]  irq_set;
+    logic [2:0]  irq_clear;
+
+    core_state_t core_state;
+    logic [1:0]  read_wait;
+    logic        ack;
+    logic        ack_error;
+    logic [31:0] ack_rdata;
+    logic        twiddle_word;
+    logic [31:0] register_rdata;
+
+    logic [31:0] result_delay;
+    logic [31:0] result_delay_coarse;
+    logic [9:0]  result_peak_index;
+    logic [31:0] result_gain;
+    logic [9:0]  result_pair_count;
+    logic [31:0] result_nmse;
+    logic [31:0] result_aclr_lower;
+    logic [31:0] result_aclr_upper;
+    logic [31:0] result_cycles;
+    logic [15:0] result_exponents;
+    logic [31:0] result_ref_first;
+    logic [31:0] result_fb_first;
+    logic [8:0]  loaded;
+    logic [8:0]  load;
+    logic [8:0]  wipe;
+    logic [3:0]  exponent_reached;
+    logic [15:0] exponent_mask;
+
+    // reset of each side as seen by the other
+    bit_sync u_core_reset_sync (
+        .clk (clk_cfg),
+        .d   (rst_n),
+        .q   (core_rst_synced_n)
+    );
+
+    assign core_in_reset = !core_rst_synced_n;
+
+    reset_sync u_cfg_reset_sync (
+        .clk        (clk),
+        .rst_in_n   (rst_cfg_n),
+        .scan_mode  (scan_mode),
+        .rst_n      (),
+        .sync_rst_n (cfg_core_sync_rst_n)
+    );
+
+    assign cfg_reset = !cfg_core_sync_rst_n;
+
+    // address decode
+    assign cfg_word = request_word == WORD_ID || request_word == WORD_CTRL || request_word == WORD_IRQ_STATUS;
+    assign core_word = request_word == WORD_COMMAND || request_word == WORD_STATUS
+                       || (request_word >= WORD_DELAY && request_word <= WORD_FB_FIRST)
+                       || request_word[9:8] == 2'b01;
+
+    // axi4-lite channels
+    always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            axi_state <= AXI_IDLE;
+            s_axil_awready <= 1'b0;
+            s_axil_wready <= 1'b0;
+            s_axil_arready <= 1'b0;
+            s_axil_bvalid <= 1'b0;
+            s_axil_bresp <= OKAY;
+            s_axil_rvalid <= 1'b0;
+            s_axil_rresp <= OKAY;
+            s_axil_rdata <= '0;
+        end else begin
+            case (axi_state)
+                AXI_IDLE: begin
+                    // accept nothing until the synchronously reset registers have left reset too
+                    if (!cfg_sync_rst_n) begin
+                        axi_state <= AXI_IDLE;
+                    end else if (s_axil_awvalid && s_axil_wvalid) begin
+                        s_axil_awready <= 1'b1;
+                        s_axil_wready <= 1'b1;
+                        axi_state <= AXI_ACCEPT;
+                    end else if (s_axil_arvalid) begin
+                        s_axil_arready <= 1'b1;
+                        axi_state <= AXI_ACCEPT;
+                    end
+                end
+                AXI_ACCEPT: begin
+                    s_axil_awready <= 1'b0;
+                    s_axil_wready <= 1'b0;
+                    s_axil_arready <= 1'b0;
+                    if (core_word && !core_in_reset) begin
+                        axi_state <= AXI_CORE;
+                    end else begin
+                        axi_state <= AXI_RESPOND;
+                        s_axil_bvalid <= request_write;
+                        s_axil_rvalid <= !request_write;
+                        s_axil_bresp <= cfg_word ? OKAY : SLVERR;
+                        s_axil_rresp <= cfg_word ? OKAY : SLVERR;
+                        case (request_word)
+                            WORD_ID:         s_axil_rdata <= ID_VALUE;
+                            WORD_CTRL:       s_axil_rdata <= {28'd0, irq_enable, trigger_enable};
+                            WORD_IRQ_STATUS: s_axil_rdata <= {29'd0, irq_status};
+                            default:         s_axil_rdata <= '0;
+                        endcase
+                    end
+                end
+                AXI_CORE: begin
+                    if (core_in_reset || request && ack) begin
+                        axi_state <= AXI_RESPOND;
+                        s_axil_bvalid <= request_write;
+                        s_axil_rvalid <= !request_write;
+                        s_axil_bresp <= core_in_reset || ack_error ? SLVERR : OKAY;
+                        s_axil_rresp <= core_in_reset || ack_error ? SLVERR : OKAY;
+                        s_axil_rdata <= core_in_reset ? 32'd0 : ack_rdata;
+                    end
+                end
+                AXI_RESPOND: begin
+                    if (s_axil_bvalid && s_axil_bready) begin
+                        s_axil_bvalid <= 1'b0;
+                        axi_state <= AXI_IDLE;
+                    end
+                    if (s_axil_rvalid && s_axil_rready) begin
+                        s_axil_rvalid <= 1'b0;
+                        axi_state <= AXI_IDLE;
+                    end
+                end
+                default: axi_state <= AXI_IDLE;
+            endcase
+        end
+    end
+
+    // request fields, which change only while no request is raised and so need no reset
+    always_ff @(posedge clk_cfg) begin
+        if (axi_state == AXI_IDLE) begin
+            if (s_axil_awvalid && s_axil_wvalid) begin
+                request_write <= 1'b1;
+                request_word <= s_axil_awaddr[11:2];
+                request_wdata <= s_axil_wdata;
+                request_wstrb <= s_axil_wstrb;
+            end else if (s_axil_arvalid) begin
+                request_write <= 1'b0;
+                request_word <= s_axil_araddr[11:2];
+            end
+        end
+    end
+
+    // request to clk_core, a four-phase handshake on timed paths
+    always_ff @(posedge clk_cfg) begin
+        if (!cfg_sync_rst_n) begin
+            request <= 1'b0;
+        end else begin
+            if (axi_state != AXI_CORE || core_in_reset) begin
+                request <= 1'b0;
+            end else if (!request && !ack) begin
+                request <= 1'b1;
+            end else if (request && ack) begin
+                request <= 1'b0;
+            end
+        end
+    end
+
+    // control, read by clk_core
+    always_ff @(posedge clk_cfg) begin
+        if (!cfg_sync_rst_n) begin
+            trigger_enable <= 1'b0;
+        end else if (axi_state == AXI_ACCEPT && request_write && request_word == WORD_CTRL && request_wstrb[0]) begin
+            trigger_enable <= request_wdata[0];
+        end
+    end
+
+    always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            irq_enable <= '0;
+        end else if (axi_state == AXI_ACCEPT && request_write && request_word == WORD_CTRL && request_wstrb[0]) begin
+            irq_enable <= request_wdata[3:1];
+        end
+    end
+
+    // interrupt status, a bit being set wins over its clear
+    assign irq_set = {refused_event, error_event, done_event};
+    assign irq_clear = axi_state == AXI_ACCEPT && request_write && request_word == WORD_IRQ_STATUS
+                       && request_wstrb[0] ? request_wdata[2:0] : 3'd0;
+
+    always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            irq_status <= '0;
+        end else begin
+            irq_status <= irq_set | (irq_status & ~irq_clear);
+        end
+    end
+
+    assign irq = |(irq_status & irq_enable);
+
+    // clk_core side of the handshake
+    assign twiddle_word = request_word[9:8] == 2'b01;
+
+    always_comb begin
+        case (request_word)
+            WORD_STATUS:       register_rdata = {22'd0, trigger_phase, error_code, 1'b0, alignment_error, alignment_done, busy};
+            WORD_DELAY:        register_rdata = result_delay;
+            WORD_DELAY_COARSE: register_rdata = result_delay_coarse;
+            WORD_PEAK_INDEX:   register_rdata = {22'd0, result_peak_index};
+            WORD_GAIN:         register_rdata = result_gain;
+            WORD_PAIR_COUNT:   register_rdata = {22'd0, result_pair_count};
+            WORD_NMSE:         register_rdata = result_nmse;
+            WORD_ACLR_LOWER:   register_rdata = result_aclr_lower;
+            WORD_ACLR_UPPER:   register_rdata = result_aclr_upper;
+            WORD_ALIGN_CYCLES: register_rdata = result_cycles;
+            WORD_EXPONENTS:    register_rdata = {16'd0, result_exponents};
+            WORD_REF_FIRST:    register_rdata = result_ref_first;
+            WORD_FB_FIRST:     register_rdata = result_fb_first;
+            default:           register_rdata = '0;
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (!sync_rst_n) begin
+            core_state <= CORE_IDLE;
+            read_wait <= '0;
+            ack <= 1'b0;
+            ack_error <= 1'b0;
+            ack_rdata <= '0;
+            software_start <= 1'b0;
+            twid_cs <= 1'b0;
+            twid_we <= 1'b0;
+            twid_wmask <= '0;
+            twid_addr <= '0;
+            twid_wdata <= '0;
+        end else begin
+            software_start <= 1'b0;
+            twid_cs <= 1'b0;
+            twid_we <= 1'b0;
+            case (core_state)
+                CORE_IDLE: begin
+                    if (request) begin
+                        ack_error <= 1'b0;
+                        ack_rdata <= register_rdata;
+                        twid_addr <= request_word[7:0];
+                        twid_wmask <= request_wstrb;
+                        twid_wdata <= request_wdata;
+                        if (twiddle_word && !request_write) begin
+                            twid_cs <= 1'b1;
+                            read_wait <= '0;
+                            core_state <= CORE_READ;
+                        end else begin
+                            ack <= 1'b1;
+                            core_state <= CORE_ACKED;
+                            if (twiddle_word) begin
+                                ack_error <= busy;
+                                twid_cs <= !busy;
+                                twid_we <= !busy;
+                            end
+                            if (request_write && request_word == WORD_COMMAND) begin
+                                software_start <= request_wstrb[0] && request_wdata[0];
+                            end
+                        end
+                    end
+                end
+                CORE_READ: begin
+                    read_wait <= read_wait + 2'd1;
+                    if (read_wait == 2'd2) begin
+                        ack <= 1'b1;
+                        ack_rdata <= twid_rdata;
+                        core_state <= CORE_ACKED;
+                    end
+                end
+                CORE_ACKED: begin
+                    if (!request) begin
+                        ack <= 1'b0;
+                        core_state <= CORE_IDLE;
+                    end
+                end
+                default: core_state <= CORE_IDLE;
+            endcase
+        end
+    end
+
+    // result registers, of which a failed alignment clears every one it has not loaded
+    assign load = {load_fb_first, load_ref_first, load_aclr, load_nmse, load_gain, load_pair_count,
+                   load_delay, load_delay_coarse, load_peak_index};
+
+    // exponents are written once at the end, with a nibble for each transform of this alignment
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            exponent_reached <= '0;
+        end else if (results_begin) begin
+            exponent_reached <= '0;
+        end else begin
+            exponent_reached <= exponent_reached | load_exponent;
+        end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_exponent_mask
+        assign exponent_mask[4*k +: 4] = {4{exponent_reached[k] || load_exponent[k]}};
+    end
+
+    assign wipe = results_fail ? ~(loaded | load) : '0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            loaded <= '0;
+        end else if (results_begin) begin
+            loaded <= '0;
+        end else begin
+            loaded <= loaded | load;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_exponents <= '0;
+            result_peak_index <= '0;
+            result_delay_coarse <= '0;
+            result_delay <= '0;
+            result_pair_count <= '0;
+            result_gain <= '0;
+            result_nmse <= '0;
+            result_aclr_lower <= '0;
+            result_aclr_upper <= '0;
+            result_cycles <= '0;
+            result_ref_first <= '0;
+            result_fb_first <= '0;
+        end else begin
+            if (load_cycles) begin
+                result_exponents <= exponents & exponent_mask;
+            end
+            if (load_peak_index) begin
+                result_peak_index <= peak_index;
+            end else if (wipe[0]) begin
+                result_peak_index <= '0;
+            end
+            if (load_delay_coarse) begin
+                result_delay_coarse <= delay_coarse;
+            end else if (wipe[1]) begin
+                result_delay_coarse <= '0;
+            end
+            if (load_delay) begin
+                result_delay <= delay;
+            end else if (wipe[2]) begin
+                result_delay <= '0;
+            end
+            if (load_pair_count) begin
+                result_pair_count <= pair_count;
+            end else if (wipe[3]) begin
+                result_pair_count <= '0;
+            end
+            if (load_gain) begin
+                result_gain <= gain;
+            end else if (wipe[4]) begin
+                result_gain <= '0;
+            end
+            if (load_nmse) begin
+                result_nmse <= nmse;
+            end else if (wipe[5]) begin
+                result_nmse <= '0;
+            end
+            if (load_aclr) begin
+                result_aclr_lower <= aclr_lower;
+                result_aclr_upper <= aclr_upper;
+            end else if (wipe[6]) begin
+                result_aclr_lower <= '0;
+                result_aclr_upper <= '0;
+            end
+            if (load_ref_first) begin
+                result_ref_first <= ref_first_word;
+            end else if (wipe[7]) begin
+                result_ref_first <= '0;
+            end
+            if (load_fb_first) begin
+                result_fb_first <= fb_first_word;
+            end else if (wipe[8]) begin
+                result_fb_first <= '0;
+            end
+            if (load_cycles) begin
+                result_cycles <= elapsed;
+            end
+        end
+    end
+
+endmodule
