@@ -26,8 +26,8 @@ NOISE_RMS = 1.5
 COMPRESSION = (-0.025 - 0.010j, 0.0008 + 0.0002j)
 CARRIER_BINS = 600
 
-# orx edges taken as read 5.5 orx periods after they occur, at core edge E + 4
-NOMINAL_LATENCY_HALVES = 11
+# the nominal first word is the first whose orx edge lies at most T_orx + 3 T_core (3.0 orx periods) before core edge E + 4
+NOMINAL_LATENCY_HALVES = 6
 
 CASES = {
     "workload": dict(
@@ -42,7 +42,7 @@ CASES = {
              "lag. That lag is found by stepping up from 40.97 in steps of 0.005 samples."),
     "lags_large": dict(
         layout="windows", seed=13, gain=(0.25, 2.0),
-        alignments=[dict(T=40.3), dict(T=128.2), dict(T=-127.6), dict(T=129.4), dict(T=-128.4)],
+        alignments=[dict(T=128.2), dict(T=-127.6), dict(T=129.4), dict(T=-128.4)],
         note="Valid span at large lags: 128.2 is the largest accepted lag, 129.4 and -128.4 "
              "(integer part -129) end with error code 1, -127.6 (integer part -128) is accepted. "
              "The accepted lags are triggered first so that their feedback windows stay apart, and "
@@ -496,7 +496,7 @@ def case_text(name, spec, case):
     lines.append("")
     lines.append("T is the lag, at the first sample, of the feedback capture behind the reference capture "
                  "for the nominal candidate. That candidate takes the first feedback word whose clk_orx "
-                 "edge lies less than 5.5 clk_orx periods before clk_core edge E + 4. Each other "
+                 "edge lies at most 3.0 clk_orx periods before clk_core edge E + 4. Each other "
                  "candidate moves the lag by one feedback sample. The delay at the ports is the delay "
                  "of the feedback signal behind the reference signal, in reference samples.")
     for index, (a, results) in enumerate(case["runs"], 1):

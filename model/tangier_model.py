@@ -406,11 +406,11 @@ def first_reference(edge):
     return 2 * (edge // 3) + edge % 3
 
 
-# every M0 whose word can be read after edge E + 3 while the word before it is read by E + 3,
-# with each word read 4 to 7 clk_orx periods after its edge, both ends included
+# every M0 whose clk_orx edge lies 2 to 4 clk_orx periods before core edge E + 4, both ends included,
+# which covers the specified 2.33 to 3.0 periods and one more clk_core period of synchronizer delay
 def feedback_candidates(edge, orx_offset, orx_period):
-    read_early = (edge + 4) * CORE_PS - 7 * orx_period
-    read_late = (edge + 3) * CORE_PS - 3 * orx_period
+    read_early = (edge + 4) * CORE_PS - 4 * orx_period
+    read_late = (edge + 4) * CORE_PS - 2 * orx_period
     first = -((orx_offset - read_early) // orx_period)
     last = (read_late - orx_offset) // orx_period
     return list(range(first, last + 1))
