@@ -1,0 +1,76 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := test
+
+TOP := tangier_oca
+CONFIG := signoff/$(TOP).toml
+
+# design
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SDC_FUNC := constraints/$(TOP)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
+SDC_COMMON := constraints/$(TOP)_common.sdc
+
+# kit and platform
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+LIB_SLOW := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+# SRAM views
+# the flow and synthesis read copies of the macros' Liberty without the 0.04 ns pin limit
+SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LEFS := $(SRAM_MACROS:%=$(KIT)/sky130_sram_macros/lef/%.lef)
+SRAM_LIBS := $(SRAM_MACROS:%=build/synth/lib/%_TT_1p8V_25C.lib)
+
+build/synth/lib/%.lib: $(KIT)/sky130_sram_macros/lib/%.lib scripts/sram_liberty.py
+	mkdir -p $(@D)
+	python3 scripts/sram_liberty.py $< $@
+
+# content stamps
+# a stage depends on build/stamps/NAME.sha, which is rewritten only when the content of the files
+# in STAMP_NAME or the words in STAMP_NAME_SETTINGS change, so new dates alone redo nothing
+build/stamps/%.sha: FORCE
+	@test -n "$(STAMP_$*)" || { echo "no inputs listed for stamp $*" >&2; exit 1; }
+	@mkdir -p $(@D)
+	@{ echo '$(STAMP_$*_SETTINGS)'; sha256sum $(STAMP_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+FORCE:
+
+include tools/tools.mk
+include tools/checks.mk
+-include flow/flow.mk
+
+build/stamps/synth.sha: $(SRAM_LIBS)
+build/stamps/eq_$(EQ_NAME).sha: $(EQ_NETLIST) $(SRAM_LIBS)
+
+PLACED_DEF ?= build/flow/place/$(TOP).def
+PLACED_NETLIST ?= build/flow/place/$(TOP).v
+FINAL_DEF ?= build/flow/final/$(TOP).def
+FINAL_GDS ?= build/flow/final/$(TOP).gds
+EARLY_FROM ?= $(SYNTH_NETLIST)
+
+.PHONY: synth equivalence early bench test signoff
+
+synth: $(SYNTH_NETLIST)
+
+equivalence: $(EQ_DIR)/passed
+
+early: $(EARLY_FROM)
+	signoff run $(CONFIG) --early $(EARLY_FROM) --out build/signoff_early
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+
+# what CI runs on every landing
+test:
+	$(MAKE) bench
+	$(MAKE) check-floorplan
+	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
+	$(MAKE) early EARLY_FROM=$(PLACED_DEF)
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(CONFIG) --out build/signoff/full

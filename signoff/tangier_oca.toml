@@ -1,0 +1,101 @@
+include = "signoff/tangier_oca.limits.toml"
+design = "design.json"
+
+# clk_core, clk_tx and clk_cfg come from one source with exact ratios and are timed together
+related_clocks = [["clk_core", "clk_tx", "clk_cfg"]]
+
+[files]
+synth = "build/synth/tangier_oca.v"
+def = "build/flow/final/tangier_oca.def"
+gds = "build/flow/final/tangier_oca.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tangier_oca_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tangier_oca_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
+
+# port budgets that the locked limits leave to the specification (interface specification, "Port timing")
+[[timing.port]]
+name = ["trigger"]
+modes = ["func"]
+input_ns = [0.0, 5.4]
+
+[[timing.port]]
+name = ["irq"]
+modes = ["func"]
+output_ns = [0.0, 10.85]
+
+[[timing.port]]
+name = ["rst_core_n", "rst_tx_n", "rst_cfg_n", "rst_orx_n"]
+modes = ["func"]
+input_ns = [0.0, 5.4]
+
+[[timing.port]]
+name = ["scan_in"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["trigger", "m_axis_*", "ref_*", "fb_*", "s_axil_*", "rst_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# SRAM pins whose Liberty limit no cell meets
+[[timing.macro_pin]]
+name = ["u_*.u_sram/addr0", "u_*.u_sram/addr1", "u_*.u_sram/wmask0"]
+reason = "the kit's SRAM views limit these pins to 0.04 ns, which no cell drives; the SDC's data-path limit of 0.75 ns holds instead"
+
+# scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fb_capture.write_gray", "u_fb_capture.read_gray", "u_fb_capture.overflow_toggle"]
+reason = "feedback FIFO Gray pointers and overflow toggle, each bit into a two-stage bit_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fb_capture.entries*"]
+reason = "feedback FIFO words, read only where the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_tx_n", "rst_cfg_n", "rst_orx_n", "u_fb_capture.u_write_reset_sync.assert_stages"]
+modes = ["func"]
+reason = "asserted asynchronously, released through a two-stage reset_sync on each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_tx_n", "rst_cfg_n", "rst_orx_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester holds every reset inactive while the chains shift"
