@@ -214,7 +214,88 @@ The section "Floorplan derivation" gives the sizes and margins that the floorpla
 Floorplan derivation
 ~~~~~~~~~~~~~~~~~~~~
 
-This section is completed with the first synthesis.
+The arrangement follows the data flow. Reference samples enter at the north edge and feedback samples at the south edge, and both are written into the capture banks in the west. The transform engine moves data from the capture banks into the four spectrum banks east of them and works in the strips above, between and below those banks. The resampler, correlator, fit and ACLR units read both groups of banks from the datapath area east of the spectrum block, and the stream leaves at the east edge. The register interface, the sequencer and the capture logic sit in the west band between the capture banks, next to the west pins and the clock entries.
+
+``flow/floorplan.py`` derives every size below from the synthesized netlist and the macros' LEF, and writes the macro placement, the blockages, the pin constraints and the die and core areas into ``build/f2/floorplan/``. The figures are those of the netlist of 50,483 cells and 7,399 registers.
+
+Core and die
+^^^^^^^^^^^^
+
+The cell area is the sum of the ss_100C_1v60 Liberty areas of the cells in the synthesized netlist, 0.475 mm2. The nine macros add 2.467 mm2 (eight banks of 683.10 by 416.54 um and one of 479.78 by 397.50 um). At 45% utilization the core is 6.537 mm2, which at 3:1 gives a height of 1,476 um.
+
+The global router works in tiles of 6.9 um, and an SRAM whose top edge lies 0.8 um above a tile line routes, while edges 2.5 and 3.6 um above one overflowed. Every SRAM top edge is therefore placed within 0.25 um of that position. The capture banks are flush with both the north and the south core edges, and the rows are 2.72 um high, so the core must start on a row whose position plus 416.54 um meets the rule and end on a row that meets it too. The nearest such height is 549 rows (1,493.28 um), starting 12 rows (32.64 um) above the die's south edge. The width is the area over that height, rounded up to whole 0.46 um sites, 4,377.82 um, which makes the core 2.93:1. The die is 4,408.18 by 1,541.00 um. Scan flops, taps and the repairs of placement raise the utilization to 48.1%. The placer spreads the cells at a target density of 0.40, the lowest of the densities tried and the one with the least overflow in a trial global route.
+
+======  ===========  ==========================================================================
+edge    margin (um)  reason
+======  ===========  ==========================================================================
+north   15.08        ties of port 1 of the ref banks (clk1 and two addr1 pins on the flush edge)
+south   32.64        the same for the fb banks, widened to the first row that meets the tile rule
+west    15.18        ties of port 1 of both bank 0 instances (five addr1 pins and csb1)
+east    15.18        the stream pins' wires
+======  ===========  ==========================================================================
+
+Port 1 of a capture bank is unused and tied, eleven inputs a bank. The orientation rule turns its pins towards the core boundary, so each tie leaves the pin into the margin and reaches its tie cell in a channel. A margin of 15 um holds 16 met4 or 22 met3 tracks, enough for a track for every tie of a bank.
+
+Macros
+^^^^^^
+
+In R0 each macro has port 0 on its south edge (data, mask and part of the address) and its west edge (address, clk0, csb0 and web0), and port 1 on its north and east edges. Each macro is turned so that every pin in use faces logic or a channel and no pin in use lies on a core edge.
+
+==============  ====================  ========  ========  ===========  ==========================================
+instance        region                x (um)    y (um)    orientation  pins in use face
+==============  ====================  ========  ========  ===========  ==========================================
+u_ref_bank0     north-west, flush     15.18     1109.38   MY           west band and the channel to u_ref_bank1
+u_ref_bank1     north, flush          758.54    1109.38   R0           west band and the channel to u_ref_bank0
+u_fb_bank0      south-west, flush     15.18     32.64     R180         west band and the channel to u_fb_bank1
+u_fb_bank1      south, flush          758.54    32.64     MX           west band and the channel to u_fb_bank0
+u_twiddle_bank  east end, west band   961.86    583.10    R0           west band, the gaps above and below, and
+                                                                       the channel to the spectrum block
+u_spec_bank0    spectrum, south-west  1501.90   253.56    R0           south and middle strips, channels
+u_spec_bank1    spectrum, north-west  1501.90   888.36    R0           middle and north strips, channels
+u_spec_bank2    spectrum, south-east  2245.26   253.56    R0           south and middle strips, channel, datapath
+u_spec_bank3    spectrum, north-east  2245.26   888.36    R0           middle and north strips, channel, datapath
+==============  ====================  ========  ========  ===========  ==========================================
+
+Positions are the lower-left corners of the placed macros. The strips of the spectrum block are 220.92 um (south), 218.26 um (middle) and 221.02 um (north), and its east edge is 1,465 um from the core's east edge.
+
+Channels and halo
+^^^^^^^^^^^^^^^^^
+
+Neighbouring macros are 60.26 um apart (131 sites). Rows are cut 10 um around every macro, which keeps cells off the macro pins and leaves 40 um of rows in a channel, well above the 14 um under which a row piece gets no tap. A soft placement blockage covers every channel where two macros face each other across less than 100 um, because the placer otherwise fills the channels and global routing overflows at their mouths. Repair buffers may still be placed there.
+
+East end
+^^^^^^^^
+
+Every clk_core sink must lie within 3.5 mm of the clk_core pin, counted as x plus y. The pin is fixed on the west edge at y = 779.28 um, the middle of the west band. A placement blockage covers the core beyond that distance in steps of 40.8 um (15 rows), from x = 2,753 um at the north and south edges to x = 3,479 um level with the pin. A step that would reach into a macro starts 10 um east of it. The blockage is hard up to global placement, so that the timing-driven placer can pull no register into it, and soft from detailed placement on, because the taps under a hard blockage fail the placement check. Repair and clock buffers may therefore stand there later. Port buffers are left out of the flow, because the repair keeps them at their first size and the stream's output buffers would stand at the blockage, 900 um from their pins.
+
+Pins
+^^^^
+
+=====  ================================  ===============================  =====
+edge   ports                             span (um)                        layer
+=====  ================================  ===============================  =====
+north  ref_valid, ref_i, ref_q, clk_tx   x 1,501.90 to 2,928.36           met2
+south  fb_valid, fb_i, fb_q, clk_orx     x 1,501.90 to 2,928.36           met2
+east   m_axis_*                          y 32.64 to 1,525.92              met3
+west   all others                        y 459.18 to 1,099.38             met3
+=====  ================================  ===============================  =====
+
+The north and south spans lie above and below the spectrum block's strips, and the west span is the west band less the halo. The pin placer orders the pins inside each span, except clk_core, which is fixed.
+
+Power grid
+^^^^^^^^^^
+
+The met1 rails (0.48 um) follow the rows. The met4 straps are 1.6 um wide at a pitch of 54.28 um (59 met4 tracks). The met5 straps are 3.2 um wide at the chip grid's pitch of 180 um, with VDD centred 45 um and VSS 135 um above the die's south edge plus a multiple of the pitch, and they run to the die edges as the block's supply pins. Each SRAM joins the grid where met5 straps cross the met4 sides of its supply ring, and every macro is crossed by at least two straps of each net. Taps (sky130_fd_sc_hd__tapvpwrvgnd_1) stand in a checkerboard 14 um apart, so every cell is within the kit's 15 um of a tap.
+
+Scan chains
+^^^^^^^^^^^
+
+Every flop is replaced by its scan twin of the same drive after the floorplan. After global placement the scan flops are split by height into eight chains, from scan_in[k] to scan_out[k], whose lengths differ by one flop at most. In each chain the flops are grouped by clock tree (the clock mux at each domain root), falling-edge groups first, and each group is ordered in lanes of 40 um that alternate direction, so that it starts and ends at its west side. A lockup latch (sky130_fd_sc_hd__dlxtn, clocked by the launching flop's clock) is placed wherever a chain passes from one tree to another. A chain never ends on the first stage of a synchronizer, which is a flop whose D comes from a flop of another tree or from a tie cell. The RTL declares the scan ports and ties scan_out low, and the stitch removes that tie and drives each scan_out from the last flop of its chain. scan_en reaches every SCE pin, of the flops and of the clock gates, through a buffer tree with at most 64 loads on a net.
+
+Checks
+^^^^^^
+
+``scripts/check_floorplan.py`` holds a placed DEF and ``flow/config.mk`` to the rules of this section and to the port edges of the interface specification. It counts the core as the extent of the rows. Beyond the figures above it allows a starting utilization of 45% within 1.5 points, an outline within 5% of 3:1 and a placed utilization of at most 60%, and it requires MAX_ROUTING_LAYER = met4, no signal pin above met4 and no cell inside a macro halo. ``make check-floorplan`` runs it.
 
 Power
 -----

@@ -1,0 +1,121 @@
+ROUTE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR ?= $(abspath $(ROUTE_FLOW_DIR)/..)
+PLACED_DB ?= $(RESULTS_BASE)/3_place.odb
+ROUTE_DIR ?= $(LAYOUT_DIR)/route
+FINAL_DIR ?= $(PROJECT_DIR)/build/flow/final
+FINAL_DEF ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN_NAME).v
+FINAL_GDS ?= $(FINAL_DIR)/$(DESIGN_NAME).gds
+ROUTE_REPORTS = $(ROUTE_DIR)/reports
+ROUTE_STAMPS = $(ROUTE_DIR)/stamps
+ROUTE_CORES ?= 8
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# constraints of both modes, and what they source
+FUNC_SDC ?= $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_func.sdc
+SHIFT_SDC ?= $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_shift.sdc
+ROUTE_SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_common.sdc /opt/signoff/sdc.tcl
+ROUTE_DONT_USE ?= sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+# clock tree
+CLOCK_TRUNK_CELL ?= sky130_fd_sc_hd__clkbuf_16
+CLOCK_TAP_PITCH ?= 1500
+CTS_MAX_SKEW ?= 0.25
+CLOCK_BALANCE_SCENE ?= func_ss
+CLOCK_BALANCE_TOLERANCE ?= 0.08
+SETUP_SLACK_MARGIN ?= 0.05
+HOLD_SLACK_MARGIN ?= 0.10
+
+# routing
+ROUTE_LAYER_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.15 met4 0.10
+ANTENNA_DIODE ?= sky130_fd_sc_hd__diode_2
+ANTENNA_RATIO_MARGIN ?= 30
+ROUTE_SEED ?= 0
+FILL_CELLS ?= sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+
+# GDS
+KIT_DIR = $(PDK_ROOT)/sky130A/libs.ref
+CELL_GDS ?= $(KIT_DIR)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+MACRO_GDS ?= $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/sky130_sram_macros/gds/$(m).gds)
+
+ROUTE_ENV = FLOW_DIR=$(ROUTE_FLOW_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
+  SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
+  FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) DONT_USE_CELLS="$(ROUTE_DONT_USE)" \
+  MACRO_PLACE_HALO="$(MACRO_PLACE_HALO)" REPORT_DIR=$(ROUTE_REPORTS) \
+  CLOCK_TRUNK_CELL=$(CLOCK_TRUNK_CELL) CLOCK_TAP_PITCH=$(CLOCK_TAP_PITCH) CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
+  CLOCK_BALANCE_SCENE=$(CLOCK_BALANCE_SCENE) CLOCK_BALANCE_TOLERANCE=$(CLOCK_BALANCE_TOLERANCE) \
+  SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
+  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+  MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" \
+  ANTENNA_DIODE=$(ANTENNA_DIODE) ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN) ROUTE_SEED=$(ROUTE_SEED) \
+  FILL_CELLS="$(FILL_CELLS)" ROUTE_HOOKS="$(ROUTE_HOOKS)"
+
+define route_need_router
+	@test -x "$(OPENROAD_EXE)" || { echo "route: OPENROAD_EXE does not name the router" >&2; exit 1; }
+endef
+
+# each stage reruns only when the content of its inputs or its settings change
+define route_stamp
+$(ROUTE_STAMPS)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "route: $(1) inputs changed"; fi
+endef
+
+ROUTE_COMMON = $(ROUTE_FLOW_DIR)/load_layout.tcl $(ROUTE_FLOW_DIR)/tie_padding.tcl $(ROUTE_SDC_FILES) \
+  $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(ROUTE_HOOKS)
+CTS_INPUTS = $(PLACED_DB) $(ROUTE_COMMON) $(ROUTE_FLOW_DIR)/cts.tcl $(ROUTE_FLOW_DIR)/clock_trunk.tcl \
+  $(ROUTE_FLOW_DIR)/clock_balance.tcl
+ROUTE_INPUTS = $(ROUTE_DIR)/4_cts.odb $(ROUTE_COMMON) $(ROUTE_FLOW_DIR)/route.tcl
+FINAL_INPUTS = $(ROUTE_DIR)/5_route.odb $(ROUTE_FLOW_DIR)/write_def.tcl
+GDS_INPUTS = $(FINAL_DEF) $(ROUTE_FLOW_DIR)/stream_gds.py $(PLATFORM_LEFS) $(ADDITIONAL_LEFS) $(CELL_GDS) $(MACRO_GDS)
+
+ROUTE_TOOL_SETTINGS = $(ROUTE_CORES) $(OPENROAD_EXE)
+$(eval $(call route_stamp,cts,$(CTS_INPUTS),$(ROUTE_TOOL_SETTINGS) $(CLOCK_TRUNK_CELL) $(CLOCK_TAP_PITCH) $(CTS_MAX_SKEW) $(CLOCK_BALANCE_SCENE) $(CLOCK_BALANCE_TOLERANCE) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ROUTE_DONT_USE)))
+$(eval $(call route_stamp,route,$(ROUTE_INPUTS),$(ROUTE_TOOL_SETTINGS) $(ROUTE_LAYER_ADJUSTMENTS) $(ANTENNA_DIODE) $(ANTENNA_RATIO_MARGIN) $(ROUTE_SEED) $(FILL_CELLS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call route_stamp,final,$(FINAL_INPUTS),$(OPENROAD_EXE)))
+$(eval $(call route_stamp,gds,$(GDS_INPUTS),$(KLAYOUT_PYTHON)))
+
+# a stage writes its database under a temporary name, so that a failed run leaves none
+$(ROUTE_DIR)/4_cts.odb: $(ROUTE_STAMPS)/cts.sha
+	$(route_need_router)
+	@mkdir -p $(ROUTE_REPORTS)
+	$(ROUTE_ENV) LAYOUT_DB_IN=$(abspath $(PLACED_DB)) LAYOUT_DB_OUT=$@.partial \
+	  $(OPENROAD_EXE) -no_init -threads $(ROUTE_CORES) -exit $(ROUTE_FLOW_DIR)/cts.tcl \
+	  > $(ROUTE_DIR)/4_cts.log 2>&1 || { tail -30 $(ROUTE_DIR)/4_cts.log; exit 1; }
+	mv $@.partial $@
+	grep -E 'FLW-095[13]|^worst slack|^tns' $(ROUTE_DIR)/4_cts.log
+
+$(ROUTE_DIR)/5_route.odb: $(ROUTE_STAMPS)/route.sha
+	$(route_need_router)
+	@mkdir -p $(ROUTE_REPORTS)
+	$(ROUTE_ENV) LAYOUT_DB_IN=$(ROUTE_DIR)/4_cts.odb LAYOUT_DB_OUT=$@.partial \
+	  $(OPENROAD_EXE) -no_init -threads $(ROUTE_CORES) -exit $(ROUTE_FLOW_DIR)/route.tcl \
+	  > $(ROUTE_DIR)/5_route.log 2>&1 || { tail -30 $(ROUTE_DIR)/5_route.log; exit 1; }
+	mv $@.partial $@
+	grep -E 'FLW-096|^worst slack|^tns|GRT-0012|overflow' $(ROUTE_DIR)/5_route.log
+
+# the open tools cannot read the router's database, so the layout leaves as DEF
+$(FINAL_DEF): $(ROUTE_STAMPS)/final.sha
+	$(route_need_router)
+	@mkdir -p $(@D)
+	LAYOUT_DB=$(ROUTE_DIR)/5_route.odb LAYOUT_DEF=$@.partial LAYOUT_NETLIST=$(FINAL_NETLIST).partial \
+	  $(OPENROAD_EXE) -no_init -exit $(ROUTE_FLOW_DIR)/write_def.tcl > $(ROUTE_DIR)/6_final.log 2>&1 \
+	  || { tail -20 $(ROUTE_DIR)/6_final.log; exit 1; }
+	mv $(FINAL_NETLIST).partial $(FINAL_NETLIST)
+	mv $@.partial $@
+
+$(FINAL_NETLIST): $(FINAL_DEF)
+
+$(FINAL_GDS): $(ROUTE_STAMPS)/gds.sha
+	@mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) $(ROUTE_FLOW_DIR)/stream_gds.py --def $(FINAL_DEF) --top $(DESIGN_NAME) \
+	  --lyt $(FLOW_HOME)/platforms/$(PLATFORM)/$(PLATFORM).lyt --lef $(PLATFORM_LEFS) $(ADDITIONAL_LEFS) \
+	  --gds $(CELL_GDS) $(MACRO_GDS) --out $@.partial > $(ROUTE_DIR)/6_gds.log 2>&1 \
+	  || { tail -20 $(ROUTE_DIR)/6_gds.log; exit 1; }
+	mv $@.partial $@
+
+.PHONY: cts route final
+cts: $(ROUTE_DIR)/4_cts.odb
+route: $(ROUTE_DIR)/5_route.odb
+final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)

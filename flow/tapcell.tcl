@@ -1,0 +1,9 @@
+# rows are cut at the macro halo, and a piece too short for a tap is dropped
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+tapcell \
+  -distance 14 \
+  -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
+  -halo_width_x $halo_x \
+  -halo_width_y $halo_y \
+  -row_min_width 14
+
