@@ -61,6 +61,9 @@ set_output_delay {*}$core -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 # scan_out carries the last bit of each chain, which nothing reads in functional mode
 set_false_path -to [get_ports {scan_out[*]}]
+# scan_in reaches only the SCD pins of the first flops, which scan_en = 0 deselects, yet the cells check
+# SCD setup whatever scan_en is; hold stays checked so the pins stay safe to drive
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # feedback FIFO crossing
 # each Gray pointer bit and the overflow toggle enter a two-stage bit_sync, so the paths are bounded
