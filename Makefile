@@ -63,12 +63,13 @@ early: $(EARLY_FROM)
 	signoff run $(CONFIG) --early $(EARLY_FROM) --out build/signoff_early
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_bench
 
 # what CI runs on every landing
 test:
 	$(MAKE) bench
 	$(MAKE) check-floorplan
+	$(MAKE) check-place
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
 	$(MAKE) early EARLY_FROM=$(PLACED_DEF)
 

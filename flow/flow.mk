@@ -21,7 +21,7 @@ define need_router
 	@test -x "$(OPENROAD_EXE)" || { echo "flow: OPENROAD_EXE does not name the router" >&2; exit 1; }
 endef
 
-.PHONY: floorplan place place-report check-floorplan
+.PHONY: floorplan place place-report check-floorplan check-place
 
 # run-time SRAM views
 $(SRAM_LIB_DIR)/%.lib: $(SRAM_DIR)/lib/%.lib $(PROJECT_DIR)/scripts/sram_liberty.py
@@ -55,7 +55,8 @@ FLOORPLAN_MADE = $(FLOORPLAN_DIR)/floorplan.mk $(FLOORPLAN_DIR)/macros.tcl
 PLACE_INPUTS = $(RESULTS_BASE)/2_floorplan.odb $(RESULTS_BASE)/2_floorplan.sdc $(FLOW_DIR)/config.mk \
   $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/tie_padding.tcl $(FLOW_DIR)/detail_place_pre.tcl $(FLOW_DIR)/place_repair.tcl
 PLACE_MADE = $(FLOORPLAN_DIR)/pins.tcl
-STAMP_SETTINGS = $(LAYOUT_CORES) $(OPENROAD_EXE) $(MAKEOVERRIDES)
+# settings of other steps given on the command line (equivalence, early sign-off) leave the layout alone
+STAMP_SETTINGS = $(LAYOUT_CORES) $(OPENROAD_EXE) $(filter-out EQ_% EARLY_%,$(MAKEOVERRIDES))
 
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOORPLAN_MADE),$(STAMP_SETTINGS)))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS),$(PLACE_MADE),$(STAMP_SETTINGS)))
@@ -101,6 +102,11 @@ place-report: $(RESULTS_BASE)/3_place.odb $(PLACED_DEF)
 	  LAYOUT_IMAGE=$(LAYOUT_REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(FLOW_DIR)/layout_image.tcl > $(LAYOUT_REPORTS)/place_image.log 2>&1
 	test -s $(LAYOUT_REPORTS)/3_place.png
+
+# legality and supply connections of the placed design
+check-place: $(RESULTS_BASE)/3_place.odb
+	$(need_router)
+	LAYOUT_DB=$< $(OPENROAD_EXE) -no_init -exit $(FLOW_DIR)/check_place.tcl
 
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py $(PLACED_DEF) \

@@ -310,3 +310,6 @@ puts $file [join $report \n]
 puts $file "scan_en drives $sce SCE pins; first synchronizer stages: [dict size $first_stage]"
 close $file
 utl::info FLW 925 "scan: $total flops in $chain_count chains, $lockups lockup latches, $sce SCE pins on scan_en"
+
+# the lockup latches are new instances, so their supply pins join the grid's nets here
+global_connect
