@@ -322,4 +322,27 @@ Hold buffers and delay cells must stay under 8% of the standard-cell area.
 Cell count
 ----------
 
-This section is completed with the first synthesis.
+The first synthesis of the complete RTL at ss_100C_1v60 (netlist 03f02c4ccb5c) gives 50,483 cells and 7,399 registers, 0.475 mm2 of standard cells, with 0.26 ns of setup slack by the synthesis estimate. A second synthesis that keeps the unit borders for counting gives the figures below (50,093 cells in all).
+
+=====================  ======  =====================================
+unit                   cells   main contents
+=====================  ======  =====================================
+multiplier_array       11,924  twelve shared 16x16 multipliers
+farrow_resampler        9,845  Horner multiplies, window, reads
+fft_engine              9,081  butterfly, squarers, twiddles, routing
+lag_correlator          4,985  three 48-bit complex accumulators
+aclr_unit               4,851  four window multipliers, band sums
+ls_fit                  2,081  fit and NMSE sums
+top-level logic         1,697  bank routing by phase, divider mux
+cfg_regs                1,460  AXI4-Lite, registers, handshake
+divider                   956  72 by 48 bit restoring divider
+fb_capture                685  port registers, FIFO
+stream_out                679  gain correction, skid buffer
+peak_search               507  peak and neighbours
+SRAM wrappers             432  read-data registers
+ref_capture               372  port registers, holding register
+align_sequencer           332  phases, gates, counters
+spectrum_product          103  operand order
+=====================  ======  =====================================
+
+The count is 36% above the planned 37,000 with one butterfly, because the resampler needs six wide multipliers of its own and the window of the ACLR transform four more, beyond the shared array. A second butterfly would add a second complex multiplier, two more squarers, the four-bank mapping and its routing, roughly 5,000 cells, and move the count further from the plan. ``BUTTERFLIES`` is therefore 1, which meets the cycle limit with 4,140 cycles to spare (26,860 cycles measured by the testbench's workload run, against 31,000). The specification's ceiling of 74,000 cells is met.
