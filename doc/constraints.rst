@@ -1,7 +1,7 @@
 Tangier-OCA timing constraints
 ==============================
 
-The block is timed in two modes. In ``func`` the four functional clocks run and scan is held off. In ``shift`` the clock mux at the root of every domain selects clk_scan and the chains shift. Each mode has its own SDC in ``constraints/``, and both source ``tangier_oca_common.sdc`` for the port drive, the loads, the derates and the data slew limit. Every port budget counts from the mean clock arrival at the registers of that port (``at_mean_arrival`` of the sign-off helper), so the files are read again once the clock tree is built.
+The block is timed in two modes. In ``func`` the four functional clocks run and scan is held off. In ``shift`` the clock mux at the root of every domain selects clk_scan and the chains shift. Each mode has its own SDC in ``constraints/``, and both source ``tangier_oca_common.sdc`` for the port drive, the loads, the derates and the data slew limit. Every port budget counts from the mean clock arrival at the registers of that port (``at_mean_arrival``, from the sign-off command's SDC procedures), so the files are read again once the clock tree is built.
 
 ==========  ============================  ===========================================  ===========================
 mode        file                          clocks                                       case analysis

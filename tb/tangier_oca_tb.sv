@@ -35,6 +35,7 @@ module tangier_oca_tb;
   localparam int R_DELAY = 1;
   localparam int R_PAIR_COUNT = 5;
   localparam int R_ALIGN_CYCLES = 9;
+  localparam int R_EXPONENTS = 10;
   localparam int R_REF_FIRST = 11;
   localparam int R_FB_FIRST = 12;
 
@@ -43,6 +44,7 @@ module tangier_oca_tb;
   localparam int F_M0 = 0;
   localparam int F_ERROR_CODE = 1;
   localparam int F_PAIR_COUNT = 6;
+  localparam int F_EXPONENTS = 10;
   localparam int F_REF_FIRST = 11;
   localparam int F_FB_FIRST = 12;
   localparam int F_HASH_LO = 13;
@@ -64,6 +66,7 @@ module tangier_oca_tb;
   localparam int ALIGN_LIMIT = 31000;
   localparam int PHASE_SPREAD = 1310;
   localparam logic [63:0] FNV_OFFSET = 64'hcbf29ce484222325;
+  localparam logic [63:0] FNV_PRIME = 64'h00000100000001b3;
 
   typedef enum int {RESET_CORE, RESET_TX, RESET_CFG, RESET_ORX} reset_t;
   typedef logic [31:0] result_t [RESULT_COUNT];
@@ -197,6 +200,9 @@ module tangier_oca_tb;
   bit     clocks_started = 0;
   longint orx_edge = 0;
 
+  // feedback held at zero
+  bit     fb_zero_on = 0;
+
   // sample gaps
   bit     ref_gap_on = 0;
   longint ref_gap_first = 0;
@@ -204,6 +210,12 @@ module tangier_oca_tb;
   bit     fb_gap_on = 0;
   longint fb_gap_first = 0;
   longint fb_gap_last = 0;
+
+  // clk_orx held low or given extra edges over a range of its edges
+  bit     orx_stop_on = 0;
+  bit     orx_burst_on = 0;
+  longint orx_window_first = 0;
+  longint orx_window_last = 0;
 
   // bus state
   int     write_requests = 0;
@@ -456,6 +468,11 @@ module tangier_oca_tb;
     return ceil_div(e * CORE_PS - orx_offset_ps, orx_period_ps);
   endfunction
 
+  // first sample whose clk_orx edge lies no more than T_orx + 3 T_core before edge e + 4
+  function automatic longint rule_m0(input longint e);
+    return ceil_div((e + 1) * CORE_PS - orx_offset_ps - orx_period_ps, orx_period_ps);
+  endfunction
+
   function automatic logic [31:0] phase_correction(input int phase);
     case (phase)
       1: return 32'd21845;
@@ -478,6 +495,7 @@ module tangier_oca_tb;
     int    c_count;
     longint e;
     longint m0;
+    bit     found;
     dir = {case_root, "/", case_name, "/"};
 
     read_hex_file({dir, "twiddle.hex"}, 8, 256);
@@ -544,8 +562,11 @@ module tangier_oca_tb;
         fail($sformatf("alignment %0d triggers at edge %0d, before the previous one", a + 1, align_e[a]));
       if (longint'(align_j0[a]) != rule_j0(e))
         fail($sformatf("alignment %0d: J0 %0d differs from the trigger rule (%0d)", a + 1, align_j0[a], rule_j0(e)));
+      found = 0;
       for (int c = 0; c < align_candidates[a]; c++) begin
         m0 = longint'($signed(expect_words[candidate_word(a, c, F_M0)]));
+        if (m0 == rule_m0(e))
+          found = 1;
         if (expect_words[candidate_word(a, c, F_ERROR_CODE)] <= 1) begin
           if (expect_words[candidate_word(a, c, F_REF_FIRST)] !== ref_samples[wrap(align_j0[a])][31:0])
             fail($sformatf("alignment %0d candidate %0d: REF_FIRST is not reference sample %0d", a + 1, c, align_j0[a]));
@@ -557,6 +578,8 @@ module tangier_oca_tb;
             fail($sformatf("alignment %0d: candidates %0d and %0d share FB_FIRST", a + 1, d, c));
         end
       end
+      if (!found)
+        fail($sformatf("alignment %0d: no candidate starts at feedback sample %0d of the capture rule", a + 1, rule_m0(e)));
     end
     checkpoint();
   endtask
@@ -575,8 +598,8 @@ module tangier_oca_tb;
     logic [28:0] s;
     s = fb_samples[wrap(m)];
     fb_valid = s[28] && !(fb_gap_on && m >= fb_gap_first && m <= fb_gap_last);
-    fb_q = s[27:14];
-    fb_i = s[13:0];
+    fb_q = fb_zero_on ? 14'd0 : s[27:14];
+    fb_i = fb_zero_on ? 14'd0 : s[13:0];
   endtask
 
   // one loop for the synchronous clocks puts coincident edges in one time step
@@ -651,17 +674,29 @@ module tangier_oca_tb;
   initial begin : feedback_clock
     longint m;
     longint high_ps;
+    bit     windowed;
     wait (clocks_started);
     high_ps = orx_period_ps / 2;
     m = ceil_div(FIRST_EDGE_PS - t0_ps - orx_offset_ps, orx_period_ps);
     orx_edge = m - 1;
     drive_feedback(m);
     forever begin
+      windowed = m >= orx_window_first && m <= orx_window_last;
       wait_until(orx_time(m));
-      clk_orx = 1;
+      clk_orx = !(orx_stop_on && windowed);
       orx_edge = m;
       wait_until(orx_time(m) + high_ps);
       clk_orx = 0;
+
+      // two more edges in the low half give a clock faster than clk_core
+      if (orx_burst_on && windowed) begin
+        for (int b = 1; b <= 2; b++) begin
+          wait_until(orx_time(m) + high_ps + b * 2500);
+          clk_orx = 1;
+          wait_until(orx_time(m) + high_ps + b * 2500 + 1200);
+          clk_orx = 0;
+        end
+      end
       m++;
       drive_feedback(m);
     end
@@ -670,31 +705,49 @@ module tangier_oca_tb;
   // AXI4-Lite master
 
   // requests queue by ticket for one process per channel, which keeps every call small
-  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                            output logic [1:0] response, output bit answered);
-    int ticket;
+  task automatic post_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                            output int ticket);
     ticket = write_requests;
     write_slot_address[ticket % SLOTS] = address;
     write_slot_data[ticket % SLOTS] = data;
     write_slot_strobe[ticket % SLOTS] = strobe;
     write_requests++;
+  endtask
+
+  task automatic collect_write(input int ticket, output logic [1:0] response, output bit answered);
     while (write_served <= ticket)
       @(write_served);
     response = write_slot_response[ticket % SLOTS];
     answered = write_slot_answered[ticket % SLOTS];
   endtask
 
-  task automatic axil_read(input logic [11:0] address, output logic [31:0] data,
-                           output logic [1:0] response, output bit answered);
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                            output logic [1:0] response, output bit answered);
     int ticket;
+    post_write(address, data, strobe, ticket);
+    collect_write(ticket, response, answered);
+  endtask
+
+  task automatic post_read(input logic [11:0] address, output int ticket);
     ticket = read_requests;
     read_slot_address[ticket % SLOTS] = address;
     read_requests++;
+  endtask
+
+  task automatic collect_read(input int ticket, output logic [31:0] data, output logic [1:0] response,
+                              output bit answered);
     while (read_served <= ticket)
       @(read_served);
     data = read_slot_data[ticket % SLOTS];
     response = read_slot_response[ticket % SLOTS];
     answered = read_slot_answered[ticket % SLOTS];
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data,
+                           output logic [1:0] response, output bit answered);
+    int ticket;
+    post_read(address, ticket);
+    collect_read(ticket, data, response, answered);
   endtask
 
   initial begin : write_channel
@@ -1030,20 +1083,7 @@ module tangier_oca_tb;
 
   // all resets from time 0
   task automatic power_on_reset();
-    longint release_core;
-    longint release_tx;
-    longint release_cfg;
-    longint release_orx;
-    release_core = reset_release(RESET_CORE, 0, RESET_CYCLES);
-    release_tx = reset_release(RESET_TX, 0, RESET_CYCLES);
-    release_cfg = reset_release(RESET_CFG, 0, RESET_CYCLES);
-    release_orx = reset_release(RESET_ORX, 0, RESET_CYCLES);
-    fork
-      reset_pulse(RESET_CORE, 0, release_core);
-      reset_pulse(RESET_TX, 0, release_tx);
-      reset_pulse(RESET_CFG, 0, release_cfg);
-      reset_pulse(RESET_ORX, 0, release_orx);
-    join
+    reset_all_at(0);
   endtask
 
   task automatic bring_up();
@@ -1255,6 +1295,12 @@ module tangier_oca_tb;
     check_stream(label, 0, FNV_OFFSET);
   endtask
 
+  // capture banks of an alignment that the bench started long after every reset
+  task automatic check_first_words(input string label, input longint e, input result_t values);
+    check_word({label, " REF_FIRST"}, values[R_REF_FIRST], ref_samples[wrap(rule_j0(e))][31:0]);
+    check_word({label, " FB_FIRST"}, values[R_FB_FIRST], feedback_word(rule_m0(e)));
+  endtask
+
   task automatic check_cleared(input string label);
     result_t values;
     read_results(values);
@@ -1382,10 +1428,12 @@ module tangier_oca_tb;
     logic [31:0] value;
     bit write_done;
     bit read_done;
-    fork
-      axil_write(address, data, 4'hf, written, write_done);
-      axil_read(address, value, read, read_done);
-    join
+    int write_ticket;
+    int read_ticket;
+    post_write(address, data, 4'hf, write_ticket);
+    post_read(address, read_ticket);
+    collect_write(write_ticket, written, write_done);
+    collect_read(read_ticket, value, read, read_done);
     if (!write_done || written !== OKAY)
       fail($sformatf("write to %h beside a read was not answered OKAY", address));
     if (!read_done || read !== OKAY)
@@ -1405,16 +1453,84 @@ module tangier_oca_tb;
       fail({label, ": irq low with DONE or ERROR and its enable set"});
   endtask
 
+  // COMMAND.START with a trigger d cycles after its acceptance, the alignment ended by rst_tx_n
+  localparam int START_SWEEP = 14;
+
+  task automatic start_and_trigger();
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    logic [1:0] response;
+    bit answered;
+    int ticket;
+    int count;
+    int together;
+    longint base [1:START_SWEEP];
+    longint e [1:START_SWEEP];
+    int phase [1:START_SWEEP];
+    bit refused [1:START_SWEEP];
+    longint end_edge;
+    longint release_ps;
+    string label;
+    together = 0;
+    for (int d = 1; d <= START_SWEEP; d++) begin
+      label = $sformatf("START with a trigger %0d cycles after it", d);
+      count = write_accepts;
+      post_write(ADDR_COMMAND, 32'h1, 4'hf, ticket);
+      wait (write_accepts != count);
+      base[d] = first_core_edge_after(write_accept_ps);
+      e[d] = base[d] + d;
+      trigger_at(e[d], 0);
+      collect_write(ticket, response, answered);
+      if (!answered || response !== OKAY)
+        fail({label, ": COMMAND write not answered OKAY"});
+      wait_until(core_time(e[d] + 40));
+      read_register(ADDR_STATUS, status);
+      read_register(ADDR_IRQ_STATUS, irq_status);
+      if (status[0] !== 1'b1)
+        fail($sformatf("%s: STATUS %h, no alignment running", label, status));
+      phase[d] = int'(status[9:8]);
+      refused[d] = irq_status[2];
+      if (!refused[d])
+        together++;
+
+      start_reset(RESET_TX, now_ps() + 700, release_ps);
+      wait_irq(label, e[d], 400, end_edge);
+      checkpoint();
+      read_check({label, " STATUS after rst_tx_n"}, ADDR_STATUS, status_word(phase[d], 2));
+      clear_irq_status(label);
+      wait_until(release_ps);
+      wait_core_cycles(20);
+      checkpoint();
+    end
+
+    // exactly one offset meets START at the sequencer, the others refuse the later request
+    if (together != 1) begin
+      fail($sformatf("%0d of %0d offsets started an alignment without a refusal, expected 1", together, START_SWEEP));
+      checkpoint();
+    end
+    for (int d = 1; d <= START_SWEEP; d++) begin
+      if (!refused[d])
+        together = d;
+    end
+    $display("trigger and START meet at the sequencer with the trigger %0d cycles after the write", together);
+    for (int d = 1; d <= START_SWEEP; d++) begin
+      if (d <= together && phase[d] != phase_of(e[d]))
+        fail($sformatf("trigger %0d cycles after START: PHASE %0d, the trigger's is %0d", d, phase[d], phase_of(e[d])));
+      if (d > together && phase[d] != phase_of(base[d] + together))
+        fail($sformatf("trigger %0d cycles after START: PHASE %0d, START's is %0d", d, phase[d],
+                       phase_of(base[d] + together)));
+    end
+    checkpoint();
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [31:0] saved;
     logic [11:0] hole;
     result_t values;
-    result_t zero_results;
+    result_t swept_results;
     longint e;
     longint end_edge;
-    foreach (zero_results[r])
-      zero_results[r] = '0;
 
     // read-only and unmapped addresses
     write_register(ADDR_ID, 32'hffff_ffff);
@@ -1477,6 +1593,8 @@ module tangier_oca_tb;
     read_check("IRQ_STATUS after clearing", ADDR_IRQ_STATUS, 32'h0);
     write_register(ADDR_CTRL, CTRL_RUN);
     checkpoint();
+    start_and_trigger();
+    read_results(swept_results);
 
     // first alignment, requests that meet it
     e = align_e[0];
@@ -1508,7 +1626,7 @@ module tangier_oca_tb;
     checkpoint();
     irq_follows_enable("alignment 1");
     case_check(0, e, end_edge, values);
-    check_polls(zero_results, values);
+    check_polls(swept_results, values);
     previous_results = values;
 
     // second alignment, reads while busy
@@ -1775,16 +1893,20 @@ module tangier_oca_tb;
     longint release_ps;
     longint base;
     bit running;
+    bit settled;
     string label;
     string name;
     result_t values;
     name = (which == RESET_TX) ? "rst_tx_n" : "rst_orx_n";
     running = 0;
+    settled = 0;
     for (int i = 0; i < iterations + 2; i++) begin
       if (i >= iterations && !running)
         break;
-      if (!running)
+      if (!running) begin
         start_own_alignment(e);
+        settled = 1;
+      end
       running = 1;
       wait_until(core_time(e + 300));
       if (which == RESET_TX) begin
@@ -1818,6 +1940,7 @@ module tangier_oca_tb;
                    label, first_cycle_edge);
           e = first_cycle_edge;
           running = 1;
+          settled = 0;
           u_stream.open_alignment(READY_HIGH, seed);
         end else begin
           $display("%s: error 2, a trigger at edge %0d, the first after the release, was refused",
@@ -1830,6 +1953,8 @@ module tangier_oca_tb;
         read_results(values);
         $display("%s: error 2, ALIGN_CYCLES %0d", label, values[R_ALIGN_CYCLES]);
         check_aborted(label, e, 2, values);
+        if (settled)
+          check_first_words(label, e, values);
         if (longint'(values[R_ALIGN_CYCLES]) > floor_div(assert_ps - t0_ps, CORE_PS) - e + 3 * RESET_CYCLES / 2)
           fail($sformatf("%s: ALIGN_CYCLES %0d, the reset came %0d cycles after the trigger", label,
                          values[R_ALIGN_CYCLES], floor_div(assert_ps - t0_ps, CORE_PS) - e));
@@ -1870,12 +1995,54 @@ module tangier_oca_tb;
     read_results(values);
     $display("%s: code %0d, ALIGN_CYCLES %0d", label, values[R_STATUS][7:4], values[R_ALIGN_CYCLES]);
     check_aborted(label, e, 3, values);
+    check_first_words(label, e, values);
     if (values[R_ALIGN_CYCLES] < 1500 || values[R_ALIGN_CYCLES] > CAPTURE_LIMIT + 100)
       fail($sformatf("%s: ALIGN_CYCLES %0d does not end at the capture", label, values[R_ALIGN_CYCLES]));
     u_stream.close_alignment();
     clear_irq_status(label);
     ref_gap_on = 0;
     fb_gap_on = 0;
+    checkpoint();
+  endtask
+
+  // clk_orx stopped (code 4) or run faster than clk_core (code 5) over samples first to last of the capture
+  task automatic clock_fault_alignment(input string label, input int code, input int first, input int last);
+    longint e;
+    longint end_edge;
+    result_t values;
+    e = core_now() + 8;
+    orx_window_first = rule_m0(e) + first;
+    orx_window_last = rule_m0(e) + last;
+    orx_stop_on = code == 4;
+    orx_burst_on = code == 5;
+    u_stream.open_alignment(READY_HIGH, seed);
+    trigger_at(e, 0);
+    wait_irq(label, e, CAPTURE_LIMIT + 200, end_edge);
+    checkpoint();
+    read_results(values);
+    $display("%s: code %0d, ALIGN_CYCLES %0d", label, values[R_STATUS][7:4], values[R_ALIGN_CYCLES]);
+    check_aborted(label, e, code, values);
+    if (first > 0) begin
+      check_first_words(label, e, values);
+    end else begin
+      // a fifo already full at the trigger may end the capture before either bank is written
+      if (values[R_REF_FIRST] !== 32'h0 && values[R_REF_FIRST] !== ref_samples[wrap(rule_j0(e))][31:0])
+        fail($sformatf("%s: REF_FIRST %h is neither 0 nor reference sample %0d", label, values[R_REF_FIRST], rule_j0(e)));
+      if (values[R_FB_FIRST] !== 32'h0 && values[R_FB_FIRST] !== feedback_word(rule_m0(e)))
+        fail($sformatf("%s: FB_FIRST %h is neither 0 nor feedback sample %0d", label, values[R_FB_FIRST], rule_m0(e)));
+      if (values[R_ALIGN_CYCLES] < 4 && values[R_REF_FIRST] !== 32'h0)
+        fail($sformatf("%s: REF_FIRST %h after an end at cycle %0d, before its write", label,
+                       values[R_REF_FIRST], values[R_ALIGN_CYCLES]));
+    end
+    if (code == 4 && values[R_ALIGN_CYCLES] != CAPTURE_LIMIT)
+      fail($sformatf("%s: ALIGN_CYCLES %0d, the capture limit is %0d", label, values[R_ALIGN_CYCLES], CAPTURE_LIMIT));
+    if (code == 5 && values[R_ALIGN_CYCLES] > 1500)
+      fail($sformatf("%s: ALIGN_CYCLES %0d, later than the burst", label, values[R_ALIGN_CYCLES]));
+    u_stream.close_alignment();
+    clear_irq_status(label);
+    wait_until(orx_time(orx_window_last + 4));
+    orx_stop_on = 0;
+    orx_burst_on = 0;
     checkpoint();
   endtask
 
@@ -1923,25 +2090,95 @@ module tangier_oca_tb;
     fb_gap_last = fb_gap_first;
     fb_gap_on = 1;
     gap_alignment($sformatf("fb_valid low at the first sample %0d", fb_gap_first), e);
+
+    clock_fault_alignment("clk_orx stopped in the capture", 4, 200, 1600);
+    clock_fault_alignment("clk_orx faster than clk_core in the capture", 5, 200, 240);
+    clock_fault_alignment("clk_orx faster than clk_core at the trigger", 5, -30, 20);
+    case_alignment(1, 0, values);
   endtask
 
   // all four resets
 
+  // the pulses run in the caller, earliest release first, because Verilator with coverage splits
+  // a long process and loses the join of a fork that straddles the split
   task automatic reset_all_at(input longint assert_ps);
-    longint release_core;
-    longint release_tx;
-    longint release_cfg;
-    longint release_orx;
-    release_core = reset_release(RESET_CORE, assert_ps, RESET_CYCLES);
-    release_tx = reset_release(RESET_TX, assert_ps, RESET_CYCLES);
-    release_cfg = reset_release(RESET_CFG, assert_ps, RESET_CYCLES);
-    release_orx = reset_release(RESET_ORX, assert_ps, RESET_CYCLES);
-    fork
-      reset_pulse(RESET_CORE, assert_ps, release_core);
-      reset_pulse(RESET_TX, assert_ps, release_tx);
-      reset_pulse(RESET_CFG, assert_ps, release_cfg);
-      reset_pulse(RESET_ORX, assert_ps, release_orx);
-    join
+    longint release_ps [4];
+    bit     held [4];
+    int     next;
+    for (int r = 0; r < 4; r++) begin
+      release_ps[r] = reset_release(reset_t'(r), assert_ps, RESET_CYCLES);
+      held[r] = 1;
+    end
+    wait_until(assert_ps);
+    for (int r = 0; r < 4; r++)
+      set_reset(reset_t'(r), 0);
+    for (int count = 0; count < 4; count++) begin
+      next = -1;
+      for (int r = 0; r < 4; r++)
+        if (held[r] && (next < 0 || release_ps[r] < release_ps[next]))
+          next = r;
+      wait_until(release_ps[next]);
+      set_reset(reset_t'(next), 1);
+      held[next] = 0;
+    end
+  endtask
+
+  // with the feedback at zero the peak is bin 0, both parabolas give 0, the gain is 0, E equals P
+  // and every ACLR band sum is 0, so only the fft_ref exponent comes from the case
+  task automatic zero_feedback_alignment(input int a);
+    longint e;
+    longint end_edge;
+    int phase;
+    logic [63:0] hash;
+    logic [63:0] beat;
+    logic [31:0] exponents;
+    result_t values;
+    string label;
+    e = align_e[a];
+    label = $sformatf("zero feedback at edge %0d", e);
+    if (core_now() + 8 > e) begin
+      fail($sformatf("%s: the run is past the trigger", label));
+      checkpoint();
+    end
+    phase = phase_of(e);
+    hash = FNV_OFFSET;
+    for (int n = 1; n <= 1021; n++) begin
+      beat = {32'h0, ref_samples[wrap(align_j0[a] + n)][31:0]};
+      hash = (hash ^ beat) * FNV_PRIME;
+    end
+    exponents = {16'h0, 12'h111, expect_words[candidate_word(a, 0, F_EXPONENTS)][3:0]};
+    for (int c = 1; c < align_candidates[a]; c++)
+      if (expect_words[candidate_word(a, c, F_EXPONENTS)][3:0] !== exponents[3:0])
+        fail($sformatf("%s: the candidates differ in the fft_ref exponent", label));
+
+    fb_zero_on = 1;
+    u_stream.open_alignment(READY_HIGH, seed);
+    trigger_at(e, 0);
+    wait_irq(label, e, 40000, end_edge);
+    checkpoint();
+    read_results(values);
+    u_stream.close_alignment();
+    fb_zero_on = 0;
+
+    check_word({label, " STATUS"}, values[R_STATUS], status_word(phase, 0));
+    check_word({label, " DELAY"}, values[R_DELAY], -phase_correction(phase));
+    check_word({label, " DELAY_COARSE"}, values[2], 32'h0);
+    check_word({label, " PEAK_INDEX"}, values[3], 32'h0);
+    check_word({label, " GAIN"}, values[4], 32'h0);
+    check_word({label, " PAIR_COUNT"}, values[R_PAIR_COUNT], 32'd1021);
+    check_word({label, " NMSE"}, values[6], 32'h0100_0000);
+    check_word({label, " ACLR_LOWER"}, values[7], 32'hffff_ffff);
+    check_word({label, " ACLR_UPPER"}, values[8], 32'hffff_ffff);
+    check_word({label, " EXPONENTS"}, values[R_EXPONENTS], exponents);
+    check_word({label, " REF_FIRST"}, values[R_REF_FIRST], ref_samples[wrap(align_j0[a])][31:0]);
+    check_word({label, " FB_FIRST"}, values[R_FB_FIRST], 32'h0);
+    check_stream(label, 1021, hash);
+    if (values[R_ALIGN_CYCLES] == 0 || longint'(values[R_ALIGN_CYCLES]) > end_edge - e)
+      fail($sformatf("%s: ALIGN_CYCLES %0d, irq seen %0d cycles after the trigger", label,
+                     values[R_ALIGN_CYCLES], end_edge - e));
+    $display("%s: ALIGN_CYCLES %0d, EXPONENTS %h", label, values[R_ALIGN_CYCLES], values[R_EXPONENTS]);
+    clear_irq_status(label);
+    checkpoint();
   endtask
 
   task automatic test_reset_all();
@@ -1959,6 +2196,7 @@ module tangier_oca_tb;
     check_twiddle_table();
     checkpoint();
     case_alignment(0, 0, values);
+    zero_feedback_alignment(1);
   endtask
 
   // run plan
@@ -1973,7 +2211,7 @@ module tangier_oca_tb;
   // clk_core cycles between the start of the run and the first trigger of the case
   function automatic longint preroll_of(input string test);
     case (test)
-      "registers": return 9000;
+      "registers": return 16000;
       "reset_core": return 60000;
       "reset_cfg": return 14000;
       "reset_capture": return 26000;
