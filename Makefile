@@ -63,7 +63,7 @@ early: $(EARLY_FROM)
 	signoff run $(CONFIG) --early $(EARLY_FROM) --out build/signoff_early
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 # what CI runs on every landing
 test:
