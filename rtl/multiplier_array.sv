@@ -14,7 +14,12 @@ module multiplier_array (
 
     logic refine;
 
-    assign refine = phase == PHASE_REFINE;
+    // the select is registered, because the phase decode drove 400 operand muxes in front of the first
+    // multiplier stage; the lanes are first used several cycles after a phase starts, so one cycle of lag
+    // in the select never meets a product that is used
+    always_ff @(posedge clk) begin
+        refine <= phase == PHASE_REFINE;
+    end
 
     for (genvar lane = 0; lane < 12; lane++) begin : g_lane
 
