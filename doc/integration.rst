@@ -11,8 +11,8 @@ Every signal pin lies on the die edge named in the interface specification's por
 =====  ================================  ===============================  =====
 edge   ports                             span (um, from the lower left)   layer
 =====  ================================  ===============================  =====
-north  ref_valid, ref_i, ref_q, clk_tx   x 1,501.90 to 2,928.36           met2
-south  fb_valid, fb_i, fb_q, clk_orx     x 1,501.90 to 2,928.36           met2
+north  ref_valid, ref_i, ref_q, clk_tx   x 1,561.70 to 3,028.18           met2
+south  fb_valid, fb_i, fb_q, clk_orx     x 1,561.70 to 3,028.18           met2
 east   m_axis_*                          y 32.64 to 1,525.92              met3
 west   all others                        y 459.18 to 1,099.38             met3
 =====  ================================  ===============================  =====

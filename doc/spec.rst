@@ -214,7 +214,7 @@ The section "Floorplan derivation" gives the sizes and margins that the floorpla
 Floorplan derivation
 ~~~~~~~~~~~~~~~~~~~~
 
-The arrangement follows the data flow. Reference samples enter at the north edge and feedback samples at the south edge, and both are written into the capture banks in the west. The transform engine moves data from the capture banks into the four spectrum banks east of them and works in the strips above, between and below those banks. The resampler, correlator, fit and ACLR units read both groups of banks from the datapath area east of the spectrum block, and the stream leaves at the east edge. The register interface, the sequencer and the capture logic sit in the west band between the capture banks, next to the west pins and the clock entries.
+The arrangement follows the data flow. Reference samples enter at the north edge and feedback samples at the south edge, and both are written into the capture banks in the west. The transform engine moves data from the capture banks into the four spectrum banks east of them and works in the strips above, between and below those banks. The resampler, correlator, fit and ACLR units read both groups of banks from the datapath area east of the spectrum block, and the stream leaves at the east edge. The register interface, the sequencer and the capture logic sit in the west band between the capture banks, next to the west pins and the clock entries. The twiddle bank also stands in the west band, near cfg_regs, which writes it, and away from the mouth of the middle strip, through which the west band's traffic to the strips and the datapath passes.
 
 ``flow/floorplan.py`` derives every size below from the synthesized netlist and the macros' LEF, and writes the macro placement, the blockages, the pin constraints and the die and core areas into ``build/f2/floorplan/``. The figures are those of the netlist of 50,483 cells and 7,399 registers.
 
@@ -248,25 +248,26 @@ u_ref_bank0     north-west, flush     15.18     1109.38   MY           west band
 u_ref_bank1     north, flush          758.54    1109.38   R0           west band and the channel to u_ref_bank0
 u_fb_bank0      south-west, flush     15.18     32.64     R180         west band and the channel to u_fb_bank1
 u_fb_bank1      south, flush          758.54    32.64     MX           west band and the channel to u_fb_bank0
-u_twiddle_bank  east end, west band   961.86    583.10    R0           west band, the gaps above and below, and
-                                                                       the channel to the spectrum block
-u_spec_bank0    spectrum, south-west  1501.90   253.56    R0           south and middle strips, channels
-u_spec_bank1    spectrum, north-west  1501.90   888.36    R0           middle and north strips, channels
-u_spec_bank2    spectrum, south-east  2245.26   253.56    R0           south and middle strips, channel, datapath
-u_spec_bank3    spectrum, north-east  2245.26   888.36    R0           middle and north strips, channel, datapath
+u_twiddle_bank  west band, centre     860.20    583.10    R0           west band on every side
+u_spec_bank0    spectrum, south-west  1561.70   232.86    R0           south and middle strips, channels
+u_spec_bank1    spectrum, north-west  1561.70   909.06    R0           middle and north strips, channels
+u_spec_bank2    spectrum, south-east  2345.08   232.86    R0           south and middle strips, channel, datapath
+u_spec_bank3    spectrum, north-east  2345.08   909.06    MY           middle and north strips, channel, datapath
 ==============  ====================  ========  ========  ===========  ==========================================
 
-Positions are the lower-left corners of the placed macros. The strips of the spectrum block are 220.92 um (south), 218.26 um (middle) and 221.02 um (north), and its east edge is 1,465 um from the core's east edge.
+Positions are the lower-left corners of the placed macros. The twiddle bank is centred under the second capture column, 101.66 um from either side of it, so that it stands clear of the channel between the capture columns and leaves 221.72 um of logic between itself and the spectrum block. It is centred on the west band's height on the tile rule, with 133.92 um below it and 128.78 um above it. When it stood at the east end of the west band, the global route overflowed at the cut from its lower-left corner to the lower-right corner of u_spec_bank1, because the whole west band reached the middle strip only through the 60 um channel in front of it.
+
+The spectrum rows are moved 20 um from an even split towards the core edges before the tile rule is applied, so the strips are 200.22 um (south), 259.66 um (middle) and 200.32 um (north). The middle strip carries the west band's traffic to the datapath as well as the transform engine. u_spec_bank3 is mirrored (MY) so that its clk1 pin stands at its west end, 2,920 um from the clk_core pin, instead of 3,545 um at its east end. The spectrum block's east edge is 1,365 um from the core's east edge.
 
 Channels and halo
 ^^^^^^^^^^^^^^^^^
 
-Neighbouring macros are 60.26 um apart (131 sites). Rows are cut 10 um around every macro, which keeps cells off the macro pins and leaves 40 um of rows in a channel, well above the 14 um under which a row piece gets no tap. A soft placement blockage covers every channel where two macros face each other across less than 100 um, because the placer otherwise fills the channels and global routing overflows at their mouths. Repair buffers may still be placed there.
+The two capture columns are 60.26 um apart (131 sites). The channel between the capture banks and the spectrum block is 120.06 um (261 sites), and the channel between the two spectrum columns is 100.28 um (218 sites). Both carry the vertical traffic between the outer strips, the middle strip and the west band, which overflowed when they were 60 um wide. Rows are cut 10 um around every macro, which keeps cells off the macro pins and leaves 40 um of rows in a channel, well above the 14 um under which a row piece gets no tap. A soft placement blockage covers every channel where two macros face each other across less than 100 um, because the placer otherwise fills the channels and global routing overflows at their mouths. Only the channels between the capture columns are that narrow now. Repair buffers may still be placed there.
 
 East end
 ^^^^^^^^
 
-Every clk_core sink must lie within 3.5 mm of the clk_core pin, counted as x plus y. The pin is fixed on the west edge at y = 779.28 um, the middle of the west band. A placement blockage covers the core beyond that distance in steps of 40.8 um (15 rows), from x = 2,753 um at the north and south edges to x = 3,479 um level with the pin. A step that would reach into a macro starts 10 um east of it. The blockage is hard up to global placement, so that the timing-driven placer can pull no register into it, and soft from detailed placement on, because the taps under a hard blockage fail the placement check. Repair and clock buffers may therefore stand there later. Port buffers are left out of the flow, because the repair keeps them at their first size and the stream's output buffers would stand at the blockage, 900 um from their pins.
+Every clk_core sink must lie within 3.5 mm of the clk_core pin, counted as x plus y, and that includes the clock pins of the macros. The farthest of those is clk0 of u_spec_bank3, 3,198 um away. The pin is fixed on the west edge at y = 779.28 um, the middle of the west band. A placement blockage covers the core from 80 um inside that distance, in steps of 40.8 um (15 rows), from x = 2,673 um at the north and south edges to x = 3,391 um level with the pin. A step may start over a macro, because the spectrum block's east edge lies beyond the radius near the north and south edges, and a trial whose steps began east of the macro placed 13 registers beyond the radius. The 80 um margin covers legalization, which runs after the blockage has turned soft and once moved a register 65 um into it. The blockage is hard up to global placement, so that the timing-driven placer can pull no register into it, and soft from detailed placement on, because the taps under a hard blockage fail the placement check. Repair and clock buffers may therefore stand there later. Port buffers are left out of the flow, because the repair keeps them at their first size and the stream's output buffers would stand at the blockage, 900 um from their pins.
 
 Pins
 ^^^^
@@ -274,8 +275,8 @@ Pins
 =====  ================================  ===============================  =====
 edge   ports                             span (um)                        layer
 =====  ================================  ===============================  =====
-north  ref_valid, ref_i, ref_q, clk_tx   x 1,501.90 to 2,928.36           met2
-south  fb_valid, fb_i, fb_q, clk_orx     x 1,501.90 to 2,928.36           met2
+north  ref_valid, ref_i, ref_q, clk_tx   x 1,561.70 to 3,028.18           met2
+south  fb_valid, fb_i, fb_q, clk_orx     x 1,561.70 to 3,028.18           met2
 east   m_axis_*                          y 32.64 to 1,525.92              met3
 west   all others                        y 459.18 to 1,099.38             met3
 =====  ================================  ===============================  =====
@@ -295,7 +296,7 @@ Every flop is replaced by its scan twin of the same drive after the floorplan. A
 Checks
 ^^^^^^
 
-``scripts/check_floorplan.py`` holds a placed DEF and ``flow/config.mk`` to the rules of this section and to the port edges of the interface specification. It counts the core as the extent of the rows. Beyond the figures above it allows a starting utilization of 45% within 1.5 points, an outline within 5% of 3:1 and a placed utilization of at most 60%, and it requires MAX_ROUTING_LAYER = met4, no signal pin above met4 and no cell inside a macro halo. ``make check-floorplan`` runs it.
+``scripts/check_floorplan.py`` holds a placed DEF and ``flow/config.mk`` to the rules of this section and to the port edges of the interface specification. It counts the core as the extent of the rows. Beyond the figures above it allows a starting utilization of 45% within 1.5 points, an outline within 5% of 3:1 and a placed utilization of at most 60%, and it requires MAX_ROUTING_LAYER = met4, no signal pin above met4 and no cell inside a macro halo. The twiddle bank must be centred under the second capture column within 1 um and stand at least 200 um from the spectrum block, the channels west of and inside the spectrum block must be at least 120 and 100 um wide, and the middle strip must be at least 40 um taller than the outer strips. ``make check-floorplan`` runs it.
 
 Power
 -----

@@ -16,6 +16,9 @@ UTILIZATION = 0.45
 ASPECT = 3.0
 MIN_MARGIN = 15.0
 CHANNEL = 60.0
+SPECTRUM_WEST_CHANNEL = 120.0
+SPECTRUM_MIDDLE_CHANNEL = 100.0
+ROW_SPREAD = 20.0
 HALO = 10.0
 SOFT_CHANNEL_MAX = 100.0
 
@@ -25,6 +28,7 @@ SRAM_TOP_OFFSET = 0.8
 SRAM_TOP_TOLERANCE = 0.25
 
 CLOCK_RADIUS = 3500.0
+CLOCK_MARGIN = 80.0
 STAIR_HEIGHT = 40.8
 
 PIN_LAYER_H = "met3"
@@ -35,7 +39,7 @@ BANKS = {
     "u_ref_bank1": "north",
     "u_fb_bank0": "south",
     "u_fb_bank1": "south",
-    "u_twiddle_bank": "west band",
+    "u_twiddle_bank": "west band, second column",
     "u_spec_bank0": "spectrum",
     "u_spec_bank1": "spectrum",
     "u_spec_bank2": "spectrum",
@@ -185,20 +189,25 @@ def build(args):
     channel = snap(CHANNEL, SITE_WIDTH, "up")
     column1 = snap(x0 + bank_w + channel, SITE_WIDTH)
     capture_right = column1 + bank_w
-    spec0 = snap(capture_right + channel, SITE_WIDTH)
-    spec1 = snap(spec0 + bank_w + channel, SITE_WIDTH)
+    # wide channels west of and inside the spectrum block, because the vertical traffic between
+    # the outer strips, the middle strip and the west band overflowed 60 um channels
+    spec0 = snap(capture_right + SPECTRUM_WEST_CHANNEL, SITE_WIDTH, "up")
+    spec1 = snap(spec0 + bank_w + SPECTRUM_MIDDLE_CHANNEL, SITE_WIDTH, "up")
     spectrum_right = spec1 + bank_w
 
+    # the middle strip carries the west band's traffic to the datapath, so the rows move apart
     strip = (height - 2 * bank_h) / 3
-    spec_low = place_on_grid(y0 + strip, bank_h)
-    spec_high = place_on_grid(y1 - strip - bank_h, bank_h)
+    spec_low = place_on_grid(y0 + strip - ROW_SPREAD, bank_h)
+    spec_high = place_on_grid(y1 - strip - bank_h + ROW_SPREAD, bank_h)
     middle = spec_high - (spec_low + bank_h)
 
     tw = size["u_twiddle_bank"]
     band_low = y0 + bank_h
     band_high = y1 - bank_h
+    # twiddle bank under the middle of the second capture column, clear of the channel
+    # between the capture columns and of the middle strip's mouth
     tw_y = place_on_grid((band_low + band_high - tw["height"]) / 2, tw["height"])
-    tw_x = snap(capture_right - tw["width"], SITE_WIDTH)
+    tw_x = snap(column1 + (bank_w - tw["width"]) / 2, SITE_WIDTH)
 
     placement = {
         "u_ref_bank0": (x0, y1 - bank_h, "MY"),
@@ -209,7 +218,8 @@ def build(args):
         "u_spec_bank0": (spec0, spec_low, "R0"),
         "u_spec_bank1": (spec0, spec_high, "R0"),
         "u_spec_bank2": (spec1, spec_low, "R0"),
-        "u_spec_bank3": (spec1, spec_high, "R0"),
+        # mirrored, so that clk1 stands at the west end inside the clk_core radius
+        "u_spec_bank3": (spec1, spec_high, "MY"),
     }
 
     boxes = {}
@@ -237,10 +247,9 @@ def build(args):
     while y < y1 - 1e-6:
         top = min(y + STAIR_HEIGHT, y1)
         reach = max(abs(y - clock_pin[1]), abs(top - clock_pin[1]))
-        limit = snap(CLOCK_RADIUS - clock_pin[0] - reach, SITE_WIDTH, "down")
-        for box in boxes.values():
-            if box[1] < top and box[3] > y and box[0] - HALO < limit < box[2] + HALO:
-                limit = snap(box[2] + HALO, SITE_WIDTH, "up")
+        # a step may start over a macro, so that no register lands east of the macro; the margin
+        # covers legalization, which runs after the blockage turns soft and moved a register 65 um into it
+        limit = snap(CLOCK_RADIUS - CLOCK_MARGIN - clock_pin[0] - reach, SITE_WIDTH, "down")
         if limit < x1:
             east.append([limit, round(y, 3), x1, round(top, 3)])
         y = top

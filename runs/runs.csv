@@ -10,3 +10,14 @@ pl6_density_045,7a1b99c44d05,2026-12-23,detailed placement,0.587,0.00,-0.37,1735
 pl7_density_040,7a1b99c44d05,2026-12-23,detailed placement,0.621,0.00,0.04,14710,not routed,3057016,47
 pl8_east_end_taps,03f02c4ccb5c,2026-12-23,detailed placement,-1.331,-4.05,-0.37,11256,not routed,3104395,47.5
 place_final,03f02c4ccb5c,2026-12-23,detailed placement,-1.352,-4.08,-0.37,9631,not routed,3145997,48.1
+pl9_twiddle_east,03f02c4ccb5c,2026-12-24,detailed placement,0.565,0.00,-0.40,7256,not routed,3145127,48.1
+pl10_twiddle_west,03f02c4ccb5c,2026-12-24,detailed placement,0.858,0.00,0.02,5483,not routed,3136786,48.0
+pl11_west_channel,03f02c4ccb5c,2026-12-24,detailed placement,1.061,0.00,-0.18,2871,not routed,3156444,48.3
+pl12_spectrum_channels,03f02c4ccb5c,2026-12-24,detailed placement,0.917,0.00,-0.28,779,not routed,3152266,48.2
+cts_stock_tree,7a1b99c44d05,2026-12-23,clock tree,-1.96,-8.46,-2.34,,not routed,,
+cts_planned_trunk,7a1b99c44d05,2026-12-23,clock tree,0.05,0.00,-0.45,,not routed,3117996,48
+route_congestion,7a1b99c44d05,2026-12-24,global route,,,,27993,not routed,,
+cts_place_final,03f02c4ccb5c,2026-12-24,clock tree,-0.86,-2.95,0.04,,not routed,3166524,48
+route_probe,03f02c4ccb5c,2026-12-24,detailed route,-1.267,-244,-0.077,10649,0,3204539,49
+pl13_twiddle_centred,03f02c4ccb5c,2026-12-24,detailed placement,0.747,0.00,-0.29,1637,not routed,3149780,48.2
+pl14_clock_margin,03f02c4ccb5c,2026-12-24,detailed placement,0.394,0.00,-0.36,3852,not routed,3144331,48.1

@@ -13,6 +13,10 @@ PLACED_UTILIZATION_MAX = 0.60
 ASPECT = 3.0
 ASPECT_TOLERANCE = 0.05
 CHANNEL_MIN = 60.0
+SPECTRUM_WEST_CHANNEL = 120.0
+SPECTRUM_MIDDLE_CHANNEL = 100.0
+MIDDLE_STRIP_EXTRA = 40.0
+TWIDDLE_CLEARANCE = 200.0
 HALO = 10.0
 SRAM_PITCH = 6.9
 SRAM_TOP_OFFSET = 0.8
@@ -263,17 +267,31 @@ def check_macros(design, masters, core):
         gaps = {"north": y1 - box[3], "south": box[1] - y0, "west": box[0] - x0}
         report(all(abs(gaps[e]) < eps for e in edges), f"{bank} flush with the {' and '.join(edges)} edge",
                ", ".join(f"{e} gap {gaps[e]:.3f} um" for e in edges))
-    ref_right = found["u_ref_bank1"][2][2]
+    ref_box = found["u_ref_bank1"][2]
+    ref_right = ref_box[2]
     twiddle = found["u_twiddle_bank"][2]
-    report(abs(twiddle[2] - ref_right) < 1.0 and twiddle[1] > found["u_fb_bank1"][2][3]
-           and twiddle[3] < found["u_ref_bank1"][2][1], "u_twiddle_bank at the east end of the west band")
     spectrum = [found[f"u_spec_bank{i}"][2] for i in range(4)]
+    spectrum_left = min(b[0] for b in spectrum)
+    centre_offset = (twiddle[0] + twiddle[2]) / 2 - (ref_box[0] + ref_box[2]) / 2
+    report(abs(centre_offset) < 1.0 and twiddle[1] > found["u_fb_bank1"][2][3] and twiddle[3] < ref_box[1],
+           "u_twiddle_bank in the west band, centred under the second capture column",
+           f"centre {centre_offset:+.2f} um from the column's")
+    report(spectrum_left - twiddle[2] >= TWIDDLE_CLEARANCE, "middle strip's mouth clear of u_twiddle_bank",
+           f"{spectrum_left - twiddle[2]:.2f} um from u_twiddle_bank to the spectrum block")
     columns = sorted({round(b[0], 2) for b in spectrum})
     rows = sorted({round(b[1], 2) for b in spectrum})
     strips = [rows[0] - y0, rows[1] - (rows[0] + spectrum[0][3] - spectrum[0][1]), y1 - max(b[3] for b in spectrum)] \
         if len(rows) == 2 else []
     report(len(columns) == 2 and len(rows) == 2 and min(strips or [0]) > 2 * HALO and columns[0] > ref_right,
            "spectrum banks in two rows of two with strips", f"strips {[round(s, 1) for s in strips]} um")
+    report(len(strips) == 3 and strips[1] - max(strips[0], strips[2]) >= MIDDLE_STRIP_EXTRA,
+           f"middle strip at least {MIDDLE_STRIP_EXTRA:g} um taller than the outer strips")
+    if len(columns) == 2:
+        west_channel = columns[0] - ref_right
+        middle_channel = columns[1] - max(b[2] for b in spectrum if round(b[0], 2) == columns[0])
+        report(west_channel >= SPECTRUM_WEST_CHANNEL and middle_channel >= SPECTRUM_MIDDLE_CHANNEL,
+               f"channels of {SPECTRUM_WEST_CHANNEL:g} um west of and {SPECTRUM_MIDDLE_CHANNEL:g} um inside the spectrum block",
+               f"{west_channel:.2f} and {middle_channel:.2f} um")
     report(x1 - max(b[2] for b in spectrum) > 500, "spectrum banks off the east edge",
            f"{x1 - max(b[2] for b in spectrum):.0f} um to it")
 
@@ -309,9 +327,29 @@ def check_keepouts(design, masters, found, clock_pin):
     report(not inside, f"no cell inside a {HALO:g} um macro halo", f"{len(inside)} inside, such as {inside[:2]}" if inside else "")
     if clock_pin is None:
         report(False, "registers within 3.5 mm of clk_core", "clk_core pin is not placed")
-    else:
-        report(not registers_out, "registers within 3.5 mm of clk_core (x plus y)",
-               f"{len(registers_out)} beyond, such as {registers_out[:2]}" if registers_out else "")
+        report(False, "macro clock pins within 3.5 mm of clk_core", "clk_core pin is not placed")
+        return
+    report(not registers_out, "registers within 3.5 mm of clk_core (x plus y)",
+           f"{len(registers_out)} beyond, such as {registers_out[:2]}" if registers_out else "")
+
+    farthest = (0.0, "")
+    missing = []
+    for bank, (name, component, box) in found.items():
+        master = masters[component["master"]]
+        for pin in ("clk0", "clk1"):
+            rect = master["pins"].get(pin, {}).get("rect")
+            if not rect:
+                missing.append(f"{bank}/{pin}")
+                continue
+            x, y = (rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2
+            if component["orient"] in ("S", "FN"):
+                x = master["width"] - x
+            if component["orient"] in ("S", "FS"):
+                y = master["height"] - y
+            reach = abs(box[0] + x - clock_pin[0]) + abs(box[1] + y - clock_pin[1])
+            farthest = max(farthest, (reach, f"{bank}/{pin}"))
+    report(not missing and farthest[0] <= CLOCK_RADIUS, "macro clock pins within 3.5 mm of clk_core (x plus y)",
+           f"no clock pin in the LEF for {missing[:2]}" if missing else f"farthest {farthest[1]} at {farthest[0]:.0f} um")
     east = [b for b in design["blockages"] if b[0] > max(m[2] for m in macro_boxes)]
     report(bool(east), "east-end placement blockage", f"{len(east)} pieces")
 
