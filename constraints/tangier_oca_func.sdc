@@ -86,7 +86,8 @@ set_max_delay 10.85 -ignore_clock_latency -from [get_ports rst_tx_n] -to [get_ce
 set_false_path -hold -from [get_ports rst_tx_n] -to [get_cells {u_ref_capture.u_core_reset_sync.release_stages[*]*}]
 set_max_delay 10.85 -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_cells {u_cfg_regs.u_cfg_reset_sync.release_stages[*]*}]
 set_false_path -hold -from [get_ports rst_cfg_n] -to [get_cells {u_cfg_regs.u_cfg_reset_sync.release_stages[*]*}]
-set_max_delay 10.85 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells {u_fb_capture.u_write_reset_sync.release_stages[*]*}]
+# the FIFO write side's synchronizer runs on clk_orx, so its bound is one clk_orx period
+set_max_delay 16.275 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells {u_fb_capture.u_write_reset_sync.release_stages[*]*}]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_cells {u_fb_capture.u_write_reset_sync.release_stages[*]*}]
 set_max_delay 10.85 -ignore_clock_latency -from [get_ports rst_orx_n] -to [get_cells {u_fb_capture.u_read_reset_sync.release_stages[*]*}]
 set_false_path -hold -from [get_ports rst_orx_n] -to [get_cells {u_fb_capture.u_read_reset_sync.release_stages[*]*}]
