@@ -12,7 +12,7 @@ set pad_cells {
 
 # buffers, inverters and clock gates carry the tree on to the registers
 proc is_tree_cell {inst} {
-  regexp {__(clkbuf|clkinv|clkinvlp|buf|inv|clkdlybuf4s[0-9]+|sdlclkp|dlclkp)_[0-9]+$} [[$inst getMaster] getName]
+  regexp {__(clkbuf|clkinv|clkinvlp|buf|inv|bufinv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|sdlclkp|dlclkp)_[0-9]+$} [[$inst getMaster] getName]
 }
 
 # register and macro clock pins below a net, through the buffers of the tree
@@ -43,7 +43,7 @@ proc tree_sinks {net} {
 
 proc late_arrival {pin_name} {
   with_output_to_variable text [list report_arrival -scene $::balance_scene -digits 4 [get_pins $pin_name]]
-  if {[regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+  if {[regexp {\(\S+ \^\) r -?[0-9.]+:(-?[0-9.]+)} $text -> late]} {
     return $late
   }
   return ""
@@ -62,6 +62,16 @@ proc branch_latency {net} {
   }
   list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]
+}
+
+# a mux input on a functional clock port, which padding for shift must leave alone
+proc from_domain_port {iterm} {
+  foreach bterm [[$iterm getNet] getBTerms] {
+    if {[$bterm getName] in $::domain_ports} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # one delay cell in front of a load pin, or behind the driver of a net
@@ -94,8 +104,8 @@ proc report_branches {title branches} {
 }
 
 # pads each early branch to the target, by default the latest mean; a branch is a
-# name and the net it starts from, padded in front of that net's driver (input)
-# or behind it (output)
+# name and the net it starts from, padded behind that net's driver (output) or in
+# front of the driver's input pins named in pad_at
 proc balance_branches {title branches rounds pad_at {target ""}} {
   set block [ord::get_db_block]
   set fixed_target $target
@@ -121,7 +131,7 @@ proc balance_branches {title branches rounds pad_at {target ""}} {
       set driver [[[$block findNet $net] getFirstOutput] getInst]
       set input ""
       foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in $pad_at && ![from_domain_port $iterm]} {
           set input "[$driver getName]/[[$iterm getMTerm] getName]"
         }
       }

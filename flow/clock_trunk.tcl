@@ -5,6 +5,7 @@ set trunk_master [$db findMaster $::env(CLOCK_TRUNK_CELL)]
 set tap_pitch [expr {$::env(CLOCK_TAP_PITCH) * $dbu}]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set halo [expr {round(max($halo_x, $halo_y) * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 proc clock_gate_output {inst} {
   foreach iterm [$inst getITerms] {
@@ -109,27 +110,59 @@ $mux setPlacementStatus PLACED
 set driver [odb::dbInst_create $block $trunk_master clk_core_trunk_driver]
 $driver setLocation [expr {$site_x + 10 * $dbu}] $trunk_y
 $driver setPlacementStatus PLACED
-set trunk_net [odb::dbNet_create $block clk_core_trunk]
-$trunk_net setSigType CLOCK
 foreach iterm [$root_net getITerms] {
   if {![$iterm isOutputSignal]} {
     $iterm disconnect
   }
 }
 [$driver findITerm A] connect $root_net
-[$driver findITerm X] connect $trunk_net
 
-# one buffer a tap for the ungated sinks, the gates beside it
+# the trunk runs from the driver through every tap, repeated so that no segment is
+# longer than the repeater span; the gates of a tap and the buffer of its ungated
+# sinks hang on the segment that ends there
+set repeater_span [expr {$::env(CLOCK_REPEATER_SPAN) * $dbu}]
+set segment_driver $driver
+set segment_start [expr {$site_x + 10 * $dbu}]
+set segment_count 0
+set segment_nets {}
+set trunk_nets {}
 set tap_nets {}
+proc trunk_segment {} {
+  set net [odb::dbNet_create $::block clk_core_trunk_$::segment_count]
+  incr ::segment_count
+  $net setSigType CLOCK
+  [$::segment_driver findITerm X] connect $net
+  lappend ::trunk_nets $net
+  return $net
+}
+proc trunk_repeater {x y net} {
+  set repeater [odb::dbInst_create $::block $::trunk_master clk_core_repeater_$::segment_count]
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  [$repeater findITerm A] connect $net
+  set ::segment_driver $repeater
+}
 for {set i 0} {$i < $tap_count} {incr i} {
+  set tap_x [lindex $taps $i]
+  set pieces [expr {max(1, int(ceil(double($tap_x - $segment_start) / $repeater_span)))}]
+  for {set piece 1} {$piece < $pieces} {incr piece} {
+    set x [clear_of_macros [expr {round($segment_start + $piece * double($tap_x - $segment_start) / $pieces)}] $trunk_y]
+    trunk_repeater $x $trunk_y [trunk_segment]
+  }
+  set segment [trunk_segment]
+  lappend segment_nets $segment
   set buffer [odb::dbInst_create $block $trunk_master clk_core_tap_$i]
-  $buffer setLocation [lindex $taps $i] $trunk_y
+  $buffer setLocation $tap_x [expr {$trunk_y - 2 * $row_height}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clk_core_tap_$i]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $trunk_net
+  [$buffer findITerm A] connect $segment
   [$buffer findITerm X] connect $net
   lappend tap_nets $net
+  if {$i < $tap_count - 1} {
+    trunk_repeater $tap_x [expr {$trunk_y + 2 * $row_height}] $segment
+    set segment_start $tap_x
+  }
 }
 foreach iterm $root_sinks {
   $iterm connect [lindex $tap_nets [nearest_tap [lindex [pin_center $iterm] 0]]]
@@ -139,17 +172,25 @@ set offset 0
 foreach gate $gates {
   set gate_output [clock_gate_output $gate]
   set xs {}
+  set ys {}
   foreach sink [[$gate_output getNet] getITerms] {
     if {[$sink isInputSignal]} {
-      lappend xs [lindex [pin_center $sink] 0]
+      lassign [pin_center $sink] x y
+      lappend xs $x
+      lappend ys $y
     }
   }
   set tap [nearest_tap [median $xs]]
   incr offset
-  $gate setLocation [expr {[lindex $taps $tap] + (8 + 8 * ($offset % 5)) * $dbu}] \
-    [expr {$trunk_y + (($offset % 2) ? 3 : -3) * 2720}]
+  if {$::env(CLOCK_GATE_PLACE) eq "sinks"} {
+    set y [median $ys]
+    $gate setLocation [clear_of_macros [median $xs] $y] $y
+  } else {
+    $gate setLocation [expr {[lindex $taps $tap] + 8 * (($offset % 5) - 2) * $dbu}] \
+      [expr {$trunk_y + (($offset % 2) ? 4 : -4) * $row_height}]
+  }
   $gate setPlacementStatus PLACED
-  [$gate findITerm CLK] connect $trunk_net
+  [$gate findITerm CLK] connect [lindex $segment_nets $tap]
   lappend gate_nets [$gate_output getNet]
   utl::info FLW 942 "clock trunk: [$gate getName] with [llength $xs] sinks at tap $tap"
 }
@@ -157,5 +198,7 @@ foreach gate $gates {
 # the trunk gets double width and spacing, and the taps and gate outputs are
 # the roots that the tree builder works from
 create_ndr -name clock_trunk -width *2 -spacing *2
-assign_ndr -ndr clock_trunk -net clk_core_trunk
+foreach segment $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$segment getName]
+}
 set clock_tree_nets [concat [lmap net $tap_nets {$net getName}] [lmap net $gate_nets {$net getName}]]

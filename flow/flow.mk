@@ -114,3 +114,6 @@ check-floorplan: $(PLACED_DEF)
 	  --config $(FLOW_DIR)/config.mk --interface $(PROJECT_DIR)/doc/interface.rst --netlist $(SYNTH_NETLIST)
 
 FORCE:
+
+# clock trees, routing and the final views
+-include $(FLOW_DIR)/route.mk

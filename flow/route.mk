@@ -9,6 +9,8 @@ FINAL_GDS ?= $(FINAL_DIR)/$(DESIGN_NAME).gds
 ROUTE_REPORTS = $(ROUTE_DIR)/reports
 ROUTE_STAMPS = $(ROUTE_DIR)/stamps
 ROUTE_CORES ?= 8
+# the final layout is the routed one, or that of an ECO round (5_eco.odb)
+FINAL_SOURCE ?= $(ROUTE_DIR)/5_route.odb
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # constraints of both modes, and what they source
@@ -19,15 +21,22 @@ ROUTE_DONT_USE ?= sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_
 
 # clock tree
 CLOCK_TRUNK_CELL ?= sky130_fd_sc_hd__clkbuf_16
-CLOCK_TAP_PITCH ?= 1500
+CLOCK_TAP_PITCH ?= 1000
+CLOCK_REPEATER_SPAN ?= 2000
+CLOCK_GATE_PLACE ?= tap
 CTS_MAX_SKEW ?= 0.25
+CTS_ARGS ?= -distance_between_buffers 600 -sink_clustering_size 30
 CLOCK_BALANCE_SCENE ?= func_ss
 CLOCK_BALANCE_TOLERANCE ?= 0.08
 SETUP_SLACK_MARGIN ?= 0.05
 HOLD_SLACK_MARGIN ?= 0.10
 
 # routing
-ROUTE_LAYER_ADJUSTMENTS ?= met1 0.45 met2 0.35 met3 0.15 met4 0.10
+ROUTE_LAYER_ADJUSTMENTS ?= met1 0.2 met2 0.2 met3 0.2 met4 0.2
+# global routing still overflows at the twiddle bank's gaps; detailed routing closes there with no
+# marker, so the layout goes on to sign-off and the overflow stays an open item
+ROUTE_ALLOW_CONGESTION ?= 1
+ROUTE_TIME_LIMIT ?= 0
 ANTENNA_DIODE ?= sky130_fd_sc_hd__diode_2
 ANTENNA_RATIO_MARGIN ?= 30
 ROUTE_SEED ?= 0
@@ -38,15 +47,18 @@ KIT_DIR = $(PDK_ROOT)/sky130A/libs.ref
 CELL_GDS ?= $(KIT_DIR)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS ?= $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/sky130_sram_macros/gds/$(m).gds)
 
+-include $(PROJECT_DIR)/tools/route_hooks.mk
+
 ROUTE_ENV = FLOW_DIR=$(ROUTE_FLOW_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
   SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
   FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) DONT_USE_CELLS="$(ROUTE_DONT_USE)" \
   MACRO_PLACE_HALO="$(MACRO_PLACE_HALO)" REPORT_DIR=$(ROUTE_REPORTS) \
-  CLOCK_TRUNK_CELL=$(CLOCK_TRUNK_CELL) CLOCK_TAP_PITCH=$(CLOCK_TAP_PITCH) CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
+  CLOCK_TRUNK_CELL=$(CLOCK_TRUNK_CELL) CLOCK_TAP_PITCH=$(CLOCK_TAP_PITCH) CLOCK_REPEATER_SPAN=$(CLOCK_REPEATER_SPAN) CLOCK_GATE_PLACE=$(CLOCK_GATE_PLACE) CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_ARGS="$(CTS_ARGS)" \
   CLOCK_BALANCE_SCENE=$(CLOCK_BALANCE_SCENE) CLOCK_BALANCE_TOLERANCE=$(CLOCK_BALANCE_TOLERANCE) \
   SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" \
+  ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
   ANTENNA_DIODE=$(ANTENNA_DIODE) ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN) ROUTE_SEED=$(ROUTE_SEED) \
   FILL_CELLS="$(FILL_CELLS)" ROUTE_HOOKS="$(ROUTE_HOOKS)"
 
@@ -67,13 +79,19 @@ ROUTE_COMMON = $(ROUTE_FLOW_DIR)/load_layout.tcl $(ROUTE_FLOW_DIR)/tie_padding.t
 CTS_INPUTS = $(PLACED_DB) $(ROUTE_COMMON) $(ROUTE_FLOW_DIR)/cts.tcl $(ROUTE_FLOW_DIR)/clock_trunk.tcl \
   $(ROUTE_FLOW_DIR)/clock_balance.tcl
 ROUTE_INPUTS = $(ROUTE_DIR)/4_cts.odb $(ROUTE_COMMON) $(ROUTE_FLOW_DIR)/route.tcl
-FINAL_INPUTS = $(ROUTE_DIR)/5_route.odb $(ROUTE_FLOW_DIR)/write_def.tcl
+FINAL_INPUTS = $(FINAL_SOURCE) $(ROUTE_FLOW_DIR)/write_def.tcl
+ECO_HOLD_MARGIN ?= 0.0
+ECO_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/full/parasitics
+ECO_SPEF_SS = $(ECO_SPEF_DIR)/ss_100C_1v60.spef
+ECO_SPEF_FF = $(ECO_SPEF_DIR)/ff_n40C_1v95.spef
+ECO_INPUTS = $(ROUTE_DIR)/5_route.odb $(ECO_SPEF_SS) $(ECO_SPEF_FF) $(ROUTE_COMMON) $(ROUTE_FLOW_DIR)/eco.tcl
 GDS_INPUTS = $(FINAL_DEF) $(ROUTE_FLOW_DIR)/stream_gds.py $(PLATFORM_LEFS) $(ADDITIONAL_LEFS) $(CELL_GDS) $(MACRO_GDS)
 
 ROUTE_TOOL_SETTINGS = $(ROUTE_CORES) $(OPENROAD_EXE)
-$(eval $(call route_stamp,cts,$(CTS_INPUTS),$(ROUTE_TOOL_SETTINGS) $(CLOCK_TRUNK_CELL) $(CLOCK_TAP_PITCH) $(CTS_MAX_SKEW) $(CLOCK_BALANCE_SCENE) $(CLOCK_BALANCE_TOLERANCE) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ROUTE_DONT_USE)))
-$(eval $(call route_stamp,route,$(ROUTE_INPUTS),$(ROUTE_TOOL_SETTINGS) $(ROUTE_LAYER_ADJUSTMENTS) $(ANTENNA_DIODE) $(ANTENNA_RATIO_MARGIN) $(ROUTE_SEED) $(FILL_CELLS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
-$(eval $(call route_stamp,final,$(FINAL_INPUTS),$(OPENROAD_EXE)))
+$(eval $(call route_stamp,cts,$(CTS_INPUTS),$(ROUTE_TOOL_SETTINGS) $(CLOCK_TRUNK_CELL) $(CLOCK_TAP_PITCH) $(CLOCK_REPEATER_SPAN) $(CLOCK_GATE_PLACE) $(CTS_MAX_SKEW) $(CTS_ARGS) $(CLOCK_BALANCE_SCENE) $(CLOCK_BALANCE_TOLERANCE) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ROUTE_DONT_USE)))
+$(eval $(call route_stamp,route,$(ROUTE_INPUTS),$(ROUTE_TOOL_SETTINGS) $(ROUTE_HOOK_SETTINGS) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_ALLOW_CONGESTION) $(ROUTE_TIME_LIMIT) $(ANTENNA_DIODE) $(ANTENNA_RATIO_MARGIN) $(ROUTE_SEED) $(FILL_CELLS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call route_stamp,eco,$(ECO_INPUTS),$(ROUTE_TOOL_SETTINGS) $(ECO_HOLD_MARGIN) $(ROUTE_SEED) $(FILL_CELLS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call route_stamp,final,$(FINAL_INPUTS),$(OPENROAD_EXE) $(FINAL_SOURCE)))
 $(eval $(call route_stamp,gds,$(GDS_INPUTS),$(KLAYOUT_PYTHON)))
 
 # a stage writes its database under a temporary name, so that a failed run leaves none
@@ -95,11 +113,21 @@ $(ROUTE_DIR)/5_route.odb: $(ROUTE_STAMPS)/route.sha
 	mv $@.partial $@
 	grep -E 'FLW-096|^worst slack|^tns|GRT-0012|overflow' $(ROUTE_DIR)/5_route.log
 
+# one repair round on sign-off's parasitics, rerouting only what it touched
+$(ROUTE_DIR)/5_eco.odb: $(ROUTE_STAMPS)/eco.sha
+	$(route_need_router)
+	$(ROUTE_ENV) LAYOUT_DB_IN=$(ROUTE_DIR)/5_route.odb LAYOUT_DB_OUT=$@.partial \
+	  ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(OPENROAD_EXE) -no_init -threads $(ROUTE_CORES) -exit $(ROUTE_FLOW_DIR)/eco.tcl \
+	  > $(ROUTE_DIR)/5_eco.log 2>&1 || { tail -30 $(ROUTE_DIR)/5_eco.log; exit 1; }
+	mv $@.partial $@
+	grep -E 'FLW-097|^worst slack' $(ROUTE_DIR)/5_eco.log
+
 # the open tools cannot read the router's database, so the layout leaves as DEF
 $(FINAL_DEF): $(ROUTE_STAMPS)/final.sha
 	$(route_need_router)
 	@mkdir -p $(@D)
-	LAYOUT_DB=$(ROUTE_DIR)/5_route.odb LAYOUT_DEF=$@.partial LAYOUT_NETLIST=$(FINAL_NETLIST).partial \
+	LAYOUT_DB=$(FINAL_SOURCE) LAYOUT_DEF=$@.partial LAYOUT_NETLIST=$(FINAL_NETLIST).partial \
 	  $(OPENROAD_EXE) -no_init -exit $(ROUTE_FLOW_DIR)/write_def.tcl > $(ROUTE_DIR)/6_final.log 2>&1 \
 	  || { tail -20 $(ROUTE_DIR)/6_final.log; exit 1; }
 	mv $(FINAL_NETLIST).partial $(FINAL_NETLIST)
@@ -115,7 +143,8 @@ $(FINAL_GDS): $(ROUTE_STAMPS)/gds.sha
 	  || { tail -20 $(ROUTE_DIR)/6_gds.log; exit 1; }
 	mv $@.partial $@
 
-.PHONY: cts route final
+.PHONY: cts route eco final
 cts: $(ROUTE_DIR)/4_cts.odb
 route: $(ROUTE_DIR)/5_route.odb
+eco: $(ROUTE_DIR)/5_eco.odb
 final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)

@@ -21,3 +21,4 @@ cts_place_final,03f02c4ccb5c,2026-12-24,clock tree,-0.86,-2.95,0.04,,not routed,
 route_probe,03f02c4ccb5c,2026-12-24,detailed route,-1.267,-244,-0.077,10649,0,3204539,49
 pl13_twiddle_centred,03f02c4ccb5c,2026-12-24,detailed placement,0.747,0.00,-0.29,1637,not routed,3149780,48.2
 pl14_clock_margin,03f02c4ccb5c,2026-12-24,detailed placement,0.394,0.00,-0.36,3852,not routed,3144331,48.1
+route_final_placement,03f02c4ccb5c,2026-12-24,detailed route,-0.877,-13.26,0.071,4118,0,3177008,49

@@ -1,0 +1,86 @@
+source $::env(FLOW_DIR)/load_layout.tcl
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set report_dir $::env(REPORT_DIR)
+
+# constraints, with the extracted parasitics of sign-off at each corner
+foreach corner {ss ff} {
+  read_spef -name $corner $::env(ECO_SPEF_[string toupper $corner])
+}
+read_sdc -mode func $::env(FUNC_SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+foreach mode {func shift} {
+  define_scene ${mode}_ss -mode $mode -liberty $::env(SLOW_LIB_FILES) -spef ss
+  define_scene ${mode}_ff -mode $mode -liberty $::env(FAST_LIB_FILES) -spef ff
+}
+set_mode func
+report_worst_slack -max
+report_worst_slack -min
+
+# what each net connects, and where, so that only changed nets are rerouted
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]
+  }
+  lsort $pins
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_signature $net]
+  }
+}
+
+# repair round; cells that stay are locked so that only new and resized ones move.
+# Hold is repaired only to the ECO's own margin, because buffers added to a locked,
+# routed placement to pad ends that already hold cost setup on extracted wires
+remove_fillers
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# the wires of every net whose pins changed or moved are taken up and routed again
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+utl::info FLW 970 "eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+set route_args [list -output_drc $report_dir/eco_drc.rpt -or_seed $::env(ROUTE_SEED) \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+  detailed_route {*}$route_args
+}
+utl::info FLW 971 "eco: antennas after detailed route: [check_antennas -report_file $report_dir/eco_antennas.rpt]"
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(LAYOUT_DB_OUT)
