@@ -1,0 +1,6 @@
+# repair on extracted wires, which laypnr does in one command that routes and
+# extracts again after each round and takes back a round that loses
+repair_routed_timing -rounds $::env(ROUTED_REPAIR_ROUNDS) \
+  -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+  -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
