@@ -4,32 +4,36 @@ Tangier-OCA is the observation capture and alignment engine of a digital predist
 
 ![placement of tangier_oca](runs/place_final.png)
 
-The design is **not signed off**. It has been taken through detailed placement; clock trees, routing, GDS and the whole sign-off run are open.
+The design is **not signed off**. It has been taken through placement in CI and through clock trees, routing and GDS in one routed probe, which sign-off judged only for slack, electrical and clocks. No whole sign-off run has been made yet. Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| alignment, trigger to done | at most 31,000 clk_core cycles | 26,860 | testbench run workload, f06f374 |
-| cells | about 37,000 (ceiling 74,000) | 50,483 | synthesis, 03f02c4ccb5c netlist, d71fd9c |
-| starting utilization | 45% | 45.0% (48.1% after placement) | place_final, 876b1bb |
-| clk_core setup at ss, placed | met | +0.72 ns on functional paths (ideal clocks) | place_final, 876b1bb |
-| clk_tx, clk_cfg, clk_orx setup at ss, placed | met | +3.13, +0.36, +3.26 ns | place_final, 876b1bb |
-| setup and hold, func and shift, ss/tt/ff, routed | met | open: not routed | |
-| skew per functional domain | under 0.6 ns | open: no clock tree | |
-| insertion delay per functional domain | under 3.5 ns | open: no clock tree | |
-| clk_core, clk_tx, clk_cfg latency spread at ss | within 0.5 ns | open: no clock tree | |
-| hold buffers and delay cells | under 8% of cell area | open: no hold repair after a tree | |
-| signal routing layers | met1 to met4 | met4 set as the top routing layer; not routed | |
-| static IR drop | under 3% per rail | open: not routed | |
+Placed figures come from the landing check's layout of commit 470064b (netlist with the registered multiplier select). Routed figures come from the probe recorded in `runs/route_final_placement.rst`, made on the earlier netlist 03f02c4ccb5c and floorplan pl12, so they are an estimate for the current design. Figures on paths through the SRAMs rest on their typical-only timing views and are estimates.
 
-The port budgets (7.3 ns on the reference port, 6.5 ns on the feedback port, 5.4 ns on the stream, 8.7 ns on AXI4-Lite) are in the constraints of both modes and are held by the sign-off command's sdc check, which passes on the placed design.
+| target | specification | measured | run |
+|---|---|---|---|
+| alignment, trigger to done | at most 31,000 clk_core cycles | 26,860 | testbench run workload |
+| cells | about 37,000 (ceiling 74,000) | 50,483 | first synthesis, 03f02c4ccb5c |
+| starting utilization | 45% | 45.0% (48% placed) | landing check, 470064b |
+| setup at ss, placed, ideal clocks | met | clk_core +0.41, clk_tx +3.10, clk_cfg +0.52, clk_orx +3.35 ns | landing check, 470064b |
+| trial global-route overflow | none | 1,264 tracks | landing check, 470064b |
+| setup, func, ss / tt / ff, routed | met | -0.877 / +1.87 / +2.40 ns (open) | routed probe r8 |
+| hold, func, ss / tt / ff, routed | met | +0.303 / +0.149 / +0.086 ns | routed probe r8 |
+| hold, shift, ss / tt / ff, routed | met | +0.140 / +0.071 / +0.083 ns | routed probe r8 |
+| skew per functional domain | under 0.6 ns | clk_core 0.41, clk_tx, clk_cfg, clk_orx under 0.05 ns | routed probe, flow figures |
+| insertion delay per functional domain | under 3.5 ns | clk_core 4.64 to 5.05 ns (open), clk_orx 2.05 ns | routed probe, flow figures |
+| clk_core, clk_tx, clk_cfg latency spread at ss | within 0.5 ns | 0.51 ns by sign-off (open) | routed probe r8 |
+| hold buffers and delay cells | under 8% of cell area | 2.18% | routed probe r8 |
+| signal routing layers | met1 to met4 | met1 to met4, 0 router markers, 0 antenna faults | routed probe r8 |
+| static IR drop | under 3% per rail | not measured (open) | |
+
+The port budgets (7.3 ns on the reference port, 6.5 ns on the feedback port, 5.4 ns on the stream, 8.7 ns on AXI4-Lite) are in the constraints of both modes and are held by the sign-off command's sdc check, which passes in every landing check.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the design review table, the bit-exact reference model (`model/`) and its generated cases (`tests/cases/`), the whole RTL (`rtl/`), the self-checking testbench (12 runs, all passing, `tb/`), the constraints of both modes (`constraints/`), synthesis and its proof of equivalence with the RTL, the floorplan, power grid, scan stitching and placement (`flow/`).
+Closed: the specification and interface (`doc/`), the design review table, the bit-exact reference model (`model/`) and its generated cases (`tests/cases/`), the whole RTL (`rtl/`), the self-checking testbench (twelve runs, all passing, coverage 99.4% of lines and 99.0% of branches, mutant bars 28 of 30 and 19 of 20), the constraints of both modes (`constraints/`), synthesis and its proof of equivalence with the RTL, and the floorplan, power grid, scan stitching and placement (`flow/`), all checked at every landing.
 
-Open: mutants and coverage in CI, clock trees, routing, GDS and the whole sign-off. Every miss is listed in `signoff/pending`.
+Open: the clk_core insertion delay, the latency spread, setup at ss and slew on the routed layout, port buffers, the remaining global-route overflow, and the whole sign-off run (`make signoff`), with DRC, LVS, power and IR drop. The RTL is not frozen yet. Three mutants survive, each with its reason in `doc/verification.rst`.
 
 ## Using the repository
 
