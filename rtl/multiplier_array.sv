@@ -12,27 +12,27 @@ module multiplier_array (
 
     localparam logic [3:0] PHASE_REFINE = 4'd8;
 
-    logic refine;
-
-    // the select is registered, because the phase decode drove 400 operand muxes in front of the first
-    // multiplier stage; the lanes are first used several cycles after a phase starts, so one cycle of lag
-    // in the select never meets a product that is used
-    always_ff @(posedge clk) begin
-        refine <= phase == PHASE_REFINE;
-    end
-
     for (genvar lane = 0; lane < 12; lane++) begin : g_lane
+
+        // the select is registered in every lane, because one phase decode drove 400 operand muxes
+        // in front of the first multiplier stage; the lanes are first used several cycles after a
+        // phase starts, so one cycle of lag in the select never meets a product that is used
+        logic refine;
+
+        always_ff @(posedge clk) begin
+            refine <= phase == PHASE_REFINE;
+        end
 
         // lanes 4 and 5 square the 17-bit NMSE differences
         localparam int WIDTH = (lane == 4 || lane == 5) ? 17 : 16;
 
-        logic signed [WIDTH-1:0]   a;
-        logic signed [WIDTH-1:0]   b;
-        logic signed [WIDTH+8:0]   low_part;
-        logic signed [2*WIDTH-9:0] high_part;
-        logic signed [2*WIDTH-1:0] low_extended;
-        logic signed [2*WIDTH-1:0] high_shifted;
-        logic signed [2*WIDTH-1:0] full;
+        logic signed [WIDTH-1:0]    a;
+        logic signed [WIDTH-1:0]    b;
+        logic signed [WIDTH+4:0]    part0;
+        logic signed [WIDTH+4:0]    part1;
+        logic signed [WIDTH+4:0]    part2;
+        logic signed [2*WIDTH-13:0] part3;
+        logic signed [2*WIDTH-1:0]  full;
 
         // operand select
         if (lane < 6) begin : g_fit
@@ -55,18 +55,17 @@ module multiplier_array (
             assign b = correlator_b[16*lane +: 16];
         end
 
-        // stage 1, two partial products on the halves of b
+        // stage 1, four partial products on the nibbles of b, the top one signed
         always_ff @(posedge clk) begin
-            low_part <= a * $signed({1'b0, b[7:0]});
-            high_part <= a * $signed(b[WIDTH-1:8]);
+            part0 <= a * $signed({1'b0, b[3:0]});
+            part1 <= a * $signed({1'b0, b[7:4]});
+            part2 <= a * $signed({1'b0, b[11:8]});
+            part3 <= a * $signed(b[WIDTH-1:12]);
         end
 
         // stage 2
-        assign low_extended = low_part;
-        assign high_shifted = {high_part, 8'd0};
-
         always_ff @(posedge clk) begin
-            full <= high_shifted + low_extended;
+            full <= ((2*WIDTH)'(part3) <<< 12) + ((2*WIDTH)'(part2) <<< 8) + ((2*WIDTH)'(part1) <<< 4) + (2*WIDTH)'(part0);
         end
 
         logic signed [33:0] product_lane;
