@@ -267,7 +267,7 @@ The two capture columns are 60.26 um apart (131 sites). The channel between the 
 East end
 ^^^^^^^^
 
-Every clk_core sink must lie within 3.5 mm of the clk_core pin, counted as x plus y, and that includes the clock pins of the macros. The farthest of those is clk0 of u_spec_bank3, 3,198 um away. The pin is fixed on the west edge at y = 779.28 um, the middle of the west band. A placement blockage covers the core from 80 um inside that distance, in steps of 40.8 um (15 rows), from x = 2,673 um at the north and south edges to x = 3,391 um level with the pin. A step may start over a macro, because the spectrum block's east edge lies beyond the radius near the north and south edges, and a trial whose steps began east of the macro placed 13 registers beyond the radius. The 80 um margin covers legalization, which runs after the blockage has turned soft and once moved a register 65 um into it. The blockage is hard up to global placement, so that the timing-driven placer can pull no register into it, and soft from detailed placement on, because the taps under a hard blockage fail the placement check. Repair and clock buffers may therefore stand there later. Port buffers are left out of the flow, because the repair keeps them at their first size and the stream's output buffers would stand at the blockage, 900 um from their pins.
+Every clk_core sink must lie within 3.5 mm of the clk_core pin, counted as x plus y, and that includes the clock pins of the macros. The farthest of those is clk0 of u_spec_bank3, 3,198 um away. The pin is fixed on the west edge at y = 779.28 um, the middle of the west band. A placement blockage covers the core from 80 um inside that distance, in steps of 40.8 um (15 rows), from x = 2,673 um at the north and south edges to x = 3,391 um level with the pin. A step may start over a macro, because the spectrum block's east edge lies beyond the radius near the north and south edges, and a trial whose steps began east of the macro placed 13 registers beyond the radius. The 80 um margin covers legalization, which runs after the blockage has turned soft and once moved a register 65 um into it. The blockage is hard up to global placement, so that the timing-driven placer can pull no register into it, and soft from detailed placement on, because the taps under a hard blockage fail the placement check. Repair and clock buffers may therefore stand there later. Every input port but the clocks gets a buf_4 at its pin once the tree is built. Output buffers are left out, because the repair keeps a port buffer at its first size and the stream's output buffers would stand at the blockage, 900 um from their pins.
 
 Pins
 ^^^^
@@ -292,6 +292,15 @@ Scan chains
 ^^^^^^^^^^^
 
 Every flop is replaced by its scan twin of the same drive after the floorplan. After global placement the scan flops are split by height into eight chains, from scan_in[k] to scan_out[k], whose lengths differ by one flop at most. In each chain the flops are grouped by clock tree (the clock mux at each domain root), falling-edge groups first, and each group is ordered in lanes of 40 um that alternate direction, so that it starts and ends at its west side. A lockup latch (sky130_fd_sc_hd__dlxtn, clocked by the launching flop's clock) is placed wherever a chain passes from one tree to another. A chain never ends on the first stage of a synchronizer, which is a flop whose D comes from a flop of another tree or from a tie cell. The RTL declares the scan ports and ties scan_out low, and the stitch removes that tie and drives each scan_out from the last flop of its chain. scan_en reaches every SCE pin, of the flops and of the clock gates, through a buffer tree with at most 64 loads on a net.
+
+Clock tree
+^^^^^^^^^^
+
+clk_core passes the clock mux at its pin and a clkbuf_16 driver into a trunk along the pin's row, y = 779.28 um, through the west band and the middle strip. The trunk is a chain of clkinv_16 repeaters 1,100 um apart. One inverting stage drives such a segment at ss in about 0.3 ns with a sharp input edge, half the time of a clkbuf_16, which has two stages. Taps stand at the centres of equal shares of the sinks' span, about 550 um apart (six taps over 3.3 mm). Each tap has a cell of its own on the trunk, a clkinv_8 where the segment is inverted and a clkbuf_8 elsewhere, so that every segment carries only the next repeater and two or three tap cells.
+
+The registers of a gated unit lie beside the banks and units they exchange data with, up to 2.8 mm apart for fft_engine, and a single gate per unit needed a tree of seven to nine levels below it. The unit gates are therefore copied by location. Every tap and half of the core (north or south of the trunk) that holds at least 32 registers of a unit gets its own copy of the unit's gate, with the same enable and test enable, and the registers go to the copy of their tap and half. A smaller group joins the nearest larger one. Ungated sinks are grouped the same way behind a clkbuf_16 root buffer. Every copy and root buffer stands beside the trunk at its tap, and the tree builder builds one tree below each without balancing one against another. The early branches are then padded with delay cells in front of their gate or root buffer to the latest mean at ss, within 0.08 ns, and clk_tx and clk_cfg are padded behind their muxes to the clk_core mean.
+
+At ss the fixed stages are 0.36 ns for the port and the clock mux, about 0.6 ns for the driver and 0.3 to 0.55 ns for each repeater, 0.3 to 0.37 ns for a tap cell and 0.36 ns for a gate. The trees below the gates take 1.0 to 1.3 ns, so the branches at the eastern taps arrive 3.8 to 3.9 ns after the pin before padding, above the specification's 3.5 ns. The run records in ``runs/`` give the figures of each layout.
 
 Checks
 ^^^^^^

@@ -1,8 +1,13 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_master [$db findMaster $::env(CLOCK_TRUNK_CELL)]
+set driver_master [$db findMaster $::env(CLOCK_TRUNK_DRIVER)]
+set repeater_master [$db findMaster $::env(CLOCK_TRUNK_REPEATER)]
+set tap_inverter_master [$db findMaster $::env(CLOCK_TAP_INVERTER)]
+set tap_buffer_master [$db findMaster $::env(CLOCK_TAP_BUFFER)]
+set root_buffer_master [$db findMaster $::env(CLOCK_ROOT_BUFFER)]
 set tap_pitch [expr {$::env(CLOCK_TAP_PITCH) * $dbu}]
+set clone_min_sinks $::env(CLOCK_CLONE_MIN_SINKS)
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set halo [expr {round(max($halo_x, $halo_y) * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -83,6 +88,17 @@ foreach iterm [$root_net getITerms] {
     lappend all_x [lindex [pin_center $iterm] 0]
   }
 }
+
+# each tap serves two halves of the core, north and south of the trunk, and the gates and
+# root buffers of a half sit beside the trunk, so that every tap cell drives a short net
+proc side_of {y} {
+  expr {$y >= $::trunk_y ? "north" : "south"}
+}
+
+proc side_y {side} {
+  expr {$::trunk_y + ($side eq "north" ? 4 : -4) * $::row_height}
+}
+
 set span_west [tcl::mathfunc::min {*}$all_x]
 set span_east [tcl::mathfunc::max {*}$all_x]
 set tap_count [expr {max(1, round(double($span_east - $span_west) / $tap_pitch))}]
@@ -107,7 +123,7 @@ proc nearest_tap {x} {
 set site_x [expr {[$core xMin] + 2 * $dbu}]
 $mux setLocation $site_x $trunk_y
 $mux setPlacementStatus PLACED
-set driver [odb::dbInst_create $block $trunk_master clk_core_trunk_driver]
+set driver [odb::dbInst_create $block $driver_master clk_core_trunk_driver]
 $driver setLocation [expr {$site_x + 10 * $dbu}] $trunk_y
 $driver setPlacementStatus PLACED
 foreach iterm [$root_net getITerms] {
@@ -117,87 +133,151 @@ foreach iterm [$root_net getITerms] {
 }
 [$driver findITerm A] connect $root_net
 
-# the trunk runs from the driver through every tap, repeated so that no segment is
-# longer than the repeater span; the gates of a tap and the buffer of its ungated
-# sinks hang on the segment that ends there
+# the trunk is a chain of inverters, one every repeater span, because a single inverting
+# stage drives a long met4 segment in about half the time of a two-stage clock buffer.
+# Each tap drives its gates and root buffers through a cell of its own, an inverter where
+# the segment is inverted and a buffer elsewhere, so that the segments carry no more than
+# the next repeater and the tap cells
 set repeater_span [expr {$::env(CLOCK_REPEATER_SPAN) * $dbu}]
-set segment_driver $driver
-set segment_start [expr {$site_x + 10 * $dbu}]
-set segment_count 0
-set segment_nets {}
 set trunk_nets {}
-set tap_nets {}
-proc trunk_segment {} {
+set segment_count 0
+proc trunk_segment {driver} {
   set net [odb::dbNet_create $::block clk_core_trunk_$::segment_count]
   incr ::segment_count
   $net setSigType CLOCK
-  [$::segment_driver findITerm X] connect $net
+  [$driver findITerm [expr {[$driver findITerm X] eq "NULL" ? "Y" : "X"}]] connect $net
   lappend ::trunk_nets $net
   return $net
 }
-proc trunk_repeater {x y net} {
-  set repeater [odb::dbInst_create $::block $::trunk_master clk_core_repeater_$::segment_count]
-  $repeater setLocation $x $y
-  $repeater setPlacementStatus PLACED
-  [$repeater findITerm A] connect $net
-  set ::segment_driver $repeater
-}
+set segment [trunk_segment $driver]
+set inverted [expr {[$driver findITerm X] eq "NULL"}]
+set segment_start [expr {$site_x + 10 * $dbu}]
+set tap_sources {}
 for {set i 0} {$i < $tap_count} {incr i} {
   set tap_x [lindex $taps $i]
-  set pieces [expr {max(1, int(ceil(double($tap_x - $segment_start) / $repeater_span)))}]
-  for {set piece 1} {$piece < $pieces} {incr piece} {
-    set x [clear_of_macros [expr {round($segment_start + $piece * double($tap_x - $segment_start) / $pieces)}] $trunk_y]
-    trunk_repeater $x $trunk_y [trunk_segment]
+  while {$tap_x - $segment_start > $repeater_span} {
+    set x [clear_of_macros [expr {$segment_start + $repeater_span}] $trunk_y]
+    set repeater [odb::dbInst_create $block $repeater_master clk_core_repeater_$segment_count]
+    $repeater setLocation $x [expr {$trunk_y + 2 * $row_height}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $segment
+    set segment [trunk_segment $repeater]
+    set inverted [expr {!$inverted}]
+    set segment_start $x
   }
-  set segment [trunk_segment]
-  lappend segment_nets $segment
-  set buffer [odb::dbInst_create $block $trunk_master clk_core_tap_$i]
-  $buffer setLocation $tap_x [expr {$trunk_y - 2 * $row_height}]
-  $buffer setPlacementStatus PLACED
+  set tap_master [expr {$inverted ? $tap_inverter_master : $tap_buffer_master}]
+  set tap_cell [odb::dbInst_create $block $tap_master clk_core_tap_${i}_driver]
+  $tap_cell setLocation $tap_x [expr {$trunk_y - 2 * $row_height}]
+  $tap_cell setPlacementStatus PLACED
   set net [odb::dbNet_create $block clk_core_tap_$i]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $segment
-  [$buffer findITerm X] connect $net
-  lappend tap_nets $net
-  if {$i < $tap_count - 1} {
-    trunk_repeater $tap_x [expr {$trunk_y + 2 * $row_height}] $segment
-    set segment_start $tap_x
-  }
+  [$tap_cell findITerm A] connect $segment
+  [$tap_cell findITerm [expr {$inverted ? "Y" : "X"}]] connect $net
+  lappend tap_sources $net
 }
+
+# ungated sinks, by tap and half, each group behind a root buffer
+set tap_nets {}
+set groups [dict create]
 foreach iterm $root_sinks {
-  $iterm connect [lindex $tap_nets [nearest_tap [lindex [pin_center $iterm] 0]]]
+  lassign [pin_center $iterm] x y
+  dict lappend groups [list [nearest_tap $x] [side_of $y]] $iterm
+}
+dict for {key members} $groups {
+  lassign $key tap side
+  set name clk_core_tap_${tap}_$side
+  set buffer [odb::dbInst_create $block $root_buffer_master $name]
+  set y [side_y $side]
+  $buffer setLocation [clear_of_macros [expr {[lindex $taps $tap] + 12 * $dbu}] $y] $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $tap_sources $tap]
+  [$buffer findITerm X] connect $net
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend tap_nets $net
+}
+
+# each unit gate is copied once for every tap and half that holds enough of its
+# registers, so that no tree below a gate spans more than one tap's share of a half;
+# a smaller group joins the nearest larger one
+proc group_distance {a b} {
+  lassign $a tap_a side_a
+  lassign $b tap_b side_b
+  expr {abs($tap_a - $tap_b) * 2 + ($side_a ne $side_b)}
 }
 set gate_nets {}
 set offset 0
 foreach gate $gates {
   set gate_output [clock_gate_output $gate]
-  set xs {}
-  set ys {}
+  set groups [dict create]
   foreach sink [[$gate_output getNet] getITerms] {
     if {[$sink isInputSignal]} {
       lassign [pin_center $sink] x y
-      lappend xs $x
-      lappend ys $y
+      dict lappend groups [list [nearest_tap $x] [side_of $y]] $sink
     }
   }
-  set tap [nearest_tap [median $xs]]
-  incr offset
-  if {$::env(CLOCK_GATE_PLACE) eq "sinks"} {
-    set y [median $ys]
-    $gate setLocation [clear_of_macros [median $xs] $y] $y
-  } else {
-    $gate setLocation [expr {[lindex $taps $tap] + 8 * (($offset % 5) - 2) * $dbu}] \
-      [expr {$trunk_y + (($offset % 2) ? 4 : -4) * $row_height}]
+  while {[dict size $groups] > 1} {
+    set smallest ""
+    dict for {key members} $groups {
+      if {$smallest eq "" || [llength $members] < [llength [dict get $groups $smallest]]} {
+        set smallest $key
+      }
+    }
+    if {[llength [dict get $groups $smallest]] >= $clone_min_sinks} break
+    set nearest ""
+    dict for {key members} $groups {
+      if {$key eq $smallest} continue
+      if {$nearest eq "" || [group_distance $key $smallest] < [group_distance $nearest $smallest]} {
+        set nearest $key
+      }
+    }
+    dict set groups $nearest [concat [dict get $groups $nearest] [dict get $groups $smallest]]
+    dict unset groups $smallest
   }
-  $gate setPlacementStatus PLACED
-  [$gate findITerm CLK] connect [lindex $segment_nets $tap]
-  lappend gate_nets [$gate_output getNet]
-  utl::info FLW 942 "clock trunk: [$gate getName] with [llength $xs] sinks at tap $tap"
+  set ordered [lsort -decreasing -command {apply {{a b} {
+    expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}
+  }}} [lmap key [dict keys $groups] {list $key [dict get $groups $key]}]]
+  set copy 0
+  foreach group $ordered {
+    lassign $group key members
+    lassign $key tap side
+    if {$copy == 0} {
+      set cell $gate
+      set net [$gate_output getNet]
+    } else {
+      set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$copy"]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+          [$cell findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block "[$gate getName]_copy_${copy}_clock"]
+      $net setSigType CLOCK
+      [$cell findITerm GCLK] connect $net
+      foreach sink $members {
+        $sink disconnect
+        $sink connect $net
+      }
+    }
+    incr offset
+    set y [expr {[side_y $side] + ($side eq "north" ? 1 : -1) * ($offset % 3) * $row_height}]
+    $cell setLocation [clear_of_macros [expr {[lindex $taps $tap] + 8 * (($offset % 7) - 3) * $dbu}] $y] $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm CLK] disconnect
+    [$cell findITerm CLK] connect [lindex $tap_sources $tap]
+    lappend gate_nets $net
+    utl::info FLW 942 "clock trunk: [$cell getName] with [llength $members] sinks at tap $tap $side"
+    incr copy
+  }
 }
 
-# the trunk gets double width and spacing, and the taps and gate outputs are
+# the trunk gets double spacing, and the root buffers and gate outputs are
 # the roots that the tree builder works from
-create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name clock_trunk -spacing *2
 foreach segment $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$segment getName]
 }

@@ -29,7 +29,7 @@ foreach port {clk_tx clk_cfg clk_orx} {
 detailed_placement
 clock_tree_synthesis \
   -clk_nets [concat $clock_tree_nets [dict values $domain_nets]] \
-  -root_buf $::env(CLOCK_TRUNK_CELL) \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) \
   -apply_ndr none \
   {*}$::env(CTS_ARGS)
@@ -63,8 +63,17 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# every input but the clocks gets a buffer at its pin, the scan controls too
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+}
+set_mode func
+buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
+read_constraints
+
 # timing repair at both corners and in both modes
-repair_design
+repair_design_with_test_ports
 
 # in shift every domain runs on clk_scan, whose wires to the four muxes differ, and the
 # port registers of all of them are judged against one mean, so the scan input of each

@@ -19,7 +19,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on global routes
-repair_design
+repair_design_with_test_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt

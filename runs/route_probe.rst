@@ -37,4 +37,4 @@ Sign-off failed slack, electrical and clocks:
 - port buffers: 25 input ports (s_axil_araddr and others) reach logic with no buffer, because the flow leaves port buffers out;
 - clocks: in shift the clk_orx port registers lie 2.9 ns from the clk_scan mean (1.5 ns allowed), because clk_orx has no padding while the other three domains do. Func passed the clock checks.
 
-The project's own tree check, run on the final DEF with placement estimates, reads clk_core at 4.90 to 5.45 ns with 0.55 ns of skew and a spread of 0.58 ns among the three synchronous means, so the repair and routing after the tree undid part of the balance. Unchecked here: drc, lvs, routing, antenna, power and ir, which the lead's full run covers.
+The project's own tree check, run on the final DEF with placement estimates, reads clk_core at 4.90 to 5.45 ns with 0.55 ns of skew and a spread of 0.58 ns among the three synchronous means, so the repair and routing after the tree undid part of the balance. Unchecked here: drc, lvs, routing, antenna, power and ir, which only a whole sign-off run judges.
