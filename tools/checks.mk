@@ -33,6 +33,27 @@ xcheck-netlist: $(XCHECK_NETLIST)
 		> $(XCHECK_DIR)/netlist/sim.log 2>&1 || { tail -n 20 $(XCHECK_DIR)/netlist/sim.log >&2; exit 1; }
 	grep '^XCHECK PASS' $(XCHECK_DIR)/netlist/sim.log
 
+# scan shift on the final netlist
+FINAL_NETLIST ?= build/flow/final/$(TOP).v
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_DIR = $(CHECKS_DIR)/scan
+SCAN_TB := tests/scan/scan_shift_tb.sv
+POPPY_SCAN = timeout 900 $(POPPY) sim --top scan_shift_tb --seed 1 --threads $(CHECK_THREADS) --timescale 1ns/1ps
+
+.PHONY: scan-shift
+
+# the netlist is no prerequisite, so that this check never starts a layout run
+scan-shift:
+	test -f "$(SCAN_NETLIST)" || { echo "scan-shift: no netlist $(SCAN_NETLIST)" >&2; exit 1; }
+	rm -f $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/scan_chains.rpt $(SCAN_DIR)/sim.log
+	mkdir -p $(SCAN_DIR)
+	timeout 600 python3 scripts/scan_chains.py $(SCAN_NETLIST) --out $(SCAN_DIR)
+	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) $(SCAN_TB) > $(SCAN_DIR)/files.f
+	$(POPPY_SCAN) -nospecify -DUNIT_DELAY= +incdir+$(SCAN_DIR) -f $(SCAN_DIR)/files.f \
+		> $(SCAN_DIR)/sim.log 2>&1 || { grep '^SCAN ' $(SCAN_DIR)/sim.log; tail -n 20 $(SCAN_DIR)/sim.log >&2; exit 1; }
+	grep '^SCAN ' $(SCAN_DIR)/sim.log
+	grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/sim.log
+
 # layout checks
 FINAL_DEF ?= build/flow/final/$(TOP).def
 SPEF ?=
@@ -56,7 +77,7 @@ CHECK_ENV = CHECK_DEF=$(FINAL_DEF) CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LE
 
 # each check runs even where an earlier one fails
 checks:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k clock-tree hold-area hold-crossings
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k clock-tree hold-area hold-crossings scan-shift
 
 clock-tree: $(SRAM_LIBS)
 	mkdir -p $(CHECKS_DIR)/clock_tree
@@ -90,3 +111,101 @@ hold-crossings: $(SRAM_LIBS)
 	{ echo "mode,corner,check,object,hold_slack_ns,startpoint,endpoint,status"; \
 	  cat $(CHECKS_DIR)/hold/*.csv; } > $(CHECKS_DIR)/hold_crossings.csv; \
 	exit $$status
+
+# self-test of the checks
+# each check runs on a bad input made here from the layout, the netlists or the sources,
+# and must reject it with its own message
+SELFTEST_DIR = $(CHECKS_DIR)/selftest
+SELFTEST_INPUTS = $(SELFTEST_DIR)/inputs
+SELFTEST_CASES := tests/cases/checks
+SELFTEST_DEF ?= $(FINAL_DEF)
+SELFTEST_PLACED_DEF ?= $(PLACED_DEF)
+SELFTEST_NETLIST ?= $(FINAL_NETLIST)
+SELFTEST_SYNTH_NETLIST ?= $(SYNTH_NETLIST)
+SELFTEST_RESET_FLOP := \u_cfg_regs.s_axil_bvalid$$
+SELFTEST_SCAN_FLOP := \u_aclr_unit.aclr_lower[0]$$
+SELFTEST_MACRO := u_spec_bank1.u_sram
+SELFTEST_MACRO_OFFSET := 3450
+SELFTEST_DELAY_CELLS := 6000
+SELFTEST_COUNT := 8
+SELFTEST_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+# the bad layouts have no parasitics of their own, so every layout check estimates them
+SELFTEST_LAYOUT = SPEF= SPEF_ss= SPEF_tt= SPEF_ff=
+
+# $(call reconnect,NETLIST,COPY,INSTANCE,PIN,NET) copies a netlist with one pin of one instance reconnected
+reconnect = CELL='$(3)' PIN=$(4) NET="$(5)" awk 'index($$0, " " ENVIRON["CELL"]) { inside = 1 } \
+	inside && sub("[.]" ENVIRON["PIN"] "[(][^)]*[)]", "." ENVIRON["PIN"] "(" ENVIRON["NET"] ")") { done++; inside = 0 } \
+	/;[ \t]*$$/ { inside = 0 } { print } END { exit done != 1 }' $(1) > $(2)
+
+# $(call judge,CHECK,CASE,REASON,INPUT) gives the verdict on one case once its exit code is in rc
+judge = { if [ $$rc -eq 0 ]; then echo "SELFTEST $(1) FAIL: $(4) passed"; \
+	elif reason=$$(grep -r -h -m1 -E '$(3)' $(SELFTEST_DIR)/$(2)); then \
+		echo "SELFTEST $(1) PASS: $(4) rejected with \"$$(echo "$$reason" | head -n 1 | sed 's/^ *//')\""; \
+	else echo "SELFTEST $(1) FAIL: $(4) rejected, but not with '$(3)'"; fi; } | tee -a $(SELFTEST_DIR)/results.txt
+
+# $(call no_input,CHECK,INPUT) records a bad input that could not be made
+no_input = echo "SELFTEST $(1) FAIL: $(2) could not be made" | tee -a $(SELFTEST_DIR)/results.txt
+
+.PHONY: checks-selftest
+
+checks-selftest: $(SRAM_LIBS)
+	rm -rf $(SELFTEST_DIR)
+	mkdir -p $(SELFTEST_INPUTS)/sdc $(addprefix $(SELFTEST_DIR)/,hold-area check-floorplan clock-tree hold-crossings \
+		xcheck xcheck-netlist scan-trace scan-shift)
+
+	@if awk -v count=$(SELFTEST_DELAY_CELLS) '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS " $$2 + count " ;"; \
+		for (i = 0; i < count; i++) print "    - selftest_hold_" i " sky130_fd_sc_hd__dlygate4sd3_1 ;"; added = 1; next } \
+		{ print } END { exit !added }' $(SELFTEST_DEF) > $(SELFTEST_INPUTS)/delay_cells.def; then \
+		$(SELFTEST_MAKE) hold-area FINAL_DEF=$(SELFTEST_INPUTS)/delay_cells.def CHECKS_DIR=$(SELFTEST_DIR)/hold-area \
+			> $(SELFTEST_DIR)/hold-area/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,hold-area,hold-area,^HOLD AREA FAIL$$,$(notdir $(SELFTEST_DEF)) with $(SELFTEST_DELAY_CELLS) more delay cells); \
+	else $(call no_input,hold-area,$(notdir $(SELFTEST_DEF)) with more delay cells); fi
+
+	@if awk -v offset=$(SELFTEST_MACRO_OFFSET) '$$2 == "$(SELFTEST_MACRO)" && $$5 == "FIXED" { $$8 += offset; moved++ } \
+		{ print } END { exit moved != 1 }' $(SELFTEST_PLACED_DEF) > $(SELFTEST_INPUTS)/macro_off_grid.def; then \
+		$(SELFTEST_MAKE) check-floorplan PLACED_DEF=$(SELFTEST_INPUTS)/macro_off_grid.def -o $(SELFTEST_INPUTS)/macro_off_grid.def \
+			> $(SELFTEST_DIR)/check-floorplan/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,check-floorplan,check-floorplan,^FAIL  $(SELFTEST_MACRO:%.u_sram=%) top edge on the 6.9 um grid,$(notdir $(SELFTEST_PLACED_DEF)) with $(SELFTEST_MACRO) moved off the 6.9 um grid); \
+	else $(call no_input,check-floorplan,$(notdir $(SELFTEST_PLACED_DEF)) with $(SELFTEST_MACRO) moved); fi
+
+	@if test -f $(SELFTEST_PLACED_DEF); then \
+		$(SELFTEST_MAKE) clock-tree FINAL_DEF=$(SELFTEST_PLACED_DEF) $(SELFTEST_LAYOUT) CHECKS_DIR=$(SELFTEST_DIR)/clock-tree \
+			> $(SELFTEST_DIR)/clock-tree/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,clock-tree,clock-tree,^FAIL: clk_core has no clock tree buffers,$(notdir $(SELFTEST_PLACED_DEF)) before clock trees); \
+	else $(call no_input,clock-tree,$(notdir $(SELFTEST_PLACED_DEF)) before clock trees); fi
+
+	@if cat $(SDC_func) $(SELFTEST_CASES)/clk_tx_late.sdc > $(SELFTEST_INPUTS)/sdc/$(notdir $(SDC_func)) \
+		&& cp $(SDC_COMMON) $(SELFTEST_INPUTS)/sdc/ && test -f $(SELFTEST_DEF); then \
+		$(SELFTEST_MAKE) hold-crossings FINAL_DEF=$(SELFTEST_DEF) $(SELFTEST_LAYOUT) SDC_func=$(SELFTEST_INPUTS)/sdc/$(notdir $(SDC_func)) \
+			CHECK_MODES=func CHECK_CORNERS=ff CHECKS_DIR=$(SELFTEST_DIR)/hold-crossings \
+			> $(SELFTEST_DIR)/hold-crossings/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,hold-crossings,hold-crossings,^FAIL: clk_[a-z]+ to clk_tx hold slack -,$(notdir $(SELFTEST_DEF)) under the func SDC with clk_tx 2.5 ns late at ff); \
+	else $(call no_input,hold-crossings,the func SDC with clk_tx late or $(SELFTEST_DEF)); fi
+
+	@if test -n "$(filter rtl/cfg_regs.sv,$(RTL_FILES))" \
+		&& patch -s -o - rtl/cfg_regs.sv < $(SELFTEST_CASES)/cfg_regs_bvalid_reset.patch > $(SELFTEST_INPUTS)/cfg_regs.sv; then \
+		$(SELFTEST_MAKE) xcheck XCHECK_RTL="$(patsubst rtl/cfg_regs.sv,$(SELFTEST_INPUTS)/cfg_regs.sv,$(RTL_FILES))" \
+			CHECKS_DIR=$(SELFTEST_DIR)/xcheck > $(SELFTEST_DIR)/xcheck/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,xcheck,xcheck,^XCHECK s_axil_bvalid is x,the RTL without the s_axil_bvalid reset); \
+	else $(call no_input,xcheck,the RTL without the s_axil_bvalid reset); fi
+
+	@if $(call reconnect,$(SELFTEST_SYNTH_NETLIST),$(SELFTEST_INPUTS)/bvalid_no_reset.v,$(SELFTEST_RESET_FLOP),RESET_B,1'b1); then \
+		$(SELFTEST_MAKE) xcheck-netlist XCHECK_NETLIST=$(SELFTEST_INPUTS)/bvalid_no_reset.v CHECKS_DIR=$(SELFTEST_DIR)/xcheck-netlist \
+			> $(SELFTEST_DIR)/xcheck-netlist/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,xcheck-netlist,xcheck-netlist,^XCHECK s_axil_bvalid is x,$(notdir $(SELFTEST_SYNTH_NETLIST)) with RESET_B of s_axil_bvalid tied high); \
+	else $(call no_input,xcheck-netlist,$(SELFTEST_SYNTH_NETLIST) with RESET_B of s_axil_bvalid tied high); fi
+
+	@if $(call reconnect,$(SELFTEST_NETLIST),$(SELFTEST_INPUTS)/scd_open.v,$(SELFTEST_SCAN_FLOP),SCD,); then \
+		$(SELFTEST_MAKE) scan-shift SCAN_NETLIST=$(SELFTEST_INPUTS)/scd_open.v CHECKS_DIR=$(SELFTEST_DIR)/scan-trace \
+			> $(SELFTEST_DIR)/scan-trace/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,scan-shift,scan-trace,^ +SCD of .* is unconnected,$(notdir $(SELFTEST_NETLIST)) with one SCD open); \
+	else $(call no_input,scan-shift,$(SELFTEST_NETLIST) with one SCD open); fi
+
+	@if $(call reconnect,$(SELFTEST_NETLIST),$(SELFTEST_INPUTS)/sce_low.v,$(SELFTEST_SCAN_FLOP),SCE,1'b0); then \
+		$(SELFTEST_MAKE) scan-shift SCAN_NETLIST=$(SELFTEST_INPUTS)/sce_low.v CHECKS_DIR=$(SELFTEST_DIR)/scan-shift \
+			> $(SELFTEST_DIR)/scan-shift/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,scan-shift,scan-shift,^SCAN SHIFT FAIL: 1 of 8 chains,$(notdir $(SELFTEST_NETLIST)) with one SCE tied low); \
+	else $(call no_input,scan-shift,$(SELFTEST_NETLIST) with one SCE tied low); fi
+
+	@passed=$$(grep -c '^SELFTEST .* PASS: ' $(SELFTEST_DIR)/results.txt || true); \
+	echo "SELFTEST $$passed of $(SELFTEST_COUNT) bad inputs rejected as expected"; test $$passed -eq $(SELFTEST_COUNT)
