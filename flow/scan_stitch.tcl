@@ -288,6 +288,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $bterm disconnect
     remove_dead $block $tied
   }
+
+  # scan_out is held low outside scan_mode, as the RTL ties it, so that it is known after
+  # reset whatever the last flop of the chain holds
+  set last [lindex $sequence end 0]
+  set gate [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__and2_1] scan_out_gate_$chain]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+  set net [odb::dbNet_create $block scan_out_gate_${chain}_x]
+  [$gate findITerm X] connect $net
+  lassign [$last getLocation] last_x last_y
+  $gate setLocation [expr {$last_x + 2000}] $last_y
+  $gate setPlacementStatus PLACED
   $bterm connect $net
 
   incr lockups $chain_lockups

@@ -514,6 +514,9 @@ def check_chains(design, masters):
                         queue.append(netlist.pin_net.get((component, "X")))
                     elif component != "PIN" and netlist.is_inverter(component):
                         queue.append(netlist.pin_net.get((component, "Y")))
+                    elif (component != "PIN" and pin == "A" and re.search(r"__and2_\d+$", netlist.master(component))
+                          and netlist.data_source(netlist.pin_net.get((component, "B"))) == ("PIN", "scan_mode")):
+                        queue.append(netlist.pin_net.get((component, "X")))
             if len(targets) != 1:
                 broken = f"{len(targets)} successors after {sequence[-1] if sequence else port}"
                 break
