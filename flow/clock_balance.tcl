@@ -87,7 +87,7 @@ proc insert_pad {gap args} {
     return 0
   }
   incr ::pad_count
-  insert_buffer -buffer_cell $chosen {*}$args -buffer_name clock_pad_$::pad_count -net_name clock_pad_$::pad_count
+  insert_buffer -buffer_cell $chosen {*}$args -buffer_name clock_pad_$::pad_count -net_name clock_pad_net_$::pad_count
   return 1
 }
 

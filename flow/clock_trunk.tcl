@@ -190,7 +190,7 @@ dict for {key members} $groups {
   set y [side_y $side]
   $buffer setLocation [clear_of_macros [expr {[lindex $taps $tap] + 12 * $dbu}] $y] $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [lindex $tap_sources $tap]
   [$buffer findITerm X] connect $net
