@@ -14,7 +14,8 @@ foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
 }
 
-# data slew
-# the SRAMs' own limit of 0.04 ns on address and mask pins is below what any cell drives, so the flow
-# reads a copy of their Liberty without it, and this limit holds there in its place
-set_max_transition -data_path 0.75 [all_clocks]
+# slew
+# the limit is set on the design, where every repair of the flow sees it; the SRAMs' own limit of
+# 0.04 ns on address and mask pins is below what any cell drives, so the flow reads a copy of their
+# Liberty without it, and this limit holds there in its place
+set_max_transition 0.75 [current_design]

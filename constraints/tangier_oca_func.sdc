@@ -53,14 +53,12 @@ set_input_delay {*}$orx -max 5.4 [get_ports rst_orx_n]
 set_input_delay {*}$orx -min 0.0 [get_ports rst_orx_n]
 
 # scan ports
-# the chains are idle in functional mode, but every port keeps a delay, and scan_in reaches no register
-# past the scan muxes
+# the chains are idle in functional mode, but every port keeps a delay; scan_in reaches no register
+# past the scan muxes, and scan_out is held low by scan_mode
 set_input_delay {*}$core -max 10.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
-# scan_out carries the last bit of each chain, which nothing reads in functional mode
-set_false_path -to [get_ports {scan_out[*]}]
 # scan_in reaches only the SCD pins of the first flops, which scan_en = 0 deselects, yet the cells check
 # SCD setup whatever scan_en is; hold stays checked so the pins stay safe to drive
 set_false_path -setup -from [get_ports {scan_in[*]}]

@@ -1,7 +1,7 @@
 Tangier-OCA timing constraints
 ==============================
 
-The block is timed in two modes. In ``func`` the four functional clocks run and scan is held off. In ``shift`` the clock mux at the root of every domain selects clk_scan and the chains shift. Each mode has its own SDC in ``constraints/``, and both source ``tangier_oca_common.sdc`` for the port drive, the loads, the derates and the data slew limit. Every port budget counts from the mean clock arrival at the registers of that port (``at_mean_arrival``, from the sign-off command's SDC procedures), so the files are read again once the clock tree is built.
+The block is timed in two modes. In ``func`` the four functional clocks run and scan is held off. In ``shift`` the clock mux at the root of every domain selects clk_scan and the chains shift. Each mode has its own SDC in ``constraints/``, and both source ``tangier_oca_common.sdc`` for the port drive, the loads, the derates and the slew limit. Every port budget counts from the mean clock arrival at the registers of that port (``at_mean_arrival``, from the sign-off command's SDC procedures), so the files are read again once the clock tree is built.
 
 ==========  ============================  ===========================================  ===========================
 mode        file                          clocks                                       case analysis
@@ -59,7 +59,7 @@ scan_out                                   clk_scan            10.0       38.5  
 
 The trigger comes from the chip's timing controller on clk_core and is given the budget of the stream port. irq goes to the interrupt controller, which synchronizes it, so it may take half of the clk_cfg period. A reset is asserted asynchronously, so only its release is timed, as a recovery check at both stages of its own domain's synchronizer. The scan budgets leave four fifths of the 50 ns shift period inside the block.
 
-In ``shift`` every functional input and output is also given 10 ns on clk_scan, because the tester drives and strobes all pins on that clock while the chains shift. In ``func`` the scan ports keep the scan budget on clk_core so that no port is left without a delay. scan_in then reaches no register, since scan_en holds every scan mux on its functional input, and scan_out has a false path because it carries the last bit of each chain and nothing reads it in functional use.
+In ``shift`` every functional input and output is also given 10 ns on clk_scan, because the tester drives and strobes all pins on that clock while the chains shift. In ``func`` the scan ports keep the scan budget on clk_core so that no port is left without a delay. scan_in then reaches no register, since scan_en holds every scan mux on its functional input, and scan_out is held low, because an and gate that scan_mode opens stands in front of every scan_out port.
 
 Derates
 -------
@@ -69,7 +69,7 @@ Cell and net delays are derated by 5% early and late (0.95 and 1.05) at every co
 Data slew
 ---------
 
-Every data path of every clock is held to a transition of 0.75 ns (``set_max_transition -data_path`` on all clocks), which is half the limit of the sky130_fd_sc_hd cells themselves. Clock paths keep the Liberty limits and the clock-pin slew limit of sign-off. The limit is set on the clocks because the timer takes no slew limit on single pins.
+Every pin of the design is held to a transition of 0.75 ns (``set_max_transition`` on the design), which is half the limit of the sky130_fd_sc_hd cells themselves. The limit is set on the design because the router's repairs read a limit on the design but not one set on the data paths of the clocks, and a first routed layout with the limit on the clocks alone left 202 pins above it at ss. The clock trees are built to about 0.16 ns at the registers, well inside the limit, and sign-off's own clock-pin slew limit applies to them as well.
 
 The SRAM views need it most. The kit's Liberty of both macros sets a transition limit of 0.04 ns on addr0, wmask0 and addr1, which no standard cell meets at any load. The flow and synthesis read run-time copies under ``build/`` that ``scripts/sram_liberty.py`` writes without that attribute, and the copies then leave these pins with no limit of their own, so the SDC limit is the one that holds. Sign-off reads the kit's views and holds these pins to the SDC limit where they are listed as macro pins (``u_*.u_sram/addr0``, ``addr1`` and ``wmask0`` of all nine macros).
 
@@ -89,7 +89,6 @@ feedback FIFO overflow toggle                  clk_orx                      clk_
 feedback FIFO data words                       clk_orx                      clk_core registers           max 10.85 ns, no hold check
 raw resets into another domain's synchronizer  reset port                   both synchronizer stages     max 10.85 ns, no hold check
 synchronized write-side reset                  clk_orx                      clk_core synchronizer        max 10.85 ns, no hold check
-scan_out in ``func``                           any                          scan_out                     false path
 =============================================  ===========================  ===========================  ============================
 
 The maximum delays are set with ``-ignore_clock_latency``, so they bound the wire and gate delay between the two registers whatever the trees add. The bound of 10.85 ns is one clk_core period, the shorter of the two periods. A Gray pointer must reach its synchronizer within one period of the clock that launches it, so that at most one bit is in flight when it is sampled. A data word is read at least two clk_core edges after the write pointer that announces it is captured, so one clk_core period leaves more than a period of margin. A reset into another domain's synchronizer needs no tighter bound than one period of that domain, and for a reset port the bound includes its 5.4 ns input delay.
