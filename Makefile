@@ -73,8 +73,8 @@ test:
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
 	$(MAKE) early EARLY_FROM=$(PLACED_DEF)
 
-# the whole sign-off, then the project's own checks on the same layout and its extracted parasitics;
-# every part runs, and the target fails if any of them failed
+# the whole sign-off, then the project's own checks on the same layout and its extracted parasitics,
+# and the hand-off views; every part runs, and the target fails if any of them failed
 SIGNOFF_SPEF = build/signoff/full/parasitics
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
@@ -82,4 +82,5 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) xcheck xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) checks FINAL_DEF=$(FINAL_DEF) SPEF_ss=$(SIGNOFF_SPEF)/ss_100C_1v60.spef \
 	  SPEF_tt=$(SIGNOFF_SPEF)/tt_025C_1v80.spef SPEF_ff=$(SIGNOFF_SPEF)/ff_n40C_1v95.spef || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status

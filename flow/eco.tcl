@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design_with_test_ports
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence $::env(ECO_SETUP_MOVES) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
 foreach inst $locked {

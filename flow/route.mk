@@ -9,8 +9,8 @@ FINAL_GDS ?= $(FINAL_DIR)/$(DESIGN_NAME).gds
 ROUTE_REPORTS = $(ROUTE_DIR)/reports
 ROUTE_STAMPS = $(ROUTE_DIR)/stamps
 ROUTE_CORES ?= 8
-# the final layout is the routed one, or that of an ECO round (5_eco.odb)
-FINAL_SOURCE ?= $(ROUTE_DIR)/5_route.odb
+# the final layout is that of the ECO round on the routed one
+FINAL_SOURCE ?= $(ROUTE_DIR)/5_eco.odb
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # constraints of both modes, and what they source
@@ -47,6 +47,10 @@ ROUTE_TIME_LIMIT ?= 0
 ANTENNA_DIODE ?= sky130_fd_sc_hd__diode_2
 ANTENNA_RATIO_MARGIN ?= 30
 ROUTE_SEED ?= 0
+# extraction rules of the repair on routed wires, the kit's maximum ones as at sign-off's
+# slow corner, and the kit's resistance of each cut in ohms
+ROUTE_RCX_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+ROUTE_CUT_RESISTANCE ?= mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 FILL_CELLS ?= sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 
 # GDS
@@ -69,6 +73,7 @@ ROUTE_ENV = FLOW_DIR=$(ROUTE_FLOW_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLA
   MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" \
   ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
   ANTENNA_DIODE=$(ANTENNA_DIODE) ANTENNA_RATIO_MARGIN=$(ANTENNA_RATIO_MARGIN) ROUTE_SEED=$(ROUTE_SEED) \
+  ROUTE_RCX_RULES=$(ROUTE_RCX_RULES) ROUTE_CUT_RESISTANCE="$(ROUTE_CUT_RESISTANCE)" \
   FILL_CELLS="$(FILL_CELLS)" ROUTE_HOOKS="$(ROUTE_HOOKS)"
 
 define route_need_router
@@ -90,7 +95,13 @@ CTS_INPUTS = $(PLACED_DB) $(ROUTE_COMMON) $(ROUTE_FLOW_DIR)/cts.tcl $(ROUTE_FLOW
 ROUTE_INPUTS = $(ROUTE_DIR)/4_cts.odb $(ROUTE_COMMON) $(ROUTE_FLOW_DIR)/route.tcl
 FINAL_INPUTS = $(FINAL_SOURCE) $(ROUTE_FLOW_DIR)/write_def.tcl
 ECO_HOLD_MARGIN ?= 0.0
-ECO_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/full/parasitics
+# setup repair in the round only sizes and swaps pins, because new buffers on a locked
+# placement lengthened the rerouted wires more than they gained
+ECO_SETUP_MOVES ?= sizeup,swap
+# the ECO round reads the routed layout's parasitics at the slow and the fast corner, extracted
+# with the kit's maximum and minimum rules as sign-off extracts them, so that make needs no
+# sign-off run before the round
+ECO_SPEF_DIR ?= $(ROUTE_DIR)/eco_parasitics
 ECO_SPEF_SS = $(ECO_SPEF_DIR)/ss_100C_1v60.spef
 ECO_SPEF_FF = $(ECO_SPEF_DIR)/ff_n40C_1v95.spef
 ECO_INPUTS = $(ROUTE_DIR)/5_route.odb $(ECO_SPEF_SS) $(ECO_SPEF_FF) $(ROUTE_COMMON) $(ROUTE_FLOW_DIR)/eco.tcl
@@ -98,8 +109,8 @@ GDS_INPUTS = $(FINAL_DEF) $(ROUTE_FLOW_DIR)/stream_gds.py $(PLATFORM_LEFS) $(ADD
 
 ROUTE_TOOL_SETTINGS = $(ROUTE_CORES) $(OPENROAD_EXE)
 $(eval $(call route_stamp,cts,$(CTS_INPUTS),$(ROUTE_TOOL_SETTINGS) $(CLOCK_TRUNK_DRIVER) $(CLOCK_TRUNK_REPEATER) $(CLOCK_TAP_INVERTER) $(CLOCK_TAP_BUFFER) $(CLOCK_ROOT_BUFFER) $(CTS_ROOT_BUFFER) $(CLOCK_TAP_PITCH) $(CLOCK_REPEATER_SPAN) $(CLOCK_CLONE_MIN_SINKS) $(PORT_BUFFER) $(CTS_MAX_SKEW) $(CTS_ARGS) $(CLOCK_BALANCE_SCENE) $(CLOCK_BALANCE_TOLERANCE) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ROUTE_DONT_USE)))
-$(eval $(call route_stamp,route,$(ROUTE_INPUTS),$(ROUTE_TOOL_SETTINGS) $(ROUTE_HOOK_SETTINGS) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_ALLOW_CONGESTION) $(ROUTE_TIME_LIMIT) $(ANTENNA_DIODE) $(ANTENNA_RATIO_MARGIN) $(ROUTE_SEED) $(FILL_CELLS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
-$(eval $(call route_stamp,eco,$(ECO_INPUTS),$(ROUTE_TOOL_SETTINGS) $(ECO_HOLD_MARGIN) $(ROUTE_SEED) $(FILL_CELLS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call route_stamp,route,$(ROUTE_INPUTS),$(ROUTE_TOOL_SETTINGS) $(ROUTE_HOOK_SETTINGS) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_ALLOW_CONGESTION) $(ROUTE_TIME_LIMIT) $(ANTENNA_DIODE) $(ANTENNA_RATIO_MARGIN) $(ROUTE_SEED) $(ROUTE_RCX_RULES) $(ROUTE_CUT_RESISTANCE) $(FILL_CELLS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call route_stamp,eco,$(ECO_INPUTS),$(ROUTE_TOOL_SETTINGS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MOVES) $(ROUTE_SEED) $(FILL_CELLS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 $(eval $(call route_stamp,final,$(FINAL_INPUTS),$(OPENROAD_EXE) $(FINAL_SOURCE)))
 $(eval $(call route_stamp,gds,$(GDS_INPUTS),$(KLAYOUT_PYTHON)))
 
@@ -122,11 +133,22 @@ $(ROUTE_DIR)/5_route.odb: $(ROUTE_STAMPS)/route.sha
 	mv $@.partial $@
 	grep -E 'FLW-096|^worst slack|^tns|GRT-0012|overflow' $(ROUTE_DIR)/5_route.log
 
-# one repair round on sign-off's parasitics, rerouting only what it touched
+$(eval $(call route_stamp,eco_parasitics,$(ROUTE_DIR)/5_route.odb $(ROUTE_FLOW_DIR)/write_views.tcl,$(OPENROAD_EXE) $(HANDOFF_CUT_RESISTANCE)))
+
+$(ECO_SPEF_DIR)/%.spef: $(ROUTE_STAMPS)/eco_parasitics.sha
+	$(route_need_router)
+	@mkdir -p $(@D)
+	HANDOFF_STEP=parasitics LAYOUT_DB=$(ROUTE_DIR)/5_route.odb HANDOFF_SPEF=$@.partial \
+	  HANDOFF_RCX_RULES=$(HANDOFF_RCX_$*) HANDOFF_CUT_RESISTANCE="$(HANDOFF_CUT_RESISTANCE)" \
+	  $(OPENROAD_EXE) -no_init -threads $(ROUTE_CORES) -exit $(ROUTE_FLOW_DIR)/write_views.tcl \
+	  > $(ECO_SPEF_DIR)/$*.log 2>&1 || { tail -20 $(ECO_SPEF_DIR)/$*.log; exit 1; }
+	mv $@.partial $@
+
+# one repair round on the extracted parasitics, rerouting only what it touched
 $(ROUTE_DIR)/5_eco.odb: $(ROUTE_STAMPS)/eco.sha
 	$(route_need_router)
 	$(ROUTE_ENV) LAYOUT_DB_IN=$(ROUTE_DIR)/5_route.odb LAYOUT_DB_OUT=$@.partial \
-	  ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MOVES=$(ECO_SETUP_MOVES) \
 	  $(OPENROAD_EXE) -no_init -threads $(ROUTE_CORES) -exit $(ROUTE_FLOW_DIR)/eco.tcl \
 	  > $(ROUTE_DIR)/5_eco.log 2>&1 || { tail -30 $(ROUTE_DIR)/5_eco.log; exit 1; }
 	mv $@.partial $@
@@ -160,3 +182,12 @@ final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 
 # hand-off views
 include $(ROUTE_FLOW_DIR)/views.mk
+
+# picture of the final layout, which runs/layout_final.png copies
+.PHONY: final-image
+final-image: $(FINAL_DEF)
+	@mkdir -p $(ROUTE_REPORTS)
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_LEFS="$(PLATFORM_LEFS) $(ADDITIONAL_LEFS)" \
+	  LAYOUT_IMAGE=$(ROUTE_REPORTS)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(ROUTE_FLOW_DIR)/layout_image.tcl > $(ROUTE_REPORTS)/final_image.log 2>&1
+	test -s $(ROUTE_REPORTS)/final.png

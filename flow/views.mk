@@ -18,7 +18,7 @@ RCX_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 HANDOFF_RCX_ss_100C_1v60 ?= $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 HANDOFF_RCX_tt_025C_1v80 ?= $(RCX_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 HANDOFF_RCX_ff_n40C_1v95 ?= $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
-HANDOFF_CUT_RESISTANCE ?= mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+HANDOFF_CUT_RESISTANCE ?= $(ROUTE_CUT_RESISTANCE)
 
 HANDOFF_LEF = $(HANDOFF_DIR)/$(DESIGN_NAME).lef
 HANDOFF_NETLIST = $(HANDOFF_DIR)/$(DESIGN_NAME).v
