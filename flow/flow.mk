@@ -56,7 +56,7 @@ PLACE_INPUTS = $(RESULTS_BASE)/2_floorplan.odb $(RESULTS_BASE)/2_floorplan.sdc $
   $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/tie_padding.tcl $(FLOW_DIR)/detail_place_pre.tcl $(FLOW_DIR)/place_repair.tcl
 PLACE_MADE = $(FLOORPLAN_DIR)/pins.tcl
 # settings of other steps given on the command line (equivalence, early sign-off) leave the layout alone
-STAMP_SETTINGS = $(LAYOUT_CORES) $(OPENROAD_EXE) $(filter-out EQ_% EARLY_% ROUTE_% FINAL_% ECO_% HANDOFF_% SIGNOFF_% CLOCK_% CTS_% PORT_BUFFER=% SETUP_% HOLD_% SPEF% XCHECK_% CHECK_%,$(MAKEOVERRIDES))
+STAMP_SETTINGS = $(LAYOUT_CORES) $(OPENROAD_EXE) $(filter-out EQ_% EARLY_% ROUTE_% FINAL_% ECO_% HANDOFF_% SIGNOFF_% CLOCK_% CTS_% PORT_BUFFER=% SETUP_% HOLD_% SPEF% XCHECK_% CHECK_% CHECKS_% SCAN_% SELFTEST_%,$(MAKEOVERRIDES))
 
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOORPLAN_MADE),$(STAMP_SETTINGS)))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS),$(PLACE_MADE),$(STAMP_SETTINGS)))
