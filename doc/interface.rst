@@ -108,7 +108,7 @@ Beats follow the AXI4-Stream rules: once tvalid is high, tdata and tlast hold un
 Register map
 ------------
 
-Byte addresses, 32-bit registers. Reads of write-only bits return 0. Writes to read-only registers are ignored and answered OKAY. An address outside this map is answered SLVERR for reads and writes. The registers marked core live in the clk_core domain, so while rst_core_n is active every access to them is answered SLVERR.
+Byte addresses, 32-bit registers. Bits 1:0 of s_axil_awaddr and s_axil_araddr are ignored, so an access reaches the register whose word holds the addressed byte. Reads of write-only bits return 0. Writes to read-only registers are ignored and answered OKAY. An address outside this map is answered SLVERR for reads and writes. The registers marked core live in the clk_core domain, so while rst_core_n is active every access to them is answered SLVERR.
 
 ======  ============  ======  ====  ==========================================================================================
 offset  name          access  dom.  contents

@@ -70,7 +70,7 @@ load_ff = 10
 # SRAM pins whose Liberty limit no cell meets
 [[timing.macro_pin]]
 name = ["u_*.u_sram/addr0", "u_*.u_sram/addr1", "u_*.u_sram/wmask0"]
-reason = "the kit's SRAM views limit these pins to 0.04 ns, which no cell drives; the SDC's data-path limit of 0.75 ns holds instead"
+reason = "the kit's SRAM views limit these pins to 0.04 ns, which no cell drives; the SDC's limit of 0.75 ns on the design holds instead"
 
 # scan is stitched in the layout
 [[inserted]]
@@ -78,6 +78,18 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
+
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that passes from one clock tree to another goes through a lockup latch (sky130_fd_sc_hd__dlxtn) clocked by the earlier tree"
+
+# the register interface decodes whole words
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the registers are 32 bits wide and the interface ignores the byte offset, bits 1:0 of both addresses (interface specification, section \"Register map\")"
 
 # crossings
 [[crossing]]
