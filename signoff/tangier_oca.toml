@@ -4,10 +4,14 @@ design = "design.json"
 # clk_core, clk_tx and clk_cfg come from one source with exact ratios and are timed together
 related_clocks = [["clk_core", "clk_tx", "clk_cfg"]]
 
+# signoff run -D layout=FOLDER judges another layout of the same netlist
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/synth/tangier_oca.v"
-def = "build/flow/final/tangier_oca.def"
-gds = "build/flow/final/tangier_oca.gds"
+def = "$layout/tangier_oca.def"
+gds = "$layout/tangier_oca.gds"
 
 [[mode]]
 name = "func"
