@@ -216,14 +216,14 @@ Floorplan derivation
 
 The arrangement follows the data flow. Reference samples enter at the north edge and feedback samples at the south edge, and both are written into the capture banks in the west. The transform engine moves data from the capture banks into the four spectrum banks east of them and works in the strips above, between and below those banks. The resampler, correlator, fit and ACLR units read both groups of banks from the datapath area east of the spectrum block, and the stream leaves at the east edge. The register interface, the sequencer and the capture logic sit in the west band between the capture banks, next to the west pins and the clock entries. The twiddle bank also stands in the west band, near cfg_regs, which writes it, and away from the mouth of the middle strip, through which the west band's traffic to the strips and the datapath passes.
 
-``flow/floorplan.py`` derives every size below from the synthesized netlist and the macros' LEF, and writes the macro placement, the blockages, the pin constraints and the die and core areas into ``build/f2/floorplan/``. The figures are those of the netlist of 50,483 cells and 7,399 registers.
+``flow/floorplan.py`` derives every size below from the synthesized netlist and the macros' LEF, and writes the macro placement, the blockages, the pin constraints and the die and core areas into ``build/f2/floorplan/``. The figures are those of the netlist e1f3f23a193c, of 51,527 cells and 7,821 registers.
 
 Core and die
 ^^^^^^^^^^^^
 
-The cell area is the sum of the ss_100C_1v60 Liberty areas of the cells in the synthesized netlist, 0.475 mm2. The nine macros add 2.467 mm2 (eight banks of 683.10 by 416.54 um and one of 479.78 by 397.50 um). At 45% utilization the core is 6.537 mm2, which at 3:1 gives a height of 1,476 um.
+The cell area is the sum of the ss_100C_1v60 Liberty areas of the cells in the synthesized netlist, 0.493 mm2. The nine macros add 2.467 mm2 (eight banks of 683.10 by 416.54 um and one of 479.78 by 397.50 um). At 45% utilization the core is 6.579 mm2, which at 3:1 gives a height of 1,481 um.
 
-The global router works in tiles of 6.9 um, and an SRAM whose top edge lies 0.8 um above a tile line routes, while edges 2.5 and 3.6 um above one overflowed. Every SRAM top edge is therefore placed within 0.25 um of that position. The capture banks are flush with both the north and the south core edges, and the rows are 2.72 um high, so the core must start on a row whose position plus 416.54 um meets the rule and end on a row that meets it too. The nearest such height is 549 rows (1,493.28 um), starting 12 rows (32.64 um) above the die's south edge. The width is the area over that height, rounded up to whole 0.46 um sites, 4,377.82 um, which makes the core 2.93:1. The die is 4,408.18 by 1,541.00 um. Scan flops, taps and the repairs of placement raise the utilization to 48.1%. The placer spreads the cells at a target density of 0.40, the lowest of the densities tried and the one with the least overflow in a trial global route.
+The global router works in tiles of 6.9 um, and an SRAM whose top edge lies 0.8 um above a tile line routes, while edges 2.5 and 3.6 um above one overflowed. Every SRAM top edge is therefore placed within 0.25 um of that position. The capture banks are flush with both the north and the south core edges, and the rows are 2.72 um high, so the core must start on a row whose position plus 416.54 um meets the rule and end on a row that meets it too. The nearest such height is 549 rows (1,493.28 um), starting 12 rows (32.64 um) above the die's south edge. The width is the area over that height, rounded up to whole 0.46 um sites, 4,405.88 um, which makes the core 2.95:1. The die is 4,436.24 by 1,541.00 um. Scan flops, taps and the repairs of placement raise the utilization to 48.1%. The placer spreads the cells at a target density of 0.40, the lowest of the densities tried and the one with the least overflow in a trial global route.
 
 ======  ===========  ==========================================================================
 edge    margin (um)  reason
@@ -257,7 +257,7 @@ u_spec_bank3    spectrum, north-east  2345.08   909.06    MY           middle an
 
 Positions are the lower-left corners of the placed macros. The twiddle bank is centred under the second capture column, 101.66 um from either side of it, so that it stands clear of the channel between the capture columns and leaves 221.72 um of logic between itself and the spectrum block. It is centred on the west band's height on the tile rule, with 133.92 um below it and 128.78 um above it. When it stood at the east end of the west band, the global route overflowed at the cut from its lower-left corner to the lower-right corner of u_spec_bank1, because the whole west band reached the middle strip only through the 60 um channel in front of it.
 
-The spectrum rows are moved 20 um from an even split towards the core edges before the tile rule is applied, so the strips are 200.22 um (south), 259.66 um (middle) and 200.32 um (north). The middle strip carries the west band's traffic to the datapath as well as the transform engine. u_spec_bank3 is mirrored (MY) so that its clk1 pin stands at its west end, 2,920 um from the clk_core pin, instead of 3,545 um at its east end. The spectrum block's east edge is 1,365 um from the core's east edge.
+The spectrum rows are moved 20 um from an even split towards the core edges before the tile rule is applied, so the strips are 200.22 um (south), 259.66 um (middle) and 200.32 um (north). The middle strip carries the west band's traffic to the datapath as well as the transform engine. u_spec_bank3 is mirrored (MY) so that its clk1 pin stands at its west end, 2,920 um from the clk_core pin, instead of 3,545 um at its east end. The spectrum block's east edge is 1,393 um from the core's east edge.
 
 Channels and halo
 ^^^^^^^^^^^^^^^^^
@@ -300,7 +300,7 @@ clk_core passes the clock mux at its pin and a clkbuf_16 driver into a trunk alo
 
 The registers of a gated unit lie beside the banks and units they exchange data with, up to 2.8 mm apart for fft_engine, and a single gate per unit needed a tree of seven to nine levels below it. The unit gates are therefore copied by location. Every tap and half of the core (north or south of the trunk) that holds at least 32 registers of a unit gets its own copy of the unit's gate, with the same enable and test enable, and the registers go to the copy of their tap and half. A smaller group joins the nearest larger one. Ungated sinks are grouped the same way behind a clkbuf_16 root buffer. Every copy and root buffer stands beside the trunk at its tap, and the tree builder builds one tree below each without balancing one against another. The early branches are then padded with delay cells in front of their gate or root buffer to the latest mean at ss, within 0.08 ns, and clk_tx and clk_cfg are padded behind their muxes to the clk_core mean.
 
-At ss the fixed stages are 0.36 ns for the port and the clock mux, about 0.6 ns for the driver and 0.3 to 0.55 ns for each repeater, 0.3 to 0.37 ns for a tap cell and 0.36 ns for a gate. The trees below the gates take 1.0 to 1.3 ns, so the branches at the eastern taps arrive 3.8 to 3.9 ns after the pin before padding, above the specification's 3.5 ns. The run records in ``runs/`` give the figures of each layout.
+At ss the fixed stages are 0.36 ns for the port and the clock mux, about 0.6 ns for the driver and 0.3 to 0.55 ns for each repeater, 0.3 to 0.37 ns for a tap cell and 0.36 ns for a gate. The trees below the gates take 1.0 to 1.3 ns, so the latest branches arrive 3.8 to 4.0 ns after the pin before padding, depending on the placement, above the specification's 3.5 ns. The run records in ``runs/`` give the figures of each layout.
 
 Checks
 ^^^^^^
@@ -355,4 +355,6 @@ align_sequencer           332  phases, gates, counters
 spectrum_product          103  operand order
 =====================  ======  =====================================
 
-The count is 36% above the planned 37,000 with one butterfly, because the resampler needs six wide multipliers of its own and the window of the ACLR transform four more, beyond the shared array. A second butterfly would add a second complex multiplier, two more squarers, the four-bank mapping and its routing, roughly 5,000 cells, and move the count further from the plan. ``BUTTERFLIES`` is therefore 1, which meets the cycle limit with 4,140 cycles to spare (26,860 cycles measured by the testbench's workload run, against 31,000). The specification's ceiling of 74,000 cells is met.
+The current netlist (e1f3f23a193c) has 51,527 cells, 7,821 registers and 0.493 mm2 of standard cells. The shared multipliers now form four partial products of 16 by 4 bits in their first stage instead of two of 16 by 8, and every lane keeps its own copy of the select register, because the routed layouts of the earlier netlist missed setup at ss by up to 1 ns on those lanes (run record route_inverter_trunk). That added 421 registers and about 1,370 cells to multiplier_array, and the slew limit on the whole design, which synthesis now reads as well, about 440 buffers more.
+
+The count is 39% above the planned 37,000 with one butterfly, because the resampler needs six wide multipliers of its own and the window of the ACLR transform four more, beyond the shared array. A second butterfly would add a second complex multiplier, two more squarers, the four-bank mapping and its routing, roughly 5,000 cells, and move the count further from the plan. ``BUTTERFLIES`` is therefore 1, which meets the cycle limit with 4,140 cycles to spare (26,860 cycles measured by the testbench's workload run, against 31,000). The specification's ceiling of 74,000 cells is met.

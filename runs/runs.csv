@@ -22,3 +22,7 @@ route_probe,03f02c4ccb5c,2026-12-24,detailed route,-1.267,-244,-0.077,10649,0,32
 pl13_twiddle_centred,03f02c4ccb5c,2026-12-24,detailed placement,0.747,0.00,-0.29,1637,not routed,3149780,48.2
 pl14_clock_margin,03f02c4ccb5c,2026-12-24,detailed placement,0.394,0.00,-0.36,3852,not routed,3144331,48.1
 route_final_placement,03f02c4ccb5c,2026-12-24,detailed route,-0.877,-13.26,0.071,4118,0,3177008,49
+cts_inverter_trunk,420ac5304f3e,2026-12-24,clock tree,0.11,0.00,0.10,,not routed,3163123,48
+route_inverter_trunk s1,420ac5304f3e,2026-12-24,sign-off,-0.238,-5.21,0.100,6552,4,3186847,49
+route_inverter_trunk s2,e1f3f23a193c,2026-12-24,sign-off,-0.475,-2.24,0.101,6460,2,3134661,48.7
+route_inverter_trunk before the ECO round,e1f3f23a193c,2026-12-24,sign-off slack and electrical,-0.155,-0.31,0.074,6460,not judged,3199030,49
