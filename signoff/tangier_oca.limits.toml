@@ -81,3 +81,10 @@ sky130_sram_1kbyte_1rw1r_32x256_8 = 6.0
 [[goal]]
 figure = "bench_alignment_cycles"
 max = 31000
+
+# outline: 3:1 at 45% starting utilization (standard cells of the synthesized
+# netlist plus the nine macros over the core); the frozen netlist gives a die
+# of about 6.84 mm2, and this bound keeps the outline from growing to ease closure
+[[goal]]
+figure = "die_area_um2"
+max = 6900000
