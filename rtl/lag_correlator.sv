@@ -254,7 +254,12 @@ module lag_correlator (
                         x1 <= selected_sum;
                         z2 <= selected_sum;
                     end else begin
-                        m_value[square_count - 3'd3] <= square_sum;
+                        case (square_count)
+                            3'd3: m_value[0] <= square_sum;
+                            3'd4: m_value[1] <= square_sum;
+                            3'd5: m_value[2] <= square_sum;
+                            default: ;
+                        endcase
                     end
                 end
                 NUMERATOR: begin
