@@ -108,7 +108,7 @@ Beats follow the AXI4-Stream rules: once tvalid is high, tdata and tlast hold un
 Register map
 ------------
 
-Byte addresses, 32-bit registers. Bits 1:0 of s_axil_awaddr and s_axil_araddr are ignored, so an access reaches the register whose word holds the addressed byte. Reads of write-only bits return 0. Writes to read-only registers are ignored and answered OKAY. An address outside this map is answered SLVERR for reads and writes. The registers marked core live in the clk_core domain, so while rst_core_n is active every access to them is answered SLVERR.
+Byte addresses, 32-bit registers. Bits 1:0 of s_axil_awaddr and s_axil_araddr are ignored, so an access reaches the register whose word holds the addressed byte. Reads of write-only bits return 0. Writes to read-only registers are ignored and answered OKAY. An address outside this map is answered SLVERR for reads and writes. The registers marked core live in the clk_core domain, so an access to them during rst_core_n, and for a few clk_cfg cycles after it, is answered SLVERR (section "Core registers and rst_core_n").
 
 ======  ============  ======  ====  ==========================================================================================
 offset  name          access  dom.  contents
@@ -178,9 +178,25 @@ rst_orx_n   16 clk_orx cycles   clears the feedback port registers and both side
                                 progress ends with error code 2
 ==========  ==================  ====================================================================================
 
-No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite slave holds awready, wready and arready low from the assertion of rst_cfg_n until the synchronously asserted reset of its domain releases, so the first of them rises at the fifth clk_cfg edge after rst_cfg_n rises. Core registers answer SLVERR to every access accepted from the third clk_cfg edge after rst_core_n falls until the third clk_cfg edge after it rises, and an access accepted at the fourth edge after the rise or later is performed. A trigger or START is refused until the synchronizers of every reset have released, at most 14 clk_core cycles after the last reset rises. A request presented in the first cycle after a reset ends is held by the master and accepted then. Samples on the reference and feedback ports are ignored while their domain is in reset, a trigger is refused while any domain is in reset, and the stream holds tvalid low while clk_core is in reset.
+No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite slave holds awready, wready and arready low from the assertion of rst_cfg_n until the synchronously asserted reset of its domain releases, so the first of them rises at the fifth clk_cfg edge after rst_cfg_n rises. A trigger or START is refused until the synchronizers of every reset have released, at most 14 clk_core cycles after the last reset rises. A request presented in the first cycle after a reset ends is held by the master and accepted then. Samples on the reference and feedback ports are ignored while their domain is in reset, a trigger is refused while any domain is in reset, and the stream holds tvalid low while clk_core is in reset.
 
-A twiddle write answered OKAY has been performed. One answered SLVERR because rst_core_n arrived leaves the addressed word either unchanged or written whole, and no other word changes.
+Core registers and rst_core_n
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register interface sees rst_core_n through a reset synchronizer on clk_cfg, which is asserted as soon as rst_core_n falls and is released at the second clk_cfg edge after the clk_core reset synchronizer releases. The clk_cfg edges are counted from the fall (F1 is the first edge after it, F2 the second) and from the rise (R1, R2 and so on), and an edge that coincides with the fall or the rise is not counted. An access is accepted at the edge at which its handshake completes (awvalid, awready, wvalid and wready high, or arvalid and arready high), and it is answered at the edge that raises bvalid or rvalid.
+
+==============================================  ==============================================================
+access to a core register                       outcome
+==============================================  ==============================================================
+accepted before F1 and answered before F1       performed, answered as in normal operation
+accepted before F1 and not answered before F1   answered SLVERR at F1 or F2
+accepted at any edge from F1 to R3              answered SLVERR at the next edge, not performed
+accepted at R4 or later                         performed, answered as in normal operation
+==============================================  ==============================================================
+
+An access accepted from F1 to R3 has no effect. A write that is in flight at the fall, accepted before F1 and not answered before it, may have been performed before the reset reached the clk_core logic. Such a TWIDDLE write leaves the addressed word either unchanged or written whole, and no other word changes. Such a START may have been taken or refused as in normal operation, with IRQ_STATUS.REFUSED set for a refusal, and the reset then stops any alignment that it began. A twiddle write answered OKAY has been performed.
+
+The edges above hold in simulation. In silicon a fall of rst_core_n shortly before a clk_cfg edge may be seen one edge later, as if it had come after that edge.
 
 Workload figure
 ---------------
