@@ -183,18 +183,18 @@ No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite 
 Core registers and rst_core_n
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register interface sees rst_core_n through a reset synchronizer on clk_cfg, which is asserted as soon as rst_core_n falls and is released at the second clk_cfg edge after the clk_core reset synchronizer releases. The clk_cfg edges are counted from the fall (F1 is the first edge after it, F2 the second) and from the rise (R1, R2 and so on), and an edge that coincides with the fall or the rise is not counted. An access is accepted at the edge at which its handshake completes (awvalid, awready, wvalid and wready high, or arvalid and arready high), and it is answered at the edge that raises bvalid or rvalid.
+The register interface sees rst_core_n through a reset synchronizer on clk_cfg, which is asserted as soon as rst_core_n falls and is released at the second clk_cfg edge after the clk_core reset synchronizer releases. The clk_cfg edges are counted from the fall (F1 is the first edge after it, F2 the second) and from the rise (R1, R2 and so on), and an edge that coincides with the fall or the rise is not counted. An access is accepted at the edge at which its handshake completes (awvalid, awready, wvalid and wready high, or arvalid and arready high), and it is answered at the first edge at which bvalid or rvalid is high.
 
-==============================================  ==============================================================
-access to a core register                       outcome
-==============================================  ==============================================================
-accepted before F1 and answered before F1       performed, answered as in normal operation
-accepted before F1 and not answered before F1   answered SLVERR at F1 or F2
-accepted at any edge from F1 to R3              answered SLVERR at the next edge, not performed
-accepted at R4 or later                         performed, answered as in normal operation
-==============================================  ==============================================================
+===============================================  ===========================================================
+access to a core register                        outcome
+===============================================  ===========================================================
+accepted before F1 and answered at F1 or before  performed, answered as in normal operation
+accepted before F1 and not answered by F1        answered SLVERR at F2 or F3
+accepted at any edge from F1 to R3               answered SLVERR at the second edge after it, not performed
+accepted at R4 or later                          performed, answered as in normal operation
+===============================================  ===========================================================
 
-An access accepted from F1 to R3 has no effect. A write that is in flight at the fall, accepted before F1 and not answered before it, may have been performed before the reset reached the clk_core logic. Such a TWIDDLE write leaves the addressed word either unchanged or written whole, and no other word changes. Such a START may have been taken or refused as in normal operation, with IRQ_STATUS.REFUSED set for a refusal, and the reset then stops any alignment that it began. A twiddle write answered OKAY has been performed.
+An access accepted from F1 to R3 has no effect. A write that is in flight at the fall, accepted before F1 and not answered by F1, may have been performed before the reset reached the clk_core logic. Such a TWIDDLE write leaves the addressed word either unchanged or written whole, and no other word changes. Such a START may have been taken or refused as in normal operation, with IRQ_STATUS.REFUSED set for a refusal, and the reset then stops any alignment that it began. A twiddle write answered OKAY has been performed.
 
 The edges above hold in simulation. In silicon a fall of rst_core_n shortly before a clk_cfg edge may be seen one edge later, as if it had come after that edge.
 
