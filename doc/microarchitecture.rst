@@ -486,9 +486,10 @@ u_fb_capture.u_write_reset_sync  clk_orx   rst_orx_n and rst_core_n
 u_fb_capture.u_read_reset_sync   clk_core  rst_orx_n and rst_core_n, released after the write side's
                                            sync_rst_n
 u_cfg_regs.u_cfg_reset_sync      clk_core  rst_cfg_n, for the sequencer
+u_cfg_regs.u_core_reset_sync     clk_cfg   rst_n of u_core_reset_sync, for the register interface
 ===============================  ========  =========================================================
 
-The core reset reaches clk_cfg through ``u_cfg_regs.u_core_reset_sync``, a ``bit_sync`` of rst_n. Each unit of the table below has a ``clock_gate`` whose enable is a register of the sequencer. The enables are set asynchronously by rst_n and stay set while sync_rst_n is asserted and for two clk_core edges after it releases, so every synchronously reset register of a gated unit sees its reset.
+The core reset reaches clk_cfg through ``u_cfg_regs.u_core_reset_sync``, whose rst_n is asserted as soon as rst_core_n falls and released two clk_cfg edges after the core's rst_n. Each unit of the table below has a ``clock_gate`` whose enable is a register of the sequencer. The enables are set asynchronously by rst_n and stay set while sync_rst_n is asserted and for two clk_core edges after it releases, so every synchronously reset register of a gated unit sees its reset.
 
 Reference capture
 ~~~~~~~~~~~~~~~~~
@@ -563,7 +564,7 @@ TWIDDLE read              4 (a port 0 read, then rdata registered into the respo
 TWIDDLE write             1 (the write request is launched in the same cycle)
 ========================  ================================================================
 
-The clk_cfg side answers SLVERR without a request while the core reset is seen on clk_cfg, and ends a waiting request with SLVERR when it appears. The core side refuses a TWIDDLE write with SLVERR while BUSY is set and turns a write of 1 to COMMAND.START into a one-cycle ``software_start``. The request fields are registers without reset that change only while ``request`` is low. The AXI4-Lite state machine accepts nothing until cfg_sync_rst_n has released, so that a write of CTRL.ENABLE, which clk_core reads and which is therefore reset synchronously, is never lost.
+Every access to a core register passes to the handshake state, where the clk_cfg side answers SLVERR without a request while the core reset is seen on clk_cfg, and ends a waiting request with SLVERR when it appears. That view of the core reset is asserted between clk_cfg edges, so it is sampled only by the request register, by the response codes and by ``core_reset_seen``, and the state machine moves on ``core_reset_seen`` one edge later. A request is raised only while neither shows the reset, and a response raised while either does is SLVERR, even when the clk_core side has already acknowledged the request. The core side refuses a TWIDDLE write with SLVERR while BUSY is set and turns a write of 1 to COMMAND.START into a one-cycle ``software_start``. The request fields are registers without reset that change only while ``request`` is low. The AXI4-Lite state machine accepts nothing until cfg_sync_rst_n has released, so that a write of CTRL.ENABLE, which clk_core reads and which is therefore reset synchronously, is never lost.
 
 Ports
 ~~~~~

@@ -108,6 +108,7 @@ module cfg_regs (
     axi_state_t  axi_state;
     logic        core_rst_synced_n;
     logic        core_in_reset;
+    logic        core_reset_seen;
     logic        cfg_core_sync_rst_n;
 
     logic        request;
@@ -150,13 +151,21 @@ module cfg_regs (
     logic [15:0] exponent_mask;
 
     // reset of each side as seen by the other
-    bit_sync u_core_reset_sync (
-        .clk (clk_cfg),
-        .d   (rst_n),
-        .q   (core_rst_synced_n)
+    reset_sync u_core_reset_sync (
+        .clk        (clk_cfg),
+        .rst_in_n   (rst_n),
+        .scan_mode  (scan_mode),
+        .rst_n      (core_rst_synced_n),
+        .sync_rst_n ()
     );
 
     assign core_in_reset = !core_rst_synced_n;
+
+    // core_in_reset is asserted between clk_cfg edges, so only single registers sample it,
+    // and the handshake states move on this copy
+    always_ff @(posedge clk_cfg) begin
+        core_reset_seen <= core_in_reset;
+    end
 
     reset_sync u_cfg_reset_sync (
         .clk        (clk),
@@ -205,7 +214,7 @@ module cfg_regs (
                     s_axil_awready <= 1'b0;
                     s_axil_wready <= 1'b0;
                     s_axil_arready <= 1'b0;
-                    if (core_word && !core_in_reset) begin
+                    if (core_word) begin
                         axi_state <= AXI_CORE;
                     end else begin
                         axi_state <= AXI_RESPOND;
@@ -222,13 +231,13 @@ module cfg_regs (
                     end
                 end
                 AXI_CORE: begin
-                    if (core_in_reset || request && ack) begin
+                    if (core_reset_seen || request && ack) begin
                         axi_state <= AXI_RESPOND;
                         s_axil_bvalid <= request_write;
                         s_axil_rvalid <= !request_write;
-                        s_axil_bresp <= core_in_reset || ack_error ? SLVERR : OKAY;
-                        s_axil_rresp <= core_in_reset || ack_error ? SLVERR : OKAY;
-                        s_axil_rdata <= core_in_reset ? 32'd0 : ack_rdata;
+                        s_axil_bresp <= core_in_reset || core_reset_seen || ack_error ? SLVERR : OKAY;
+                        s_axil_rresp <= core_in_reset || core_reset_seen || ack_error ? SLVERR : OKAY;
+                        s_axil_rdata <= core_reset_seen ? 32'd0 : ack_rdata;
                     end
                 end
                 AXI_RESPOND: begin
@@ -266,7 +275,7 @@ module cfg_regs (
         if (!cfg_sync_rst_n) begin
             request <= 1'b0;
         end else begin
-            if (axi_state != AXI_CORE || core_in_reset) begin
+            if (axi_state != AXI_CORE || core_in_reset || core_reset_seen) begin
                 request <= 1'b0;
             end else if (!request && !ack) begin
                 request <= 1'b1;
