@@ -53,7 +53,7 @@ FINAL_DEF ?= build/flow/final/$(TOP).def
 FINAL_GDS ?= build/flow/final/$(TOP).gds
 EARLY_FROM ?= $(SYNTH_NETLIST)
 
-.PHONY: synth equivalence early bench test signoff
+.PHONY: synth equivalence early bench test signoff lint lint-selftest
 
 synth: $(SYNTH_NETLIST)
 
@@ -65,8 +65,37 @@ early: $(EARLY_FROM)
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
+# lint
+# any warning of Verilator's -Wall fails, except those waived in LINT_WAIVERS; the kit cells are read
+# as port declarations and the macros as their bench models
+LINT_DIR ?= build/lint
+LINT_WAIVERS := tests/lint/waivers.vlt
+LINT_CELLS := $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v
+
+lint:
+	test -n "$(RTL_FILES)" || { echo "lint: design.json lists no RTL files" >&2; exit 1; }
+	mkdir -p $(LINT_DIR)
+	verilator --lint-only -Wall --top-module $(TOP) $(LINT_WAIVERS) $(LINT_CELLS) $(SRAM_MODELS) $(RTL_FILES) \
+		> $(LINT_DIR)/lint.log 2>&1 || { cat $(LINT_DIR)/lint.log >&2; exit 1; }
+	@echo "LINT PASS: $(words $(RTL_FILES)) files, no warning outside $(LINT_WAIVERS)"
+
+# the lint must reject the magnitude index of lag_correlator as it stood before its decode
+lint-selftest: SELFTEST_DIR = $(CHECKS_DIR)/selftest_lint
+lint-selftest:
+	rm -rf $(SELFTEST_DIR)
+	mkdir -p $(SELFTEST_DIR)/inputs $(SELFTEST_DIR)/lint
+	@if test -n "$(filter rtl/lag_correlator.sv,$(RTL_FILES))" \
+		&& patch -s -o - rtl/lag_correlator.sv < $(SELFTEST_CASES)/lag_correlator_index.patch > $(SELFTEST_DIR)/inputs/lag_correlator.sv; then \
+		$(MAKE) --no-print-directory lint LINT_DIR=$(SELFTEST_DIR)/lint \
+			RTL_FILES="$(patsubst rtl/lag_correlator.sv,$(SELFTEST_DIR)/inputs/lag_correlator.sv,$(RTL_FILES))" \
+			> $(SELFTEST_DIR)/lint/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,lint,lint,^%Warning-WIDTHTRUNC: .*lag_correlator.sv:[0-9:]+ Bit extraction of array\[2:0\] requires 2 bit index,the RTL with the magnitude index of lag_correlator out of range); \
+	else $(call no_input,lint,the RTL with the magnitude index of lag_correlator out of range); fi
+	@grep -q '^SELFTEST lint PASS: ' $(SELFTEST_DIR)/results.txt
+
 # what CI runs on every landing
 test:
+	$(MAKE) lint
 	$(MAKE) bench
 	$(MAKE) check-floorplan
 	$(MAKE) check-place

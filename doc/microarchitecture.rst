@@ -628,3 +628,38 @@ elapsed                                    32     out  cycles since E, frozen at
 cfg_regs has the AXI4-Lite ports and irq, clk_cfg with ``cfg_rst_n`` and ``cfg_sync_rst_n``, the raw ``rst_cfg_n`` for its own clk_core synchronizer, the status and load inputs listed above with the result buses of the units, ``trigger_enable``, ``software_start`` and ``cfg_reset`` out, and the port 0 requests of the twiddle bank (twid_cs, twid_we, twid_wmask taken from wstrb, twid_addr, twid_wdata and twid_rdata).
 
 The wrappers have the request ports of the shared RTL names (cs, we, wmask, addr, wdata and rdata for port 0, rd_cs, rd_addr and rd_data for port 1) and ``scan_mode``, which holds both chip selects inactive. ``sram_512x32`` with READ_PORT = 0 ties csb1 high, addr1 and clk1 low and drives rd_data with 0. The capture banks use it so.
+
+Lint
+----
+
+``make lint`` runs Verilator's lint with every warning on (``-Wall``) over the files of ``design.json``, with the kit cells as port declarations and the macros as their bench models. It fails on any warning that ``tests/lint/waivers.vlt`` does not waive. Each waiver matches the text of one warning, so it covers only the signal or operator named in the table below, wherever the line moves. ``make lint-selftest`` shows the lint rejecting the magnitude index of lag_correlator as it stood before its explicit decode.
+
+=================================================  ==========================================  =======================================================
+file and line                                      warning                                     why it stands
+=================================================  ==========================================  =======================================================
+ref_capture.sv 61, fb_capture.sv 64                PINCONNECTEMPTY, rst_n                      these synchronizers drive only synchronous resets
+cfg_regs.sv 174                                    PINCONNECTEMPTY, rst_n                      the sequencer's view of rst_cfg_n is synchronous
+cfg_regs.sv 159                                    PINCONNECTEMPTY, sync_rst_n                 the clk_cfg view of the core reset needs only its
+                                                                                               asynchronously asserted output
+tangier_oca.sv 203, 209, 215, 221                  PINCONNECTEMPTY, rd_data                    the capture banks have no read port (READ_PORT = 0)
+tangier_oca.sv 712                                 PINCONNECTEMPTY, done                       the resampler's phases end on lag_correlator and ls_fit
+tangier_oca.sv 44                                  UNUSEDSIGNAL, scan_in                       read only by the chains that the layout stitches
+tangier_oca.sv 160, 168, 177, 186                  UNUSEDSIGNAL, spec0_rdata to spec3_rdata    the spectrum banks are read through port 1 only
+cfg_regs.sv 7, 17                                  UNUSEDSIGNAL, bits 1:0 of both addresses    the byte offset is ignored (Tangier-OCA interface
+                                                                                               specification, section "Register map")
+sram_512x32.sv 12, 13, 23                          UNUSEDSIGNAL, rd_cs, rd_addr, dout1         not read where READ_PORT = 0
+multiplier_array.sv 20                             UNUSEDSIGNAL, refine                        lanes 10 and 11 always take lag_correlator's operands
+multiplier_array.sv 41, 42                         UNUSEDSIGNAL, bit 16 of a_wide and b_wide   lanes 0 to 3 are 16 bits wide, and bit 16 of their
+                                                                                               ls_fit operands is a copy of the sign
+ls_fit.sv 34, stream_out.sv 25                     UNUSEDSIGNAL, product                       each unit reads only the lanes it drives
+stream_out.sv 40                                   UNUSEDSIGNAL, bit 10 of span_last           n_last lies between 893 and 1,023
+farrow_resampler.sv 186, 212, 229                  UNUSEDSIGNAL, high bits of h2_sum, h1_sum   the Horner terms of 16-bit samples stay below 2^21 in
+                                                   and h0_sum                                  magnitude, so the dropped bits are copies of the sign
+farrow_resampler.sv 246                            UNUSEDSIGNAL, z_sum[17:0]                   the shift by 18 of the division by 6
+farrow_resampler.sv 203, 220, 237                  WIDTHEXPAND, operator ADD                   signed terms are sign-extended to the width of the sum
+divider.sv 37                                      WIDTHEXPAND, operator GTE                   the upper 40 bits of the dividend are compared
+                                                                                               unsigned with the 48-bit divisor
+multiplier_array.sv 73                             WIDTHEXPAND, assignment of full             a 32-bit product is sign-extended to its 34-bit lane
+tangier_oca.sv 77                                  SYNCASYNCNET, rst_n                         the assertions are disabled by rst_n, which the
+                                                                                               registers take as an asynchronous reset
+=================================================  ==========================================  =======================================================

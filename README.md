@@ -40,7 +40,8 @@ Open, each with its figure in `signoff/pending`: setup and recovery at ss, slew 
 
 ## Using the repository
 
-    make test        # what CI runs: sources, testbench, flow through placement, equivalence, early sign-off
+    make test        # what CI runs: lint, sources, testbench, flow through placement, equivalence, early sign-off
+    make lint        # lint of the RTL, failing on any warning not waived in tests/lint/waivers.vlt
     make synth       # synthesized netlist in build/synth/
     make place       # placed design in build/flow/place/
     make final       # clock trees, routing, the ECO round, DEF, netlist and GDS in build/flow/final/
