@@ -9,3 +9,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 8698d02, the split of the shared multipliers' first stage that the routed layouts of route_inverter_trunk called for. The sign-off runs from then on are made on that RTL. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, which its commit message and run record give.
+
+=======  ====================================================================  ====================
+commit   change after the freeze                                               record
+=======  ====================================================================  ====================
+3567f5f  explicit decode of the parabola's magnitude index in lag_correlator   route_inverter_trunk
+5bf1709  clk_cfg view of the core reset, asserted as soon as rst_core_n falls  rtl_core_reset_view
+=======  ====================================================================  ====================

@@ -4,7 +4,7 @@ Tangier-OCA is the observation capture and alignment engine of a digital predist
 
 ![final layout of tangier_oca](runs/layout_final.png)
 
-The design is **not signed off**. `make signoff` has taken it from a clean build to GDS and run the whole sign-off (run s2, recorded in `runs/route_inverter_trunk.rst`), which ended SIGNOFF FAIL: 20 checks passed, rtl, structure, drc, slack and electrical failed, and five more failed only because their pending rows no longer applied. Every miss now stands in `signoff/pending` with its figure. The RTL is frozen at commit 8698d02 (`runs/README.rst`).
+The design is **not signed off**. `make signoff` has taken it from a clean build to GDS and run the whole sign-off (run s2, recorded in `runs/route_inverter_trunk.rst`), which ended SIGNOFF FAIL: 20 checks passed, rtl, structure, drc, slack and electrical failed, and five more failed only because their pending rows no longer applied. Every miss now stands in `signoff/pending` with its figure. The RTL was frozen at commit 8698d02 and has changed twice since, for the reasons listed in `runs/README.rst`, so the final layout is older than the RTL.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ The port budgets (7.3 ns on the reference port, 6.5 ns on the feedback port, 5.4
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the design review table, the bit-exact reference model (`model/`) and its generated cases (`tests/cases/`), the RTL (`rtl/`, frozen), the self-checking testbench (twelve runs, all passing, coverage 99.4% of lines and 99.0% of branches, mutant bars 28 of 30 and 19 of 20), the constraints of both modes (`constraints/`), synthesis and its proof of equivalence with the RTL, and the project's own checks of the layout (`scripts/`, `tests/scan/`, `tests/xcheck/`), each seen to fail on a bad input (`make checks-selftest`). In s2, equivalence, gate-level simulation, crossings, LVS, routing, antennas, the power grid, power, IR drop, clocks and the constraints' checks passed.
+Closed: the specification and interface (`doc/`), the design review table, the bit-exact reference model (`model/`) and its generated cases (`tests/cases/`), the RTL (`rtl/`), the self-checking testbench (twelve runs, all passing, coverage 99.4% of lines and 98.8% of branches, mutant bars 28 of 30 and 19 of 20), the constraints of both modes (`constraints/`), synthesis and its proof of equivalence with the RTL, and the project's own checks of the layout (`scripts/`, `tests/scan/`, `tests/xcheck/`), each seen to fail on a bad input (`make checks-selftest`). In s2, equivalence, gate-level simulation, crossings, LVS, routing, antennas, the power grid, power, IR drop, clocks and the constraints' checks passed.
 
 Built, with misses: the floorplan, power grid, scan stitching and placement, the clock trees, routing, the ECO round, GDS and the hand-off views (`flow/`, `make final`, `make views`).
 
