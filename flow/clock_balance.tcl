@@ -12,7 +12,7 @@ set pad_cells {
 
 # buffers, inverters and clock gates carry the tree on to the registers
 proc is_tree_cell {inst} {
-  regexp {__(clkbuf|clkinv|clkinvlp|buf|inv|bufinv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|sdlclkp|dlclkp)_[0-9]+$} [[$inst getMaster] getName]
+  regexp {__(clkbuf|clkinv|clkinvlp|buf|bufbuf|inv|bufinv|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|sdlclkp|dlclkp)_[0-9]+$} [[$inst getMaster] getName]
 }
 
 # register and macro clock pins below a net, through the buffers of the tree
