@@ -48,33 +48,6 @@ foreach inst [$block getInsts] {
 repair_design_with_test_ports
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence $::env(ECO_SETUP_MOVES) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-# an o21ai_0 that abuts an and2_0 in a row breaks the kit's npc.2 spacing, which the router's
-# checks do not cover, so each such o21ai_0 is freed and kept one site clear of its neighbours
-set edges [dict create]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ni {sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0}} continue
-  set box [$inst getBBox]
-  dict lappend edges [list [$box yMin] [$box xMin]] [list $inst $master]
-  dict lappend edges [list [$box yMin] [$box xMax]] [list $inst $master]
-}
-set spaced {}
-dict for {edge cells} $edges {
-  set masters [lsort -unique [lmap cell $cells {lindex $cell 1}]]
-  if {[llength $cells] < 2 || [llength $masters] < 2} continue
-  foreach cell $cells {
-    lassign $cell inst master
-    if {$master eq "sky130_fd_sc_hd__o21ai_0" && $inst ni $spaced} {
-      lappend spaced $inst
-    }
-  }
-}
-foreach inst $spaced {
-  set_placement_padding -instances [$inst getName] -left 1 -right 1
-  $inst setPlacementStatus PLACED
-}
-utl::info FLW 972 "eco: [llength $spaced] o21ai_0 cells moved clear of an and2_0"
 detailed_placement
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

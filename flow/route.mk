@@ -17,7 +17,8 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FUNC_SDC ?= $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_func.sdc
 SHIFT_SDC ?= $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_shift.sdc
 ROUTE_SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_common.sdc /opt/signoff/sdc.tcl
-ROUTE_DONT_USE ?= sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+# and2_0 is left out of every repair, because in orientation FS it breaks npc.2 against a cell on its left
+ROUTE_DONT_USE ?= sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0
 
 # clock tree
 CLOCK_TRUNK_DRIVER ?= sky130_fd_sc_hd__clkbuf_16
