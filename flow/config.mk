@@ -34,6 +34,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_pitch.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3

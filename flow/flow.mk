@@ -49,7 +49,7 @@ $(STAMP_DIR)/$(1).sha: $(2) FORCE
 endef
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(LAYOUT_SDC) $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(VIEWS) \
-  $(FLOORPLAN_DIR)/floorplan.json $(FLOW_DIR)/config.mk $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/tapcell.tcl \
+  $(FLOORPLAN_DIR)/floorplan.json $(FLOW_DIR)/config.mk $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pdn_pitch.tcl $(FLOW_DIR)/tapcell.tcl \
   $(FLOW_DIR)/scan_swap.tcl
 FLOORPLAN_MADE = $(FLOORPLAN_DIR)/floorplan.mk $(FLOORPLAN_DIR)/macros.tcl
 PLACE_INPUTS = $(RESULTS_BASE)/2_floorplan.odb $(RESULTS_BASE)/2_floorplan.sdc $(FLOW_DIR)/config.mk \

@@ -25,6 +25,9 @@ CLOCK_RADIUS = 3500.0
 CHAINS = 8
 SCAN_EN_FANOUT_MAX = 64
 MAX_ROUTING_LAYER = "met4"
+# chip grid: met5 straps at a 180 um pitch, VDD centred 45 um above the die's south edge and VSS half a pitch above it
+STRAP_PITCH = 180.0
+STRAP_CENTRES = {"VDD": 45.0, "VSS": 135.0}
 LAYER_ORDER = ["li1", "met1", "met2", "met3", "met4", "met5"]
 
 BANKS = ["u_ref_bank0", "u_ref_bank1", "u_fb_bank0", "u_fb_bank1", "u_twiddle_bank",
@@ -88,6 +91,18 @@ def read_def(path):
         design["nets"][unescape(name)] = terms
         for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", body):
             design["routed_layers"].add(layer)
+
+    design["straps"] = []
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if section:
+        for net in re.split(r"\n\s*- ", section.group(1))[1:]:
+            name = net.split()[0]
+            for match in re.finditer(r"met5 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", net):
+                width, x0, y0, x1, y1 = match.groups()
+                x1 = int(x0) if x1 == "*" else int(x1)
+                y1 = int(y0) if y1 == "*" else int(y1)
+                design["straps"].append({"net": name, "width": int(width) * scale,
+                                         "box": [int(x0) * scale, int(y0) * scale, x1 * scale, y1 * scale]})
 
     section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     if section:
@@ -393,6 +408,23 @@ def check_layers(design, settings):
     report(not above and not high_pins, "no signal wire or pin above met4", ", ".join(above + high_pins[:3]))
 
 
+def check_straps(design):
+    die = design["die"]
+    wrong = []
+    for strap in design["straps"]:
+        x0, y0, x1, y1 = strap["box"]
+        centre = STRAP_CENTRES.get(strap["net"])
+        phase = None if centre is None else (y0 - die[1] - centre) % STRAP_PITCH
+        on_pitch = phase is not None and min(phase, STRAP_PITCH - phase) < 0.01
+        across = y0 == y1 and x0 <= die[0] + 0.01 and x1 >= die[2] - 0.01
+        if not on_pitch or not across:
+            wrong.append(f"{strap['net']} at y {y0:.2f} from x {x0:.2f} to {x1:.2f}")
+    nets = {strap["net"] for strap in design["straps"]}
+    report(nets == set(STRAP_CENTRES), "met5 straps of VDD and VSS", ", ".join(sorted(nets)))
+    report(not wrong, f"every met5 strap across the die on the chip grid's {STRAP_PITCH:g} um pitch",
+           f"{len(design['straps'])} straps" + (", off: " + "; ".join(wrong[:4]) if wrong else ""))
+
+
 class Netlist:
     def __init__(self, design, masters):
         self.design = design
@@ -619,6 +651,7 @@ def main():
     clock_pin = (clock["x"], clock["y"]) if clock and clock["x"] is not None else None
     check_keepouts(design, masters, found, clock_pin)
     check_layers(design, settings)
+    check_straps(design)
     if args.stage == "place":
         check_placed_utilization(design, masters, core_area, macro_area, areas)
         check_pins(design, edges, settings, found)
