@@ -150,7 +150,7 @@ no_input = echo "SELFTEST $(1) FAIL: $(2) could not be made" | tee -a $(SELFTEST
 
 checks-selftest: $(SRAM_LIBS)
 	rm -rf $(SELFTEST_DIR)
-	mkdir -p $(SELFTEST_INPUTS)/sdc $(addprefix $(SELFTEST_DIR)/,hold-area check-floorplan clock-tree hold-crossings \
+	mkdir -p $(SELFTEST_INPUTS)/sdc $(addprefix $(SELFTEST_DIR)/,hold-area check-floorplan check-floorplan-strap clock-tree hold-crossings \
 		xcheck xcheck-netlist scan-trace scan-shift)
 
 	@if awk -v count=$(SELFTEST_DELAY_CELLS) '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS " $$2 + count " ;"; \
@@ -167,6 +167,13 @@ checks-selftest: $(SRAM_LIBS)
 			> $(SELFTEST_DIR)/check-floorplan/check.log 2>&1 && rc=0 || rc=$$?; \
 		$(call judge,check-floorplan,check-floorplan,^FAIL  $(SELFTEST_MACRO:%.u_sram=%) top edge on the 6.9 um grid,$(notdir $(SELFTEST_PLACED_DEF)) with $(SELFTEST_MACRO) moved off the 6.9 um grid); \
 	else $(call no_input,check-floorplan,$(notdir $(SELFTEST_PLACED_DEF)) with $(SELFTEST_MACRO) moved); fi
+
+	@if awk '!added && /^ *NEW met5 [0-9]+ \+ SHAPE STRIPE/ { print; $$9 += 10000; $$13 += 10000; added = 1 } \
+		{ print } END { exit !added }' $(SELFTEST_PLACED_DEF) > $(SELFTEST_INPUTS)/strap_off_pitch.def; then \
+		$(SELFTEST_MAKE) check-floorplan PLACED_DEF=$(SELFTEST_INPUTS)/strap_off_pitch.def -o $(SELFTEST_INPUTS)/strap_off_pitch.def \
+			> $(SELFTEST_DIR)/check-floorplan-strap/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,check-floorplan,check-floorplan-strap,^FAIL  every met5 strap across the die,$(notdir $(SELFTEST_PLACED_DEF)) with a met5 strap 10 um off the pitch); \
+	else $(call no_input,check-floorplan,$(notdir $(SELFTEST_PLACED_DEF)) with a met5 strap added); fi
 
 	@if test -f $(SELFTEST_PLACED_DEF); then \
 		$(SELFTEST_MAKE) clock-tree FINAL_DEF=$(SELFTEST_PLACED_DEF) $(SELFTEST_LAYOUT) CHECKS_DIR=$(SELFTEST_DIR)/clock-tree \
