@@ -78,16 +78,19 @@ set_max_delay 10.85 -ignore_clock_latency -from [get_cells {u_fb_capture.entries
 set_false_path -hold -from [get_cells {u_fb_capture.entries[*]*}] -to [get_clocks clk_core]
 
 # reset synchronizers
-# a reset port is timed only into the synchronizer of its own domain, and into one on another clock it is
-# asserted at once and released through two stages, so that path is bounded without a hold check
-set_max_delay 10.85 -ignore_clock_latency -from [get_ports rst_tx_n] -to [get_cells {u_ref_capture.u_core_reset_sync.release_stages[*]*}]
+# a reset port is timed only into the synchronizer of its own domain. Into one on another clock it is
+# asserted at once and released through two stages, which take any phase, so that path is bounded
+# without a hold check: the release must reach the synchronizer within one period of the receiving
+# clock after the latest arrival that the port's 5.4 ns input delay allows, so each bound is 5.4 ns
+# plus that period
+set_max_delay 16.25 -ignore_clock_latency -from [get_ports rst_tx_n] -to [get_cells {u_ref_capture.u_core_reset_sync.release_stages[*]*}]
 set_false_path -hold -from [get_ports rst_tx_n] -to [get_cells {u_ref_capture.u_core_reset_sync.release_stages[*]*}]
-set_max_delay 10.85 -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_cells {u_cfg_regs.u_cfg_reset_sync.release_stages[*]*}]
+set_max_delay 16.25 -ignore_clock_latency -from [get_ports rst_cfg_n] -to [get_cells {u_cfg_regs.u_cfg_reset_sync.release_stages[*]*}]
 set_false_path -hold -from [get_ports rst_cfg_n] -to [get_cells {u_cfg_regs.u_cfg_reset_sync.release_stages[*]*}]
-# the FIFO write side's synchronizer runs on clk_orx, so its bound is one clk_orx period
-set_max_delay 16.275 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells {u_fb_capture.u_write_reset_sync.release_stages[*]*}]
+# the FIFO write side's synchronizer runs on clk_orx
+set_max_delay 21.675 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells {u_fb_capture.u_write_reset_sync.release_stages[*]*}]
 set_false_path -hold -from [get_ports rst_core_n] -to [get_cells {u_fb_capture.u_write_reset_sync.release_stages[*]*}]
-set_max_delay 10.85 -ignore_clock_latency -from [get_ports rst_orx_n] -to [get_cells {u_fb_capture.u_read_reset_sync.release_stages[*]*}]
+set_max_delay 16.25 -ignore_clock_latency -from [get_ports rst_orx_n] -to [get_cells {u_fb_capture.u_read_reset_sync.release_stages[*]*}]
 set_false_path -hold -from [get_ports rst_orx_n] -to [get_cells {u_fb_capture.u_read_reset_sync.release_stages[*]*}]
 # the FIFO read side leaves reset only after the write side's synchronized reset, which crosses from clk_orx
 set_max_delay 10.85 -ignore_clock_latency -from [get_cells {u_fb_capture.u_write_reset_sync.assert_stages[1]*}] -to [get_cells {u_fb_capture.u_read_reset_sync.release_stages[*]*}]
