@@ -26,6 +26,8 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# hold buffers are weak and some land on long nets, which broke the slew limit after routing
+repair_design_with_test_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
@@ -36,6 +38,11 @@ report_tns
 
 # antennas on the global routes
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+# the repeaters that antenna repair puts in for diodes drive what is left of the net
+global_route -start_incremental
+repair_design_with_test_ports
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_antennas.rpt
 check_placement
 utl::info FLW 960 "antennas after global route: [check_antennas -report_file $report_dir/grt_antennas.rpt]"
 
