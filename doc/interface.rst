@@ -105,6 +105,8 @@ bits   field
 
 Beats follow the AXI4-Stream rules: once tvalid is high, tdata and tlast hold until a cycle with tready high. The stream waits for tready without limit, and the alignment finishes only after the last beat. While rst_core_n is active, tvalid is low.
 
+m_axis_tdata and m_axis_tlast are registers of the stream unit, whose clock runs only in the stream phase and around a clk_core reset. They hold their values from the eighth clk_core edge after the last beat of an alignment, and from the eighth clk_core edge after rst_core_n rises, until the stream phase of the next alignment.
+
 Register map
 ------------
 

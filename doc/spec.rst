@@ -197,6 +197,8 @@ In ``shift`` (scan_mode = 1, scan_en = 1) a ``clock_mux`` at the root of each fu
 
 Clock gates (``clock_gate``, sky130_fd_sc_hd__sdlclkp) sit on each datapath unit and are enabled by the sequencer for the phases that use the unit. Every gate is held open while the clk_core reset is active and for two clock edges after it. The FIFO read side, the sequencer and the register interface run ungated. The test enable of every gate is scan_en.
 
+In functional mode the clock of a gated unit runs only in the sequencer phases that the Tangier-OCA microarchitecture lists for its gate (section "Sequencer") and while the gates are held open around a clk_core reset. In each of those phases its first edge is the clk_core edge after the one that enters the phase, and its last is the edge that ends the phase. At every other edge the unit's clock stays low, so its registers hold their values, its results and port registers included.
+
 Resets
 ------
 

@@ -19,6 +19,9 @@ module stream_monitor (
   localparam int READY_RANDOM = 1;
   localparam int READY_STALLS = 2;
 
+  // the stream unit's clock stops within this many edges of the last beat and of the core reset release
+  localparam int HOLD_EDGES = 8;
+
   bit          armed = 0;
   bit          open = 0;
   int          mode = READY_HIGH;
@@ -35,6 +38,13 @@ module stream_monitor (
   logic        pending = 0;
   logic [63:0] pending_data = '0;
   logic        pending_last = 0;
+
+  // port registers held while the stream unit's clock is stopped
+  int          hold_countdown = -1;
+  bit          holding = 0;
+  logic [63:0] held_data = '0;
+  logic        held_last = 0;
+  int          hold_checks = 0;
 
   initial tready = 1'b1;
 
@@ -55,6 +65,13 @@ module stream_monitor (
 
   task automatic arm();
     armed = 1;
+    hold_countdown = HOLD_EDGES + 1;
+  endtask
+
+  // a trigger or START ends the hold, since its stream phase may follow
+  task automatic end_hold();
+    holding = 0;
+    hold_countdown = -1;
   endtask
 
   task automatic open_alignment(input int ready_mode, input int seed);
@@ -114,7 +131,26 @@ module stream_monitor (
       if (tvalid !== 1'b0)
         report("m_axis_tvalid is not low while rst_core_n is asserted");
       pending = 0;
+      holding = 0;
+      hold_countdown = HOLD_EDGES + 1;
       return;
+    end
+
+    if (hold_countdown > 0) begin
+      hold_countdown--;
+      if (hold_countdown == 0) begin
+        holding = 1;
+        held_data = tdata;
+        held_last = tlast;
+      end
+    end
+    if (holding) begin
+      hold_checks++;
+      if (tdata !== held_data || tlast !== held_last) begin
+        report($sformatf("m_axis_tdata or tlast changed outside the stream phase (%h/%b to %h/%b)",
+                         held_data, held_last, tdata, tlast));
+        holding = 0;
+      end
     end
 
     if ($isunknown(tvalid)) begin
@@ -144,6 +180,7 @@ module stream_monitor (
         if (tlast) begin
           last_marks++;
           last_position = beats;
+          hold_countdown = HOLD_EDGES + 1;
         end
         pending = 0;
       end else begin

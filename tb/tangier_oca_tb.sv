@@ -379,6 +379,8 @@ module tangier_oca_tb;
 
   task automatic conclude();
     int total;
+    if (errors + u_stream.errors == 0 && u_stream.hold_checks == 0)
+      fail("m_axis_tdata was never checked outside the stream phase");
     total = errors + u_stream.errors;
     if (total == 0) begin
       $display("BENCH PASS");
@@ -708,6 +710,8 @@ module tangier_oca_tb;
   task automatic post_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                             output int ticket);
     ticket = write_requests;
+    if (address == ADDR_COMMAND)
+      u_stream.end_hold();
     write_slot_address[ticket % SLOTS] = address;
     write_slot_data[ticket % SLOTS] = data;
     write_slot_strobe[ticket % SLOTS] = strobe;
@@ -1116,6 +1120,7 @@ module tangier_oca_tb;
       checkpoint();
     end
     wait_until(rise_ps);
+    u_stream.end_hold();
     trigger = 1;
     fork
       drop_trigger(e);
