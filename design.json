@@ -55,7 +55,7 @@
       "+test=lags_large",
       "+test=aclr",
       "+test=idle_gap",
-      "+test=phases",
+      "+test=phases +then=orx_period",
       "+test=backpressure +seed=3",
       "+test=registers +seed=5",
       "+test=reset_core +seed=7",

@@ -65,6 +65,9 @@ module tangier_oca_tb;
   localparam int CAPTURE_LIMIT = 2048;
   localparam int ALIGN_LIMIT = 31000;
   localparam int PHASE_SPREAD = 1310;
+  // the streams repeat every 4,096 clk_tx edges, which is 6,144 clk_core edges
+  localparam int REPEAT_CORE = 6144;
+  localparam int FOLLOW_GAP = 2000;
   localparam logic [63:0] FNV_OFFSET = 64'hcbf29ce484222325;
   localparam logic [63:0] FNV_PRIME = 64'h00000100000001b3;
 
@@ -173,6 +176,7 @@ module tangier_oca_tb;
   string  test_name = "";
   string  case_name = "";
   string  case_root = "tests/cases";
+  string  next_case = "";
   int     seed = 1;
   int     errors = 0;
   bit     armed = 0;
@@ -197,6 +201,9 @@ module tangier_oca_tb;
   longint t0_ps = 0;
   longint orx_offset_ps = 0;
   longint orx_period_ps = TX_PS;
+  longint orx_shift_ps = 0;
+  bit     orx_park = 0;
+  bit     orx_parked = 0;
   bit     clocks_started = 0;
   longint orx_edge = 0;
 
@@ -292,7 +299,7 @@ module tangier_oca_tb;
   endfunction
 
   function automatic longint orx_time(input longint m);
-    return t0_ps + orx_offset_ps + m * orx_period_ps;
+    return t0_ps + orx_shift_ps + orx_offset_ps + m * orx_period_ps;
   endfunction
 
   // index of the latest clk_core rising edge at or before now
@@ -398,7 +405,8 @@ module tangier_oca_tb;
 
   initial begin : watchdog
     wait (watchdog_ps > 0);
-    wait_until(watchdog_ps);
+    while (now_ps() < watchdog_ps)
+      wait_until(watchdog_ps);
     fail("watchdog: the run did not finish in time");
     conclude();
   end
@@ -467,12 +475,12 @@ module tangier_oca_tb;
   endfunction
 
   function automatic longint nominal_m(input longint e);
-    return ceil_div(e * CORE_PS - orx_offset_ps, orx_period_ps);
+    return ceil_div(e * CORE_PS - orx_shift_ps - orx_offset_ps, orx_period_ps);
   endfunction
 
   // first sample whose clk_orx edge lies no more than T_orx + 3 T_core before edge e + 4
   function automatic longint rule_m0(input longint e);
-    return ceil_div((e + 1) * CORE_PS - orx_offset_ps - orx_period_ps, orx_period_ps);
+    return ceil_div((e + 1) * CORE_PS - orx_shift_ps - orx_offset_ps - orx_period_ps, orx_period_ps);
   endfunction
 
   function automatic logic [31:0] phase_correction(input int phase);
@@ -495,9 +503,6 @@ module tangier_oca_tb;
     string dir;
     int    pointer;
     int    c_count;
-    longint e;
-    longint m0;
-    bit     found;
     dir = {case_root, "/", case_name, "/"};
 
     read_hex_file({dir, "twiddle.hex"}, 8, 256);
@@ -556,8 +561,12 @@ module tangier_oca_tb;
     if (errors == 0 && pointer != file_count)
       fail($sformatf("expect.hex has %0d words, its blocks account for %0d", file_count, pointer));
     checkpoint();
+  endtask
 
-    // case against the capture rules
+  task automatic check_case_rules();
+    longint e;
+    longint m0;
+    bit     found;
     for (int a = 0; a < align_count; a++) begin
       e = align_e[a];
       if (a > 0 && align_e[a] <= align_e[a - 1])
@@ -683,6 +692,15 @@ module tangier_oca_tb;
     orx_edge = m - 1;
     drive_feedback(m);
     forever begin
+      if (orx_park) begin
+        orx_parked = 1;
+        wait (!orx_park);
+        orx_parked = 0;
+        high_ps = orx_period_ps / 2;
+        m = ceil_div(now_ps() + orx_period_ps - t0_ps - orx_shift_ps - orx_offset_ps, orx_period_ps);
+        orx_edge = m - 1;
+        drive_feedback(m);
+      end
       windowed = m >= orx_window_first && m <= orx_window_last;
       wait_until(orx_time(m));
       clk_orx = !(orx_stop_on && windowed);
@@ -1027,7 +1045,7 @@ module tangier_oca_tb;
   endfunction
 
   function automatic longint reset_clock_origin(input reset_t which);
-    return (which == RESET_ORX) ? t0_ps + orx_offset_ps : t0_ps;
+    return (which == RESET_ORX) ? t0_ps + orx_shift_ps + orx_offset_ps : t0_ps;
   endfunction
 
   // release 1 ns after the own-clock edge that completes the pulse
@@ -1384,6 +1402,38 @@ module tangier_oca_tb;
         end
       end
     end
+  endtask
+
+  // alignments of a second case, moved by whole repeats of the streams, with clk_orx restarted on its time base
+  task automatic follow_case(input string next_case);
+    logic [31:0] table_before [0:255];
+    longint shift;
+    result_t values;
+    wait_cfg_cycles(4);
+    orx_park = 1;
+    wait (orx_parked);
+    table_before = twiddle_table;
+    case_name = next_case;
+    $display("case %s follows", case_name);
+    load_case();
+    for (int k = 0; k < 256; k++)
+      if (twiddle_table[k] !== table_before[k]) begin
+        fail($sformatf("case %s has another twiddle table (word %0d)", case_name, k));
+        checkpoint();
+      end
+
+    shift = REPEAT_CORE * ceil_div(core_now() + FOLLOW_GAP - align_e[0], REPEAT_CORE);
+    for (int a = 0; a < align_count; a++) begin
+      align_e[a] = align_e[a] + int'(shift);
+      align_j0[a] = align_j0[a] + int'(2 * shift / 3);
+    end
+    orx_shift_ps = shift * CORE_PS;
+    check_case_rules();
+    watchdog_ps = core_time(align_e[align_count - 1]) + 90000 * CORE_PS;
+    orx_park = 0;
+
+    for (int a = 0; a < align_count; a++)
+      case_alignment(a, READY_HIGH, values);
   endtask
 
   task automatic test_backpressure();
@@ -2243,6 +2293,8 @@ module tangier_oca_tb;
     case_name = case_of(test_name);
     if (!$value$plusargs("cases=%s", case_root))
       case_root = "tests/cases";
+    if (!$value$plusargs("then=%s", next_case))
+      next_case = "";
     if (!(test_name inside {"workload", "lags_small", "lags_large", "aclr", "idle_gap", "phases", "backpressure",
                             "registers", "reset_core", "reset_cfg", "reset_capture", "reset_all"})) begin
       fail($sformatf("unknown test %s", test_name));
@@ -2250,6 +2302,7 @@ module tangier_oca_tb;
     end
     $display("test %s on case %s, seed %0d", test_name, case_name, seed);
     load_case();
+    check_case_rules();
 
     t0_ps = (preroll_of(test_name) - longint'(align_e[0])) * CORE_PS;
     watchdog_ps = core_time(align_e[align_count - 1]) + 90000 * CORE_PS;
@@ -2269,6 +2322,8 @@ module tangier_oca_tb;
     wait (test_started);
     if (!(test_name inside {"backpressure", "registers", "reset_core", "reset_cfg", "reset_capture", "reset_all"})) begin
       test_case_alignments();
+      if (next_case != "")
+        follow_case(next_case);
       conclude();
     end
   end
