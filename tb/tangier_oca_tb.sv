@@ -254,6 +254,8 @@ module tangier_oca_tb;
   int     read_accepts = 0;
   longint write_accept_ps = 0;
   longint read_accept_ps = 0;
+  longint write_answer_ps = 0;
+  longint read_answer_ps = 0;
   bit     inflight_done = 1;
   bit     inflight_answered = 0;
   logic [1:0] inflight_response = '0;
@@ -824,6 +826,7 @@ module tangier_oca_tb;
           break;
         if (s_axil_bvalid === 1'b1) begin
           write_response = s_axil_bresp;
+          write_answer_ps = cfg_time(next_edge);
           write_answered = 1;
           break;
         end
@@ -888,6 +891,7 @@ module tangier_oca_tb;
         if (s_axil_rvalid === 1'b1) begin
           read_response = s_axil_rresp;
           read_data = s_axil_rdata;
+          read_answer_ps = cfg_time(next_edge);
           read_answered = 1;
           break;
         end
@@ -1831,6 +1835,194 @@ module tangier_oca_tb;
     start_reset(RESET_CORE, assert_ps, release_ps);
     core_reset_checks("rst_core_n in the product", release_ps);
     case_alignment(0, 0, values);
+
+    core_reset_edges();
+  endtask
+
+  // a core-register access accepted at each clk_cfg edge around rst_core_n
+
+  localparam int EDGE_WRITE = 0;
+  localparam int EDGE_READ = 1;
+  localparam int EDGE_START = 2;
+  localparam longint CORE_FALL_PS = 8000;
+
+  function automatic longint cfg_edge_of(input longint t);
+    return floor_div(t - t0_ps, CFG_PS);
+  endfunction
+
+  function automatic string edge_name(input longint index, input longint f1, input longint r1);
+    if (index >= r1)
+      return $sformatf("R%0d", index - r1 + 1);
+    else if (index >= f1)
+      return $sformatf("F%0d", index - f1 + 1);
+    return $sformatf("F1 - %0d", f1 - index);
+  endfunction
+
+  // clk_cfg edges from an idle request's drive point to its acceptance and from there to its answer, measured
+  // on a write of TWIDDLE[99] with its own value or a read of it
+  task automatic access_latency(input bit write, output int latency, output int answer);
+    longint drive_edge;
+    int count;
+    int ticket;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit answered;
+    drive_edge = cfg_edge_of(now_ps()) + 2;
+    wait_until(cfg_time(drive_edge) + CFG_DRIVE_PS - SAMPLE_LEAD_PS);
+    if (write) begin
+      count = write_accepts;
+      post_write(ADDR_TWIDDLE + 12'd396, twiddle_table[99], 4'hf, ticket);
+      wait (write_accepts != count);
+      latency = int'(cfg_edge_of(write_accept_ps) - drive_edge);
+      collect_write(ticket, response, answered);
+      answer = int'(cfg_edge_of(write_answer_ps) - cfg_edge_of(write_accept_ps));
+    end else begin
+      count = read_accepts;
+      post_read(ADDR_TWIDDLE + 12'd396, ticket);
+      wait (read_accepts != count);
+      latency = int'(cfg_edge_of(read_accept_ps) - drive_edge);
+      collect_read(ticket, data, response, answered);
+      answer = int'(cfg_edge_of(read_answer_ps) - cfg_edge_of(read_accept_ps));
+    end
+    if (!answered || response !== OKAY)
+      fail("an idle access before the edge sweep was not answered OKAY");
+    if (latency < 1 || latency > 4 || answer < 1 || answer > 16) begin
+      fail($sformatf("an idle access was accepted %0d clk_cfg edges after it was presented and answered %0d after that",
+                     latency, answer));
+      checkpoint();
+    end
+  endtask
+
+  // the access is presented so that it is accepted at edge F1 + offset of a pulse that falls just after edge F1 - 1
+  task automatic edge_access(input int kind, input int offset, input int latency, input int word, output int rise_edge,
+                             output bit in_flight);
+    longint f1;
+    longint r1;
+    longint target;
+    longint assert_ps;
+    longint release_ps;
+    longint accepted;
+    longint answered_at;
+    int count;
+    int ticket;
+    logic [11:0] address;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] data;
+    logic [31:0] irq_status;
+    logic [1:0] response;
+    bit answered;
+    bit performed;
+    string label;
+
+    f1 = cfg_edge_of(now_ps()) + latency + 8;
+    assert_ps = cfg_time(f1 - 1) + CORE_FALL_PS;
+    release_ps = reset_release(RESET_CORE, assert_ps, RESET_CYCLES);
+    r1 = cfg_edge_of(release_ps) + 1;
+    target = f1 + offset;
+    rise_edge = int'(target - r1 + 1);
+    address = (kind == EDGE_START) ? ADDR_COMMAND : ADDR_TWIDDLE + 12'(4 * word);
+    old_word = twiddle_table[word];
+    new_word = old_word ^ 32'h3c3c_c3c3;
+    case (kind)
+      EDGE_WRITE: label = "TWIDDLE write";
+      EDGE_READ: label = "TWIDDLE read";
+      default: label = "START";
+    endcase
+    label = $sformatf("%s accepted at %s", label, edge_name(target, f1, r1));
+
+    start_reset(RESET_CORE, assert_ps, release_ps);
+    wait_until(cfg_time(target - latency) + CFG_DRIVE_PS - SAMPLE_LEAD_PS);
+    if (kind == EDGE_READ) begin
+      count = read_accepts;
+      post_read(address, ticket);
+      collect_read(ticket, data, response, answered);
+      accepted = (read_accepts == count) ? -1 : cfg_edge_of(read_accept_ps);
+      answered_at = cfg_edge_of(read_answer_ps);
+    end else begin
+      count = write_accepts;
+      post_write(address, (kind == EDGE_START) ? 32'h1 : new_word, 4'hf, ticket);
+      collect_write(ticket, response, answered);
+      accepted = (write_accepts == count) ? -1 : cfg_edge_of(write_accept_ps);
+      answered_at = cfg_edge_of(write_answer_ps);
+    end
+    if (accepted != target) begin
+      fail($sformatf("%s: the access was accepted at %s", label, edge_name(accepted, f1, r1)));
+      checkpoint();
+    end
+
+    if (answered)
+      $display("%s: answered %0d at %s", label, response, edge_name(answered_at, f1, r1));
+
+    // response, where an access accepted before F1 counts as in flight unless it is answered by F1
+    in_flight = offset < 0 && answered && answered_at > f1;
+    performed = offset < 0 && !in_flight || rise_edge > 3;
+    if (!answered)
+      fail({label, ": no response"});
+    else if (in_flight && (response !== SLVERR || answered_at > f1 + 2))
+      fail($sformatf("%s: answered %0d at %s, expected SLVERR at F2 or F3", label, response,
+                     edge_name(answered_at, f1, r1)));
+    else if (performed && response !== OKAY)
+      fail($sformatf("%s: answered %0d at %s, expected OKAY", label, response, edge_name(answered_at, f1, r1)));
+    else if (offset >= 0 && !performed && (response !== SLVERR || answered_at != target + 2))
+      fail($sformatf("%s: answered %0d at %s, expected SLVERR at %s", label, response,
+                     edge_name(answered_at, f1, r1), edge_name(target + 2, f1, r1)));
+    if (kind == EDGE_READ && response === OKAY)
+      check_word(label, data, old_word);
+
+    // effect, read back once the reset has passed
+    wait_until(release_ps);
+    wait_cfg_cycles(8);
+    if (kind == EDGE_START) begin
+      read_check({label, " STATUS"}, ADDR_STATUS, 32'h0);
+      read_register(ADDR_IRQ_STATUS, irq_status);
+      if (irq_status !== 32'h0 && !(in_flight && irq_status === 32'h4))
+        fail($sformatf("%s: IRQ_STATUS %h after the reset", label, irq_status));
+      write_register(ADDR_IRQ_STATUS, 32'h7);
+    end else begin
+      read_register(address, data);
+      if (kind == EDGE_WRITE && performed)
+        check_word({label, " read back"}, data, new_word);
+      else if (kind == EDGE_WRITE && in_flight && data !== old_word && data !== new_word)
+        fail($sformatf("%s: read back %h, neither %h nor %h", label, data, old_word, new_word));
+      else if (!(kind == EDGE_WRITE && in_flight))
+        check_word({label, " read back"}, data, old_word);
+      read_check({label, " neighbour below"}, address - 12'd4, twiddle_table[word - 1]);
+      read_check({label, " neighbour above"}, address + 12'd4, twiddle_table[word + 1]);
+      if (data !== old_word)
+        write_register(address, old_word);
+    end
+    checkpoint();
+  endtask
+
+  // from the edge whose access is just answered at F1 to R4 (R3 for START)
+  task automatic core_reset_edges();
+    int latency;
+    int answer;
+    int rise_edge;
+    int word;
+    int answered_early;
+    int in_flight_count;
+    bit in_flight;
+    word = 100;
+    for (int kind = EDGE_WRITE; kind <= EDGE_START; kind++) begin
+      access_latency(kind != EDGE_READ, latency, answer);
+      rise_edge = -99;
+      answered_early = 0;
+      in_flight_count = 0;
+      for (int offset = -answer; rise_edge < ((kind == EDGE_START) ? 3 : 4); offset++) begin
+        edge_access(kind, offset, latency, word, rise_edge, in_flight);
+        if (offset < 0 && in_flight)
+          in_flight_count++;
+        else if (offset < 0)
+          answered_early++;
+        word++;
+      end
+      if (answered_early == 0 || in_flight_count == 0)
+        fail($sformatf("access kind %0d: %0d accesses answered by F1 and %0d in flight at the fall, both must occur",
+                       kind, answered_early, in_flight_count));
+    end
+    $display("core-register accesses at every clk_cfg edge around rst_core_n: %0d accesses", word - 100);
   endtask
 
   // rst_cfg_n alone
