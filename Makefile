@@ -53,7 +53,7 @@ FINAL_DEF ?= build/flow/final/$(TOP).def
 FINAL_GDS ?= build/flow/final/$(TOP).gds
 EARLY_FROM ?= $(SYNTH_NETLIST)
 
-.PHONY: synth equivalence early bench test signoff lint lint-selftest
+.PHONY: synth equivalence early bench test signoff proofs lint lint-selftest
 
 synth: $(SYNTH_NETLIST)
 
@@ -92,6 +92,28 @@ lint-selftest:
 		$(call judge,lint,lint,^%Warning-WIDTHTRUNC: .*lag_correlator.sv:[0-9:]+ Bit extraction of array\[2:0\] requires 2 bit index,the RTL with the magnitude index of lag_correlator out of range); \
 	else $(call no_input,lint,the RTL with the magnitude index of lag_correlator out of range); fi
 	@grep -q '^SELFTEST lint PASS: ' $(SELFTEST_DIR)/results.txt
+
+# proofs
+# the divider's gate with scan_en inverted at SCE (mutant clock_gate.sv:8) changes no output: the design
+# holds the divider idle whenever its gate is closed, and an idle divider ignores the extra edges
+PROOF_DIR ?= build/formal
+PROOF_SOURCES := $(wildcard tests/formal/*) $(RTL_FILES)
+
+proofs: $(PROOF_DIR)/divider_gate/PASS $(PROOF_DIR)/divider_clock/PASS
+
+$(PROOF_DIR)/divider_gate.json: $(PROOF_SOURCES)
+	mkdir -p $(PROOF_DIR)
+	cd tests/formal && yosys -q -l $(abspath $(PROOF_DIR))/divider_gate_model.log -s divider_gate_model.ys
+	python3 tests/formal/single_clock.py $@ $(PROOF_DIR)/divider_gate_single.json divider_gate_proof clk_core
+
+$(PROOF_DIR)/divider_gate/PASS: $(PROOF_DIR)/divider_gate.json
+	cd tests/formal && sby -f -d $(abspath $(PROOF_DIR))/divider_gate divider_gate.sby
+	test -f $@
+
+$(PROOF_DIR)/divider_clock/PASS: $(PROOF_SOURCES)
+	mkdir -p $(PROOF_DIR)
+	cd tests/formal && sby -f -d $(abspath $(PROOF_DIR))/divider_clock divider_clock.sby
+	test -f $@
 
 # what CI runs on every landing
 test:
