@@ -65,6 +65,9 @@ module tangier_oca_tb;
   localparam int CAPTURE_LIMIT = 2048;
   localparam int ALIGN_LIMIT = 31000;
   localparam int PHASE_SPREAD = 1310;
+  // the streams repeat every 4,096 clk_tx edges, which is 6,144 clk_core edges
+  localparam int REPEAT_CORE = 6144;
+  localparam int FOLLOW_GAP = 2000;
   localparam logic [63:0] FNV_OFFSET = 64'hcbf29ce484222325;
   localparam logic [63:0] FNV_PRIME = 64'h00000100000001b3;
 
@@ -173,6 +176,7 @@ module tangier_oca_tb;
   string  test_name = "";
   string  case_name = "";
   string  case_root = "tests/cases";
+  string  next_case = "";
   int     seed = 1;
   int     errors = 0;
   bit     armed = 0;
@@ -197,6 +201,9 @@ module tangier_oca_tb;
   longint t0_ps = 0;
   longint orx_offset_ps = 0;
   longint orx_period_ps = TX_PS;
+  longint orx_shift_ps = 0;
+  bit     orx_park = 0;
+  bit     orx_parked = 0;
   bit     clocks_started = 0;
   longint orx_edge = 0;
 
@@ -247,6 +254,8 @@ module tangier_oca_tb;
   int     read_accepts = 0;
   longint write_accept_ps = 0;
   longint read_accept_ps = 0;
+  longint write_answer_ps = 0;
+  longint read_answer_ps = 0;
   bit     inflight_done = 1;
   bit     inflight_answered = 0;
   logic [1:0] inflight_response = '0;
@@ -292,7 +301,7 @@ module tangier_oca_tb;
   endfunction
 
   function automatic longint orx_time(input longint m);
-    return t0_ps + orx_offset_ps + m * orx_period_ps;
+    return t0_ps + orx_shift_ps + orx_offset_ps + m * orx_period_ps;
   endfunction
 
   // index of the latest clk_core rising edge at or before now
@@ -379,6 +388,8 @@ module tangier_oca_tb;
 
   task automatic conclude();
     int total;
+    if (errors + u_stream.errors == 0 && u_stream.hold_checks == 0)
+      fail("m_axis_tdata was never checked outside the stream phase");
     total = errors + u_stream.errors;
     if (total == 0) begin
       $display("BENCH PASS");
@@ -396,7 +407,8 @@ module tangier_oca_tb;
 
   initial begin : watchdog
     wait (watchdog_ps > 0);
-    wait_until(watchdog_ps);
+    while (now_ps() < watchdog_ps)
+      wait_until(watchdog_ps);
     fail("watchdog: the run did not finish in time");
     conclude();
   end
@@ -465,12 +477,12 @@ module tangier_oca_tb;
   endfunction
 
   function automatic longint nominal_m(input longint e);
-    return ceil_div(e * CORE_PS - orx_offset_ps, orx_period_ps);
+    return ceil_div(e * CORE_PS - orx_shift_ps - orx_offset_ps, orx_period_ps);
   endfunction
 
   // first sample whose clk_orx edge lies no more than T_orx + 3 T_core before edge e + 4
   function automatic longint rule_m0(input longint e);
-    return ceil_div((e + 1) * CORE_PS - orx_offset_ps - orx_period_ps, orx_period_ps);
+    return ceil_div((e + 1) * CORE_PS - orx_shift_ps - orx_offset_ps - orx_period_ps, orx_period_ps);
   endfunction
 
   function automatic logic [31:0] phase_correction(input int phase);
@@ -493,9 +505,6 @@ module tangier_oca_tb;
     string dir;
     int    pointer;
     int    c_count;
-    longint e;
-    longint m0;
-    bit     found;
     dir = {case_root, "/", case_name, "/"};
 
     read_hex_file({dir, "twiddle.hex"}, 8, 256);
@@ -554,8 +563,12 @@ module tangier_oca_tb;
     if (errors == 0 && pointer != file_count)
       fail($sformatf("expect.hex has %0d words, its blocks account for %0d", file_count, pointer));
     checkpoint();
+  endtask
 
-    // case against the capture rules
+  task automatic check_case_rules();
+    longint e;
+    longint m0;
+    bit     found;
     for (int a = 0; a < align_count; a++) begin
       e = align_e[a];
       if (a > 0 && align_e[a] <= align_e[a - 1])
@@ -681,6 +694,15 @@ module tangier_oca_tb;
     orx_edge = m - 1;
     drive_feedback(m);
     forever begin
+      if (orx_park) begin
+        orx_parked = 1;
+        wait (!orx_park);
+        orx_parked = 0;
+        high_ps = orx_period_ps / 2;
+        m = ceil_div(now_ps() + orx_period_ps - t0_ps - orx_shift_ps - orx_offset_ps, orx_period_ps);
+        orx_edge = m - 1;
+        drive_feedback(m);
+      end
       windowed = m >= orx_window_first && m <= orx_window_last;
       wait_until(orx_time(m));
       clk_orx = !(orx_stop_on && windowed);
@@ -708,6 +730,8 @@ module tangier_oca_tb;
   task automatic post_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                             output int ticket);
     ticket = write_requests;
+    if (address == ADDR_COMMAND)
+      u_stream.end_hold();
     write_slot_address[ticket % SLOTS] = address;
     write_slot_data[ticket % SLOTS] = data;
     write_slot_strobe[ticket % SLOTS] = strobe;
@@ -802,6 +826,7 @@ module tangier_oca_tb;
           break;
         if (s_axil_bvalid === 1'b1) begin
           write_response = s_axil_bresp;
+          write_answer_ps = cfg_time(next_edge);
           write_answered = 1;
           break;
         end
@@ -866,6 +891,7 @@ module tangier_oca_tb;
         if (s_axil_rvalid === 1'b1) begin
           read_response = s_axil_rresp;
           read_data = s_axil_rdata;
+          read_answer_ps = cfg_time(next_edge);
           read_answered = 1;
           break;
         end
@@ -1023,7 +1049,7 @@ module tangier_oca_tb;
   endfunction
 
   function automatic longint reset_clock_origin(input reset_t which);
-    return (which == RESET_ORX) ? t0_ps + orx_offset_ps : t0_ps;
+    return (which == RESET_ORX) ? t0_ps + orx_shift_ps + orx_offset_ps : t0_ps;
   endfunction
 
   // release 1 ns after the own-clock edge that completes the pulse
@@ -1116,6 +1142,7 @@ module tangier_oca_tb;
       checkpoint();
     end
     wait_until(rise_ps);
+    u_stream.end_hold();
     trigger = 1;
     fork
       drop_trigger(e);
@@ -1379,6 +1406,38 @@ module tangier_oca_tb;
         end
       end
     end
+  endtask
+
+  // alignments of a second case, moved by whole repeats of the streams, with clk_orx restarted on its time base
+  task automatic follow_case(input string next_case);
+    logic [31:0] table_before [0:255];
+    longint shift;
+    result_t values;
+    wait_cfg_cycles(4);
+    orx_park = 1;
+    wait (orx_parked);
+    table_before = twiddle_table;
+    case_name = next_case;
+    $display("case %s follows", case_name);
+    load_case();
+    for (int k = 0; k < 256; k++)
+      if (twiddle_table[k] !== table_before[k]) begin
+        fail($sformatf("case %s has another twiddle table (word %0d)", case_name, k));
+        checkpoint();
+      end
+
+    shift = REPEAT_CORE * ceil_div(core_now() + FOLLOW_GAP - align_e[0], REPEAT_CORE);
+    for (int a = 0; a < align_count; a++) begin
+      align_e[a] = align_e[a] + int'(shift);
+      align_j0[a] = align_j0[a] + int'(2 * shift / 3);
+    end
+    orx_shift_ps = shift * CORE_PS;
+    check_case_rules();
+    watchdog_ps = core_time(align_e[align_count - 1]) + 90000 * CORE_PS;
+    orx_park = 0;
+
+    for (int a = 0; a < align_count; a++)
+      case_alignment(a, READY_HIGH, values);
   endtask
 
   task automatic test_backpressure();
@@ -1776,6 +1835,194 @@ module tangier_oca_tb;
     start_reset(RESET_CORE, assert_ps, release_ps);
     core_reset_checks("rst_core_n in the product", release_ps);
     case_alignment(0, 0, values);
+
+    core_reset_edges();
+  endtask
+
+  // a core-register access accepted at each clk_cfg edge around rst_core_n
+
+  localparam int EDGE_WRITE = 0;
+  localparam int EDGE_READ = 1;
+  localparam int EDGE_START = 2;
+  localparam longint CORE_FALL_PS = 8000;
+
+  function automatic longint cfg_edge_of(input longint t);
+    return floor_div(t - t0_ps, CFG_PS);
+  endfunction
+
+  function automatic string edge_name(input longint index, input longint f1, input longint r1);
+    if (index >= r1)
+      return $sformatf("R%0d", index - r1 + 1);
+    else if (index >= f1)
+      return $sformatf("F%0d", index - f1 + 1);
+    return $sformatf("F1 - %0d", f1 - index);
+  endfunction
+
+  // clk_cfg edges from an idle request's drive point to its acceptance and from there to its answer, measured
+  // on a write of TWIDDLE[99] with its own value or a read of it
+  task automatic access_latency(input bit write, output int latency, output int answer);
+    longint drive_edge;
+    int count;
+    int ticket;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit answered;
+    drive_edge = cfg_edge_of(now_ps()) + 2;
+    wait_until(cfg_time(drive_edge) + CFG_DRIVE_PS - SAMPLE_LEAD_PS);
+    if (write) begin
+      count = write_accepts;
+      post_write(ADDR_TWIDDLE + 12'd396, twiddle_table[99], 4'hf, ticket);
+      wait (write_accepts != count);
+      latency = int'(cfg_edge_of(write_accept_ps) - drive_edge);
+      collect_write(ticket, response, answered);
+      answer = int'(cfg_edge_of(write_answer_ps) - cfg_edge_of(write_accept_ps));
+    end else begin
+      count = read_accepts;
+      post_read(ADDR_TWIDDLE + 12'd396, ticket);
+      wait (read_accepts != count);
+      latency = int'(cfg_edge_of(read_accept_ps) - drive_edge);
+      collect_read(ticket, data, response, answered);
+      answer = int'(cfg_edge_of(read_answer_ps) - cfg_edge_of(read_accept_ps));
+    end
+    if (!answered || response !== OKAY)
+      fail("an idle access before the edge sweep was not answered OKAY");
+    if (latency < 1 || latency > 4 || answer < 1 || answer > 16) begin
+      fail($sformatf("an idle access was accepted %0d clk_cfg edges after it was presented and answered %0d after that",
+                     latency, answer));
+      checkpoint();
+    end
+  endtask
+
+  // the access is presented so that it is accepted at edge F1 + offset of a pulse that falls just after edge F1 - 1
+  task automatic edge_access(input int kind, input int offset, input int latency, input int word, output int rise_edge,
+                             output bit in_flight);
+    longint f1;
+    longint r1;
+    longint target;
+    longint assert_ps;
+    longint release_ps;
+    longint accepted;
+    longint answered_at;
+    int count;
+    int ticket;
+    logic [11:0] address;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] data;
+    logic [31:0] irq_status;
+    logic [1:0] response;
+    bit answered;
+    bit performed;
+    string label;
+
+    f1 = cfg_edge_of(now_ps()) + latency + 8;
+    assert_ps = cfg_time(f1 - 1) + CORE_FALL_PS;
+    release_ps = reset_release(RESET_CORE, assert_ps, RESET_CYCLES);
+    r1 = cfg_edge_of(release_ps) + 1;
+    target = f1 + offset;
+    rise_edge = int'(target - r1 + 1);
+    address = (kind == EDGE_START) ? ADDR_COMMAND : ADDR_TWIDDLE + 12'(4 * word);
+    old_word = twiddle_table[word];
+    new_word = old_word ^ 32'h3c3c_c3c3;
+    case (kind)
+      EDGE_WRITE: label = "TWIDDLE write";
+      EDGE_READ: label = "TWIDDLE read";
+      default: label = "START";
+    endcase
+    label = $sformatf("%s accepted at %s", label, edge_name(target, f1, r1));
+
+    start_reset(RESET_CORE, assert_ps, release_ps);
+    wait_until(cfg_time(target - latency) + CFG_DRIVE_PS - SAMPLE_LEAD_PS);
+    if (kind == EDGE_READ) begin
+      count = read_accepts;
+      post_read(address, ticket);
+      collect_read(ticket, data, response, answered);
+      accepted = (read_accepts == count) ? -1 : cfg_edge_of(read_accept_ps);
+      answered_at = cfg_edge_of(read_answer_ps);
+    end else begin
+      count = write_accepts;
+      post_write(address, (kind == EDGE_START) ? 32'h1 : new_word, 4'hf, ticket);
+      collect_write(ticket, response, answered);
+      accepted = (write_accepts == count) ? -1 : cfg_edge_of(write_accept_ps);
+      answered_at = cfg_edge_of(write_answer_ps);
+    end
+    if (accepted != target) begin
+      fail($sformatf("%s: the access was accepted at %s", label, edge_name(accepted, f1, r1)));
+      checkpoint();
+    end
+
+    if (answered)
+      $display("%s: answered %0d at %s", label, response, edge_name(answered_at, f1, r1));
+
+    // response, where an access accepted before F1 counts as in flight unless it is answered by F1
+    in_flight = offset < 0 && answered && answered_at > f1;
+    performed = offset < 0 && !in_flight || rise_edge > 3;
+    if (!answered)
+      fail({label, ": no response"});
+    else if (in_flight && (response !== SLVERR || answered_at > f1 + 2))
+      fail($sformatf("%s: answered %0d at %s, expected SLVERR at F2 or F3", label, response,
+                     edge_name(answered_at, f1, r1)));
+    else if (performed && response !== OKAY)
+      fail($sformatf("%s: answered %0d at %s, expected OKAY", label, response, edge_name(answered_at, f1, r1)));
+    else if (offset >= 0 && !performed && (response !== SLVERR || answered_at != target + 2))
+      fail($sformatf("%s: answered %0d at %s, expected SLVERR at %s", label, response,
+                     edge_name(answered_at, f1, r1), edge_name(target + 2, f1, r1)));
+    if (kind == EDGE_READ && response === OKAY)
+      check_word(label, data, old_word);
+
+    // effect, read back once the reset has passed
+    wait_until(release_ps);
+    wait_cfg_cycles(8);
+    if (kind == EDGE_START) begin
+      read_check({label, " STATUS"}, ADDR_STATUS, 32'h0);
+      read_register(ADDR_IRQ_STATUS, irq_status);
+      if (irq_status !== 32'h0 && !(in_flight && irq_status === 32'h4))
+        fail($sformatf("%s: IRQ_STATUS %h after the reset", label, irq_status));
+      write_register(ADDR_IRQ_STATUS, 32'h7);
+    end else begin
+      read_register(address, data);
+      if (kind == EDGE_WRITE && performed)
+        check_word({label, " read back"}, data, new_word);
+      else if (kind == EDGE_WRITE && in_flight && data !== old_word && data !== new_word)
+        fail($sformatf("%s: read back %h, neither %h nor %h", label, data, old_word, new_word));
+      else if (!(kind == EDGE_WRITE && in_flight))
+        check_word({label, " read back"}, data, old_word);
+      read_check({label, " neighbour below"}, address - 12'd4, twiddle_table[word - 1]);
+      read_check({label, " neighbour above"}, address + 12'd4, twiddle_table[word + 1]);
+      if (data !== old_word)
+        write_register(address, old_word);
+    end
+    checkpoint();
+  endtask
+
+  // from the edge whose access is just answered at F1 to R4 (R3 for START)
+  task automatic core_reset_edges();
+    int latency;
+    int answer;
+    int rise_edge;
+    int word;
+    int answered_early;
+    int in_flight_count;
+    bit in_flight;
+    word = 100;
+    for (int kind = EDGE_WRITE; kind <= EDGE_START; kind++) begin
+      access_latency(kind != EDGE_READ, latency, answer);
+      rise_edge = -99;
+      answered_early = 0;
+      in_flight_count = 0;
+      for (int offset = -answer; rise_edge < ((kind == EDGE_START) ? 3 : 4); offset++) begin
+        edge_access(kind, offset, latency, word, rise_edge, in_flight);
+        if (offset < 0 && in_flight)
+          in_flight_count++;
+        else if (offset < 0)
+          answered_early++;
+        word++;
+      end
+      if (answered_early == 0 || in_flight_count == 0)
+        fail($sformatf("access kind %0d: %0d accesses answered by F1 and %0d in flight at the fall, both must occur",
+                       kind, answered_early, in_flight_count));
+    end
+    $display("core-register accesses at every clk_cfg edge around rst_core_n: %0d accesses", word - 100);
   endtask
 
   // rst_cfg_n alone
@@ -2238,6 +2485,8 @@ module tangier_oca_tb;
     case_name = case_of(test_name);
     if (!$value$plusargs("cases=%s", case_root))
       case_root = "tests/cases";
+    if (!$value$plusargs("then=%s", next_case))
+      next_case = "";
     if (!(test_name inside {"workload", "lags_small", "lags_large", "aclr", "idle_gap", "phases", "backpressure",
                             "registers", "reset_core", "reset_cfg", "reset_capture", "reset_all"})) begin
       fail($sformatf("unknown test %s", test_name));
@@ -2245,6 +2494,7 @@ module tangier_oca_tb;
     end
     $display("test %s on case %s, seed %0d", test_name, case_name, seed);
     load_case();
+    check_case_rules();
 
     t0_ps = (preroll_of(test_name) - longint'(align_e[0])) * CORE_PS;
     watchdog_ps = core_time(align_e[align_count - 1]) + 90000 * CORE_PS;
@@ -2264,6 +2514,8 @@ module tangier_oca_tb;
     wait (test_started);
     if (!(test_name inside {"backpressure", "registers", "reset_core", "reset_cfg", "reset_capture", "reset_all"})) begin
       test_case_alignments();
+      if (next_case != "")
+        follow_case(next_case);
       conclude();
     end
   end
