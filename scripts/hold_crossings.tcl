@@ -130,7 +130,7 @@ foreach launch $domain_ports {
             }
         }
         if {$worst eq ""} {
-            lappend rows [join [list $mode $corner crossing "$launch>$capture" "" "" "" "no path"] ,]
+            lappend rows [join [list $mode $corner crossing "$launch>$capture" "" "" "" "no path" ""] ,]
             lappend summary [format "%-9s > %-9s %10s" $launch $capture "no path"]
             continue
         }
@@ -140,7 +140,7 @@ foreach launch $domain_ports {
         if {$status eq "violated"} {
             lappend failures [format "%s to %s hold slack %.3f ns" $launch $capture $slack]
         }
-        lappend rows [join [list $mode $corner crossing "$launch>$capture" [format %.4f $slack] $startpoint $endpoint $status] ,]
+        lappend rows [join [list $mode $corner crossing "$launch>$capture" [format %.4f $slack] $startpoint $endpoint $status ""] ,]
         lappend summary [format "%-9s > %-9s %10.3f  %s -> %s" $launch $capture $slack $startpoint $endpoint]
     }
 }
@@ -149,20 +149,19 @@ if {$timed_pairs == 0} {
 }
 
 # sram input pins
+# every input pin of every macro gets a row, with its worst hold slack or, where no path is
+# checked, the reason found in the netlist and the constraints
 set sram_pins {}
 foreach cell [get_cells -quiet -filter "ref_name =~ sky130_sram_*"] {
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        if {![get_property $pin is_register_clock]} {
-            lappend sram_pins $pin
-        }
-    }
+    lappend sram_pins {*}[get_pins -of_objects $cell -filter "direction == input"]
 }
 if {[llength $sram_pins] == 0} {
     lappend failures "no SRAM input pins found"
 }
 set pin_slack [dict create]
-if {[llength $sram_pins]} {
-    foreach path [find_timing_paths -path_delay min -to $sram_pins -group_path_count [llength $sram_pins] -endpoint_path_count 1] {
+set data_pins [lmap pin $sram_pins {expr {[get_property $pin is_register_clock] ? [continue] : $pin}}]
+if {[llength $data_pins]} {
+    foreach path [find_timing_paths -path_delay min -to $data_pins -group_path_count [llength $data_pins] -endpoint_path_count 1] {
         set endpoint [get_full_name [get_property $path endpoint]]
         set slack [get_property $path slack]
         if {![string is double -strict $slack]} {
@@ -174,34 +173,141 @@ if {[llength $sram_pins]} {
         }
     }
 }
+
+# where a constant comes from: a tie cell, or a port under case analysis, followed back
+# through the gates whose output it fixes
+proc constant_source {pin} {
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value ni {0 1}} {
+        return ""
+    }
+    set seen [dict create]
+    while {![dict exists $seen [get_full_name $pin]]} {
+        dict set seen [get_full_name $pin] 1
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 0} {
+            break
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] == 0} {
+            set port [get_ports -quiet -of_objects $net]
+            if {[llength $port]} {
+                return "held at $value from [get_full_name $port] by case analysis"
+            }
+            break
+        }
+        set driver [lindex $driver 0]
+        set cell [get_cells -of_objects $driver]
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength $inputs] == 0} {
+            return "tied to $value by [get_full_name $cell] ([get_property $cell ref_name])"
+        }
+        set next ""
+        foreach input $inputs {
+            if {[sta::pin_sim_logic_value $input] in {0 1}} {
+                set next $input
+                break
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        set pin $next
+    }
+    return "held at $value"
+}
+
+proc no_check_reason {pin} {
+    set cell [get_cells -of_objects $pin]
+    set name [get_property $pin lib_pin_name]
+    set source [constant_source $pin]
+    if {[get_property $pin is_register_clock]} {
+        return [expr {$source eq "" ? "clock pin" : "clock pin, $source"}]
+    }
+
+    # a port whose chip select is held high is unused, whatever its other pins do
+    if {[regexp {^[a-z]+([0-9])$} [lindex [split $name {[}] 0] -> port]} {
+        set select [get_pins -quiet -of_objects $cell -filter "lib_pin_name == csb$port"]
+        if {$name ne "csb$port" && [llength $select] && [sta::pin_sim_logic_value $select] eq "1"} {
+            return "port $port unused, csb$port [constant_source $select]"
+        }
+    }
+    return $source
+}
+
+proc is_driven {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    expr {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == output"]]
+        + [llength [get_ports -quiet -of_objects $net]] > 0}
+}
+
 set worst_by_macro [dict create]
-set unconstrained 0
+set reasons [dict create]
+set unchecked 0
+set timed 0
 foreach pin $sram_pins {
     set name [get_full_name $pin]
     set macro [get_full_name [get_cells -of_objects $pin]]
     if {![dict exists $pin_slack $name] || abs([lindex [dict get $pin_slack $name] 0]) > 1e6} {
-        incr unconstrained
-        lappend rows [join [list $mode $corner sram_pin $name "" "" "" unconstrained] ,]
+        incr unchecked
+        set reason [no_check_reason $pin]
+        if {$reason eq ""} {
+            lappend failures "$name has no hold check and no reason for none[expr {[is_driven $pin] ? "" : ", and no driver"}]"
+            lappend rows [join [list $mode $corner sram_pin $name "" "" "" unchecked "no reason found"] ,]
+            continue
+        }
+        set group "[regsub {\[[0-9]+\]$} [get_property $pin lib_pin_name] {}]: [regsub -all {by \S+ \((\S+)\)} $reason {by \1}]"
+        dict incr reasons $group
+        lappend rows [join [list $mode $corner sram_pin $name "" "" "" "no check" $reason] ,]
         continue
     }
+    incr timed
     lassign [dict get $pin_slack $name] slack startpoint
     set status [expr {$slack < 0 ? "violated" : "met"}]
     if {$status eq "violated"} {
         lappend failures [format "%s hold slack %.3f ns" $name $slack]
     }
-    lappend rows [join [list $mode $corner sram_pin $name [format %.4f $slack] $startpoint $name $status] ,]
+    lappend rows [join [list $mode $corner sram_pin $name [format %.4f $slack] $startpoint $name $status ""] ,]
     if {![dict exists $worst_by_macro $macro] || $slack < [lindex [dict get $worst_by_macro $macro] 0]} {
         dict set worst_by_macro $macro [list $slack $name]
     }
 }
-if {[llength $sram_pins] && $unconstrained == [llength $sram_pins]} {
+if {[llength $sram_pins] && $timed == 0} {
     lappend failures "no SRAM input pin has a hold check"
 }
 foreach macro [lsort [dict keys $worst_by_macro]] {
     lassign [dict get $worst_by_macro $macro] slack name
     lappend summary [format "%-30s %10.3f  %s" $macro $slack $name]
 }
-lappend summary "[llength $sram_pins] SRAM input pins, $unconstrained without a hold check"
+lappend summary "[llength $sram_pins] SRAM input pins, $timed with a hold check, $unchecked without:"
+foreach group [lsort [dict keys $reasons]] {
+    lappend summary [format "%6d  %s" [dict get $reasons $group] $group]
+}
+
+# the macros' only view is typical, which the constraints derate by more than the cells
+proc sram_derate {paths} {
+    foreach path $paths {
+        set file [open $path]
+        set text [read $file]
+        close $file
+        if {[regexp {set_timing_derate\s+-late\s+([0-9.]+)\s+-cell_delay\s+\[get_lib_cells\s+[^\]]*(sram|\$)} $text -> late]} {
+            return "[format %.0f [expr {($late - 1.0) * 100}]]% derate"
+        }
+        foreach {-> name} [regexp -all -inline {source\s+\[file join \[file dirname \[info script\]\] (\S+)\]} $text] {
+            set found [sram_derate [list [file join [file dirname $path] $name]]]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}
+set views [lsort -unique [lmap lib $::env(CHECK_LIBS) {expr {[regexp {sram.*_([A-Z]{2}_[^.]+)\.lib$} [file tail $lib] -> view] ? $view : [continue]}}]]
+if {$corner ne "tt" && [llength $views]} {
+    set derate [sram_derate $::env(CHECK_SDC)]
+    lappend summary "Hold at the SRAM pins at $corner rests on the macros' typical-only view ([join $views {, }])\
+        with [expr {$derate eq "" ? "no derate of its own" : "the constraints' $derate"}], so it is an estimate."
+}
 
 # results
 file mkdir $::env(CHECK_OUT)
