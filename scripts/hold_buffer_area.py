@@ -100,6 +100,7 @@ def main():
         cell_count = 0
         hold_area = defaultdict(float)
         hold_count = defaultdict(int)
+        recognized = {}
         for name, master in instances:
             area, kind = macros[master]
             if not kind.startswith("CORE") or kind in EXCLUDED_CLASSES or matches(master, EXCLUDED_MASTERS):
@@ -107,9 +108,15 @@ def main():
             cell_area += area
             cell_count += 1
             leaf = name.split("/")[-1]
-            if matches(master, HOLD_MASTERS) or (matches(master, HOLD_BUFFER_MASTERS) and hold_name.fullmatch(leaf)):
-                hold_area[master] += area
-                hold_count[master] += 1
+            delay = [pattern for pattern in HOLD_MASTERS if fnmatch.fnmatchcase(master, pattern)]
+            if delay:
+                recognized[master] = f"delay cell ({delay[0]})"
+            elif matches(master, HOLD_BUFFER_MASTERS) and hold_name.fullmatch(leaf):
+                recognized[master] = f"buffer named by hold repair ({args.hold_instance})"
+            else:
+                continue
+            hold_area[master] += area
+            hold_count[master] += 1
         if cell_count == 0 or cell_area <= 0:
             raise CheckError(f"{args.layout}: no standard cells")
     except CheckError as error:
@@ -120,10 +127,11 @@ def main():
     percent = 100.0 * total / cell_area
     lines.append(f"Hold buffers and delay cells in {Path(args.layout).name}")
     lines.append("")
-    lines.append(f"{'master':40s} {'count':>7s} {'area_um2':>12s}")
+    width = max([len(text) for text in recognized.values()] + [13])
+    lines.append(f"{'master':40s} {'recognized by':{width}s} {'count':>7s} {'area_um2':>12s}")
     for master in sorted(hold_area):
-        lines.append(f"{master:40s} {hold_count[master]:7d} {hold_area[master]:12.1f}")
-    lines.append(f"{'total':40s} {sum(hold_count.values()):7d} {total:12.1f}")
+        lines.append(f"{master:40s} {recognized[master]:{width}s} {hold_count[master]:7d} {hold_area[master]:12.1f}")
+    lines.append(f"{'total':40s} {'':{width}s} {sum(hold_count.values()):7d} {total:12.1f}")
     lines.append("")
     lines.append(f"Standard cells (fill, tap and decap excluded): {cell_count} cells, {cell_area:.1f} um2")
     verdict = "PASS" if percent < AREA_BAR_PCT else "FAIL"
