@@ -2,9 +2,11 @@ HANDOFF_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 HANDOFF_DIR ?= $(PROJECT_DIR)/build/flow/views
 HANDOFF_WORK ?= $(ROUTE_DIR)/views
 HANDOFF_CORES ?= 4
+HANDOFF_MODES ?= func shift
 HANDOFF_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff/full
 HANDOFF_SCRIPT = $(HANDOFF_FLOW_DIR)/write_views.tcl
+HANDOFF_INTERFACE = $(PROJECT_DIR)/doc/interface.rst
 
 # met5 supply straps that the chip grid continues, as net and centre above the south edge
 HANDOFF_STRAPS ?= VDD 45 VSS 135
@@ -20,31 +22,31 @@ HANDOFF_RCX_tt_025C_1v80 ?= $(RCX_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 HANDOFF_RCX_ff_n40C_1v95 ?= $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 HANDOFF_CUT_RESISTANCE ?= $(ROUTE_CUT_RESISTANCE)
 
+HANDOFF_MODE_SDC_func = $(FUNC_SDC)
+HANDOFF_MODE_SDC_shift = $(SHIFT_SDC)
 HANDOFF_LEF = $(HANDOFF_DIR)/$(DESIGN_NAME).lef
 HANDOFF_NETLIST = $(HANDOFF_DIR)/$(DESIGN_NAME).v
-HANDOFF_SDC = $(foreach sdc,$(ROUTE_SDC_FILES),$(HANDOFF_DIR)/$(notdir $(sdc)))
-HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib)
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+HANDOFF_BOUNDARIES = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode)_boundary.sdc)
+HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib))
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
-
-# the models' constraints are the functional mode's without set_driving_cell, because the
-# model would count the driving cell into every arc
-HANDOFF_COMMON_SDC = $(filter %_common.sdc,$(ROUTE_SDC_FILES))
-HANDOFF_MODEL_SDC = $(HANDOFF_WORK)/sdc/$(notdir $(FUNC_SDC))
+HANDOFF_CELL_LIB = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib
 
 HANDOFF_RUN = $(OPENROAD_EXE) -no_init -threads $(HANDOFF_CORES) -exit $(HANDOFF_SCRIPT)
 
 # stamps
-$(eval $(call route_stamp,views_lef,$(FINAL_SOURCE) $(HANDOFF_SCRIPT),$(OPENROAD_EXE) $(HANDOFF_STRAPS) $(HANDOFF_STRAP_PITCH) $(HANDOFF_STRAP_WIDTH)))
+$(eval $(call route_stamp,views_lef,$(FINAL_SOURCE) $(HANDOFF_SCRIPT) $(HANDOFF_INTERFACE),$(OPENROAD_EXE) $(HANDOFF_STRAPS) $(HANDOFF_STRAP_PITCH) $(HANDOFF_STRAP_WIDTH) $(IO_PLACER_H) $(IO_PLACER_V)))
 $(eval $(call route_stamp,views_netlist,$(FINAL_NETLIST),))
-$(eval $(call route_stamp,views_sdc,$(ROUTE_SDC_FILES),))
-$(eval $(call route_stamp,views_model_sdc,$(FUNC_SDC) $(HANDOFF_COMMON_SDC),))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call route_stamp,views_spef_$(corner),\
   $(FINAL_SOURCE) $(FINAL_DEF) $(HANDOFF_SCRIPT) $(HANDOFF_RCX_$(corner)) \
   $(wildcard $(HANDOFF_SIGNOFF_DIR)/parasitics/$(corner).spef $(HANDOFF_SIGNOFF_DIR)/layout/final.def),\
   $(OPENROAD_EXE) $(HANDOFF_CUT_RESISTANCE))))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call route_stamp,views_lib_$(corner),\
-  $(FINAL_SOURCE) $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef $(HANDOFF_SCRIPT) $(HANDOFF_MODEL_SDC) \
-  $(HANDOFF_WORK)/sdc/$(notdir $(HANDOFF_COMMON_SDC)) $(filter-out $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_COMMON_SDC),$(ROUTE_SDC_FILES)) $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(corner).lib $(ADDITIONAL_LIBS),$(OPENROAD_EXE))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call route_stamp,views_sdc_$(mode),\
+  $(FINAL_SOURCE) $(HANDOFF_SCRIPT) $(ROUTE_SDC_FILES) $(HANDOFF_SPEFS) $(ADDITIONAL_LIBS) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_CELL_LIB,$(corner))),$(OPENROAD_EXE) $(HANDOFF_MODE_SDC_$(mode)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call route_stamp,views_lib_$(mode)_$(corner),\
+  $(FINAL_SOURCE) $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef $(HANDOFF_SCRIPT) $(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc \
+  $(call HANDOFF_CELL_LIB,$(corner)) $(ADDITIONAL_LIBS),$(OPENROAD_EXE)))))
 
 # abstract
 $(HANDOFF_LEF): $(ROUTE_STAMPS)/views_lef.sha
@@ -52,35 +54,14 @@ $(HANDOFF_LEF): $(ROUTE_STAMPS)/views_lef.sha
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	HANDOFF_STEP=abstract LAYOUT_DB=$(FINAL_SOURCE) HANDOFF_LEF=$@.partial \
 	  HANDOFF_STRAPS="$(HANDOFF_STRAPS)" HANDOFF_STRAP_PITCH=$(HANDOFF_STRAP_PITCH) HANDOFF_STRAP_WIDTH=$(HANDOFF_STRAP_WIDTH) \
+	  HANDOFF_INTERFACE=$(HANDOFF_INTERFACE) HANDOFF_PIN_LAYER_H=$(IO_PLACER_H) HANDOFF_PIN_LAYER_V=$(IO_PLACER_V) \
 	  $(HANDOFF_RUN) > $(HANDOFF_WORK)/lef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lef.log; exit 1; }
 	mv $@.partial $@
-	grep -E 'FLW-098' $(HANDOFF_WORK)/lef.log
+	grep -E 'FLW-09(79|88)' $(HANDOFF_WORK)/lef.log
 
 $(HANDOFF_NETLIST): $(ROUTE_STAMPS)/views_netlist.sha
 	@mkdir -p $(@D)
 	cp $(FINAL_NETLIST) $@
-
-# hand-off constraints source their own folder's copies in place of absolute paths
-$(firstword $(HANDOFF_SDC)): $(ROUTE_STAMPS)/views_sdc.sha
-	@mkdir -p $(@D)
-	for sdc in $(ROUTE_SDC_FILES); do \
-	  sed -E 's|^([[:space:]]*source[[:space:]]+)/[^[:space:]]*/([^/[:space:]]+)[[:space:]]*$$|\1[file join [file dirname [info script]] \2]|' \
-	    $$sdc > $(@D)/$$(basename $$sdc); \
-	done
-	grep -h -E '^[[:space:]]*source' $(HANDOFF_SDC) | sed -E 's/.*\] ([^]]+)\]$$/\1/' | sort -u | while read -r name; do \
-	  test -f $(@D)/$$name || { echo "views: a hand-off SDC sources $$name, which is not among the copies" >&2; exit 1; }; \
-	done
-
-$(wordlist 2,$(words $(HANDOFF_SDC)),$(HANDOFF_SDC)): $(firstword $(HANDOFF_SDC))
-
-$(HANDOFF_MODEL_SDC): $(ROUTE_STAMPS)/views_model_sdc.sha
-	@mkdir -p $(@D)
-	for sdc in $(FUNC_SDC) $(HANDOFF_COMMON_SDC); do \
-	  awk '/^[[:space:]]*set_driving_cell/ { skip = 1 } !skip { print } skip && !/\\$$/ { skip = 0 }' $$sdc > $(@D)/$$(basename $$sdc); \
-	done
-	! grep -n set_driving_cell $(@D)/*.sdc
-
-$(HANDOFF_WORK)/sdc/$(notdir $(HANDOFF_COMMON_SDC)): $(HANDOFF_MODEL_SDC)
 
 # sign-off's parasitics serve only where its layout is exactly the final one
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(ROUTE_STAMPS)/views_spef_%.sha
@@ -97,24 +78,60 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(ROUTE_STAMPS)/views_spef_%.sha
 	fi
 	mv $@.partial $@
 
-# each corner's model in a session of its own, with no other corner's cells loaded
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(ROUTE_STAMPS)/views_lib_%.sha
-	$(route_need_router)
+# constraints that stand alone
+# each mode's constraints are written out on the final layout with all three corners loaded, so
+# that no file is sourced and every reference pin is named
+define handoff_sdc
+$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).sdc: $(ROUTE_STAMPS)/views_sdc_$(1).sha
+	$$(route_need_router)
+	@mkdir -p $$(@D) $(HANDOFF_WORK)
+	HANDOFF_STEP=constraints LAYOUT_DB=$(FINAL_SOURCE) HANDOFF_MODE_SDC=$(HANDOFF_MODE_SDC_$(1)) HANDOFF_OUT=$$@.partial \
+	  HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_CELL_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_CELL_LIB,$(corner)))" \
+	  HANDOFF_MACRO_LIBS="$(ADDITIONAL_LIBS)" HANDOFF_SPEFS="$(HANDOFF_SPEFS)" \
+	  $(HANDOFF_RUN) > $(HANDOFF_WORK)/$(1)_sdc.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)_sdc.log; exit 1; }
+	mv $$@.partial $$@
+	grep -E '^worst slack' $(HANDOFF_WORK)/$(1)_sdc.log
+
+# the models' constraints are the hand-off ones without set_driving_cell, because the model
+# would count the driving cell into every arc
+$(HANDOFF_WORK)/sdc/$(DESIGN_NAME)_$(1).sdc: $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).sdc
+	@mkdir -p $$(@D)
+	awk '/^[[:space:]]*set_driving_cell/ { skip = 1 } !skip { print } skip && !/\\$$$$/ { skip = 0 }' $$< > $$@
+	! grep -n set_driving_cell $$@
+
+# the boundary constraints must come out the same at every corner
+$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_boundary.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(corner).lib)
+	for corner in $(HANDOFF_CORNERS); do \
+	  cmp $(HANDOFF_WORK)/$(1)_$(firstword $(HANDOFF_CORNERS))_boundary.sdc $(HANDOFF_WORK)/$(1)_$$$${corner}_boundary.sdc \
+	    || { echo "views: the $(1) boundary constraints differ at $$$$corner" >&2; exit 1; }; \
+	done
+	cp $(HANDOFF_WORK)/$(1)_$(firstword $(HANDOFF_CORNERS))_boundary.sdc $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
+
+# each mode's and corner's model in a session of its own, with no other corner's cells loaded
+define handoff_model
+$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib: $(ROUTE_STAMPS)/views_lib_$(1)_$(2).sha $(HANDOFF_WORK)/sdc/$(DESIGN_NAME)_$(1).sdc
+	$$(route_need_router)
 	@mkdir -p $(HANDOFF_WORK)
-	HANDOFF_STEP=model LAYOUT_DB=$(FINAL_SOURCE) HANDOFF_CORNER=$* HANDOFF_MODEL=$@.partial \
-	  HANDOFF_LIB_FILES="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(ADDITIONAL_LIBS)" \
-	  HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$*.spef \
-	  HANDOFF_PARASITICS="$$(cmp -s $(HANDOFF_DIR)/$(DESIGN_NAME)_$*.spef $(HANDOFF_SIGNOFF_DIR)/parasitics/$*.spef \
-	    && echo "sign-off's extraction" || echo "the flow's extraction with $(notdir $(HANDOFF_RCX_$*))")" \
-	  $(HANDOFF_RUN) > $(HANDOFF_WORK)/$*_model.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$*_model.log; exit 1; }
-	mv $@.partial $@
-	grep -E '^worst slack' $(HANDOFF_WORK)/$*_model.log
+	HANDOFF_STEP=model LAYOUT_DB=$(FINAL_SOURCE) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL=$$@.partial \
+	  HANDOFF_LIB_FILES="$(call HANDOFF_CELL_LIB,$(2)) $(ADDITIONAL_LIBS)" \
+	  HANDOFF_SDC=$(HANDOFF_WORK)/sdc/$(DESIGN_NAME)_$(1).sdc HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef \
+	  HANDOFF_BOUNDARY=$(HANDOFF_WORK)/$(1)_$(2)_boundary.sdc \
+	  HANDOFF_PARASITICS="$$$$(cmp -s $(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef $(HANDOFF_SIGNOFF_DIR)/parasitics/$(2).spef \
+	    && echo "sign-off's extraction" || echo "the flow's extraction with $(notdir $(HANDOFF_RCX_$(2)))")" \
+	  $(HANDOFF_RUN) > $(HANDOFF_WORK)/$(1)_$(2)_model.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_model.log; exit 1; }
+	mv $$@.partial $$@
+	grep -E '^worst slack|FLW-0999' $(HANDOFF_WORK)/$(1)_$(2)_model.log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
+
+.PHONY: views
 
 # the slow model must have the longest clock tree and the fast one the shortest, which a
 # session with several corners loaded breaks
-.PHONY: views
-views: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SDC) $(HANDOFF_SPEFS) $(HANDOFF_MODELS)
-	for model in $(HANDOFF_MODELS); do \
+views: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SDC) $(HANDOFF_BOUNDARIES) $(HANDOFF_SPEFS) $(HANDOFF_MODELS)
+	for model in $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_func_$(corner).lib); do \
 	  awk '/pin\("clk_core"\)/ { pin = 1 } pin && /max_clock_tree_path/ { arc = 1 } \
 	    arc && /values\(/ { sub(/.*values\("/, ""); sub(/[",].*/, ""); print; exit }' $$model; \
 	done | tr '\n' ' ' | awk '{ print "views: clk_core tree at $(HANDOFF_CORNERS): " $$0 } \
