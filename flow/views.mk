@@ -7,6 +7,7 @@ HANDOFF_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff/full
 HANDOFF_SCRIPT = $(HANDOFF_FLOW_DIR)/write_views.tcl
 HANDOFF_INTERFACE = $(PROJECT_DIR)/doc/interface.rst
+HANDOFF_STA ?= sta
 
 # met5 supply straps that the chip grid continues, as net and centre above the south edge
 HANDOFF_STRAPS ?= VDD 45 VSS 135
@@ -22,6 +23,10 @@ HANDOFF_RCX_tt_025C_1v80 ?= $(RCX_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
 HANDOFF_RCX_ff_n40C_1v95 ?= $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 HANDOFF_CUT_RESISTANCE ?= $(ROUTE_CUT_RESISTANCE)
 
+# the largest difference between a port's slack on the model and in flat timing, the hold
+# uncertainty of the constraints (integration notes, "Timing models")
+HANDOFF_MODEL_TOLERANCE ?= 0.050
+
 HANDOFF_MODE_SDC_func = $(FUNC_SDC)
 HANDOFF_MODE_SDC_shift = $(SHIFT_SDC)
 HANDOFF_LEF = $(HANDOFF_DIR)/$(DESIGN_NAME).lef
@@ -31,6 +36,7 @@ HANDOFF_BOUNDARIES = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_NAM
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib))
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
 HANDOFF_CELL_LIB = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib
+HANDOFF_COMPARE = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/compare/$(mode)_$(corner)/compare.txt))
 
 HANDOFF_RUN = $(OPENROAD_EXE) -no_init -threads $(HANDOFF_CORES) -exit $(HANDOFF_SCRIPT)
 
@@ -109,6 +115,24 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_boundary.sdc: $(foreach corner,$(HANDOFF_CORN
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
 
+# $(call handoff_compare,MODE,CORNER,MODEL,FOLDER) compares a model with flat timing
+define handoff_compare
+	rm -rf $(4)
+	mkdir -p $(4)
+	COMPARE_STEP=flat COMPARE_SCENE=$(1)_$(2) COMPARE_DESIGN=$(DESIGN_NAME) COMPARE_NETLIST=$(FINAL_NETLIST) \
+	  COMPARE_LIBS="$(call HANDOFF_CELL_LIB,$(2)) $(ADDITIONAL_LIBS)" COMPARE_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef \
+	  COMPARE_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).sdc COMPARE_OUT=$(4) \
+	  $(HANDOFF_STA) -no_init -threads $(HANDOFF_CORES) -exit $(PROJECT_DIR)/scripts/compare_model.tcl \
+	  > $(4)/flat.log 2>&1 || { tail -20 $(4)/flat.log; exit 1; }
+	COMPARE_STEP=model COMPARE_SCENE=$(1)_$(2) COMPARE_DESIGN=$(DESIGN_NAME) COMPARE_NETLIST=$(FINAL_NETLIST) \
+	  COMPARE_LIBS="$(call HANDOFF_CELL_LIB,$(2))" COMPARE_MODEL=$(3) \
+	  COMPARE_BOUNDARY=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_boundary.sdc COMPARE_TOLERANCE=$(HANDOFF_MODEL_TOLERANCE) \
+	  COMPARE_SDC=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).sdc COMPARE_OUT=$(4) \
+	  $(HANDOFF_STA) -no_init -threads $(HANDOFF_CORES) -exit $(PROJECT_DIR)/scripts/compare_model.tcl \
+	  > $(4)/model.log 2>&1 || { tail -24 $(4)/model.log; exit 1; }
+	grep -q '^MODEL COMPARE PASS' $(4)/compare.txt
+endef
+
 # each mode's and corner's model in a session of its own, with no other corner's cells loaded
 define handoff_model
 $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib: $(ROUTE_STAMPS)/views_lib_$(1)_$(2).sha $(HANDOFF_WORK)/sdc/$(DESIGN_NAME)_$(1).sdc
@@ -123,14 +147,30 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib: $(ROUTE_STAMPS)/views_lib_$(1)_$(2)
 	  $(HANDOFF_RUN) > $(HANDOFF_WORK)/$(1)_$(2)_model.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_model.log; exit 1; }
 	mv $$@.partial $$@
 	grep -E '^worst slack|FLW-0999' $(HANDOFF_WORK)/$(1)_$(2)_model.log
+
+# the model against flat timing of the final netlist on the same parasitics
+$(HANDOFF_WORK)/compare/$(1)_$(2)/compare.txt: $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_boundary.sdc \
+  $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef $(FINAL_NETLIST) $(PROJECT_DIR)/scripts/compare_model.tcl
+	$$(call handoff_compare,$(1),$(2),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib,$$(@D))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
 
-.PHONY: views
+.PHONY: views views-compare model-compare
+views-compare: $(HANDOFF_COMPARE)
+	cat $(HANDOFF_COMPARE)
+
+# one comparison of a given model, with nothing remade
+HANDOFF_TEST_MODE ?= func
+HANDOFF_TEST_CORNER ?= $(firstword $(HANDOFF_CORNERS))
+HANDOFF_TEST_MODEL ?= $(HANDOFF_DIR)/$(DESIGN_NAME)_$(HANDOFF_TEST_MODE)_$(HANDOFF_TEST_CORNER).lib
+HANDOFF_TEST_DIR ?= $(HANDOFF_WORK)/test
+
+model-compare:
+	$(call handoff_compare,$(HANDOFF_TEST_MODE),$(HANDOFF_TEST_CORNER),$(HANDOFF_TEST_MODEL),$(HANDOFF_TEST_DIR))
 
 # the slow model must have the longest clock tree and the fast one the shortest, which a
 # session with several corners loaded breaks
-views: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SDC) $(HANDOFF_BOUNDARIES) $(HANDOFF_SPEFS) $(HANDOFF_MODELS)
+views: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SDC) $(HANDOFF_BOUNDARIES) $(HANDOFF_SPEFS) $(HANDOFF_MODELS) views-compare
 	for model in $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_func_$(corner).lib); do \
 	  awk '/pin\("clk_core"\)/ { pin = 1 } pin && /max_clock_tree_path/ { arc = 1 } \
 	    arc && /values\(/ { sub(/.*values\("/, ""); sub(/[",].*/, ""); print; exit }' $$model; \
