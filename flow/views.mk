@@ -37,6 +37,7 @@ HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORN
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
 HANDOFF_CELL_LIB = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib
 HANDOFF_COMPARE = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/compare/$(mode)_$(corner)/compare.txt))
+HANDOFF_LOAD_TESTS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/load/$(mode)_$(corner).txt))
 
 HANDOFF_RUN = $(OPENROAD_EXE) -no_init -threads $(HANDOFF_CORES) -exit $(HANDOFF_SCRIPT)
 
@@ -133,6 +134,18 @@ define handoff_compare
 	grep -q '^MODEL COMPARE PASS' $(4)/compare.txt
 endef
 
+# $(call handoff_load_test,MODE,CORNER,MODEL,REPORT) loads the views under the test top
+define handoff_load_test
+	@mkdir -p $(dir $(4))
+	LOAD_MODE=$(1) LOAD_CORNER=$(2) LOAD_LEFS="$(PLATFORM_LEFS) $(HANDOFF_LEF)" \
+	  LOAD_LIBS="$(call HANDOFF_CELL_LIB,$(2)) $(3)" \
+	  LOAD_BOUNDARY=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_boundary.sdc LOAD_CASE=$(PROJECT_DIR)/tests/cases/views LOAD_OUT=$(4).partial \
+	  openroad -no_init -exit $(PROJECT_DIR)/scripts/views_load_test.tcl > $(basename $(4)).log 2>&1 \
+	  || { tail -20 $(basename $(4)).log; exit 1; }
+	mv $(4).partial $(4)
+	cat $(4)
+endef
+
 # each mode's and corner's model in a session of its own, with no other corner's cells loaded
 define handoff_model
 $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib: $(ROUTE_STAMPS)/views_lib_$(1)_$(2).sha $(HANDOFF_WORK)/sdc/$(DESIGN_NAME)_$(1).sdc
@@ -152,14 +165,21 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib: $(ROUTE_STAMPS)/views_lib_$(1)_$(2)
 $(HANDOFF_WORK)/compare/$(1)_$(2)/compare.txt: $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_boundary.sdc \
   $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef $(FINAL_NETLIST) $(PROJECT_DIR)/scripts/compare_model.tcl
 	$$(call handoff_compare,$(1),$(2),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib,$$(@D))
+
+# a small top that loads the views and times a path into and out of the block
+$(HANDOFF_WORK)/load/$(1)_$(2).txt: $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_boundary.sdc \
+  $(HANDOFF_LEF) $(PROJECT_DIR)/scripts/views_load_test.tcl $(wildcard $(PROJECT_DIR)/tests/cases/views/*)
+	$$(call handoff_load_test,$(1),$(2),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib,$$@)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
 
-.PHONY: views views-compare model-compare
+.PHONY: views views-compare views-load-test model-compare model-load-test
 views-compare: $(HANDOFF_COMPARE)
 	cat $(HANDOFF_COMPARE)
 
-# one comparison of a given model, with nothing remade
+views-load-test: $(HANDOFF_LOAD_TESTS)
+
+# one comparison or load test of a given model, with nothing remade
 HANDOFF_TEST_MODE ?= func
 HANDOFF_TEST_CORNER ?= $(firstword $(HANDOFF_CORNERS))
 HANDOFF_TEST_MODEL ?= $(HANDOFF_DIR)/$(DESIGN_NAME)_$(HANDOFF_TEST_MODE)_$(HANDOFF_TEST_CORNER).lib
@@ -168,9 +188,12 @@ HANDOFF_TEST_DIR ?= $(HANDOFF_WORK)/test
 model-compare:
 	$(call handoff_compare,$(HANDOFF_TEST_MODE),$(HANDOFF_TEST_CORNER),$(HANDOFF_TEST_MODEL),$(HANDOFF_TEST_DIR))
 
+model-load-test:
+	$(call handoff_load_test,$(HANDOFF_TEST_MODE),$(HANDOFF_TEST_CORNER),$(HANDOFF_TEST_MODEL),$(HANDOFF_TEST_DIR)/load.txt)
+
 # the slow model must have the longest clock tree and the fast one the shortest, which a
 # session with several corners loaded breaks
-views: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SDC) $(HANDOFF_BOUNDARIES) $(HANDOFF_SPEFS) $(HANDOFF_MODELS) views-compare
+views: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_SDC) $(HANDOFF_BOUNDARIES) $(HANDOFF_SPEFS) $(HANDOFF_MODELS) views-compare views-load-test
 	for model in $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_func_$(corner).lib); do \
 	  awk '/pin\("clk_core"\)/ { pin = 1 } pin && /max_clock_tree_path/ { arc = 1 } \
 	    arc && /values\(/ { sub(/.*values\("/, ""); sub(/[",].*/, ""); print; exit }' $$model; \
