@@ -108,7 +108,7 @@ hold-crossings: $(SRAM_LIBS)
 		grep -q "^HOLD CROSSINGS PASS $${mode}_$$corner" $(CHECKS_DIR)/hold/$${mode}_$$corner.txt 2>/dev/null || status=1; \
 		cat $(CHECKS_DIR)/hold/$${mode}_$$corner.txt 2>/dev/null || tail -n 10 $(CHECKS_DIR)/hold/$${mode}_$$corner.log; \
 	done; done; \
-	{ echo "mode,corner,check,object,hold_slack_ns,startpoint,endpoint,status"; \
+	{ echo "mode,corner,check,object,hold_slack_ns,startpoint,endpoint,status,reason"; \
 	  cat $(CHECKS_DIR)/hold/*.csv; } > $(CHECKS_DIR)/hold_crossings.csv; \
 	exit $$status
 
@@ -126,8 +126,12 @@ SELFTEST_RESET_FLOP := \u_cfg_regs.s_axil_bvalid$$
 SELFTEST_SCAN_FLOP := \u_aclr_unit.aclr_lower[0]$$
 SELFTEST_MACRO := u_spec_bank1.u_sram
 SELFTEST_MACRO_OFFSET := 3450
+SELFTEST_MACRO_PIN := din0[3]
 SELFTEST_DELAY_CELLS := 6000
-SELFTEST_COUNT := 8
+SELFTEST_MODEL_PIN := ref_valid
+SELFTEST_MODEL_SHIFT := 0.1
+SELFTEST_MODEL = $(HANDOFF_DIR)/$(TOP)_func_$(firstword $(HANDOFF_CORNERS)).lib
+SELFTEST_COUNT := 11
 SELFTEST_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # the bad layouts have no parasitics of their own, so every layout check estimates them
 SELFTEST_LAYOUT = SPEF= SPEF_ss= SPEF_tt= SPEF_ff=
@@ -151,7 +155,7 @@ no_input = echo "SELFTEST $(1) FAIL: $(2) could not be made" | tee -a $(SELFTEST
 checks-selftest: $(SRAM_LIBS)
 	rm -rf $(SELFTEST_DIR)
 	mkdir -p $(SELFTEST_INPUTS)/sdc $(addprefix $(SELFTEST_DIR)/,hold-area check-floorplan clock-tree hold-crossings \
-		xcheck xcheck-netlist scan-trace scan-shift)
+		hold-crossings-pin model-compare model-load-test xcheck xcheck-netlist scan-trace scan-shift)
 
 	@if awk -v count=$(SELFTEST_DELAY_CELLS) '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS " $$2 + count " ;"; \
 		for (i = 0; i < count; i++) print "    - selftest_hold_" i " sky130_fd_sc_hd__dlygate4sd3_1 ;"; added = 1; next } \
@@ -181,6 +185,33 @@ checks-selftest: $(SRAM_LIBS)
 			> $(SELFTEST_DIR)/hold-crossings/check.log 2>&1 && rc=0 || rc=$$?; \
 		$(call judge,hold-crossings,hold-crossings,^FAIL: clk_[a-z]+ to clk_tx hold slack -,$(notdir $(SELFTEST_DEF)) under the func SDC with clk_tx 2.5 ns late at ff); \
 	else $(call no_input,hold-crossings,the func SDC with clk_tx late or $(SELFTEST_DEF)); fi
+
+	@if awk -v pin='( $(SELFTEST_MACRO) $(SELFTEST_MACRO_PIN) )' '/^NETS [0-9]+ ;/ { nets = 1 } \
+		nets && (at = index($$0, pin)) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin) + 1); cut++ } \
+		{ print } END { exit cut != 1 }' $(SELFTEST_DEF) > $(SELFTEST_INPUTS)/sram_pin_open.def; then \
+		$(SELFTEST_MAKE) hold-crossings FINAL_DEF=$(SELFTEST_INPUTS)/sram_pin_open.def $(SELFTEST_LAYOUT) \
+			CHECK_MODES=func CHECK_CORNERS=ff CHECKS_DIR=$(SELFTEST_DIR)/hold-crossings-pin \
+			> $(SELFTEST_DIR)/hold-crossings-pin/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,hold-crossings,hold-crossings-pin,^FAIL: $(subst [,\[,$(subst ],\],$(SELFTEST_MACRO)/$(SELFTEST_MACRO_PIN))) has no hold check and no reason,$(notdir $(SELFTEST_DEF)) with $(SELFTEST_MACRO)/$(SELFTEST_MACRO_PIN) left open); \
+	else $(call no_input,hold-crossings,$(notdir $(SELFTEST_DEF)) with $(SELFTEST_MACRO)/$(SELFTEST_MACRO_PIN) left open); fi
+
+	@if awk -v shift=$(SELFTEST_MODEL_SHIFT) '/pin\("$(SELFTEST_MODEL_PIN)"\)/ { pin = 1 } pin && /timing_type : setup_rising/ { arc = 1 } \
+		arc && /"[-0-9.]/ { rest = $$0; line = ""; while (match(rest, /-?[0-9]+[.][0-9]+/)) { \
+			line = line substr(rest, 1, RSTART - 1) sprintf("%.6f", substr(rest, RSTART, RLENGTH) + shift); rest = substr(rest, RSTART + RLENGTH) } \
+			$$0 = line rest; moved++ } \
+		arc && /^      }$$/ { arc = 0; pin = 0 } { print } END { exit moved == 0 }' $(SELFTEST_MODEL) > $(SELFTEST_INPUTS)/model_setup_late.lib; then \
+		$(SELFTEST_MAKE) model-compare HANDOFF_TEST_MODEL=$(SELFTEST_INPUTS)/model_setup_late.lib HANDOFF_TEST_DIR=$(SELFTEST_DIR)/model-compare/run \
+			> $(SELFTEST_DIR)/model-compare/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,model-compare,model-compare,^FAIL: $(SELFTEST_MODEL_PIN) clk_[a-z]+ setup: model .* over the,$(notdir $(SELFTEST_MODEL)) with the setup arc of $(SELFTEST_MODEL_PIN) $(SELFTEST_MODEL_SHIFT) ns late); \
+	else $(call no_input,model-compare,$(notdir $(SELFTEST_MODEL)) with the setup arc of $(SELFTEST_MODEL_PIN) moved); fi
+
+	@if awk '/pin\("$(SELFTEST_MODEL_PIN)"\)/ { pin = 1 } pin && /timing\(\) \{/ { skip = 1; depth = 0 } \
+		skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) { skip = 0; cut++ } next } \
+		pin && /^    }$$/ { pin = 0 } { print } END { exit cut == 0 }' $(SELFTEST_MODEL) > $(SELFTEST_INPUTS)/model_no_arcs.lib; then \
+		$(SELFTEST_MAKE) model-load-test HANDOFF_TEST_MODEL=$(SELFTEST_INPUTS)/model_no_arcs.lib HANDOFF_TEST_DIR=$(SELFTEST_DIR)/model-load-test/run \
+			> $(SELFTEST_DIR)/model-load-test/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,model-load-test,model-load-test,^FAIL: the path into the block through u_oca/$(SELFTEST_MODEL_PIN) is not timed,$(notdir $(SELFTEST_MODEL)) without the arcs of $(SELFTEST_MODEL_PIN)); \
+	else $(call no_input,model-load-test,$(notdir $(SELFTEST_MODEL)) without the arcs of $(SELFTEST_MODEL_PIN)); fi
 
 	@if test -n "$(filter rtl/cfg_regs.sv,$(RTL_FILES))" \
 		&& patch -s -o - rtl/cfg_regs.sv < $(SELFTEST_CASES)/cfg_regs_bvalid_reset.patch > $(SELFTEST_INPUTS)/cfg_regs.sv; then \
