@@ -1,80 +1,166 @@
 Tangier-OCA integration notes
 =============================
 
-``tangier_oca`` is one hard block of 4,436.24 by 1,541.00 um in sky130hd. It fills the channel between the transmit datapath to the north and the observation receiver to the south, with its long side east-west. The sizes below are derived in the Tangier-OCA specification (section "Floorplan derivation"), and the ports are specified in the Tangier-OCA interface specification (section "Ports").
+``tangier_oca`` is one hard block of 4,436.24 by 1,541.00 um in sky130hd. It fills the channel between the transmit datapath to the north and the observation receiver to the south, with its long side east-west. The sizes are derived in the Tangier-OCA specification (section "Floorplan derivation"), and the ports are specified in the Tangier-OCA interface specification (section "Ports").
+
+The figures below are those of sign-off run s2 of the final layout (DEF 9c6c93376584, netlist 630270b3b150), with the parasitics that sign-off extracted, and are to be replaced by those of the next final layout. The SRAM macros have a typical timing view only, so every figure at ss or ff that rests on a path through an SRAM or into its pins is an estimate, and so are the power and the IR drop. Such figures are marked below.
 
 Outline and pins
 ----------------
 
-Every signal pin lies on the die edge named in the interface specification's port table.
+Every signal pin lies on the die edge that the interface specification's port table gives it, on met2 at the north and south edges and on met3 at the east and west edges. The pin placer may put a pin anywhere in the span allowed for its edge, and it packs them at the west end of that span, so the chip's channels must be routed from the final LEF.
 
-=====  ================================  ===============================  =====
-edge   ports                             span (um, from the lower left)   layer
-=====  ================================  ===============================  =====
-north  ref_valid, ref_i, ref_q, clk_tx   x 1,561.70 to 3,028.18           met2
-south  fb_valid, fb_i, fb_q, clk_orx     x 1,561.70 to 3,028.18           met2
-east   m_axis_*                          y 32.64 to 1,525.92              met3
-west   all others                        y 459.18 to 1,099.38             met3
-=====  ================================  ===============================  =====
+=====  ================================  ========================  ==========================  =====
+edge   ports                             allowed span (um)         pins in s2 (um)             layer
+=====  ================================  ========================  ==========================  =====
+north  ref_valid, ref_i, ref_q, clk_tx   x 1,561.70 to 3,028.18    x 1,562.39 to 1,592.75      met2
+south  fb_valid, fb_i, fb_q, clk_orx     x 1,561.70 to 3,028.18    x 1,562.39 to 1,589.07      met2
+east   m_axis_*                          y 32.64 to 1,525.92       y 1,119.62 to 1,460.98      met3
+west   all others                        y 459.18 to 1,099.38      y 460.02 to 1,099.22        met3
+=====  ================================  ========================  ==========================  =====
 
-The clk_core pin is fixed at x = 0, y = 779.28 um, because the block's clock tree counts its reach from there. The order of the other pins inside a span is chosen by the pin placer and can change from one layout to the next, so the chip's channels must be routed from the block's final LEF.
+The spans are measured from the lower left corner to the pin centres. The clk_core pin is fixed at x = 0, y = 779.28 um, because the block's clock tree counts its reach from there.
 
 Power
 -----
 
 The block's supply pins are its met5 straps, 3.2 um wide, which run east-west across the whole die.
 
-=====  =========================================  ===========
-net    strap centres (um above the south edge)    pitch (um)
-=====  =========================================  ===========
-VDD    45 + 180 k                                 180
-VSS    135 + 180 k                                180
-=====  =========================================  ===========
+=====  =========================================  ======  ===========
+net    strap centres (um above the south edge)    straps  pitch (um)
+=====  =========================================  ======  ===========
+VDD    45 + 180 k                                 9       180
+VSS    135 + 180 k                                8       180
+=====  =========================================  ======  ===========
 
-The chip grid's met5 pitch is 180 um. The block must be placed with its south edge on a multiple of 180 um of the chip grid, so that its straps continue the chip's straps of the same net. Inside the block, met4 straps at 54.28 um and met1 rails carry the supply down to the cells, and the nine SRAMs take vccd1 and vssd1 from the met5 straps that cross their supply rings. The block's own IR drop limit is 3% per rail, the whole share of the specification's limit, so the chip grid must feed the met5 straps with no further drop of its own inside the block's outline.
+The chip grid's met5 pitch is 180 um. The block must be placed with its south edge on a multiple of 180 um of the chip grid, so that its straps continue the chip's straps of the same net. Inside the block, met4 straps at 54.28 um and met1 rails carry the supply down to the cells, and the nine SRAMs take vccd1 and vssd1 from the met5 straps that cross their supply rings.
+
+The block's IR drop limit is 3% per rail, the whole share of the specification's limit. Sign-off read 0.22% (4.0 mV) in s2 with the supply fed along the whole length of every met5 strap, which is an estimate. The chip must therefore feed each of the 17 straps along its length, from the chip grid above the block, and not only where the straps meet the block's west and east edges. A strap fed from its ends alone carries the current of 4.4 mm of cells, and that drop has not been analysed.
 
 Routing
 -------
 
 Signal wires use met1 to met4 only. met5 over the block is the supply grid, so the chip routes no signal over the block. The east end of the block, beyond 3.5 mm (x plus y) from the clk_core pin, holds no cells, only the stream's wires to the east pins and the grid.
 
+Clocks
+------
+
+clk_core, clk_tx and clk_cfg come from one source with exact ratios (92.16, 61.44 and 46.08 MHz), and their rising edges must coincide at the block's pins. The block times every path between them, so it needs them phase-aligned at its pins, within the hold slack of the crossings below. clk_orx is asynchronous to the others, and clk_scan runs only in shift.
+
+The block's trees are balanced against each other, so that the mean arrivals of clk_core, clk_tx and clk_cfg at their registers lie within 0.5 ns. The chip balances its own clock tree to the block's pins with the insertion delays below, which are measured from each clock pin to the register clock pins with the constraints' derate. The mean is the reference from which every port budget counts.
+
+==========  ============  ==================  ==================  ==================
+clock       corner        earliest (ns)       mean (ns)           latest (ns)
+==========  ============  ==================  ==================  ==================
+clk_core    ss_100C_1v60  3.545               4.027               4.853
+clk_core    tt_025C_1v80  1.934               2.235               2.706
+clk_core    ff_n40C_1v95  1.279               1.479               1.780
+clk_tx      ss_100C_1v60  3.742               3.955               4.176
+clk_tx      tt_025C_1v80  2.170               2.298               2.428
+clk_tx      ff_n40C_1v95  1.439               1.526               1.614
+clk_cfg     ss_100C_1v60  3.544               3.782               3.975
+clk_cfg     tt_025C_1v80  2.052               2.191               2.305
+clk_cfg     ff_n40C_1v95  1.359               1.455               1.532
+clk_orx     ss_100C_1v60  1.840               1.945               2.051
+clk_orx     tt_025C_1v80  1.048               1.115               1.177
+clk_orx     ff_n40C_1v95  0.706               0.759               0.802
+==========  ============  ==================  ==================  ==================
+
+In shift, clk_scan reaches every register through the four clock muxes, with 2.047 to 2.630 ns at ff, 3.097 to 3.991 ns at tt and 5.563 to 7.084 ns at ss. The clk_core insertion delay and its spread exceed the specification's 3.5 ns and 0.6 ns, which is an open item.
+
+Crossings of the synchronous clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+clk_tx to clk_core is the timed crossing of the reference samples. A clk_tx register launches at a clk_tx edge and the clk_core register captures at the next clk_core edge, so the worst setup window is 5.425 ns (clk_tx edge at 16.275 ns, clk_core edge at 21.700 ns), and hold is checked at coincident edges. The launch and capture registers stand together at the north edge. The hold slack of each crossing, per direction, is given below for both modes (``make hold-crossings``). No path runs between clk_tx and clk_cfg.
+
+==================  ========  ========  ========  ========  ========  ========
+crossing            func ss   func tt   func ff   shift ss  shift tt  shift ff
+==================  ========  ========  ========  ========  ========  ========
+clk_tx to clk_core  0.694     0.400     0.226     1.016     0.509     0.272
+clk_core to clk_tx  1.207     0.462     0.260     25.106    24.908    24.920
+clk_cfg to clk_core 1.288     0.680     0.372     1.085     0.563     0.294
+clk_core to clk_cfg 1.365     0.562     0.321     1.141     0.435     0.237
+==================  ========  ========  ========  ========  ========  ========
+
+The figures are hold slacks in ns with the constraints' 50 ps hold uncertainty. In shift the paths from clk_core to clk_tx start at a lockup latch, which opens on the other edge of clk_scan. Setup leaves more room: at ss the worst setup slack is 2.596 ns from clk_tx to clk_core, 2.068 ns from clk_core to clk_tx, 1.705 ns from clk_cfg to clk_core and 2.958 ns from clk_core to clk_cfg. A phase offset between two clock pins moves these slacks one for one. At ff the block allows clk_core to reach its pin at most 0.226 ns after clk_tx and 0.260 ns before it, and at most 0.372 ns after clk_cfg and 0.321 ns before it.
+
+clk_orx and the feedback FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+clk_orx needs no phase relation to any other clock, and it may run at any frequency near its nominal 61.44 MHz. The feedback samples cross into clk_core through an asynchronous FIFO of 8 entries. Its write and read pointers are Gray coded and each bit enters a two-stage synchronizer on the other clock, and a data word is read only after the synchronized write pointer shows it. The constraints bound every path of the crossing to 10.85 ns without clock latency and check no hold on it, and the chip must declare clk_orx asynchronous to clk_core, clk_tx and clk_cfg.
+
+Resets
+------
+
+Each domain has its own active-low reset, which may be asserted at any time and must be released synchronously to its own clock within the port budget of 5.4 ns after the mean clock arrival. All clocks must run while a reset is low, and each reset must stay low for at least its minimum length (Tangier-OCA interface specification, section "Resets"). The four resets need no order. A trigger or a write of START is refused until the synchronizers of every reset have released, at most 14 clk_core cycles after the last reset rises.
+
+==========  ========  ==================  =========================================
+reset       clock     minimum length      also released into
+==========  ========  ==================  =========================================
+rst_core_n  clk_core  16 clk_core cycles  the FIFO's write side, on clk_orx
+rst_tx_n    clk_tx    16 clk_tx cycles    the reference crossing's clk_core side
+rst_cfg_n   clk_cfg   16 clk_cfg cycles   the register interface's clk_core side
+rst_orx_n   clk_orx   16 clk_orx cycles   the FIFO's read side, on clk_core
+==========  ========  ==================  =========================================
+
+A reset also enters a synchronizer on the other clock of each crossing of its domain. That path is bounded without clock latency to one period of that clock (10.85 ns, or 16.275 ns into clk_orx), counted from the launching edge of the reset's own clock, and has no hold check. In s2, rst_tx_n misses its bound into the clk_core synchronizer by 0.15 ns at ss, which is open.
+
 Scan
 ----
 
-The block has eight scan chains of 924 or 925 flops, from scan_in[k] to scan_out[k], all on the west edge. In shift (scan_mode and scan_en high) clk_scan drives all four functional domains through the clock muxes, and lockup latches stand wherever a chain passes from one domain's tree to another, so the chip can shift every chain on clk_scan alone. The chains are stitched by location at every layout, so their order is read from the layout's chain report, never fixed in the chip's test program.
+The block has eight scan chains from scan_in[k] to scan_out[k], all on the west edge. In shift (scan_mode and scan_en high) clk_scan drives all four functional domains through the clock muxes, and lockup latches stand wherever a chain passes from one domain's tree to another, so the chip can shift every chain on clk_scan alone. scan_mode is static, and it also bypasses the reset synchronizers and holds the SRAM chip selects inactive. scan_en and scan_in have 10 ns of input budget and scan_out 10 ns of output budget on clk_scan (20 MHz). Outside scan_mode every scan_out is held low.
+
+=====  =====  =======
+chain  flops  latches
+=====  =====  =======
+0      978    0
+1      978    2
+2      978    2
+3      978    0
+4      978    1
+5      977    0
+6      977    1
+7      977    1
+=====  =====  =======
+
+The chains are stitched by location at every layout, so their order is read from the chain report that ``make scan-shift`` writes (``build/checks/scan/scan_chains.rpt``), never fixed in the chip's test program.
 
 Hand-off views
 --------------
 
-The block is handed to chip integration as the files below. ``make views`` writes them into ``build/flow/views/`` from the final layout, which is the routed database or, where an ECO round was run, its result. Each file is made again when the content of one of its inputs changes.
+The block is handed to chip integration as the files below, which ``make views`` writes into ``build/flow/views/`` from the final layout, the routed database or, where an ECO round was run, its result. Each file is made again when the content of one of its inputs changes, and the target fails when a view fails its own checks, the models' comparison with flat timing or the load test.
 
-=====================================  ==============================================================  ========================================
-file                                   contents                                                        made by
-=====================================  ==============================================================  ========================================
-tangier_oca.lef                        outline, signal pins with their antenna data, supply pins       write_abstract_lef in the router
-                                       and blockages
-tangier_oca_ss_100C_1v60.lib           timing model at ss_100C_1v60                                    write_timing_model in the router
-tangier_oca_tt_025C_1v80.lib           timing model at tt_025C_1v80                                    write_timing_model in the router
-tangier_oca_ff_n40C_1v95.lib           timing model at ff_n40C_1v95                                    write_timing_model in the router
-tangier_oca_<corner>.spef              parasitics of the final layout at each of the three corners     sign-off's extraction, else the flow's
-tangier_oca.v                          netlist of the final layout                                     copy of ``build/flow/final/``
-tangier_oca_func.sdc                   constraints of the functional mode                              copy of ``constraints/``
-tangier_oca_shift.sdc                  constraints of shift mode                                       copy of ``constraints/``
-tangier_oca_common.sdc                 constraints that both modes source                              copy of ``constraints/``
-sdc.tcl                                clock arrival helper that both modes source                     copy of sign-off's helper
-=====================================  ==============================================================  ========================================
+=======================================  =============================================================  ==============================
+file                                     contents                                                       make target
+=======================================  =============================================================  ==============================
+tangier_oca.lef                          outline, signal pins with their antenna data, supply pins      ``make views``
+                                         and blockages
+tangier_oca_func.sdc                     constraints of the functional mode, standing alone             ``make views``
+tangier_oca_shift.sdc                    constraints of shift mode, standing alone                      ``make views``
+tangier_oca_<mode>_<corner>.lib          timing model of each mode at each of the three corners         ``make views``
+tangier_oca_<mode>_boundary.sdc          exceptions at the ports, for the top that reads the models     ``make views``
+tangier_oca_<corner>.spef                parasitics of the final layout at each corner                  ``make views``
+tangier_oca.v                            netlist of the final layout                                    ``make views``
+compare/<mode>_<corner>/compare.txt      the models against flat timing, in the views' work folder      ``make views-compare``
+load/<mode>_<corner>.txt                 the load test of the views, in the views' work folder          ``make views-load-test``
+=======================================  =============================================================  ==============================
 
 Abstract
 ~~~~~~~~
 
-All layers from li1 to met4 are blocked over the whole outline, and the chip routes nothing across the block below met5. The VDD and VSS straps on met5 are the supply pins, at the centres given in the Power section above. The rest of met5 is blocked up to one met5 spacing (1.6 um) from each supply pin. The chip grid can then continue the straps, while no chip signal crosses the block. The signal pins are the met2 and met3 pins on the die edge, and each carries the antenna areas of its net, which the chip's antenna repair needs.
+All layers from li1 to met4 are blocked over the whole outline, and the chip routes nothing across the block below met5. The VDD and VSS straps on met5 are the supply pins, at the centres given in the section "Power". The rest of met5 is blocked up to one met5 spacing (1.6 um) from each supply pin. The chip grid can then continue the straps, while no chip signal crosses the block. The signal pins carry the antenna areas of their nets, which the chip's antenna repair needs.
 
-The step fails unless the LEF has a pin for every port, a blockage on met1 to met5, and a full-width VDD and VSS strap, 3.2 um wide, at every grid position inside the outline and at no other. A met5 shape of a supply net that is not part of such a strap is reported as a warning.
+The step fails unless the LEF has a pin for every port, every signal pin touches the edge of the port table on that edge's layer, a blockage covers met1 to met5, and a full-width VDD and VSS strap, 3.2 um wide, stands at every grid position inside the outline and at no other. A met5 shape of a supply net that is not part of such a strap is reported as a warning.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC is written out on the final layout from the constraints in ``constraints/``, so that it sources no file and holds no variable or loop. The port budgets of the block count from the mean clock arrival at the registers of each port. In the hand-off SDC each such budget names its reference pin, the register whose clock arrival is nearest the mean at ss, tt and ff together, with the three corners loaded in one session. Sign-off, which loads one corner at a time, may pick another register whose arrival differs by a few ps. The files end with set_propagated_clock on every clock, since the trees are built, and keep set_driving_cell and set_load of the interface specification.
 
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written in a session of its own, with only that corner's sky130_fd_sc_hd Liberty and the SRAMs' view loaded. With several corners in one session the fast model takes the slow corner's delays, which would hide hold misses at the top. Each session times the final layout on the handed-over SPEF of its corner, which keeps a model and its SPEF in agreement.
+Each model is written in a session of its own, with only that corner's sky130_fd_sc_hd Liberty and the SRAMs' view loaded, because with several corners in one session the fast model takes the slow corner's delays and would hide hold misses at the top. Each session times the final layout with its mode's hand-off SDC, without set_driving_cell, on the handed-over SPEF of its corner. The top gives the block's inputs their own drivers.
 
 =============  =================================  =====================  ===============================
 corner         cell Liberty                       SRAM Liberty           extraction rules of the kit
@@ -84,15 +170,47 @@ tt_025C_1v80   sky130_fd_sc_hd__tt_025C_1v80      TT_1p8V_25C            rules.o
 ff_n40C_1v95   sky130_fd_sc_hd__ff_n40C_1v95      TT_1p8V_25C            rules.openrcx.sky130A.min
 =============  =================================  =====================  ===============================
 
-The models are timed with the functional mode's constraints, from a run-time copy without set_driving_cell, because the model would count the driving cell into every arc. The top gives the block's inputs their own drivers. The clocks are propagated through the block's trees, and each clock pin carries the least and greatest delay of its tree. The arcs carry no on-chip-variation derate, and the top derates the block as it derates any other cell. Path exceptions with -to or -through, such as the false path to scan_out and the bounds into the reset synchronizers, are left out of the models, which are therefore tighter than the block's constraints at those ports. Shift mode is not modelled.
+The arcs carry the block's on-chip-variation derate: cell and net delays 0.95 early and 1.05 late, and the SRAM cells 0.90 and 1.10. The top must not derate the model again. The router's model writer derates the check arcs itself, and the clock-to-output arcs are scaled by the derate afterwards, since every cell and net of those paths has the same factor. The clock tree delays at the clock pins carry no derate. The header comment of each model states the derate, the layout, the origin of its parasitics and the changes below.
 
-The SRAM macros have a typical view only (TT_1p8V_25C), and each model times them at tt_025C_1v80, at ss and ff as well. At those two corners, every arc whose path passes through an SRAM is an estimate, and so is every chip-level figure that rests on such an arc. The block's constraints give the SRAMs twice the cells' derate for this reason. The models carry neither derate, and the top must keep that margin on such paths. The header comment of each model states this, together with the layout and the origin of its parasitics.
+The model writer leaves out path exceptions with -to or -through. The step therefore times again every port that an exception names, and corrects the model where the exceptions change a check at the port.
 
-The step fails if a model's nominal temperature and voltage are not those of its corner, if a model has no clock-to-output arc, or if the clk_core tree delay of the models does not fall from ss to tt to ff.
+- An arc whose check the exceptions remove is taken out: in ``func`` the hold arcs of rst_tx_n, rst_cfg_n and rst_orx_n to clk_core and of rst_core_n to clk_orx. The setup arcs of scan_in, whose setup is false, were never written.
+- An arc whose check is replaced by a bound without clock latency becomes the delay inside the block from the pin to the synchronizer plus its recovery time, taken from the writer's table at an ideal clock transition. These are the setup arcs of the same four resets into the other domain's synchronizer, and the bound itself goes into ``tangier_oca_func_boundary.sdc``, as set_max_delay -ignore_clock_latency through the block's pin to the capturing clock. The top sets ``tangier_oca_instance`` to the block's instance and reads that file, and then times the bound as the block does.
 
-Parasitics, netlist and constraints
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Shift mode has no exceptions, so its boundary file holds none.
 
-Sign-off's SPEF of a corner is handed over only when sign-off was run on the final layout, which the flow checks by comparing sign-off's exported DEF with the final DEF byte for byte. Otherwise the flow extracts the layout itself with the kit's rules of that corner (table above) and the kit's typical resistance of each cut, as sign-off does.
+Each model is compared with flat timing of the final netlist on the same SPEF (``make views-compare``). Both sides take the mode's hand-off SDC with each port budget counted from the ideal clock edge, since the reference pins exist only in the netlist. The model side drops the derates and every exception inside the block and reads the boundary file. For every port and clock the worst setup and hold slack of the two must agree within 0.050 ns. The tolerance is the hold uncertainty of the constraints, the margin that every hold check at the top keeps. The model and the flat timing come from two timers on the same parasitics and differ by their delay calculation and the interpolation of the model's tables. A larger difference would eat more than the uncertainty that the top already keeps for the block's hold.
 
-The netlist is the final one, with fill, tap and decap instances among its cells. The constraints are unchanged copies, set_driving_cell included, except that the absolute path of the clock arrival helper is replaced by the copy beside them. The step fails if a copy sources a file that is not among the copies.
+==========  ============  ============  ============
+mode        ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+==========  ============  ============  ============
+func        0.014         0.010         0.007
+shift       0.024         0.014         0.010
+==========  ============  ============  ============
+
+The table gives the largest difference in ns over 486 port figures in ``func`` and 506 in ``shift``. Every model whose path passes through an SRAM is an estimate at ss and ff.
+
+The step also fails if a model's nominal temperature and voltage are not those of its corner, if a model has no clock-to-output arc, or if the clk_core tree delay of the ``func`` models does not fall from ss to tt to ff (4.580, 2.554 and 1.680 ns in s2).
+
+Load test
+~~~~~~~~~
+
+``make views-load-test`` places the block in a small top (``tests/cases/views``), reads the technology and cell LEF, the block's LEF, the corner's cell Liberty and the block's model, and times a path into the block and one out of it for setup and hold, in each mode at each corner. In ``func`` the top launches ref_valid from a clk_tx register and captures m_axis_tvalid in a clk_core register, and in ``shift`` it does the same with scan_in[0] and scan_out[0] on clk_scan. The test fails if a view does not load or a path is not timed. In s2 every path was timed. The top's clocks reach its own registers with no tree, while the block's clk_tx tree is longer than the path from ref_valid to its port register, so the path into the block misses hold (by 1.09 ns at ss in ``func``). The chip must therefore balance its clocks to the block's pins as given in the section "Clocks".
+
+Parasitics and netlist
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's SPEF of a corner is handed over only when sign-off was run on the final layout, which the flow checks by comparing sign-off's exported DEF with the final DEF byte for byte. Otherwise the flow extracts the layout itself with the kit's rules of that corner and the kit's typical resistance of each cut, as sign-off does. The netlist is the final one, with fill, tap and decap instances among its cells.
+
+Estimates
+---------
+
+The SRAMs' typical view is used at every corner with the constraints' 10% derate. The following figures rest on it and are estimates: every model arc at ss and ff whose path passes through an SRAM, the hold slack at the SRAM input pins at ss and ff (least 0.194 ns at ff, on addr0 of u_spec_bank0 and of u_twiddle_bank), and the power and IR drop.
+
+Open items
+----------
+
+- Setup at ss misses by 0.475 ns, and the recovery of rst_tx_n into the clk_core synchronizer by 0.150 ns.
+- The clk_core insertion delay (4.85 ns at ss) and its spread exceed the specification's 3.5 ns and 0.6 ns, which sets the chip's balancing delays of the table in the section "Clocks".
+- The IR drop with the straps fed from their ends only has not been analysed.
+- The pin positions, the chains, the reference pins of the hand-off SDC and every figure above are those of s2, and change with the next layout.
