@@ -599,7 +599,7 @@ switch $step {
       append note "   No $check arc of $port to $clock: the constraints remove that check.\n"
     }
     foreach entry $replaced {
-      append note "   Setup arc of $entry, timed at the top by [file tail $::env(HANDOFF_BOUNDARY)].\n"
+      append note "   Setup arc of $entry, timed at the top by ${design}_${mode}_boundary.sdc.\n"
     }
     append note "*/"
     set first [string first \n $text]
