@@ -87,8 +87,8 @@ feedback FIFO write pointer (Gray)             clk_orx                      clk_
 feedback FIFO read pointer (Gray)              clk_core                     clk_orx synchronizer         max 10.85 ns, no hold check
 feedback FIFO overflow toggle                  clk_orx                      clk_core synchronizer        max 10.85 ns, no hold check
 feedback FIFO data words                       clk_orx                      clk_core registers           max 10.85 ns, no hold check
-raw resets into another domain's synchronizer  reset port                   both synchronizer stages     max 10.85 ns, no hold check
+raw resets into another domain's synchronizer  reset port                   both synchronizer stages     max 16.25 or 21.675 ns, no hold
 synchronized write-side reset                  clk_orx                      clk_core synchronizer        max 10.85 ns, no hold check
 =============================================  ===========================  ===========================  ============================
 
-The maximum delays are set with ``-ignore_clock_latency``, so they bound the wire and gate delay between the two registers whatever the trees add. The bound of 10.85 ns is one clk_core period, the shorter of the two periods. A Gray pointer must reach its synchronizer within one period of the clock that launches it, so that at most one bit is in flight when it is sampled. A data word is read at least two clk_core edges after the write pointer that announces it is captured, so one clk_core period leaves more than a period of margin. A reset into another domain's synchronizer needs no tighter bound than one period of that domain, and for a reset port the bound includes its 5.4 ns input delay.
+The maximum delays are set with ``-ignore_clock_latency``, so they bound the wire and gate delay between the two registers whatever the trees add. The bound of 10.85 ns is one clk_core period, the shorter of the two periods. A Gray pointer must reach its synchronizer within one period of the clock that launches it, so that at most one bit is in flight when it is sampled. A data word is read at least two clk_core edges after the write pointer that announces it is captured, so one clk_core period leaves more than a period of margin. A reset port is asserted at once and released through two stages that accept any phase, so its release must reach another domain's synchronizer within one period of that domain after the port's latest arrival. The bound is therefore the port's 5.4 ns input delay plus the receiving period: 16.25 ns into the clk_core synchronizers (from rst_tx_n, rst_cfg_n and rst_orx_n) and 21.675 ns into the clk_orx one (from rst_core_n). A bound of one period alone, as first written, left nothing for the wire once the input delay had used 5.4 ns of it, and rst_tx_n missed its recovery check by 0.150 ns at ss in sign-off run s2 on the nine buffers that carry it from the west edge to the reference capture in the north.
