@@ -8,7 +8,7 @@ Each run has a short record named after it. ``place_final.png`` shows the placem
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8698d02, the split of the shared multipliers' first stage that the routed layouts of route_inverter_trunk called for. The sign-off runs from then on are made on that RTL. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, which its commit message and run record give.
+The RTL was first frozen at commit 8698d02, the split of the shared multipliers' first stage that the routed layouts of route_inverter_trunk called for, and sign-off runs s1 and s2 were made on it. A change to ``rtl/`` after a freeze needs a reason from a report, a review finding or a failing test, which its commit message and run record give. The two changes below answer findings C1 and C2 of the design review, and the RTL is frozen again at commit 5bf1709, on which every later layout is made (netlist 7a4618a33e64).
 
 =======  ====================================================================  ====================
 commit   change after the freeze                                               record
