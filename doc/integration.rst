@@ -10,14 +10,14 @@ Outline and pins
 
 Every signal pin lies on the die edge that the interface specification's port table gives it, on met2 at the north and south edges and on met3 at the east and west edges. The pin placer may put a pin anywhere in the span allowed for its edge, and it packs them at the west end of that span, so the chip's channels must be routed from the final LEF.
 
-=====  ================================  ========================  ==========================  =====
-edge   ports                             allowed span (um)         pins in s2 (um)             layer
-=====  ================================  ========================  ==========================  =====
-north  ref_valid, ref_i, ref_q, clk_tx   x 1,561.70 to 3,028.18    x 1,562.39 to 1,592.75      met2
-south  fb_valid, fb_i, fb_q, clk_orx     x 1,561.70 to 3,028.18    x 1,562.39 to 1,589.07      met2
-east   m_axis_*                          y 32.64 to 1,525.92       y 1,119.62 to 1,460.98      met3
-west   all others                        y 459.18 to 1,099.38      y 460.02 to 1,099.22        met3
-=====  ================================  ========================  ==========================  =====
+=====  ===============================  ======================  ======================  =====
+edge   ports                            allowed span (um)       pins in s2 (um)         layer
+=====  ===============================  ======================  ======================  =====
+north  ref_valid, ref_i, ref_q, clk_tx  x 1,561.70 to 3,028.18  x 1,562.39 to 1,592.75  met2
+south  fb_valid, fb_i, fb_q, clk_orx    x 1,561.70 to 3,028.18  x 1,562.39 to 1,589.07  met2
+east   m_axis_*                         y 32.64 to 1,525.92     y 1,119.62 to 1,460.98  met3
+west   all others                       y 459.18 to 1,099.38    y 460.02 to 1,099.22    met3
+=====  ===============================  ======================  ======================  =====
 
 The spans are measured from the lower left corner to the pin centres. The clk_core pin is fixed at x = 0, y = 779.28 um, because the block's clock tree counts its reach from there.
 
@@ -26,12 +26,12 @@ Power
 
 The block's supply pins are its met5 straps, 3.2 um wide, which run east-west across the whole die.
 
-=====  =========================================  ======  ===========
-net    strap centres (um above the south edge)    straps  pitch (um)
-=====  =========================================  ======  ===========
-VDD    45 + 180 k                                 9       180
-VSS    135 + 180 k                                8       180
-=====  =========================================  ======  ===========
+===  =======================================  ======  ==========
+net  strap centres (um above the south edge)  straps  pitch (um)
+===  =======================================  ======  ==========
+VDD  45 + 180 k                               9       180
+VSS  135 + 180 k                              8       180
+===  =======================================  ======  ==========
 
 The chip grid's met5 pitch is 180 um. The block must be placed with its south edge on a multiple of 180 um of the chip grid, so that its straps continue the chip's straps of the same net. Inside the block, met4 straps at 54.28 um and met1 rails carry the supply down to the cells, and the nine SRAMs take vccd1 and vssd1 from the met5 straps that cross their supply rings.
 
@@ -49,22 +49,22 @@ clk_core, clk_tx and clk_cfg come from one source with exact ratios (92.16, 61.4
 
 The block's trees are balanced against each other, so that the mean arrivals of clk_core, clk_tx and clk_cfg at their registers lie within 0.5 ns. The chip balances its own clock tree to the block's pins with the insertion delays below, which are measured from each clock pin to the register clock pins with the constraints' derate. The mean is the reference from which every port budget counts.
 
-==========  ============  ==================  ==================  ==================
-clock       corner        earliest (ns)       mean (ns)           latest (ns)
-==========  ============  ==================  ==================  ==================
-clk_core    ss_100C_1v60  3.545               4.027               4.853
-clk_core    tt_025C_1v80  1.934               2.235               2.706
-clk_core    ff_n40C_1v95  1.279               1.479               1.780
-clk_tx      ss_100C_1v60  3.742               3.955               4.176
-clk_tx      tt_025C_1v80  2.170               2.298               2.428
-clk_tx      ff_n40C_1v95  1.439               1.526               1.614
-clk_cfg     ss_100C_1v60  3.544               3.782               3.975
-clk_cfg     tt_025C_1v80  2.052               2.191               2.305
-clk_cfg     ff_n40C_1v95  1.359               1.455               1.532
-clk_orx     ss_100C_1v60  1.840               1.945               2.051
-clk_orx     tt_025C_1v80  1.048               1.115               1.177
-clk_orx     ff_n40C_1v95  0.706               0.759               0.802
-==========  ============  ==================  ==================  ==================
+========  ============  =============  =========  ===========
+clock     corner        earliest (ns)  mean (ns)  latest (ns)
+========  ============  =============  =========  ===========
+clk_core  ss_100C_1v60  3.545          4.027      4.853
+clk_core  tt_025C_1v80  1.934          2.235      2.706
+clk_core  ff_n40C_1v95  1.279          1.479      1.780
+clk_tx    ss_100C_1v60  3.742          3.955      4.176
+clk_tx    tt_025C_1v80  2.170          2.298      2.428
+clk_tx    ff_n40C_1v95  1.439          1.526      1.614
+clk_cfg   ss_100C_1v60  3.544          3.782      3.975
+clk_cfg   tt_025C_1v80  2.052          2.191      2.305
+clk_cfg   ff_n40C_1v95  1.359          1.455      1.532
+clk_orx   ss_100C_1v60  1.840          1.945      2.051
+clk_orx   tt_025C_1v80  1.048          1.115      1.177
+clk_orx   ff_n40C_1v95  0.706          0.759      0.802
+========  ============  =============  =========  ===========
 
 In shift, clk_scan reaches every register through the four clock muxes, with 2.047 to 2.630 ns at ff, 3.097 to 3.991 ns at tt and 5.563 to 7.084 ns at ss. The clk_core insertion delay and its spread exceed the specification's 3.5 ns and 0.6 ns, which is an open item.
 
@@ -73,14 +73,14 @@ Crossings of the synchronous clocks
 
 clk_tx to clk_core is the timed crossing of the reference samples. A clk_tx register launches at a clk_tx edge and the clk_core register captures at the next clk_core edge, so the worst setup window is 5.425 ns (clk_tx edge at 16.275 ns, clk_core edge at 21.700 ns), and hold is checked at coincident edges. The launch and capture registers stand together at the north edge. The hold slack of each crossing, per direction, is given below for both modes (``make hold-crossings``). No path runs between clk_tx and clk_cfg.
 
-==================  ========  ========  ========  ========  ========  ========
-crossing            func ss   func tt   func ff   shift ss  shift tt  shift ff
-==================  ========  ========  ========  ========  ========  ========
-clk_tx to clk_core  0.694     0.400     0.226     1.016     0.509     0.272
-clk_core to clk_tx  1.207     0.462     0.260     25.106    24.908    24.920
-clk_cfg to clk_core 1.288     0.680     0.372     1.085     0.563     0.294
-clk_core to clk_cfg 1.365     0.562     0.321     1.141     0.435     0.237
-==================  ========  ========  ========  ========  ========  ========
+===================  =======  =======  =======  ========  ========  ========
+crossing             func ss  func tt  func ff  shift ss  shift tt  shift ff
+===================  =======  =======  =======  ========  ========  ========
+clk_tx to clk_core   0.694    0.400    0.226    1.016     0.509     0.272
+clk_core to clk_tx   1.207    0.462    0.260    25.106    24.908    24.920
+clk_cfg to clk_core  1.288    0.680    0.372    1.085     0.563     0.294
+clk_core to clk_cfg  1.365    0.562    0.321    1.141     0.435     0.237
+===================  =======  =======  =======  ========  ========  ========
 
 The figures are hold slacks in ns with the constraints' 50 ps hold uncertainty. In shift the paths from clk_core to clk_tx start at a lockup latch, which opens on the other edge of clk_scan. Setup leaves more room: at ss the worst setup slack is 2.596 ns from clk_tx to clk_core, 2.068 ns from clk_core to clk_tx, 1.705 ns from clk_cfg to clk_core and 2.958 ns from clk_core to clk_cfg. A phase offset between two clock pins moves these slacks one for one. At ff the block allows clk_core to reach its pin at most 0.226 ns after clk_tx and 0.260 ns before it, and at most 0.372 ns after clk_cfg and 0.321 ns before it.
 
@@ -94,14 +94,14 @@ Resets
 
 Each domain has its own active-low reset, which may be asserted at any time and must be released synchronously to its own clock within the port budget of 5.4 ns after the mean clock arrival. All clocks must run while a reset is low, and each reset must stay low for at least its minimum length (Tangier-OCA interface specification, section "Resets"). The four resets need no order. A trigger or a write of START is refused until the synchronizers of every reset have released, at most 14 clk_core cycles after the last reset rises.
 
-==========  ========  ==================  =========================================
+==========  ========  ==================  ======================================
 reset       clock     minimum length      also released into
-==========  ========  ==================  =========================================
+==========  ========  ==================  ======================================
 rst_core_n  clk_core  16 clk_core cycles  the FIFO's write side, on clk_orx
 rst_tx_n    clk_tx    16 clk_tx cycles    the reference crossing's clk_core side
 rst_cfg_n   clk_cfg   16 clk_cfg cycles   the register interface's clk_core side
 rst_orx_n   clk_orx   16 clk_orx cycles   the FIFO's read side, on clk_core
-==========  ========  ==================  =========================================
+==========  ========  ==================  ======================================
 
 A reset also enters a synchronizer on the other clock of each crossing of its domain. That path is bounded without clock latency to one period of that clock (10.85 ns, or 16.275 ns into clk_orx), counted from the launching edge of the reset's own clock, and has no hold check. In s2, rst_tx_n misses its bound into the clk_core synchronizer by 0.15 ns at ss, which is open.
 
@@ -130,20 +130,20 @@ Hand-off views
 
 The block is handed to chip integration as the files below, which ``make views`` writes into ``build/flow/views/`` from the final layout, the routed database or, where an ECO round was run, its result. Each file is made again when the content of one of its inputs changes, and the target fails when a view fails its own checks, the models' comparison with flat timing or the load test.
 
-=======================================  =============================================================  ==============================
-file                                     contents                                                       make target
-=======================================  =============================================================  ==============================
-tangier_oca.lef                          outline, signal pins with their antenna data, supply pins      ``make views``
-                                         and blockages
-tangier_oca_func.sdc                     constraints of the functional mode, standing alone             ``make views``
-tangier_oca_shift.sdc                    constraints of shift mode, standing alone                      ``make views``
-tangier_oca_<mode>_<corner>.lib          timing model of each mode at each of the three corners         ``make views``
-tangier_oca_<mode>_boundary.sdc          exceptions at the ports, for the top that reads the models     ``make views``
-tangier_oca_<corner>.spef                parasitics of the final layout at each corner                  ``make views``
-tangier_oca.v                            netlist of the final layout                                    ``make views``
-compare/<mode>_<corner>/compare.txt      the models against flat timing, in the views' work folder      ``make views-compare``
-load/<mode>_<corner>.txt                 the load test of the views, in the views' work folder          ``make views-load-test``
-=======================================  =============================================================  ==============================
+===================================  ==========================================================  ========================
+file                                 contents                                                    make target
+===================================  ==========================================================  ========================
+tangier_oca.lef                      outline, signal pins with their antenna data, supply pins   ``make views``
+                                     and blockages
+tangier_oca_func.sdc                 constraints of the functional mode, standing alone          ``make views``
+tangier_oca_shift.sdc                constraints of shift mode, standing alone                   ``make views``
+tangier_oca_<mode>_<corner>.lib      timing model of each mode at each of the three corners      ``make views``
+tangier_oca_<mode>_boundary.sdc      exceptions at the ports, for the top that reads the models  ``make views``
+tangier_oca_<corner>.spef            parasitics of the final layout at each corner               ``make views``
+tangier_oca.v                        netlist of the final layout                                 ``make views``
+compare/<mode>_<corner>/compare.txt  the models against flat timing, in the views' work folder   ``make views-compare``
+load/<mode>_<corner>.txt             the load test of the views, in the views' work folder       ``make views-load-test``
+===================================  ==========================================================  ========================
 
 Abstract
 ~~~~~~~~
@@ -162,13 +162,13 @@ Timing models
 
 Each model is written in a session of its own, with only that corner's sky130_fd_sc_hd Liberty and the SRAMs' view loaded, because with several corners in one session the fast model takes the slow corner's delays and would hide hold misses at the top. Each session times the final layout with its mode's hand-off SDC, without set_driving_cell, on the handed-over SPEF of its corner. The top gives the block's inputs their own drivers.
 
-=============  =================================  =====================  ===============================
-corner         cell Liberty                       SRAM Liberty           extraction rules of the kit
-=============  =================================  =====================  ===============================
-ss_100C_1v60   sky130_fd_sc_hd__ss_100C_1v60      TT_1p8V_25C            rules.openrcx.sky130A.max
-tt_025C_1v80   sky130_fd_sc_hd__tt_025C_1v80      TT_1p8V_25C            rules.openrcx.sky130A.nom
-ff_n40C_1v95   sky130_fd_sc_hd__ff_n40C_1v95      TT_1p8V_25C            rules.openrcx.sky130A.min
-=============  =================================  =====================  ===============================
+============  =============================  ============  ===========================
+corner        cell Liberty                   SRAM Liberty  extraction rules of the kit
+============  =============================  ============  ===========================
+ss_100C_1v60  sky130_fd_sc_hd__ss_100C_1v60  TT_1p8V_25C   rules.openrcx.sky130A.max
+tt_025C_1v80  sky130_fd_sc_hd__tt_025C_1v80  TT_1p8V_25C   rules.openrcx.sky130A.nom
+ff_n40C_1v95  sky130_fd_sc_hd__ff_n40C_1v95  TT_1p8V_25C   rules.openrcx.sky130A.min
+============  =============================  ============  ===========================
 
 The arcs carry the block's on-chip-variation derate: cell and net delays 0.95 early and 1.05 late, and the SRAM cells 0.90 and 1.10. The top must not derate the model again. The router's model writer derates the check arcs itself, and the clock-to-output arcs are scaled by the derate afterwards, since every cell and net of those paths has the same factor. The clock tree delays at the clock pins carry no derate. The header comment of each model states the derate, the layout, the origin of its parasitics and the changes below.
 
@@ -181,12 +181,12 @@ Shift mode has no exceptions, so its boundary file holds none.
 
 Each model is compared with flat timing of the final netlist on the same SPEF (``make views-compare``). Both sides take the mode's hand-off SDC with each port budget counted from the ideal clock edge, since the reference pins exist only in the netlist. The model side drops the derates and every exception inside the block and reads the boundary file. For every port and clock the worst setup and hold slack of the two must agree within 0.050 ns. The tolerance is the hold uncertainty of the constraints, the margin that every hold check at the top keeps. The model and the flat timing come from two timers on the same parasitics and differ by their delay calculation and the interpolation of the model's tables. A larger difference would eat more than the uncertainty that the top already keeps for the block's hold.
 
-==========  ============  ============  ============
-mode        ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
-==========  ============  ============  ============
-func        0.014         0.010         0.007
-shift       0.024         0.014         0.010
-==========  ============  ============  ============
+=====  ============  ============  ============
+mode   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+=====  ============  ============  ============
+func   0.014         0.010         0.007
+shift  0.024         0.014         0.010
+=====  ============  ============  ============
 
 The table gives the largest difference in ns over 486 port figures in ``func`` and 506 in ``shift``. Every model whose path passes through an SRAM is an estimate at ss and ff.
 

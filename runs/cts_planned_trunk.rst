@@ -14,19 +14,19 @@ In the first version (r1) the trunk was one net from the driver to all twelve ro
 Results
 -------
 
-===================================  ==============  ================
-figure at ss                         r1 one net      r2 repeated
-===================================  ==============  ================
-clk_core latency (ns)                4.34 to 4.57    4.31 to 4.53
-clk_core skew (ns)                   0.24            0.22
-clk_tx, clk_cfg mean (ns)            4.52, 4.47      4.42, 4.38
-clk_orx latency (ns)                 2.74 to 2.79    2.77 to 2.81
-delay cells in the tree              22              27
-worst setup, before repair (ns)      -2.00           -0.34
-worst hold at ff, before repair (ns) -1.74           -1.83
-worst setup, after repair (ns)       -2.30           +0.05
-worst hold at ff, after repair (ns)  0.02            -0.45
-===================================  ==============  ================
+====================================  ============  ============
+figure at ss                          r1 one net    r2 repeated
+====================================  ============  ============
+clk_core latency (ns)                 4.34 to 4.57  4.31 to 4.53
+clk_core skew (ns)                    0.24          0.22
+clk_tx, clk_cfg mean (ns)             4.52, 4.47    4.42, 4.38
+clk_orx latency (ns)                  2.74 to 2.79  2.77 to 2.81
+delay cells in the tree               22            27
+worst setup, before repair (ns)       -2.00         -0.34
+worst hold at ff, before repair (ns)  -1.74         -1.83
+worst setup, after repair (ns)        -2.30         +0.05
+worst hold at ff, after repair (ns)   0.02          -0.45
+====================================  ============  ============
 
 Latencies are the late arrivals at every register and macro clock pin with the SDC's derates, from placement parasitics. Skew and the spread of the three synchronous means meet the specification (0.6 and 0.5 ns). The insertion delay does not: it is about 1 ns over 3.5 ns. Hold repair with a 0.10 ns margin added 500 buffers and left -0.45 ns at the removal check of u_cfg_reset_sync in shift, where the fix would take setup slack that the repair would not give up. Branch figures before and after padding are in ``tools/logs/route.txt``.
 

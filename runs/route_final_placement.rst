@@ -11,24 +11,24 @@ Two changes came from the probe on the earlier placement. In shift every domain 
 Results
 -------
 
-=============================================  ====================  ====================
-figure (sign-off unless stated)                routed (r8)           after the ECO
-=============================================  ====================  ====================
-global-route overflow (tracks)                 4,118                 4,118
-router markers after detailed routing          0                     0
-antenna violations                             0                     0
-setup func ss, data paths (ns)                 -0.500 (59 ends)      -0.709 (80 ends)
-recovery func ss (ns)                          -0.877 (6 ends)       -0.835 (4 ends)
-setup func tt / ff (ns)                        1.87 / 2.40           1.88 / 2.40
-hold func ss / tt / ff (ns)                    0.303 / 0.149 / 0.086 0.571 / 0.278 / 0.149
-hold shift ss / tt / ff (ns)                   0.140 / 0.071 / 0.083 0.376 / 0.173 / 0.090
-mean clock arrival ss, core / tx / cfg (ns)    4.87 / 4.78 / 4.36    4.87 / 4.78 / 4.36
-mean clock arrival ss, clk_orx (ns)            2.05                  2.05
-port skew, worst (ns)                          0.263                 0.264
-clock-pin slew, worst (ps)                     103                   103
-pins over the slew limit, func ss              399                   353
-hold buffers and delay cells                   2.18% of cell area    3.42% of cell area
-=============================================  ====================  ====================
+===========================================  =====================  =====================
+figure (sign-off unless stated)              routed (r8)            after the ECO
+===========================================  =====================  =====================
+global-route overflow (tracks)               4,118                  4,118
+router markers after detailed routing        0                      0
+antenna violations                           0                      0
+setup func ss, data paths (ns)               -0.500 (59 ends)       -0.709 (80 ends)
+recovery func ss (ns)                        -0.877 (6 ends)        -0.835 (4 ends)
+setup func tt / ff (ns)                      1.87 / 2.40            1.88 / 2.40
+hold func ss / tt / ff (ns)                  0.303 / 0.149 / 0.086  0.571 / 0.278 / 0.149
+hold shift ss / tt / ff (ns)                 0.140 / 0.071 / 0.083  0.376 / 0.173 / 0.090
+mean clock arrival ss, core / tx / cfg (ns)  4.87 / 4.78 / 4.36     4.87 / 4.78 / 4.36
+mean clock arrival ss, clk_orx (ns)          2.05                   2.05
+port skew, worst (ns)                        0.263                  0.264
+clock-pin slew, worst (ps)                   103                    103
+pins over the slew limit, func ss            399                    353
+hold buffers and delay cells                 2.18% of cell area     3.42% of cell area
+===========================================  =====================  =====================
 
 Sign-off passed every clock item on r8. Setup fails at ss only: 59 ends on the multiplier lanes from u_sequencer.phase (-0.50 ns, TNS -8.5 ns) and six recovery checks from reset ports into other domains' synchronizers (-0.877 ns), which the record cts_place_final explains. 399 pins exceed the Liberty slew limit at ss, the worst 4.7 ns at _061355_/B. 24 input ports reach logic without a buffer.
 
