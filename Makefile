@@ -96,10 +96,12 @@ lint-selftest:
 # proofs
 # the divider's gate with scan_en inverted at SCE (mutant clock_gate.sv:8) changes no output: the design
 # holds the divider idle whenever its gate is closed, and an idle divider ignores the extra edges
+# the TAIL match of fft_engine stuck at 1 (mutant fft_engine.sv:262) changes no load of exponents, because
+# wait_count reaches 14 in no other state
 PROOF_DIR ?= build/formal
 PROOF_SOURCES := $(wildcard tests/formal/*) $(RTL_FILES)
 
-proofs: $(PROOF_DIR)/divider_gate/PASS $(PROOF_DIR)/divider_clock/PASS
+proofs: $(PROOF_DIR)/divider_gate/PASS $(PROOF_DIR)/divider_clock/PASS $(PROOF_DIR)/fft_tail/PASS
 
 $(PROOF_DIR)/divider_gate.json: $(PROOF_SOURCES)
 	mkdir -p $(PROOF_DIR)
@@ -113,6 +115,11 @@ $(PROOF_DIR)/divider_gate/PASS: $(PROOF_DIR)/divider_gate.json
 $(PROOF_DIR)/divider_clock/PASS: $(PROOF_SOURCES)
 	mkdir -p $(PROOF_DIR)
 	cd tests/formal && sby -f -d $(abspath $(PROOF_DIR))/divider_clock divider_clock.sby
+	test -f $@
+
+$(PROOF_DIR)/fft_tail/PASS: $(PROOF_SOURCES)
+	mkdir -p $(PROOF_DIR)
+	cd tests/formal && sby -f -d $(abspath $(PROOF_DIR))/fft_tail fft_tail.sby
 	test -f $@
 
 # what CI runs on every landing
