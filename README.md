@@ -32,7 +32,7 @@ The port budgets (7.3 ns on the reference port, 6.5 ns on the feedback port, 5.4
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the design review table, the bit-exact reference model (`model/`) and its generated cases (`tests/cases/`), the RTL (`rtl/`), the self-checking testbench (twelve runs, all passing, coverage 99.4% of lines and 98.8% of branches, mutant bars 29 of 30 and 19 of 20, the survivor clock_gate.sv:8 proved equivalent by `make proofs`), the constraints of both modes (`constraints/`), synthesis and its proof of equivalence with the RTL, and the project's own checks of the layout (`scripts/`, `tests/scan/`, `tests/xcheck/`), each seen to fail on a bad input (`make checks-selftest`). In s2, equivalence, gate-level simulation, crossings, LVS, routing, antennas, the power grid, power, IR drop, clocks and the constraints' checks passed.
+Closed: the specification and interface (`doc/`), the design review table, the bit-exact reference model (`model/`) and its generated cases (`tests/cases/`), the RTL (`rtl/`), the self-checking testbench (twelve runs, all passing, coverage 99.4% of lines and 98.8% of branches, mutant bars 29 of 30 and 19 of 20, both survivors, clock_gate.sv:8 and fft_engine.sv:262, proved equivalent by `make proofs`), the constraints of both modes (`constraints/`), synthesis and its proof of equivalence with the RTL, and the project's own checks of the layout (`scripts/`, `tests/scan/`, `tests/xcheck/`), each seen to fail on a bad input (`make checks-selftest`). In s2, equivalence, gate-level simulation, crossings, LVS, routing, antennas, the power grid, power, IR drop, clocks and the constraints' checks passed.
 
 Built, with misses: the floorplan, power grid, scan stitching and placement, the clock trees, routing, the ECO round, GDS and the hand-off views (`flow/`, `make final`, `make views`).
 
