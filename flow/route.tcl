@@ -10,6 +10,11 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# what the router is told of the nets before it starts
+foreach hook $::env(ROUTE_PRE_HOOKS) {
+  source $hook
+}
+
 # global route; a route with overflow stops here unless it is asked for, as when a
 # congested placement is routed only to measure it
 set congestion_args [expr {$::env(ROUTE_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
