@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-repair_design_with_test_ports
+repair_design_with_test_ports -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence $::env(ECO_SETUP_MOVES) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement

@@ -23,12 +23,12 @@ source $::env(FLOW_DIR)/tie_padding.tcl
 
 # scan_mode and scan_en are held by case analysis in both modes, which hides their nets
 # from repair, so repair_design runs with both freed and the constraints are read again after
-proc repair_design_with_test_ports {} {
+proc repair_design_with_test_ports {args} {
   foreach mode {func shift} {
     set_mode $mode
     unset_case_analysis [get_ports {scan_mode scan_en}]
   }
   set_mode func
-  repair_design
+  repair_design {*}$args
   read_constraints
 }
