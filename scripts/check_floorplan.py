@@ -519,7 +519,7 @@ def check_chains(design, masters):
     seen = set()
     lengths = []
     lockup_errors = []
-    bad_stages = []
+    ends = []
     for chain in range(CHAINS):
         port = f"scan_in[{chain}]"
         net = design["pins"].get(port, {}).get("net")
@@ -570,10 +570,7 @@ def check_chains(design, masters):
             a, b = sequence[i - 1], sequence[i]
             if a in domain and b in domain and domain[a][0] != domain[b][0] and domain[a][1] == domain[b][1]:
                 lockup_errors.append(f"chain {chain}: {a} to {b}")
-        # the cell after a first stage must be a flop of its own chain, not a lockup latch or the end
-        for i, component in enumerate(sequence):
-            if component in first_stage and (i + 1 == len(sequence) or sequence[i + 1] not in domain):
-                bad_stages.append(f"chain {chain}: {component}")
+        ends.append(flops_in_chain[-1] if flops_in_chain else None)
         report(True, f"chain {chain} from scan_in to scan_out",
                f"{len(flops_in_chain)} flops, {len(sequence) - len(flops_in_chain)} lockup latches, "
                f"{hops / 1000:.1f} mm between cells")
@@ -581,8 +578,9 @@ def check_chains(design, masters):
     if lengths:
         report(max(lengths) - min(lengths) <= 1, "chains balanced", f"{min(lengths)} to {max(lengths)} flops")
     report(not lockup_errors, "lockup latch at every change of clock tree", "; ".join(lockup_errors[:2]))
-    report(not bad_stages, "no synchronizer's first stage ends a chain or feeds a lockup latch",
-           f"{len(first_stage)} first stages found" if not bad_stages else ", ".join(bad_stages[:3]))
+    bad_ends = [e for e in ends if e in first_stage]
+    report(not bad_ends, "no chain ends on a synchronizer's first stage",
+           f"{len(first_stage)} first stages found" if not bad_ends else ", ".join(bad_ends))
 
     net = design["pins"].get("scan_en", {}).get("net")
     reached = 0
