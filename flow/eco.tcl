@@ -38,6 +38,7 @@ foreach net [$block getNets] {
 # routed placement to pad ends that already hold cost setup on extracted wires
 remove_fillers
 global_route -start_incremental
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -48,6 +49,59 @@ foreach inst [$block getInsts] {
 repair_design_with_test_ports -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence $::env(ECO_SETUP_MOVES) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# scan order at the synchronizers
+# the stitching orders each clock's flops by place and can end a clock's group on the first
+# stage of a synchronizer, which then drives a lockup latch, and the crossings check rejects
+# that; such a stage changes places in its chain with the flop ahead of it, after the last
+# repair, since the layout before this round was made with that order
+proc scan_driver {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+set mended 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {sync\.(release_stages\W+0\W|first_stage\W)} $name] || [$inst findITerm SCD] eq "NULL"} continue
+  set stage_out [[$inst findITerm Q] getNet]
+  set scan_load ""
+  foreach iterm [$stage_out getITerms] {
+    set load [$iterm getInst]
+    if {[string match scan_lockup_* [$load getName]] || [string match scan_out_gate_* [$load getName]]} {
+      set scan_load $iterm
+    }
+  }
+  if {$scan_load eq ""} continue
+  set ahead [scan_driver [[$inst findITerm SCD] getNet]]
+  if {$ahead eq "NULL" || [$ahead findITerm SCD] eq "NULL"} {
+    utl::error FLW 973 "eco: no scan flop ahead of $name in its chain"
+  }
+  if {[regexp {sync\.(release_stages\W+0\W|first_stage\W)} [$ahead getName]]} {
+    utl::error FLW 974 "eco: two synchronizer first stages in a row ahead of [$scan_load getInst]"
+  }
+  set stage_scan_in [[$inst findITerm SCD] getNet]
+  set ahead_scan_in [[$ahead findITerm SCD] getNet]
+  [$inst findITerm SCD] disconnect
+  [$ahead findITerm SCD] disconnect
+  $scan_load disconnect
+  [$inst findITerm SCD] connect $ahead_scan_in
+  [$ahead findITerm SCD] connect $stage_out
+  $scan_load connect $stage_scan_in
+  utl::info FLW 972 "eco: $name now ahead of [$ahead getName] in its chain"
+  incr mended
+}
+utl::info FLW 975 "eco: scan order mended at $mended synchronizer first stages"
+
 detailed_placement
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
