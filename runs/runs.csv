@@ -26,3 +26,11 @@ cts_inverter_trunk,420ac5304f3e,2026-12-24,clock tree,0.11,0.00,0.10,,not routed
 route_inverter_trunk s1,420ac5304f3e,2026-12-24,sign-off,-0.238,-5.21,0.100,6552,4,3186847,49
 route_inverter_trunk s2,e1f3f23a193c,2026-12-24,sign-off,-0.475,-2.24,0.101,6460,2,3134661,48.7
 route_inverter_trunk before the ECO round,e1f3f23a193c,2026-12-24,sign-off slack and electrical,-0.155,-0.31,0.074,6460,not judged,3199030,49
+cts_clustered_gates t1 to t14,0fbd43461c53,2026-12-24,clock tree (trials),,,,,not routed,,
+cts_clustered_gates final tree,7a4618a33e64,2026-12-24,clock tree,0.43,0.00,0.10,,not routed,3170092,48
+route_clock_detours s3a,7a4618a33e64,2026-12-24,sign-off slack and electrical,-1.811,-204.2,0.102,6205,0,3190562,49
+route_clock_detours x2,7a4618a33e64,2026-12-24,sign-off slack and electrical,0.047,0.00,0.097,6205,0,3190807,49
+route_clock_detours x3,7a4618a33e64,2026-12-24,clock tree and trial global route,0.37,0.00,0.10,10123,not routed,3173771,48
+route_clock_detours x4,7a4618a33e64,2026-12-24,clock tree and trial global route,0.57,0.00,0.10,14393,not routed,3175694,48
+route_clock_detours x5,7a4618a33e64,2026-12-24,detailed route (flow figures),-0.568,-32.05,0.115,6293,0,3203812,49
+route_clock_detours x6,7a4618a33e64,2026-12-24,detailed route (flow figures),-0.703,-9.97,0.112,6004,0,3201925,49
