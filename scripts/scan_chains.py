@@ -546,8 +546,9 @@ def main():
 
     repository = Path(__file__).resolve().parents[1]
     out = args.out.resolve()
-    if out == repository or repository in out.parents:
-        print(f"SCAN CHAINS FAIL: {args.out} lies inside the repository; give a build folder")
+    build = repository / "build"
+    if (out == repository or repository in out.parents) and not (out == build or build in out.parents):
+        print(f"SCAN CHAINS FAIL: {args.out} lies inside the repository outside build/; give a build folder")
         return 1
 
     try:
