@@ -52,3 +52,68 @@ S3   serious   rst_core_n during the product phase closes the unit clock      Ev
                gates, so the synchronously reset SRAM-pin registers keep a    and two edges after it, and macro ports are routed by phase,                                                 phase, then an exact alignment)
                live write request into the next alignment.                    never by OR of idle requests.
 ===  ========  =============================================================  ===========================================================================================================  ===========================================
+
+Findings from the first whole sign-off
+--------------------------------------
+
+The next round was read from the records of sign-off run s2 (the first whole run on the final layout), its constraints and its layout picture. Each finding below has the case that fails, the fix and the test or run that closes it, or the reason it stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - serious
+     - lag_correlator writes ``m_value[square_count - 3]``, which is out of range at square_count 6 or 7, so synthesis writes m_value[0] and 32 registers differ from the RTL (s2, rtl check).
+     - The index is decoded explicitly and square_count 6 and 7 write no register. A lint of the whole RTL (``make lint``, every warning of Verilator's -Wall) found no other out-of-range index or unintended width change, and each of its 25 waivers is explained in the microarchitecture.
+     - ``make lint`` in CI and ``make lint-selftest``, which rejects the old index; equivalence and the rtl check of sign-off run s3, both passed.
+   * - C2
+     - serious
+     - The interface specification answered SLVERR for core registers only from the third clk_cfg edge after rst_core_n falls, and a write accepted at the first or second edge was answered OKAY and lost.
+     - The interface specification gives the outcome at every clk_cfg edge from the fall, and the register interface takes its view of the core reset from a reset_sync on clk_cfg, asserted at the fall, so every core-register access in flight at the fall or accepted from then to the third clk_cfg edge after the rise is answered SLVERR and, but for a write already performed, has no effect.
+     - Testbench run reset_core: a TWIDDLE write, a TWIDDLE read and a START at every clk_cfg edge around rst_core_n (46 accesses, all pass, 38 fail without the fix); bench, coverage, mutants and equivalence rerun (``runs/rtl_core_reset_view.rst``).
+   * - C3
+     - serious
+     - The floorplan puts clk_core sinks up to 3.3 mm east of the west pin. By the delay budget of the inverter trunk (port and mux 0.36 ns, trunk about 0.45 ns a millimetre, gate 0.36 ns, 1.0 to 1.3 ns below a gate copy) that span cannot give 3.5 ns at ss, and three trees reached 3.80 to 3.99 ns before routing.
+     - A fourth attempt wrote the budget from the clock path of s2 and tried clustered gate copies, region buffers, closer repeaters and a smaller radius (3,300 um) at the tree stage, fourteen trees in all. Every clustered tree lowered the median branch and raised the latest one, and the tree of s2 on the smaller radius was kept. The target stays listed with the best figure of each attempt.
+     - ``runs/cts_clustered_gates.rst``; the clock tree check of run s3 (clk_core 3.794 to 4.824 ns at ss); ``signoff/pending`` (clock_insertion), open.
+   * - C4
+     - serious
+     - Routing lengthened one clk_core branch by about 0.6 ns over the tree stage's estimate and took the skew from 0.19 to 0.93 ns (s2).
+     - The late branch was found on the routed layout: the upper nets of u_fit_clock_gate's second copy run round u_spec_bank1 and through the crowded channel beside u_ref_bank1 at 1.4 to 1.7 times their span. Length limits on the clock nets, the tree repair on routed wires, and padding balanced on global routes were tried and did not bring the skew under 0.6 ns. The cure lies in the floorplan (that channel, or the registers kept south of the macro) and was not made.
+     - ``runs/route_clock_detours.rst``; the clock tree check of run s3 (1.029 ns at ss); ``signoff/pending`` (clock_skew_clk_core), open.
+   * - C5
+     - serious
+     - The final global route overflowed by 6,460 tracks, and detailed routing was started anyway.
+     - The overflow lies at the channel between u_ref_bank1 and u_spec_bank1 and the mouths around u_spec_bank1. Soft blockages in every channel up to 130 um and a placement density of 0.32 both raised it (10,123 and 14,393 tracks against 6,205). Detailed routing still closes with no router marker, and sign-off's routing and DRC checks judge the result.
+     - ``runs/route_clock_detours.rst``; ``signoff/pending`` (global_route_overflow), open.
+   * - C6
+     - minor
+     - The clock balance counted the input of a bufbuf cell as a sink.
+     - bufbuf cells are tree cells in the balance script.
+     - A case on the tree-stage database: a leaf buffer swapped for bufbuf_8 gives 27 sinks below its parent net with the fix and 25 without it (``runs/cts_clustered_gates.rst``).
+   * - C7
+     - serious
+     - Before the ECO round the routed layout of s2 had 101 pins over the 0.75 ns slew limit at ss, and the ECO round's buffers in a locked placement made new long nets (42 slew and 5 capacitance misses, setup -0.475 ns).
+     - Slew and capacitance are repaired again after hold repair and after antenna repair on global routes, and the repair on routed wires extracts with the kit's maximum rules and cut resistances, as sign-off does at ss. The ECO round only sizes and swaps for setup, leaves hold at a margin just under zero and keeps a tenth of each slew limit in hand, since its own extraction reads slews up to 5% under sign-off's.
+     - Sign-off's slack and electrical groups on the final layout: before the ECO round setup +0.047 ns, hold +0.097 ns and 4 pins over the slew limit (worst 0.919 ns), after it setup +0.040 ns, hold +0.097 ns and no pin over a limit (``runs/route_clock_detours.rst``); sign-off run s3 passed both groups.
+   * - C8
+     - serious
+     - Recovery -0.150 ns at ss from rst_tx_n into u_ref_capture.u_core_reset_sync (s2): the bound of one clk_core period left nothing for the wire after the port's 5.4 ns input delay.
+     - Each reset port's path into another domain's synchronizer is bounded at 5.4 ns plus the receiving period (16.25 ns into clk_core, 21.675 ns into clk_orx), as the constraints description states.
+     - The slack group of sign-off run s3: recovery +0.418 ns at ss, the least from rst_core_n into u_fb_capture.u_read_reset_sync.
+   * - C9
+     - minor
+     - Two npc.2 markers where an and2_0 in orientation FS abuts a cell on its left (s2).
+     - and2_0 keeps one site clear on each side by placement padding and is left out of every repair after placement, and the ECO round's o21ai_0 spacing is removed.
+     - The DRC check of sign-off run s3, which passed with no marker.
+   * - C10
+     - minor
+     - Channel repair of the power grid left two VDD met5 straps off the chip grid's 180 um pitch beside the twiddle bank.
+     - The grid script removes every met5 strap off the pitch with its met4 vias and its pin shape, and the floorplan check fails on a met5 strap off the pitch or short of the die.
+     - ``make check-floorplan`` in CI; ``make checks-selftest`` (case check-floorplan-strap, a strap moved 10 um off the pitch, is rejected).
