@@ -34,3 +34,4 @@ route_clock_detours x3,7a4618a33e64,2026-12-24,clock tree and trial global route
 route_clock_detours x4,7a4618a33e64,2026-12-24,clock tree and trial global route,0.57,0.00,0.10,14393,not routed,3175694,48
 route_clock_detours x5,7a4618a33e64,2026-12-24,detailed route (flow figures),-0.568,-32.05,0.115,6293,0,3203812,49
 route_clock_detours x6,7a4618a33e64,2026-12-24,detailed route (flow figures),-0.703,-9.97,0.112,6004,0,3201925,49
+release_1_0 s3,7a4618a33e64,2026-12-24,sign-off (SIGNOFF PASS),0.042,0.00,0.097,6205,0,3190807,49
