@@ -3,7 +3,7 @@ Tangier-OCA integration notes
 
 ``tangier_oca`` is one hard block of 4,436.24 by 1,541.00 um in sky130hd. It fills the channel between the transmit datapath to the north and the observation receiver to the south, with its long side east-west. The sizes are derived in the Tangier-OCA specification (section "Floorplan derivation"), and the ports are specified in the Tangier-OCA interface specification (section "Ports").
 
-The figures below are those of sign-off run s2 of the final layout (DEF 9c6c93376584, netlist 630270b3b150), with the parasitics that sign-off extracted, and are to be replaced by those of the next final layout. The SRAM macros have a typical timing view only, so every figure at ss or ff that rests on a path through an SRAM or into its pins is an estimate, and so are the power and the IR drop. Such figures are marked below.
+The figures below are those of sign-off run s3 of the final layout of release 1.0 (DEF 7bc6d6b9fa18, netlist 815b7d6ebd22, recorded in ``runs/release_1_0.rst``), with the parasitics that sign-off extracted. The SRAM macros have a typical timing view only, so every figure at ss or ff that rests on a path through an SRAM or into its pins is an estimate, and so are the power and the IR drop. Such figures are marked below.
 
 Outline and pins
 ----------------
@@ -11,11 +11,11 @@ Outline and pins
 Every signal pin lies on the die edge that the interface specification's port table gives it, on met2 at the north and south edges and on met3 at the east and west edges. The pin placer may put a pin anywhere in the span allowed for its edge, and it packs them at the west end of that span, so the chip's channels must be routed from the final LEF.
 
 =====  ===============================  ======================  ======================  =====
-edge   ports                            allowed span (um)       pins in s2 (um)         layer
+edge   ports                            allowed span (um)       pins in s3 (um)         layer
 =====  ===============================  ======================  ======================  =====
 north  ref_valid, ref_i, ref_q, clk_tx  x 1,561.70 to 3,028.18  x 1,562.39 to 1,592.75  met2
 south  fb_valid, fb_i, fb_q, clk_orx    x 1,561.70 to 3,028.18  x 1,562.39 to 1,589.07  met2
-east   m_axis_*                         y 32.64 to 1,525.92     y 1,119.62 to 1,460.98  met3
+east   m_axis_*                         y 32.64 to 1,525.92     y 843.54 to 1,277.38    met3
 west   all others                       y 459.18 to 1,099.38    y 460.02 to 1,099.22    met3
 =====  ===============================  ======================  ======================  =====
 
@@ -35,7 +35,7 @@ VSS  135 + 180 k                              8       180
 
 The chip grid's met5 pitch is 180 um. The block must be placed with its south edge on a multiple of 180 um of the chip grid, so that its straps continue the chip's straps of the same net. Inside the block, met4 straps at 54.28 um and met1 rails carry the supply down to the cells, and the nine SRAMs take vccd1 and vssd1 from the met5 straps that cross their supply rings.
 
-The block's IR drop limit is 3% per rail, the whole share of the specification's limit. Sign-off read 0.22% (4.0 mV) in s2 with the supply fed along the whole length of every met5 strap, which is an estimate. The chip must therefore feed each of the 17 straps along its length, from the chip grid above the block, and not only where the straps meet the block's west and east edges. A strap fed from its ends alone carries the current of 4.4 mm of cells, and that drop has not been analysed.
+The block's IR drop limit is 3% per rail, the whole share of the specification's limit. Sign-off read 0.16% (2.8 mV) on VDD and 0.22% (4.0 mV) on VSS in s3 with the supply fed over every met5 strap, which is an estimate. The chip must therefore feed each of the 17 straps along its length, from the chip grid above the block, and not only where the straps meet the block's west and east edges. A strap fed from its ends alone carries the current of 4.4 mm of cells, and that drop has not been analysed.
 
 Routing
 -------
@@ -52,37 +52,38 @@ The block's trees are balanced against each other, so that the mean arrivals of 
 ========  ============  =============  =========  ===========
 clock     corner        earliest (ns)  mean (ns)  latest (ns)
 ========  ============  =============  =========  ===========
-clk_core  ss_100C_1v60  3.545          4.027      4.853
-clk_core  tt_025C_1v80  1.934          2.235      2.706
-clk_core  ff_n40C_1v95  1.279          1.479      1.780
-clk_tx    ss_100C_1v60  3.742          3.955      4.176
-clk_tx    tt_025C_1v80  2.170          2.298      2.428
-clk_tx    ff_n40C_1v95  1.439          1.526      1.614
-clk_cfg   ss_100C_1v60  3.544          3.782      3.975
-clk_cfg   tt_025C_1v80  2.052          2.191      2.305
-clk_cfg   ff_n40C_1v95  1.359          1.455      1.532
-clk_orx   ss_100C_1v60  1.840          1.945      2.051
-clk_orx   tt_025C_1v80  1.048          1.115      1.177
-clk_orx   ff_n40C_1v95  0.706          0.759      0.802
+clk_core  ss_100C_1v60  3.794          4.066      4.824
+clk_core  tt_025C_1v80  2.107          2.251      2.624
+clk_core  ff_n40C_1v95  1.382          1.489      1.687
+clk_tx    ss_100C_1v60  4.057          4.097      4.221
+clk_tx    tt_025C_1v80  2.310          2.337      2.413
+clk_tx    ff_n40C_1v95  1.532          1.551      1.596
+clk_cfg   ss_100C_1v60  3.688          3.725      3.729
+clk_cfg   tt_025C_1v80  2.131          2.160      2.165
+clk_cfg   ff_n40C_1v95  1.432          1.456      1.460
+clk_orx   ss_100C_1v60  2.004          2.052      2.057
+clk_orx   tt_025C_1v80  1.136          1.169      1.172
+clk_orx   ff_n40C_1v95  0.761          0.786      0.789
 ========  ============  =============  =========  ===========
 
-In shift, clk_scan reaches every register through the four clock muxes, with 2.047 to 2.630 ns at ff, 3.097 to 3.991 ns at tt and 5.563 to 7.084 ns at ss. The clk_core insertion delay and its spread exceed the specification's 3.5 ns and 0.6 ns, which is an open item.
+In shift, clk_scan reaches every register through the four clock muxes and the same trees, and its arrivals were not read out for this layout. The clk_core insertion delay at ss and its spread exceed the specification's 3.5 ns and 0.6 ns, and so do the insertion delays of clk_tx and clk_cfg at ss, which are open items. The figures come from the project's clock tree check on sign-off's parasitics of each corner.
 
 Crossings of the synchronous clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-clk_tx to clk_core is the timed crossing of the reference samples. A clk_tx register launches at a clk_tx edge and the clk_core register captures at the next clk_core edge, so the worst setup window is 5.425 ns (clk_tx edge at 16.275 ns, clk_core edge at 21.700 ns), and hold is checked at coincident edges. The launch and capture registers stand together at the north edge. The hold slack of each crossing, per direction, is given below for both modes (``make hold-crossings``). No path runs between clk_tx and clk_cfg.
+clk_tx to clk_core is the timed crossing of the reference samples. A clk_tx register launches at a clk_tx edge and the clk_core register captures at the next clk_core edge, so the worst setup window is 5.425 ns (clk_tx edge at 16.275 ns, clk_core edge at 21.700 ns), and hold is checked at coincident edges. The launch and capture registers stand together at the north edge. The hold slack of each crossing, per direction, is given below for both modes (``make hold-crossings``). No path runs from clk_tx to clk_cfg, and the only paths from clk_cfg to clk_tx run from a lockup latch of a scan chain to a scan input.
 
-===================  =======  =======  =======  ========  ========  ========
-crossing             func ss  func tt  func ff  shift ss  shift tt  shift ff
-===================  =======  =======  =======  ========  ========  ========
-clk_tx to clk_core   0.694    0.400    0.226    1.016     0.509     0.272
-clk_core to clk_tx   1.207    0.462    0.260    25.106    24.908    24.920
-clk_cfg to clk_core  1.288    0.680    0.372    1.085     0.563     0.294
-clk_core to clk_cfg  1.365    0.562    0.321    1.141     0.435     0.237
-===================  =======  =======  =======  ========  ========  ========
+=====================  =======  =======  =======  ========  ========  ========
+crossing               func ss  func tt  func ff  shift ss  shift tt  shift ff
+=====================  =======  =======  =======  ========  ========  ========
+clk_tx to clk_core     0.634    0.341    0.199    0.920     0.403     0.188
+clk_core to clk_tx     1.098    0.470    0.277    25.260    25.076    25.074
+clk_cfg to clk_core    1.182    0.611    0.369    1.103     0.556     0.332
+clk_core to clk_cfg    0.802    0.314    0.166    1.012     0.387     0.184
+clk_cfg to clk_tx      1.413    0.624    0.373    25.718    25.300    25.215
+=====================  =======  =======  =======  ========  ========  ========
 
-The figures are hold slacks in ns with the constraints' 50 ps hold uncertainty. In shift the paths from clk_core to clk_tx start at a lockup latch, which opens on the other edge of clk_scan. Setup leaves more room: at ss the worst setup slack is 2.596 ns from clk_tx to clk_core, 2.068 ns from clk_core to clk_tx, 1.705 ns from clk_cfg to clk_core and 2.958 ns from clk_core to clk_cfg. A phase offset between two clock pins moves these slacks one for one. At ff the block allows clk_core to reach its pin at most 0.226 ns after clk_tx and 0.260 ns before it, and at most 0.372 ns after clk_cfg and 0.321 ns before it.
+The figures are hold slacks in ns with the constraints' 50 ps hold uncertainty. In shift the paths from clk_core to clk_tx start at a lockup latch, which opens on the other edge of clk_scan. The setup slack of each crossing was not read out for this layout, and the worst setup slack of the whole block at ss is +0.042 ns. A phase offset between two clock pins moves these slacks one for one. At ff the block allows clk_core to reach its pin at most 0.199 ns after clk_tx and 0.277 ns before it, and at most 0.369 ns after clk_cfg and 0.166 ns before it.
 
 clk_orx and the feedback FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -103,7 +104,7 @@ rst_cfg_n   clk_cfg   16 clk_cfg cycles   the register interface's clk_core side
 rst_orx_n   clk_orx   16 clk_orx cycles   the FIFO's read side, on clk_core
 ==========  ========  ==================  ======================================
 
-A reset also enters a synchronizer on the other clock of each crossing of its domain. That path is bounded without clock latency to one period of that clock (10.85 ns, or 16.275 ns into clk_orx), counted from the launching edge of the reset's own clock, and has no hold check. In s2, rst_tx_n misses its bound into the clk_core synchronizer by 0.15 ns at ss, which is open.
+A reset also enters a synchronizer on the other clock of each crossing of its domain. That path is bounded without clock latency to the reset's 5.4 ns port budget plus one period of that clock (16.25 ns into clk_core, 21.675 ns into clk_orx), counted from the launching edge of the reset's own clock, and has no hold check.
 
 Scan
 ----
@@ -115,10 +116,10 @@ chain  flops  latches
 =====  =====  =======
 0      978    0
 1      978    2
-2      978    2
+2      978    3
 3      978    0
-4      978    1
-5      977    0
+4      978    0
+5      978    1
 6      977    1
 7      977    1
 =====  =====  =======
@@ -184,18 +185,18 @@ Each model is compared with flat timing of the final netlist on the same SPEF (`
 =====  ============  ============  ============
 mode   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =====  ============  ============  ============
-func   0.014         0.010         0.007
-shift  0.024         0.014         0.010
+func   0.013         0.008         0.005
+shift  0.032         0.024         0.018
 =====  ============  ============  ============
 
-The table gives the largest difference in ns over 486 port figures in ``func`` and 506 in ``shift``. Every model whose path passes through an SRAM is an estimate at ss and ff.
+The table gives the largest difference in ns over the setup and hold figures of the ports, 486 in ``func`` and 506 in ``shift``, in run s3. Every model whose path passes through an SRAM is an estimate at ss and ff.
 
-The step also fails if a model's nominal temperature and voltage are not those of its corner, if a model has no clock-to-output arc, or if the clk_core tree delay of the ``func`` models does not fall from ss to tt to ff (4.580, 2.554 and 1.680 ns in s2).
+The step also fails if a model's nominal temperature and voltage are not those of its corner, if a model has no clock-to-output arc, or if the clk_core tree delay of the ``func`` models does not fall from ss to tt to ff (4.553, 2.477 and 1.593 ns in s3).
 
 Load test
 ~~~~~~~~~
 
-``make views-load-test`` places the block in a small top (``tests/cases/views``), reads the technology and cell LEF, the block's LEF, the corner's cell Liberty and the block's model, and times a path into the block and one out of it for setup and hold, in each mode at each corner. In ``func`` the top launches ref_valid from a clk_tx register and captures m_axis_tvalid in a clk_core register, and in ``shift`` it does the same with scan_in[0] and scan_out[0] on clk_scan. The test fails if a view does not load or a path is not timed. In s2 every path was timed. The top's clocks reach its own registers with no tree, while the block's clk_tx tree is longer than the path from ref_valid to its port register, so the path into the block misses hold (by 1.09 ns at ss in ``func``). The chip must therefore balance its clocks to the block's pins as given in the section "Clocks".
+``make views-load-test`` places the block in a small top (``tests/cases/views``), reads the technology and cell LEF, the block's LEF, the corner's cell Liberty and the block's model, and times a path into the block and one out of it for setup and hold, in each mode at each corner. In ``func`` the top launches ref_valid from a clk_tx register and captures m_axis_tvalid in a clk_core register, and in ``shift`` it does the same with scan_in[0] and scan_out[0] on clk_scan. The test fails if a view does not load or a path is not timed. In s3 every path was timed. The top's clocks reach its own registers with no tree, while the block's clk_tx tree is longer than the path from ref_valid to its port register, so the path into the block misses hold (by 1.10 ns at ss in ``func``). The chip must therefore balance its clocks to the block's pins as given in the section "Clocks".
 
 Parasitics and netlist
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -205,12 +206,12 @@ Sign-off's SPEF of a corner is handed over only when sign-off was run on the fin
 Estimates
 ---------
 
-The SRAMs' typical view is used at every corner with the constraints' 10% derate. The following figures rest on it and are estimates: every model arc at ss and ff whose path passes through an SRAM, the hold slack at the SRAM input pins at ss and ff (least 0.194 ns at ff, on addr0 of u_spec_bank0 and of u_twiddle_bank), and the power and IR drop.
+The SRAMs' typical view is used at every corner with the constraints' 10% derate. The following figures rest on it and are estimates: every model arc at ss and ff whose path passes through an SRAM, the hold slack at the SRAM input pins at ss and ff (least 0.221 ns at ff, on din0[13] of u_fb_bank0), and the power and IR drop.
 
 Open items
 ----------
 
-- Setup at ss misses by 0.475 ns, and the recovery of rst_tx_n into the clk_core synchronizer by 0.150 ns.
-- The clk_core insertion delay (4.85 ns at ss) and its spread exceed the specification's 3.5 ns and 0.6 ns, which sets the chip's balancing delays of the table in the section "Clocks".
+- The clk_core insertion delay (4.824 ns at ss) and its skew (1.029 ns), and the insertion delays of clk_tx (4.221 ns) and clk_cfg (3.729 ns) at ss, exceed the specification's 3.5 ns and 0.6 ns, which sets the chip's balancing delays of the table in the section "Clocks".
 - The IR drop with the straps fed from their ends only has not been analysed.
-- The pin positions, the chains, the reference pins of the hand-off SDC and every figure above are those of s2, and change with the next layout.
+- The clock arrivals of clk_scan in shift, and the setup slack at the crossings, were not read out for this layout.
+- The pin positions, the chains, the reference pins of the hand-off SDC and every figure above are those of s3, and change with the next layout.

@@ -3,6 +3,8 @@ release_1_0
 
 Run s3 is the release run of Tangier-OCA 1.0. Commit 2fe84ff was cloned into an empty folder and ``make signoff SIGNOFF_ARGS=--record`` was run once, from synthesis to GDS, then the whole sign-off, the project's checks and the hand-off views. The layout is the same as run x2 of route_clock_detours: the tree stage and the routed repair printed the same figures line for line, and the final DEF is the same byte for byte as that of x2's ECO round.
 
+The run took 108 minutes 44 seconds of wall time on 15 cores (about 30 minutes to the final layout, 65 for the sign-off command and 14 for the project's checks and the views), and ``make signoff`` exited with a failure for two reasons: the clock tree check below, and the scan shift check, whose chain script refused to write into ``build/checks/scan`` because a clone's build folder lies inside the repository. That guard was corrected afterwards (commit b60d678), and the same final netlist then shifted all eight chains, 1,042 cycles, with no wrong or unknown bit. The four-state simulations, the hold area and hold crossings checks, and the views with their comparison and load test passed.
+
 Sign-off
 --------
 
@@ -65,6 +67,11 @@ clk_cfg to clk_tx      1.413    0.624    0.373    25.718    25.300    25.215
 =====================  =======  =======  =======  ========  ========  ========
 
 At the SRAM input pins, 439 of 529 pins have a hold check, and each of the other 90 has its reason (clock pins, port 1 tied off, write masks tied to 1). The least hold slack is 0.640, 0.331 and 0.221 ns at ss, tt and ff, on u_fb_bank0.u_sram/din0[13]. The figures at ss and ff rest on the typical-only SRAM view with the constraints' 10% derate and are estimates.
+
+Hand-off views
+--------------
+
+The twelve models agreed with flat timing of the final netlist within 0.013 ns in func and 0.032 ns in shift, against the tolerance of 0.050 ns, and the load test timed a path into and out of the block in each mode at each corner. The clk_core tree delay in the func models is 4.553, 2.477 and 1.593 ns at ss, tt and ff.
 
 Release bars
 ------------

@@ -4,49 +4,53 @@ Tangier-OCA is the observation capture and alignment engine of a digital predist
 
 ![final layout of tangier_oca](runs/layout_final.png)
 
-The design is **not signed off**. `make signoff` has taken it from a clean build to GDS and run the whole sign-off (run s2, recorded in `runs/route_inverter_trunk.rst`), which ended SIGNOFF FAIL: 20 checks passed, rtl, structure, drc, slack and electrical failed, and five more failed only because their pending rows no longer applied. Every miss now stands in `signoff/pending` with its figure. The RTL was frozen at commit 8698d02 and has changed twice since, for the reasons listed in `runs/README.rst`, so the final layout is older than the RTL.
+This is release 1.0, made from commit 2fe84ff. The design is **not signed off**: the sign-off command passes, but the insertion delay and the clk_core skew, which only the project's own clock tree check measures, miss the specification's targets, and the global route still overflows. `make signoff`, run once from a fresh clone with an empty build folder (run s3, recorded in `runs/release_1_0.rst`), took it to GDS, and the sign-off command ended SIGNOFF PASS. The project's clock tree check failed on the insertion delay and the clk_core skew, and its scan shift check stopped on a path guard that was corrected afterwards, so `make signoff` failed; it took 109 minutes. The misses that remain stand in `signoff/pending` with their figures: the clk_core insertion delay and skew, and the global-route overflow. The RTL is frozen at commit 5bf1709.
 
 ## Targets and results
 
-Figures come from run s2 of the final layout (netlist e1f3f23a193c, layout made by the flow of commit 159353b, which later commits leave unchanged) unless stated. Sign-off extracts the layout itself, with the kit's maximum rules at ss and minimum rules at ff. Figures on paths through the SRAMs rest on their typical-only timing views and are estimates, and so are power and IR drop.
+Figures come from run s3 (commit 2fe84ff, netlist 7a4618a33e64) unless stated. Sign-off extracts the layout itself, with the kit's maximum rules at ss and minimum rules at ff. Figures on paths through the SRAMs rest on their typical-only timing views and are estimates, and so are power and IR drop.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| alignment, trigger to done | at most 31,000 clk_core cycles | 26,860 | testbench run workload |
-| cells | about 37,000 (ceiling 74,000) | 51,527 | synthesis e1f3f23a193c |
-| starting utilization | 45% | 45.0% | floorplan of e1f3f23a193c |
-| setup, func, ss / tt / ff | met | -0.475 (open) / +1.942 / +2.154 ns | s2 |
-| recovery, func, ss | met | -0.150 ns (open) | s2 |
-| hold, func, ss / tt / ff | met | +0.442 / +0.209 / +0.101 ns | s2 |
-| hold, shift, ss / tt / ff | met | +0.442 / +0.209 / +0.101 ns | s2 |
-| slew and capacitance | Liberty's and 0.75 ns | 42 pins over the slew limit and 5 over capacitance at ss (open) | s2 |
-| skew per functional domain | under 0.6 ns | clk_core 0.933 (open), clk_tx 0.036, clk_cfg 0.055, clk_orx 0.015 ns | clock tree check on s2's parasitics |
-| insertion delay per functional domain | under 3.5 ns | clk_core 4.85, clk_tx 4.18, clk_cfg 3.98 (open), clk_orx 2.05 ns | clock tree check on s2's parasitics |
-| clk_core, clk_tx, clk_cfg latency spread at ss | within 0.5 ns | 0.258 ns | clock tree check on s2's parasitics |
-| hold buffers and delay cells | under 8% of cell area | 1.08% | hold area check on the final layout |
-| signal routing layers | met1 to met4 | met1 to met4, no router marker, no antenna violation | s2 |
-| DRC and LVS | clean | 2 npc.2 markers (open), LVS clean | s2 |
-| static IR drop | under 3% per rail | 0.22% (4.0 mV, estimate, with the supply fed over every met5 strap) | s2 |
+| alignment, trigger to done | at most 31,000 clk_core cycles | 26,860 | testbench run workload in s3 |
+| cells | about 37,000 (ceiling 74,000) | 51,472 | synthesis in s3 |
+| starting utilization | 45% | 45.0% | floorplan in s3 |
+| setup, func, ss / tt / ff | met | +0.042 / +2.026 / +2.125 ns | s3 |
+| recovery, func, ss | met | +0.418 ns | s3 |
+| hold, func, ss / tt / ff | met | +0.449 / +0.201 / +0.097 ns | s3 |
+| hold, shift, ss / tt / ff | met | +0.449 / +0.201 / +0.097 ns | s3 |
+| slew and capacitance | Liberty's and 0.75 ns | no pin over a limit | s3 |
+| skew per functional domain | under 0.6 ns | clk_core 1.029 (open), clk_tx 0.165, clk_cfg 0.042, clk_orx 0.053 ns | clock tree check on s3's parasitics |
+| insertion delay per functional domain | under 3.5 ns | clk_core 4.824, clk_tx 4.221, clk_cfg 3.729 (open), clk_orx 2.057 ns | clock tree check on s3's parasitics |
+| clk_core, clk_tx, clk_cfg latency spread at ss | within 0.5 ns | 0.372 ns | clock tree check on s3's parasitics |
+| clock-pin slew, func, ss / tt / ff | 0.75 ns | 0.623 / 0.403 / 0.290 ns (shift not measured) | clock tree check on s3's parasitics |
+| hold buffers and delay cells | under 8% of cell area | 0.97% (970 cells, 6,357 um2) | hold area check on s3 |
+| hold at the crossings of clk_core, clk_tx, clk_cfg | reported | least +0.166 ns (clk_core to clk_cfg, func, ff) | hold crossings check on s3 |
+| hold at the SRAM input pins | reported | least +0.221 ns at ff (estimate), 439 of 529 pins timed, 90 with their reason | hold crossings check on s3 |
+| signal routing layers | met1 to met4 | met1 to met4, no router marker, no antenna violation; global-route overflow 6,205 tracks (open) | s3 |
+| DRC and LVS | clean | clean | s3 |
+| static IR drop | under 3% per rail | 0.16% VDD, 0.22% VSS (estimate, supply fed over every met5 strap) | s3 |
 
-The port budgets (7.3 ns on the reference port, 6.5 ns on the feedback port, 5.4 ns on the stream, 8.7 ns on AXI4-Lite) are in the constraints of both modes and are held by the sign-off command's sdc check, which passed in s2 and passes in every landing check.
+The port budgets (7.3 ns on the reference port, 6.5 ns on the feedback port, 5.4 ns on the stream, 8.7 ns on AXI4-Lite) are in the constraints of both modes and are held by the sign-off command's sdc check, which passed in s3 and passes in every landing check.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the design review table, the bit-exact reference model (`model/`) and its generated cases (`tests/cases/`), the RTL (`rtl/`), the self-checking testbench (twelve runs, all passing, coverage 99.4% of lines and 98.8% of branches, mutant bars 29 of 30 and 19 of 20, both survivors, clock_gate.sv:8 and fft_engine.sv:262, proved equivalent by `make proofs`), the constraints of both modes (`constraints/`), synthesis and its proof of equivalence with the RTL, and the project's own checks of the layout (`scripts/`, `tests/scan/`, `tests/xcheck/`), each seen to fail on a bad input (`make checks-selftest`). In s2, equivalence, gate-level simulation, crossings, LVS, routing, antennas, the power grid, power, IR drop, clocks and the constraints' checks passed.
+Signed off by the sign-off command: run s3 ended SIGNOFF PASS with all 28 classes that apply, among them the testbench on the RTL and the netlists, coverage, mutants, equivalence, the rtl check, crossings, setup and hold in both modes at ss, tt and ff, slew and capacitance, placement, routing, antennas, the power grid, IR drop, DRC and LVS. The locked limits were not compared in that run, because the clone stood outside the project's working folder (`runs/release_1_0.rst`).
 
-Built, with misses: the floorplan, power grid, scan stitching and placement, the clock trees, routing, the ECO round, GDS and the hand-off views (`flow/`, `make final`, `make views`).
+Closed besides: the specification and interface (`doc/`), the design review table (`doc/design_review.rst`, findings R1 to R12, S1 to S3 and C1 to C10, each with its test or run), the bit-exact reference model (`model/`) and its generated cases (`tests/cases/`), the RTL (`rtl/`) and its lint, the self-checking testbench (twelve runs, all passing, mutant bars 29 of 30 and 19 of 20, both survivors proved equivalent by `make proofs`), the constraints of both modes (`constraints/`), the project's own checks, each seen to fail on a bad input (`make checks-selftest`), the hold-buffer area, the hold reports at the crossings and the SRAM pins, and the hand-off views with their comparison against flat timing and their load test (`doc/integration.rst`).
 
-Open, each with its figure in `signoff/pending`: setup and recovery at ss, slew and capacitance on nets of the ECO round, two npc.2 markers next to and2_0 cells, the rtl check's 32 registers in unreachable states of lag_correlator, the clk_core insertion delay and skew, and the global-route overflow. Three mutants survive, each with its reason in `doc/verification.rst`.
+Open, each with its figure in `signoff/pending`: the clk_core insertion delay and skew and the clk_tx and clk_cfg insertion delays, measured by the project's clock tree check, after four tree structures and three routed-clock trials (`runs/cts_clustered_gates.rst`, `runs/route_clock_detours.rst`), and the global-route overflow. Both come from the floorplan: 3.3 mm of clock trunk from the west pin, and a crowded channel between u_ref_bank1 and u_spec_bank1 that the upper clk_core nets and the data paths share. The clock-pin slew is measured in func at each corner, not in shift, where the check cannot read the functional clocks. Because of the clock tree check, `make signoff` exits with a failure although the sign-off command passed, and the design is not signed off.
 
 ## Using the repository
 
-    make test        # what CI runs: lint, sources, testbench, flow through placement, equivalence, early sign-off
-    make lint        # lint of the RTL, failing on any warning not waived in tests/lint/waivers.vlt
-    make proofs      # formal proofs in tests/formal/, run in build/formal/
-    make synth       # synthesized netlist in build/synth/
-    make place       # placed design in build/flow/place/
-    make final       # clock trees, routing, the ECO round, DEF, netlist and GDS in build/flow/final/
-    make signoff     # the whole sign-off of the final layout, the project's checks and the hand-off views
-    make views       # hand-off views in build/flow/views/
+    make test             # what CI runs: lint, sources, testbench, flow through placement, equivalence, early sign-off
+    make lint             # lint of the RTL, failing on any warning not waived in tests/lint/waivers.vlt
+    make proofs           # formal proofs in tests/formal/, run in build/formal/
+    make synth            # synthesized netlist in build/synth/
+    make place            # placed design in build/flow/place/
+    make final            # clock trees, routing, the ECO round, DEF, netlist and GDS in build/flow/final/
+    make signoff          # the whole sign-off of the final layout, the project's checks and the hand-off views
+    make views            # hand-off views in build/flow/views/, with the models' comparison and the load test
+    make checks-selftest  # each of the project's own checks run on a bad input, which it must reject
 
-`make test` is the test command that `.ci/run` calls. The tools that run each step, and their versions, are listed in `tools/README.rst`. The project needs the sign-off command `signoff`, which judges the design; only its verdict SIGNOFF PASS counts as signed off. The layout runs and their records are in `runs/`.
+`make test` is the test command that `.ci/run` calls. The tools that run each step, and their versions, are listed in `tools/README.rst`. The project needs the sign-off command `signoff`, which judges the design; only its verdict SIGNOFF PASS counts as signed off. The layout runs and their records are in `runs/`, and the integration notes for the chip are in `doc/integration.rst`.
