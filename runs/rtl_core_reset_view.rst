@@ -33,7 +33,7 @@ coverage                                            99.38% of lines, 98.81% of b
 mutants                                             28 of 30, and 19 of 20 in control logic
 synthesis                                           51,183 cells, 7,822 registers, 0.07 ns spare
                                                     by the layout estimate
-equivalence of that netlist with the RTL            equivalent (eqcheck exit 0)
+equivalence of that netlist with the RTL            equivalent (proof passed)
 ==================================================  ============================================
 
 The surviving mutants are the three of the Tangier-OCA verification (section "Mutants"). The uncovered branches include the default of the explicit decode in lag_correlator, which no state reaches. The edge-by-edge access at every clk_cfg edge from the fall is left to the testbench, and the unit simulation is not kept. No layout was run, so the final layout is older than this RTL, and the rtl and equiv checks of sign-off on it will fail until it is rebuilt.
