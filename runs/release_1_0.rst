@@ -76,7 +76,11 @@ The twelve models agreed with flat timing of the final netlist within 0.013 ns i
 Release bars
 ------------
 
-``signoff run signoff/tangier_oca.toml --release`` was started on the same clone after the run above. Its verdict is given in the section below as it was printed.
+``signoff run signoff/tangier_oca.toml --release`` was run on the same clone after the run above, in 71 minutes, and printed::
+
+    SIGNOFF PASS tangier_oca: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its record class compared the run's figures with ``runs/signoff.csv`` and passed. The release bars judge the sign-off command's classes and the pending rows under its own keys, of which none is left. The three rows under the project's own keys, the clock tree check's misses and the overflow, are not judged by it, so the design stays not signed off.
 
 Not checked
 -----------

@@ -4,7 +4,7 @@ Tangier-OCA is the observation capture and alignment engine of a digital predist
 
 ![final layout of tangier_oca](runs/layout_final.png)
 
-This is release 1.0, made from commit 2fe84ff. The design is **not signed off**: the sign-off command passes, but the insertion delay and the clk_core skew, which only the project's own clock tree check measures, miss the specification's targets, and the global route still overflows. `make signoff`, run once from a fresh clone with an empty build folder (run s3, recorded in `runs/release_1_0.rst`), took it to GDS, and the sign-off command ended SIGNOFF PASS. The project's clock tree check failed on the insertion delay and the clk_core skew, and its scan shift check stopped on a path guard that was corrected afterwards, so `make signoff` failed; it took 109 minutes. The misses that remain stand in `signoff/pending` with their figures: the clk_core insertion delay and skew, and the global-route overflow. The RTL is frozen at commit 5bf1709.
+This is release 1.0, made from commit 2fe84ff. The design is **not signed off**: the sign-off command passes, but the insertion delay and the clk_core skew, which only the project's own clock tree check measures, miss the specification's targets, and the global route still overflows. `make signoff`, run once from a fresh clone with an empty build folder (run s3, recorded in `runs/release_1_0.rst`), took it to GDS, and the sign-off command ended SIGNOFF PASS, as did `signoff run signoff/tangier_oca.toml --release` on the same clone. The project's clock tree check failed on the insertion delay and the clk_core skew, and its scan shift check stopped on a path guard that was corrected afterwards, so `make signoff` failed; it took 109 minutes. The misses that remain stand in `signoff/pending` with their figures: the clk_core insertion delay and skew, and the global-route overflow. The RTL is frozen at commit 5bf1709.
 
 ## Targets and results
 
