@@ -80,7 +80,7 @@ Release bars
 
     SIGNOFF PASS tangier_oca: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-Its record class compared the run's figures with ``runs/signoff.csv`` and passed. The release bars judge the sign-off command's classes and the pending rows under its own keys, of which none is left. The three rows under the project's own keys, the clock tree check's misses and the overflow, are not judged by it, so the design stays not signed off.
+Its record class compared the run's figures with ``runs/signoff.csv`` and passed. ``signoff/pending`` now holds only rows under the project's own keys, the clock tree check's misses and the overflow, which come from the project's checks that the command does not run, so the design stays not signed off.
 
 Not checked
 -----------
