@@ -16,18 +16,19 @@ UTILIZATION = 0.45
 ASPECT = 3.0
 MIN_MARGIN = 15.0
 CHANNEL = 60.0
-SPECTRUM_WEST_CHANNEL = 120.0
-SPECTRUM_MIDDLE_CHANNEL = 100.0
+SPECTRUM_WEST_CHANNEL = 220.0
+SPECTRUM_MIDDLE_CHANNEL = 140.0
 ROW_SPREAD = 20.0
 HALO = 10.0
 SOFT_CHANNEL_MAX = 100.0
+TWIDDLE_SOUTH_GAP = 90.0
 
 # the router's tiles are 6.9 um, and sram top edges go 0.8 um above a tile line
 SRAM_PITCH = 6.9
 SRAM_TOP_OFFSET = 0.8
 SRAM_TOP_TOLERANCE = 0.25
 
-CLOCK_RADIUS = 3300.0
+CLOCK_RADIUS = 3440.0
 CLOCK_MARGIN = 80.0
 STAIR_HEIGHT = 40.8
 
@@ -190,7 +191,8 @@ def build(args):
     column1 = snap(x0 + bank_w + channel, SITE_WIDTH)
     capture_right = column1 + bank_w
     # wide channels west of and inside the spectrum block, because the vertical traffic between
-    # the outer strips, the middle strip and the west band overflowed 60 um channels
+    # the outer strips, the middle strip and the west band overflowed channels of 60 um, and of
+    # 120 and 100 um, and the clock branches to the north strip detoured round the congestion
     spec0 = snap(capture_right + SPECTRUM_WEST_CHANNEL, SITE_WIDTH, "up")
     spec1 = snap(spec0 + bank_w + SPECTRUM_MIDDLE_CHANNEL, SITE_WIDTH, "up")
     spectrum_right = spec1 + bank_w
@@ -205,8 +207,9 @@ def build(args):
     band_low = y0 + bank_h
     band_high = y1 - bank_h
     # twiddle bank under the middle of the second capture column, clear of the channel
-    # between the capture columns and of the middle strip's mouth
-    tw_y = place_on_grid((band_low + band_high - tw["height"]) / 2, tw["height"])
+    # between the capture columns and of the middle strip's mouth; it stands low in the band,
+    # because the wires to u_ref_bank1's pins and the north strip crowded the gap above it
+    tw_y = place_on_grid(band_low + TWIDDLE_SOUTH_GAP, tw["height"])
     tw_x = snap(column1 + (bank_w - tw["width"]) / 2, SITE_WIDTH)
 
     placement = {

@@ -13,8 +13,8 @@ PLACED_UTILIZATION_MAX = 0.60
 ASPECT = 3.0
 ASPECT_TOLERANCE = 0.05
 CHANNEL_MIN = 60.0
-SPECTRUM_WEST_CHANNEL = 120.0
-SPECTRUM_MIDDLE_CHANNEL = 100.0
+SPECTRUM_WEST_CHANNEL = 220.0
+SPECTRUM_MIDDLE_CHANNEL = 140.0
 MIDDLE_STRIP_EXTRA = 40.0
 TWIDDLE_CLEARANCE = 200.0
 HALO = 10.0
@@ -484,6 +484,20 @@ class Netlist:
                 return component, inverted
         return None, inverted
 
+    def control_source(self, net):
+        # repair can put inverter pairs on scan_mode, so its polarity is counted along the way
+        inverted = False
+        for _ in range(32):
+            driver = self.driver.get(net)
+            if driver is None or driver[0] == "PIN":
+                return driver, inverted
+            if self.is_inverter(driver[0]):
+                inverted = not inverted
+            elif not self.is_buffer(driver[0]):
+                return driver, inverted
+            net = self.pin_net.get((driver[0], "A"))
+        return None, inverted
+
     def data_source(self, net):
         for _ in range(16):
             driver = self.driver.get(net)
@@ -547,7 +561,7 @@ def check_chains(design, masters):
                     elif component != "PIN" and netlist.is_inverter(component):
                         queue.append(netlist.pin_net.get((component, "Y")))
                     elif (component != "PIN" and pin == "A" and re.search(r"__and2_\d+$", netlist.master(component))
-                          and netlist.data_source(netlist.pin_net.get((component, "B"))) == ("PIN", "scan_mode")):
+                          and netlist.control_source(netlist.pin_net.get((component, "B"))) == (("PIN", "scan_mode"), False)):
                         queue.append(netlist.pin_net.get((component, "X")))
             if len(targets) != 1:
                 broken = f"{len(targets)} successors after {sequence[-1] if sequence else port}"
