@@ -154,7 +154,7 @@ no_input = echo "SELFTEST $(1) FAIL: $(2) could not be made" | tee -a $(SELFTEST
 
 checks-selftest: $(SRAM_LIBS)
 	rm -rf $(SELFTEST_DIR)
-	mkdir -p $(SELFTEST_INPUTS)/sdc $(addprefix $(SELFTEST_DIR)/,hold-area check-floorplan check-floorplan-strap clock-tree hold-crossings \
+	mkdir -p $(SELFTEST_INPUTS)/sdc $(addprefix $(SELFTEST_DIR)/,hold-area check-floorplan check-floorplan-strap check-floorplan-scan-mode clock-tree hold-crossings \
 		hold-crossings-pin model-compare model-load-test xcheck xcheck-netlist scan-trace scan-shift)
 
 	@if awk -v count=$(SELFTEST_DELAY_CELLS) '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS " $$2 + count " ;"; \
@@ -178,6 +178,16 @@ checks-selftest: $(SRAM_LIBS)
 			> $(SELFTEST_DIR)/check-floorplan-strap/check.log 2>&1 && rc=0 || rc=$$?; \
 		$(call judge,check-floorplan,check-floorplan-strap,^FAIL  every met5 strap across the die,$(notdir $(SELFTEST_PLACED_DEF)) with a met5 strap 10 um off the pitch); \
 	else $(call no_input,check-floorplan,$(notdir $(SELFTEST_PLACED_DEF)) with a met5 strap added); fi
+
+	@if awk '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS " $$2 + 1 " ;"; print "    - selftest_scan_mode_inverter sky130_fd_sc_hd__inv_2 ;"; next } \
+		/^NETS [0-9]+ ;/ { print "NETS " $$2 + 1 " ;"; next } \
+		/^END NETS/ { print "    - selftest_inverted_scan_mode ( selftest_scan_mode_inverter Y ) ( scan_out_gate_0 B ) + USE SIGNAL ;" } \
+		/\( scan_out_gate_0 B \)/ { sub(/\( scan_out_gate_0 B \)/, "( selftest_scan_mode_inverter A )"); moved++ } \
+		{ print } END { exit moved != 1 }' $(SELFTEST_PLACED_DEF) > $(SELFTEST_INPUTS)/scan_mode_inverted.def; then \
+		$(SELFTEST_MAKE) check-floorplan PLACED_DEF=$(SELFTEST_INPUTS)/scan_mode_inverted.def -o $(SELFTEST_INPUTS)/scan_mode_inverted.def \
+			> $(SELFTEST_DIR)/check-floorplan-scan-mode/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,check-floorplan,check-floorplan-scan-mode,^FAIL  chain 0 from scan_in to scan_out,$(notdir $(SELFTEST_PLACED_DEF)) with scan_out_gate_0 gated by an inverted scan_mode); \
+	else $(call no_input,check-floorplan,$(notdir $(SELFTEST_PLACED_DEF)) with an inverter ahead of scan_out_gate_0); fi
 
 	@if test -f $(SELFTEST_PLACED_DEF); then \
 		$(SELFTEST_MAKE) clock-tree FINAL_DEF=$(SELFTEST_PLACED_DEF) $(SELFTEST_LAYOUT) CHECKS_DIR=$(SELFTEST_DIR)/clock-tree \
