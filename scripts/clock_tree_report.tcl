@@ -31,6 +31,8 @@ foreach path [concat $::env(CHECK_DEF) $::env(CHECK_LEFS) $::env(CHECK_LIBS) $::
 }
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "ss"}]
 set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+# skew, insertion and latency bars hold in func at ss; every other corner and mode is read for slew
+set bars [expr {$corner eq "ss" && $mode eq "func"}]
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set rc [expr {[info exists ::env(CHECK_RC)] ? $::env(CHECK_RC) : ""}]
 
@@ -112,6 +114,12 @@ foreach call $transition_limits {
             set design_limit $value
         }
     }
+}
+
+# in shift the constraints create clk_scan alone, which reaches every domain
+if {$mode ne "func"} {
+    set domain_clocks [lmap clock [all_clocks] {get_name $clock}]
+    set balanced_clocks {}
 }
 
 # register and macro cells
@@ -215,12 +223,12 @@ foreach name $domain_clocks {
     set mean [expr {[tcl::mathop::+ {*}$delays] / $count}]
     set skew [expr {$high - $low}]
     dict set mean_latency $name $mean
-    set result PASS
-    if {$skew >= $skew_bar} {
+    set result [expr {$bars ? "PASS" : "read"}]
+    if {$bars && $skew >= $skew_bar} {
         fail [format "%s skew %.3f ns is not under %.1f ns" $name $skew $skew_bar]
         set result FAIL
     }
-    if {$high >= $insertion_bar} {
+    if {$bars && $high >= $insertion_bar} {
         fail [format "%s insertion delay %.3f ns is not under %.1f ns" $name $high $insertion_bar]
         set result FAIL
     }
@@ -273,9 +281,9 @@ foreach name $balanced_clocks {
         fail "mean latency of $name cannot be read"
     }
 }
-if {[llength $balanced_means] == [llength $balanced_clocks]} {
+if {[llength $balanced_clocks] && [llength $balanced_means] == [llength $balanced_clocks]} {
     set spread [expr {[tcl::mathfunc::max {*}$balanced_means] - [tcl::mathfunc::min {*}$balanced_means]}]
-    set result [expr {$spread <= $spread_bar ? "PASS" : "FAIL"}]
+    set result [expr {!$bars ? "read" : ($spread <= $spread_bar ? "PASS" : "FAIL")}]
     if {$result eq "FAIL"} {
         fail [format "mean latencies of %s spread %.3f ns, more than %.1f ns" [join $balanced_clocks {, }] $spread $spread_bar]
     }
