@@ -79,14 +79,29 @@ CHECK_ENV = CHECK_DEF=$(FINAL_DEF) CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LE
 checks:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k clock-tree hold-area hold-crossings scan-shift
 
+# func at ss holds the skew, insertion and latency bars and writes clock_tree/clock_tree.rpt;
+# every run reads the slew at each pin of the trees, in clock_tree/MODE_CORNER/ for the others
+CLOCK_TREE_RUNS ?= func_ss func_tt func_ff shift_ss shift_tt shift_ff
+
 clock-tree: $(SRAM_LIBS)
+	rm -rf $(CHECKS_DIR)/clock_tree
 	mkdir -p $(CHECKS_DIR)/clock_tree
-	$(CHECK_ENV) CHECK_LIBS="$(LIB_ss) $(SRAM_LIBS)" CHECK_SDC=$(SDC_func) CHECK_SPEF=$(SPEF_ss) \
-	CHECK_CORNER=ss CHECK_MODE=func CHECK_OUT=$(CHECKS_DIR)/clock_tree \
-	timeout 1800 $(STA_EXE) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_tree_report.tcl \
-		> $(CHECKS_DIR)/clock_tree/clock_tree.log 2>&1 || { tail -n 30 $(CHECKS_DIR)/clock_tree/clock_tree.log >&2; exit 1; }
-	grep -q '^CLOCK TREE PASS' $(CHECKS_DIR)/clock_tree/clock_tree.rpt
-	cat $(CHECKS_DIR)/clock_tree/clock_tree.rpt
+	status=0; \
+	for run in $(CLOCK_TREE_RUNS); do \
+		mode=$${run%_*}; corner=$${run#*_}; \
+		out=$(CHECKS_DIR)/clock_tree/$$run; test $$run = func_ss && out=$(CHECKS_DIR)/clock_tree; \
+		mkdir -p $$out; \
+		case $$mode in func) sdc=$(SDC_func) ;; shift) sdc=$(SDC_shift) ;; esac; \
+		case $$corner in ss) lib=$(LIB_ss); spef=$(SPEF_ss) ;; tt) lib=$(LIB_tt); spef=$(SPEF_tt) ;; \
+			ff) lib=$(LIB_ff); spef=$(SPEF_ff) ;; esac; \
+		$(CHECK_ENV) CHECK_LIBS="$$lib $(SRAM_LIBS)" CHECK_SDC=$$sdc CHECK_SPEF=$$spef \
+		CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_OUT=$$out \
+		timeout 1800 $(STA_EXE) -no_init -threads $(CHECK_THREADS) -exit scripts/clock_tree_report.tcl \
+			> $$out/clock_tree.log 2>&1 || { status=1; tail -n 30 $$out/clock_tree.log >&2; }; \
+		grep -q '^CLOCK TREE PASS' $$out/clock_tree.rpt 2>/dev/null || status=1; \
+		cat $$out/clock_tree.rpt 2>/dev/null || true; \
+	done; \
+	exit $$status
 
 hold-area:
 	python3 scripts/hold_buffer_area.py $(FINAL_DEF) --lef $(CELL_LEF) $(SRAM_LEFS) \
@@ -190,7 +205,7 @@ checks-selftest: $(SRAM_LIBS)
 	else $(call no_input,check-floorplan,$(notdir $(SELFTEST_PLACED_DEF)) with an inverter ahead of scan_out_gate_0); fi
 
 	@if test -f $(SELFTEST_PLACED_DEF); then \
-		$(SELFTEST_MAKE) clock-tree FINAL_DEF=$(SELFTEST_PLACED_DEF) $(SELFTEST_LAYOUT) CHECKS_DIR=$(SELFTEST_DIR)/clock-tree \
+		$(SELFTEST_MAKE) clock-tree FINAL_DEF=$(SELFTEST_PLACED_DEF) $(SELFTEST_LAYOUT) CLOCK_TREE_RUNS=func_ss CHECKS_DIR=$(SELFTEST_DIR)/clock-tree \
 			> $(SELFTEST_DIR)/clock-tree/check.log 2>&1 && rc=0 || rc=$$?; \
 		$(call judge,clock-tree,clock-tree,^FAIL: clk_core has no clock tree buffers,$(notdir $(SELFTEST_PLACED_DEF)) before clock trees); \
 	else $(call no_input,clock-tree,$(notdir $(SELFTEST_PLACED_DEF)) before clock trees); fi
