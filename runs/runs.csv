@@ -35,3 +35,11 @@ route_clock_detours x4,7a4618a33e64,2026-12-24,clock tree and trial global route
 route_clock_detours x5,7a4618a33e64,2026-12-24,detailed route (flow figures),-0.568,-32.05,0.115,6293,0,3203812,49
 route_clock_detours x6,7a4618a33e64,2026-12-24,detailed route (flow figures),-0.703,-9.97,0.112,6004,0,3201925,49
 release_1_0 s3,7a4618a33e64,2026-12-24,sign-off (SIGNOFF PASS),0.042,0.00,0.097,6205,0,3190807,49
+route_channel_widths y1,7a4618a33e64,2026-12-24,clock tree and trial global route,-0.67,,,265,not routed,,
+route_channel_widths y2,7a4618a33e64,2026-12-24,sign-off slack and electrical,0.401,0.00,0.151,628,0,3181661,48
+route_channel_widths y3,7a4618a33e64,2026-12-24,clock tree and trial global route,-0.04,,,337,not routed,,
+route_channel_widths z1,7a4618a33e64,2026-12-24,clock tree and trial global route,-0.66,,,391,not routed,,
+route_channel_widths z2,7a4618a33e64,2026-12-24,clock tree and trial global route,-0.43,,,682,not routed,,
+route_channel_widths w1,7a4618a33e64,2026-12-24,clock tree and trial global route,-1.24,,,1071,not routed,,
+route_channel_widths w2,7a4618a33e64,2026-12-24,clock tree and trial global route,-0.39,,,323,not routed,,
+route_channel_widths w3,7a4618a33e64,2026-12-24,clock tree and trial global route,-0.50,,,425,not routed,,
