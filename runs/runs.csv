@@ -43,3 +43,4 @@ route_channel_widths z2,7a4618a33e64,2026-12-24,clock tree and trial global rout
 route_channel_widths w1,7a4618a33e64,2026-12-24,clock tree and trial global route,-1.24,,,1071,not routed,,
 route_channel_widths w2,7a4618a33e64,2026-12-24,clock tree and trial global route,-0.39,,,323,not routed,,
 route_channel_widths w3,7a4618a33e64,2026-12-24,clock tree and trial global route,-0.50,,,425,not routed,,
+release_1_1 s4,7a4618a33e64,2026-12-24,sign-off (SIGNOFF PASS),0.401,0.00,0.151,628,0,3181661,48
