@@ -72,6 +72,15 @@ Hand-off views
 
 The twelve models agreed with flat timing of the final netlist within 0.018 ns in func and 0.027 ns in shift, against the tolerance of 0.050 ns, and the load test timed a path into and out of the block in each mode at each corner. The clk_core tree delay in the func models is 3.901, 2.193 and 1.441 ns at ss, tt and ff.
 
+Release bars
+------------
+
+``signoff run signoff/tangier_oca.toml --release`` was run on the same clone after the run above, at commit 9e86221, whose changes after 58fdac1 touch the project's own checks, the documents, the records and the pending list but not the flow, in 66 minutes, and printed::
+
+    SIGNOFF PASS tangier_oca: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its record class compared the run's figures with ``runs/signoff.csv`` and passed. ``signoff/pending`` holds only rows under the project's own keys, the insertion delays and the overflow, which the command does not judge, so the design stays not signed off.
+
 Self-test of the checks
 -----------------------
 

@@ -4,7 +4,7 @@ Tangier-OCA is the observation capture and alignment engine of a digital predist
 
 ![final layout of tangier_oca](runs/layout_final.png)
 
-This is release 1.1, made from commit 58fdac1. The design is **not signed off**: the sign-off command passes, but the insertion delays, which only the project's own clock tree check measures, miss the specification's 3.5 ns, and the global route still overflows. `make signoff`, run once from a fresh clone with an empty build folder (run s4, recorded in `runs/release_1_1.rst`), took it to GDS in 103 minutes, and the sign-off command ended SIGNOFF PASS. `make signoff` failed only on the clock tree check's insertion delays. The misses that remain stand in `signoff/pending` with their figures: the insertion delays and the global-route overflow. The RTL is frozen at commit 5bf1709.
+This is release 1.1, made from commit 58fdac1. The design is **not signed off**: the sign-off command passes, but the insertion delays, which only the project's own clock tree check measures, miss the specification's 3.5 ns, and the global route still overflows. `make signoff`, run once from a fresh clone with an empty build folder (run s4, recorded in `runs/release_1_1.rst`), took it to GDS in 103 minutes, and the sign-off command ended SIGNOFF PASS, as did `signoff run signoff/tangier_oca.toml --release` on the same clone. `make signoff` failed only on the clock tree check's insertion delays. The misses that remain stand in `signoff/pending` with their figures: the insertion delays and the global-route overflow. The RTL is frozen at commit 5bf1709.
 
 ## Targets and results
 
