@@ -218,14 +218,14 @@ Floorplan derivation
 
 The arrangement follows the data flow. Reference samples enter at the north edge and feedback samples at the south edge, and both are written into the capture banks in the west. The transform engine moves data from the capture banks into the four spectrum banks east of them and works in the strips above, between and below those banks. The resampler, correlator, fit and ACLR units read both groups of banks from the datapath area east of the spectrum block, and the stream leaves at the east edge. The register interface, the sequencer and the capture logic sit in the west band between the capture banks, next to the west pins and the clock entries. The twiddle bank also stands in the west band, near cfg_regs, which writes it, and away from the mouth of the middle strip, through which the west band's traffic to the strips and the datapath passes.
 
-``flow/floorplan.py`` derives every size below from the synthesized netlist and the macros' LEF, and writes the macro placement, the blockages, the pin constraints and the die and core areas into ``build/f2/floorplan/``. The figures are those of the netlist e1f3f23a193c, of 51,527 cells and 7,821 registers.
+``flow/floorplan.py`` derives every size below from the synthesized netlist and the macros' LEF, and writes the macro placement, the blockages, the pin constraints and the die and core areas into ``build/f2/floorplan/``. The figures are those of the netlist 7a4618a33e64, of 51,472 cells and 7,822 registers.
 
 Core and die
 ^^^^^^^^^^^^
 
-The cell area is the sum of the ss_100C_1v60 Liberty areas of the cells in the synthesized netlist, 0.493 mm2. The nine macros add 2.467 mm2 (eight banks of 683.10 by 416.54 um and one of 479.78 by 397.50 um). At 45% utilization the core is 6.579 mm2, which at 3:1 gives a height of 1,481 um.
+The cell area is the sum of the ss_100C_1v60 Liberty areas of the cells in the synthesized netlist, 0.492 mm2. The nine macros add 2.467 mm2 (eight banks of 683.10 by 416.54 um and one of 479.78 by 397.50 um). At 45% utilization the core is 6.576 mm2, which at 3:1 gives a height of 1,481 um.
 
-The global router works in tiles of 6.9 um, and an SRAM whose top edge lies 0.8 um above a tile line routes, while edges 2.5 and 3.6 um above one overflowed. Every SRAM top edge is therefore placed within 0.25 um of that position. The capture banks are flush with both the north and the south core edges, and the rows are 2.72 um high, so the core must start on a row whose position plus 416.54 um meets the rule and end on a row that meets it too. The nearest such height is 549 rows (1,493.28 um), starting 12 rows (32.64 um) above the die's south edge. The width is the area over that height, rounded up to whole 0.46 um sites, 4,405.88 um, which makes the core 2.95:1. The die is 4,436.24 by 1,541.00 um. Scan flops, taps and the repairs of placement raise the utilization to 48.1%. The placer spreads the cells at a target density of 0.40, the lowest of the densities tried and the one with the least overflow in a trial global route.
+The global router works in tiles of 6.9 um, and an SRAM whose top edge lies 0.8 um above a tile line routes, while edges 2.5 and 3.6 um above one overflowed. Every SRAM top edge is therefore placed within 0.25 um of that position. The capture banks are flush with both the north and the south core edges, and the rows are 2.72 um high, so the core must start on a row whose position plus 416.54 um meets the rule and end on a row that meets it too. The nearest such height is 549 rows (1,493.28 um), starting 12 rows (32.64 um) above the die's south edge. The width is the area over that height, rounded up to whole 0.46 um sites, 4,404.04 um, which makes the core 2.95:1. The die is 4,434.40 by 1,541.00 um. Scan flops, taps and the repairs of placement and the tree stage raise the utilization to 48.4% in the final layout. The placer spreads the cells at a target density of 0.40, the lowest of the densities tried and the one with the least overflow in a trial global route.
 
 ======  ===========  ==========================================================================
 edge    margin (um)  reason
