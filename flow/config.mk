@@ -48,6 +48,10 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# cells swell where the placer's trial routes pass 80% of the capacity, because the tree
+# stage and repair add wires after placement, and at the default aim of 100% the tree
+# stage's global route still overflowed at the west ends of the gaps beside u_twiddle_bank
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/pins.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_pre.tcl

@@ -17,18 +17,18 @@ ASPECT = 3.0
 MIN_MARGIN = 15.0
 CHANNEL = 60.0
 SPECTRUM_WEST_CHANNEL = 220.0
-SPECTRUM_MIDDLE_CHANNEL = 140.0
+SPECTRUM_MIDDLE_CHANNEL = 190.0
 ROW_SPREAD = 20.0
 HALO = 10.0
 SOFT_CHANNEL_MAX = 100.0
-TWIDDLE_SOUTH_GAP = 90.0
+TWIDDLE_SOUTH_GAP = 76.0
 
 # the router's tiles are 6.9 um, and sram top edges go 0.8 um above a tile line
 SRAM_PITCH = 6.9
 SRAM_TOP_OFFSET = 0.8
 SRAM_TOP_TOLERANCE = 0.25
 
-CLOCK_RADIUS = 3440.0
+CLOCK_RADIUS = 3490.0
 CLOCK_MARGIN = 80.0
 STAIR_HEIGHT = 40.8
 
@@ -207,8 +207,9 @@ def build(args):
     band_low = y0 + bank_h
     band_high = y1 - bank_h
     # twiddle bank under the middle of the second capture column, clear of the channel
-    # between the capture columns and of the middle strip's mouth; it stands low in the band,
-    # because the wires to u_ref_bank1's pins and the north strip crowded the gap above it
+    # between the capture columns and of the middle strip's mouth; it is mirrored so that its
+    # port 0 faces the wider gap above it, because the gap below already carries u_fb_bank1's
+    # port 0 and overflowed with both, and it stands low in the band to widen that upper gap
     tw_y = place_on_grid(band_low + TWIDDLE_SOUTH_GAP, tw["height"])
     tw_x = snap(column1 + (bank_w - tw["width"]) / 2, SITE_WIDTH)
 
@@ -217,7 +218,7 @@ def build(args):
         "u_ref_bank1": (column1, y1 - bank_h, "R0"),
         "u_fb_bank0": (x0, y0, "R180"),
         "u_fb_bank1": (column1, y0, "MX"),
-        "u_twiddle_bank": (tw_x, tw_y, "R0"),
+        "u_twiddle_bank": (tw_x, tw_y, "MX"),
         "u_spec_bank0": (spec0, spec_low, "R0"),
         "u_spec_bank1": (spec0, spec_high, "R0"),
         "u_spec_bank2": (spec1, spec_low, "R0"),
