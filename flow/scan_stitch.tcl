@@ -131,6 +131,15 @@ proc remove_dead {block net} {
   odb::dbNet_destroy $net
 }
 
+proc can_end {records first_stage} {
+  foreach record $records {
+    if {![dict exists $first_stage [[lindex $record 0] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # cells ordered in lanes of alternating direction, an even number of them,
 # so that every group starts and ends at its west side
 proc serpentine {records lane_height} {
@@ -219,6 +228,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set ranked [lsort -integer -decreasing -index 1 [lsort -integer -decreasing -index 2 $ranked]]
   set keys [lmap entry $ranked {lindex $entry 0}]
+
+  # a last group of synchronizer first stages alone cannot end the chain, so the
+  # nearest group of the same edge that can is moved behind it
+  if {![can_end [dict get $groups [lindex $keys end]] $first_stage]} {
+    set last [lindex $keys end]
+    for {set i [expr {[llength $keys] - 2}]} {$i >= 0} {incr i -1} {
+      set key [lindex $keys $i]
+      if {[lindex $key 0] == [lindex $last 0] && [can_end [dict get $groups $key] $first_stage]} {
+        set keys [linsert [lreplace $keys $i $i] end $key]
+        break
+      }
+    }
+  }
   set sequence {}
   foreach key $keys {
     lappend sequence {*}[serpentine [dict get $groups $key] $lane_height]
