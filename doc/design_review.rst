@@ -80,18 +80,18 @@ The next round was read from the records of sign-off run s2 (the first whole run
    * - C3
      - serious
      - The floorplan puts clk_core sinks up to 3.3 mm east of the west pin. By the delay budget of the inverter trunk (port and mux 0.36 ns, trunk about 0.45 ns a millimetre, gate 0.36 ns, 1.0 to 1.3 ns below a gate copy) that span cannot give 3.5 ns at ss, and three trees reached 3.80 to 3.99 ns before routing.
-     - A fourth attempt wrote the budget from the clock path of s2 and tried clustered gate copies, region buffers, closer repeaters and a smaller radius (3,300 um) at the tree stage, fourteen trees in all. Every clustered tree lowered the median branch and raised the latest one, and the tree of s2 on the smaller radius was kept. The floorplan of finding C5 then removed the routed detours, which took the latest sink from 4.824 to 4.139 ns, but the trunk's length still sets about 3.8 ns at the tree stage. The target stays listed with the best figure of each attempt.
-     - ``runs/cts_clustered_gates.rst``, ``runs/route_channel_widths.rst``; the clock tree check of run s4 (clk_core 3.653 to 4.139 ns, clk_tx 3.780 ns, clk_cfg 3.665 ns at ss); ``signoff/pending`` (clock_insertion), open.
+     - A fourth attempt wrote the budget from the clock path of s2 and tried clustered gate copies, region buffers, closer repeaters and a smaller radius (3,300 um) at the tree stage, fourteen trees in all. Every clustered tree lowered the median branch and raised the latest one, and the tree of s2 on the smaller radius was kept. The floorplan of finding C5 then removed the routed detours, which took the latest sink from 4.824 to 4.139 ns (s4), but the trunk's length still sets about 3.8 ns at the tree stage. The later floorplan against the overflow, with a wider spectrum block and the placer aiming at 80% of the routing capacity, spread the logic further and took the latest clk_core sink to 4.253 ns (s5). The target stays listed with the best figure of each attempt.
+     - ``runs/cts_clustered_gates.rst``, ``runs/route_channel_widths.rst``, ``runs/route_twiddle_gaps.rst``; the clock tree check of run s4 (clk_core 3.653 to 4.139 ns, clk_tx 3.780 ns, clk_cfg 3.665 ns at ss) and of run s5 (clk_core 3.764 to 4.253 ns, clk_tx 4.047 ns, clk_cfg 3.914 ns); ``signoff/pending`` (clock_insertion), open.
    * - C4
      - serious
      - Routing lengthened one clk_core branch by about 0.6 ns over the tree stage's estimate and took the skew from 0.19 to 0.93 ns (s2).
      - The late branch was found on the routed layout: the upper nets of u_fit_clock_gate's second copy run round u_spec_bank1 and through the crowded channel beside u_ref_bank1 at 1.4 to 1.7 times their span. Length limits on the clock nets, the tree repair on routed wires, and padding balanced on global routes did not bring the skew under 0.6 ns. The channel west of the spectrum block was widened from 120 to 220 um and the one between its columns from 100 to 140 um, and the twiddle bank moved down in the west band. The routed clk_core spread is then within 0.10 ns of the tree stage's at both ends (3.635 to 3.892 ns at the tree stage, 3.561 to 3.986 ns on the flow's extraction after routing).
-     - ``runs/route_channel_widths.rst``; the clock tree check of run s4 (clk_core skew 0.486 ns at ss), closed.
+     - ``runs/route_channel_widths.rst``; the clock tree check of runs s4 and s5 (clk_core skew 0.486 and 0.489 ns at ss), closed.
    * - C5
      - serious
      - The final global route overflowed by 6,460 tracks, and detailed routing was started anyway.
-     - The overflow lay at the channel between u_ref_bank1 and u_spec_bank1 and the gap above the twiddle bank. Soft blockages in every channel up to 130 um and a placement density of 0.32 both raised it (10,123 and 14,393 tracks against 6,205). The wider channels and the lower twiddle bank of finding C4 took it to 628 tracks before detailed routing, at the south mouth of the channel between the spectrum columns and at the west end of the gap under the twiddle bank. Six other floorplans judged at the tree stage's global route left 265 to 1,071 tracks, and none was free of overflow. Detailed routing closes with no router marker, and sign-off's routing and DRC checks judge the result.
-     - ``runs/route_clock_detours.rst``, ``runs/route_channel_widths.rst`` (congestion maps); ``signoff/pending`` (global_route_overflow), open.
+     - The overflow lay at the channel between u_ref_bank1 and u_spec_bank1 and the gap above the twiddle bank. Soft blockages in every channel up to 130 um and a placement density of 0.32 both raised it (10,123 and 14,393 tracks against 6,205). The wider channels and the lower twiddle bank of finding C4 took it to 628 tracks before detailed routing, at the south mouth of the channel between the spectrum columns and at the west end of the gap under the twiddle bank. Six other floorplans judged at the tree stage's global route left 265 to 1,071 tracks. Nets traced through their buffers then showed that the gap under the twiddle bank carried the port 0 pins of both u_twiddle_bank and u_fb_bank1. The twiddle bank was mirrored so that its port 0 faces the wider gap above it, the channel between the spectrum columns went to 190 um, and the placer's routability mode aims at 80% of the capacity. Fifteen trials were judged at the tree stage's global route, and the overflow before detailed routing fell to 30 tracks (s5), one track over on each of 30 gcell edges, at macro edges round the middle strip's mouth and the gap above the twiddle bank. Detailed routing closes with no router marker, and sign-off's routing and DRC checks judge the result.
+     - ``runs/route_clock_detours.rst``, ``runs/route_channel_widths.rst``, ``runs/route_twiddle_gaps.rst`` (congestion maps); ``signoff/pending`` (global_route_overflow, 30 tracks), open.
    * - C6
      - minor
      - The clock balance counted the input of a bufbuf cell as a sink.
