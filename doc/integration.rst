@@ -3,7 +3,7 @@ Tangier-OCA integration notes
 
 ``tangier_oca`` is one hard block of 4,434.40 by 1,541.00 um in sky130hd. It fills the channel between the transmit datapath to the north and the observation receiver to the south, with its long side east-west. The sizes are derived in the Tangier-OCA specification (section "Floorplan derivation"), and the ports are specified in the Tangier-OCA interface specification (section "Ports").
 
-The figures below are those of sign-off run s4 of the final layout of release 1.1 (DEF f2d82b81163f, netlist 7e8eff1470d7, recorded in ``runs/release_1_1.rst``), with the parasitics that sign-off extracted. The SRAM macros have a typical timing view only, so every figure at ss or ff that rests on a path through an SRAM or into its pins is an estimate, and so are the power and the IR drop. Such figures are marked below.
+The figures below are those of sign-off run s5 of the final layout of release 1.2 (DEF d3185b794a47, netlist 793ec6eafb1d, recorded in ``runs/release_1_2.rst``), with the parasitics that sign-off extracted. The SRAM macros have a typical timing view only, so every figure at ss or ff that rests on a path through an SRAM or into its pins is an estimate, and so are the power and the IR drop. Such figures are marked below.
 
 Outline and pins
 ----------------
@@ -11,11 +11,11 @@ Outline and pins
 Every signal pin lies on the die edge that the interface specification's port table gives it, on met2 at the north and south edges and on met3 at the east and west edges. The pin placer may put a pin anywhere in the span allowed for its edge, and it packs them at the west end of that span, so the chip's channels must be routed from the final LEF.
 
 =====  ===============================  ======================  ======================  =====
-edge   ports                            allowed span (um)       pins in s4 (um)         layer
+edge   ports                            allowed span (um)       pins in s5 (um)         layer
 =====  ===============================  ======================  ======================  =====
-north  ref_valid, ref_i, ref_q, clk_tx  x 1,661.98 to 3,168.48  x 1,662.67 to 1,693.03  met2
-south  fb_valid, fb_i, fb_q, clk_orx    x 1,661.98 to 3,168.48  x 1,662.67 to 1,689.35  met2
-east   m_axis_*                         y 32.64 to 1,525.92     y 676.26 to 1,205.30    met3
+north  ref_valid, ref_i, ref_q, clk_tx  x 1,661.98 to 3,218.62  x 1,662.67 to 1,693.03  met2
+south  fb_valid, fb_i, fb_q, clk_orx    x 1,661.98 to 3,218.62  x 1,662.67 to 1,689.35  met2
+east   m_axis_*                         y 32.64 to 1,525.92     y 738.82 to 1,195.78    met3
 west   all others                       y 459.18 to 1,099.38    y 460.02 to 1,099.22    met3
 =====  ===============================  ======================  ======================  =====
 
@@ -35,7 +35,7 @@ VSS  135 + 180 k                              8       180
 
 The chip grid's met5 pitch is 180 um. The block must be placed with its south edge on a multiple of 180 um of the chip grid, so that its straps continue the chip's straps of the same net. Inside the block, met4 straps at 54.28 um and met1 rails carry the supply down to the cells, and the nine SRAMs take vccd1 and vssd1 from the met5 straps that cross their supply rings.
 
-The block's IR drop limit is 3% per rail, the whole share of the specification's limit. Sign-off read 0.16% (2.8 mV) on VDD and 0.22% (4.0 mV) on VSS in s4 with the supply fed over every met5 strap, which is an estimate. The chip must therefore feed each of the 17 straps along its length, from the chip grid above the block, and not only where the straps meet the block's west and east edges. A strap fed from its ends alone carries the current of 4.4 mm of cells, and that drop has not been analysed.
+The block's IR drop limit is 3% per rail, the whole share of the specification's limit. Sign-off read 0.16% (2.8 mV) on VDD and 0.22% (4.0 mV) on VSS in s5 with the supply fed over every met5 strap, which is an estimate. The chip must therefore feed each of the 17 straps along its length, from the chip grid above the block, and not only where the straps meet the block's west and east edges. A strap fed from its ends alone carries the current of 4.4 mm of cells, and that drop has not been analysed.
 
 Routing
 -------
@@ -52,21 +52,21 @@ The block's trees are balanced against each other, so that the mean arrivals of 
 ========  ============  =============  =========  ===========
 clock     corner        earliest (ns)  mean (ns)  latest (ns)
 ========  ============  =============  =========  ===========
-clk_core  ss_100C_1v60  3.653          3.908      4.139
-clk_core  tt_025C_1v80  2.029          2.168      2.325
-clk_core  ff_n40C_1v95  1.336          1.436      1.527
-clk_tx    ss_100C_1v60  3.761          3.770      3.780
-clk_tx    tt_025C_1v80  2.128          2.146      2.150
-clk_tx    ff_n40C_1v95  1.405          1.422      1.425
-clk_cfg   ss_100C_1v60  3.656          3.660      3.665
-clk_cfg   tt_025C_1v80  2.116          2.119      2.123
-clk_cfg   ff_n40C_1v95  1.414          1.416      1.419
-clk_orx   ss_100C_1v60  2.094          2.146      2.163
-clk_orx   tt_025C_1v80  1.176          1.210      1.220
-clk_orx   ff_n40C_1v95  0.781          0.806      0.814
+clk_core  ss_100C_1v60  3.764          4.083      4.253
+clk_core  tt_025C_1v80  2.087          2.269      2.365
+clk_core  ff_n40C_1v95  1.387          1.511      1.594
+clk_tx    ss_100C_1v60  4.001          4.008      4.047
+clk_tx    tt_025C_1v80  2.267          2.271      2.287
+clk_tx    ff_n40C_1v95  1.511          1.513      1.516
+clk_cfg   ss_100C_1v60  3.841          3.907      3.914
+clk_cfg   tt_025C_1v80  2.218          2.265      2.271
+clk_cfg   ff_n40C_1v95  1.480          1.517      1.523
+clk_orx   ss_100C_1v60  1.940          1.984      1.990
+clk_orx   tt_025C_1v80  1.094          1.124      1.129
+clk_orx   ff_n40C_1v95  0.731          0.754      0.758
 ========  ============  =============  =========  ===========
 
-In shift, clk_scan reaches every register through the four clock muxes and the same trees, from 5.853 to 6.513 ns at ss, 3.298 to 3.665 ns at tt and 2.177 to 2.400 ns at ff. The insertion delays of clk_core, clk_tx and clk_cfg at ss exceed the specification's 3.5 ns, which is an open item. The clk_core skew at ss, 0.486 ns, meets its 0.6 ns. The figures come from the project's clock tree check on sign-off's parasitics of each corner.
+In shift, clk_scan reaches every register through the four clock muxes and the same trees, from 5.761 to 6.249 ns at ss, 3.199 to 3.477 ns at tt and 2.121 to 2.328 ns at ff. The insertion delays of clk_core, clk_tx and clk_cfg at ss exceed the specification's 3.5 ns, which is an open item. The clk_core skew at ss, 0.489 ns, meets its 0.6 ns. The figures come from the project's clock tree check on sign-off's parasitics of each corner.
 
 Crossings of the synchronous clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -76,13 +76,13 @@ clk_tx to clk_core is the timed crossing of the reference samples. A clk_tx regi
 =====================  =======  =======  =======  ========  ========  ========
 crossing               func ss  func tt  func ff  shift ss  shift tt  shift ff
 =====================  =======  =======  =======  ========  ========  ========
-clk_tx to clk_core     0.698    0.373    0.194    0.972     0.474     0.235
-clk_core to clk_tx     0.869    0.369    0.223    24.836    24.831    24.892
-clk_cfg to clk_core    1.203    0.607    0.338    1.155     0.571     0.312
-clk_core to clk_cfg    0.887    0.403    0.250    1.093     0.451     0.253
+clk_tx to clk_core     0.981    0.524    0.303    0.882     0.459     0.232
+clk_core to clk_tx     0.829    0.355    0.200    25.550    25.217    25.126
+clk_cfg to clk_core    1.038    0.560    0.328    0.918     0.534     0.316
+clk_core to clk_cfg    1.196    0.552    0.334    1.088     0.387     0.200
 =====================  =======  =======  =======  ========  ========  ========
 
-The figures are hold slacks in ns with the constraints' 50 ps hold uncertainty. In shift the paths from clk_core to clk_tx start at a lockup latch, which opens on the other edge of clk_scan. The setup slack of each crossing was not read out for this layout, and the worst setup slack of the whole block at ss is +0.401 ns. A phase offset between two clock pins moves these slacks one for one. At ff the block allows clk_core to reach its pin at most 0.194 ns after clk_tx and 0.223 ns before it, and at most 0.338 ns after clk_cfg and 0.250 ns before it.
+The figures are hold slacks in ns with the constraints' 50 ps hold uncertainty. In shift the paths from clk_core to clk_tx start at a lockup latch, which opens on the other edge of clk_scan. The setup slack of each crossing was not read out for this layout, and the worst setup slack of the whole block at ss is +1.234 ns. A phase offset between two clock pins moves these slacks one for one. At ff the block allows clk_core to reach its pin at most 0.303 ns after clk_tx and 0.200 ns before it, and at most 0.328 ns after clk_cfg and 0.334 ns before it.
 
 clk_orx and the feedback FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -113,13 +113,13 @@ The block has eight scan chains from scan_in[k] to scan_out[k], all on the west 
 =====  =====  =======
 chain  flops  latches
 =====  =====  =======
-0      978    1
+0      978    0
 1      978    2
-2      978    2
-3      978    2
-4      978    1
-5      978    0
-6      977    1
+2      978    3
+3      978    0
+4      978    0
+5      978    1
+6      977    2
 7      977    1
 =====  =====  =======
 
@@ -184,18 +184,18 @@ Each model is compared with flat timing of the final netlist on the same SPEF (`
 =====  ============  ============  ============
 mode   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =====  ============  ============  ============
-func   0.018         0.011         0.007
-shift  0.027         0.016         0.010
+func   0.028         0.014         0.007
+shift  0.030         0.013         0.014
 =====  ============  ============  ============
 
-The table gives the largest difference in ns over the setup and hold figures of the ports, 486 in ``func`` and 506 in ``shift``, in run s4. Every model whose path passes through an SRAM is an estimate at ss and ff.
+The table gives the largest difference in ns over the setup and hold figures of the ports, 486 in ``func`` and 506 in ``shift``, in run s5. Every model whose path passes through an SRAM is an estimate at ss and ff.
 
-The step also fails if a model's nominal temperature and voltage are not those of its corner, if a model has no clock-to-output arc, or if the clk_core tree delay of the ``func`` models does not fall from ss to tt to ff (3.901, 2.193 and 1.441 ns in s4).
+The step also fails if a model's nominal temperature and voltage are not those of its corner, if a model has no clock-to-output arc, or if the clk_core tree delay of the ``func`` models does not fall from ss to tt to ff (4.007, 2.230 and 1.504 ns in s5).
 
 Load test
 ~~~~~~~~~
 
-``make views-load-test`` places the block in a small top (``tests/cases/views``), reads the technology and cell LEF, the block's LEF, the corner's cell Liberty and the block's model, and times a path into the block and one out of it for setup and hold, in each mode at each corner. In ``func`` the top launches ref_valid from a clk_tx register and captures m_axis_tvalid in a clk_core register, and in ``shift`` it does the same with scan_in[0] and scan_out[0] on clk_scan. The test fails if a view does not load or a path is not timed. In s4 every path was timed. The top's clocks reach its own registers with no tree, while the block's clk_tx tree is longer than the path from ref_valid to its port register, so the path into the block misses hold (by 0.72 ns at ss in ``func``). The chip must therefore balance its clocks to the block's pins as given in the section "Clocks".
+``make views-load-test`` places the block in a small top (``tests/cases/views``), reads the technology and cell LEF, the block's LEF, the corner's cell Liberty and the block's model, and times a path into the block and one out of it for setup and hold, in each mode at each corner. In ``func`` the top launches ref_valid from a clk_tx register and captures m_axis_tvalid in a clk_core register, and in ``shift`` it does the same with scan_in[0] and scan_out[0] on clk_scan. The test fails if a view does not load or a path is not timed. In s5 every path was timed. The top's clocks reach its own registers with no tree, while the block's clk_tx tree is longer than the path from ref_valid to its port register, so the path into the block misses hold (by 1.635 ns at ss in ``func``). The chip must therefore balance its clocks to the block's pins as given in the section "Clocks".
 
 Parasitics and netlist
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -205,12 +205,12 @@ Sign-off's SPEF of a corner is handed over only when sign-off was run on the fin
 Estimates
 ---------
 
-The SRAMs' typical view is used at every corner with the constraints' 10% derate. The following figures rest on it and are estimates: every model arc at ss and ff whose path passes through an SRAM, the hold slack at the SRAM input pins at ss and ff (least 0.228 ns at ff, on din0[29] of u_ref_bank1), and the power and IR drop.
+The SRAMs' typical view is used at every corner with the constraints' 10% derate. The following figures rest on it and are estimates: every model arc at ss and ff whose path passes through an SRAM, the hold slack at the SRAM input pins at ss and ff (least 0.156 ns at ff, on addr0[7] of u_spec_bank0), and the power and IR drop.
 
 Open items
 ----------
 
-- The insertion delays of clk_core (4.139 ns), clk_tx (3.780 ns) and clk_cfg (3.665 ns) at ss exceed the specification's 3.5 ns, which sets the chip's balancing delays of the table in the section "Clocks".
+- The insertion delays of clk_core (4.253 ns), clk_tx (4.047 ns) and clk_cfg (3.914 ns) at ss exceed the specification's 3.5 ns, which sets the chip's balancing delays of the table in the section "Clocks".
 - The IR drop with the straps fed from their ends only has not been analysed.
 - The setup slack at the crossings was not read out for this layout.
-- The pin positions, the chains, the reference pins of the hand-off SDC and every figure above are those of s4, and change with the next layout.
+- The pin positions, the chains, the reference pins of the hand-off SDC and every figure above are those of s5, and change with the next layout.

@@ -44,3 +44,19 @@ route_channel_widths w1,7a4618a33e64,2026-12-24,clock tree and trial global rout
 route_channel_widths w2,7a4618a33e64,2026-12-24,clock tree and trial global route,-0.39,,,323,not routed,,
 route_channel_widths w3,7a4618a33e64,2026-12-24,clock tree and trial global route,-0.50,,,425,not routed,,
 release_1_1 s4,7a4618a33e64,2026-12-24,sign-off (SIGNOFF PASS),0.401,0.00,0.151,628,0,3181661,48
+route_twiddle_gaps g1,7a4618a33e64,2026-12-25,clock tree and trial global route,-0.54,,,636,not routed,,
+route_twiddle_gaps g2,7a4618a33e64,2026-12-25,clock tree and trial global route,-0.26,,,407,not routed,,
+route_twiddle_gaps g3,7a4618a33e64,2026-12-25,clock tree and trial global route,0.02,,,556,not routed,,
+route_twiddle_gaps g4,7a4618a33e64,2026-12-25,clock tree and trial global route,0.21,,,301,not routed,,
+route_twiddle_gaps g5,7a4618a33e64,2026-12-25,clock tree and trial global route,-0.12,,,197,not routed,,
+route_twiddle_gaps g6,7a4618a33e64,2026-12-25,clock tree and trial global route,-0.34,,,1103,not routed,,
+route_twiddle_gaps g7,7a4618a33e64,2026-12-25,clock tree and trial global route,-1.20,,,4590,not routed,,
+route_twiddle_gaps g8,7a4618a33e64,2026-12-25,clock tree and trial global route,-0.38,,,950,not routed,,
+route_twiddle_gaps g9,7a4618a33e64,2026-12-25,stopped in scan stitching (FLW-0922),,,,,not routed,,
+route_twiddle_gaps g10,7a4618a33e64,2026-12-25,sign-off slack and electrical,0.784,0.00,0.102,60,0,,
+route_twiddle_gaps g11,7a4618a33e64,2026-12-25,clock tree and trial global route,-0.23,,,150,not routed,,
+route_twiddle_gaps g12,7a4618a33e64,2026-12-25,clock tree and trial global route,-0.59,,,669,not routed,,
+route_twiddle_gaps g13,7a4618a33e64,2026-12-25,detailed route (placement failed the floorplan check),,,,40,0,,
+route_twiddle_gaps g14,7a4618a33e64,2026-12-25,clock tree and trial global route,-0.16,,,140,not routed,,
+route_twiddle_gaps g15,7a4618a33e64,2026-12-25,sign-off slack and electrical,1.234,0.00,0.093,30,0,,
+release_1_2 s5,7a4618a33e64,2026-12-25,sign-off (SIGNOFF FAIL on the record class only),1.234,0.00,0.093,30,0,3197528,49
