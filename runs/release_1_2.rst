@@ -73,4 +73,8 @@ The least hold slack at a crossing of the synchronous clocks was +0.200 ns, at f
 Record
 ------
 
-``signoff run signoff/tangier_oca.toml --record`` was run afterwards on the same clone and build, with nothing rebuilt, and its ``runs/signoff.csv`` is committed.
+``signoff run signoff/tangier_oca.toml --record`` was run afterwards on the same clone and build, with nothing rebuilt, and took 73 minutes. It ended::
+
+    SIGNOFF PASS tangier_oca: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+with the same figures as the first run, and its ``runs/signoff.csv`` is committed, so that the record class of later runs compares with s5.

@@ -4,7 +4,7 @@ Tangier-OCA is the observation capture and alignment engine of a digital predist
 
 ![final layout of tangier_oca](runs/layout_final.png)
 
-This is release 1.2, made from commit 9b04bae. The design is **not signed off**: the insertion delays, which only the project's own clock tree check measures, miss the specification's 3.5 ns, and the global route still overflows by 30 tracks. `make signoff`, run once from a fresh clone with an empty build folder (run s5, recorded in `runs/release_1_2.rst`), took it to GDS in 110 minutes. The sign-off command passed every class but its record class, which failed only because `runs/signoff.csv` still held the figures of release 1.1; a run with `--record` on the same clone renewed that file. `make signoff` failed on that and on the clock tree check's insertion delays. The misses that remain stand in `signoff/pending` with their figures: the insertion delays and the global-route overflow. The RTL is frozen at commit 5bf1709.
+This is release 1.2, made from commit 9b04bae. The design is **not signed off**: the insertion delays, which only the project's own clock tree check measures, miss the specification's 3.5 ns, and the global route still overflows by 30 tracks. `make signoff`, run once from a fresh clone with an empty build folder (run s5, recorded in `runs/release_1_2.rst`), took it to GDS in 110 minutes. The sign-off command passed every class but its record class, which failed only because `runs/signoff.csv` still held the figures of release 1.1. A second run of the command with `--record` on the same clone ended SIGNOFF PASS with the same figures and renewed that file. `make signoff` failed on that and on the clock tree check's insertion delays. The misses that remain stand in `signoff/pending` with their figures: the insertion delays and the global-route overflow. The RTL is frozen at commit 5bf1709.
 
 ## Targets and results
 
