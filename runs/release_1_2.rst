@@ -73,7 +73,7 @@ The least hold slack at a crossing of the synchronous clocks was +0.200 ns, at f
 Record
 ------
 
-``signoff run signoff/tangier_oca.toml --record`` was run afterwards on the same clone and build, with nothing rebuilt, and took 73 minutes. It ended::
+``signoff run signoff/tangier_oca.toml --record`` was run afterwards on the same clone and build, with nothing rebuilt, and took about 74 minutes. It ended::
 
     SIGNOFF PASS tangier_oca: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
