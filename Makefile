@@ -131,14 +131,16 @@ test:
 	$(MAKE) equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
 	$(MAKE) early EARLY_FROM=$(PLACED_DEF)
 
-# the whole sign-off, then the project's own checks on the same layout and its extracted parasitics,
-# and the hand-off views; every part runs, and the target fails if any of them failed
+# the whole sign-off, then the floorplan check on the placement that was routed, the project's own
+# checks on the same layout and its extracted parasitics, and the hand-off views; every part runs,
+# and the target fails if any of them failed
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_SPEF = build/signoff/full/parasitics
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) xcheck xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) check-floorplan check-place || status=1; \
 	$(MAKE) checks FINAL_DEF=$(FINAL_DEF) SPEF_ss=$(SIGNOFF_SPEF)/ss_100C_1v60.spef \
 	  SPEF_tt=$(SIGNOFF_SPEF)/tt_025C_1v80.spef SPEF_ff=$(SIGNOFF_SPEF)/ff_n40C_1v95.spef || status=1; \
 	$(MAKE) views || status=1; \
