@@ -90,8 +90,8 @@ The next round was read from the records of sign-off run s2 (the first whole run
    * - C5
      - serious
      - The final global route overflowed by 6,460 tracks, and detailed routing was started anyway.
-     - The overflow lay at the channel between u_ref_bank1 and u_spec_bank1 and the gap above the twiddle bank. Soft blockages in every channel up to 130 um and a placement density of 0.32 both raised it (10,123 and 14,393 tracks against 6,205). The wider channels and the lower twiddle bank of finding C4 took it to 628 tracks before detailed routing, at the south mouth of the channel between the spectrum columns and at the west end of the gap under the twiddle bank. Six other floorplans judged at the tree stage's global route left 265 to 1,071 tracks. Nets traced through their buffers then showed that the gap under the twiddle bank carried the port 0 pins of both u_twiddle_bank and u_fb_bank1. The twiddle bank was mirrored so that its port 0 faces the wider gap above it, the channel between the spectrum columns went to 190 um, and the placer's routability mode aims at 80% of the capacity. Fifteen trials were judged at the tree stage's global route, and the overflow before detailed routing fell to 30 tracks (s5), one track over on each of 30 gcell edges, at macro edges round the middle strip's mouth and the gap above the twiddle bank. Detailed routing closes with no router marker, and sign-off's routing and DRC checks judge the result.
-     - ``runs/route_clock_detours.rst``, ``runs/route_channel_widths.rst``, ``runs/route_twiddle_gaps.rst`` (congestion maps); ``signoff/pending`` (global_route_overflow, 30 tracks), open.
+     - The overflow lay at the channel between u_ref_bank1 and u_spec_bank1 and the gap above the twiddle bank. Soft blockages in every channel up to 130 um and a placement density of 0.32 both raised it (10,123 and 14,393 tracks against 6,205). The wider channels and the lower twiddle bank of finding C4 took it to 628 tracks before detailed routing, at the south mouth of the channel between the spectrum columns and at the west end of the gap under the twiddle bank. Six other floorplans judged at the tree stage's global route left 265 to 1,071 tracks. Nets traced through their buffers then showed that the gap under the twiddle bank carried the port 0 pins of both u_twiddle_bank and u_fb_bank1. The twiddle bank was mirrored so that its port 0 faces the wider gap above it, the channel between the spectrum columns went to 190 um, and the placer's routability mode aims at 80% of the capacity. Fifteen trials were judged at the tree stage's global route, and the overflow before detailed routing fell to 30 tracks (s5), one track over on each of 30 gcell edges, at macro edges round the middle strip's mouth and the gap above the twiddle bank. Five further floorplans, with the macro sides on the gcell grid or the spectrum rows further apart, gave 43 to 373 tracks at the tree stage against s5's 30, and probes of the router on s5's placement (more rounds, no timing weights, padding beside the hot gcells) left 27 to 37. Detailed routing closes with no router marker, and sign-off's routing and DRC checks judge the result.
+     - ``runs/route_clock_detours.rst``, ``runs/route_channel_widths.rst``, ``runs/route_twiddle_gaps.rst`` (congestion maps), ``runs/route_macro_tiles.rst``; ``signoff/pending`` (global_route_overflow, 30 tracks), open.
    * - C6
      - minor
      - The clock balance counted the input of a bufbuf cell as a sink.

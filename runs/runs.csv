@@ -60,3 +60,8 @@ route_twiddle_gaps g13,7a4618a33e64,2026-12-25,detailed route (placement failed 
 route_twiddle_gaps g14,7a4618a33e64,2026-12-25,clock tree and trial global route,-0.16,,,140,not routed,,
 route_twiddle_gaps g15,7a4618a33e64,2026-12-25,sign-off slack and electrical,1.234,0.00,0.093,30,0,,
 release_1_2 s5,7a4618a33e64,2026-12-25,sign-off (SIGNOFF FAIL on the record class only),1.234,0.00,0.093,30,0,3197528,49
+route_macro_tiles h1,7a4618a33e64,2026-12-25,clock tree and trial global route,-0.01,,,137,not routed,,
+route_macro_tiles h2,7a4618a33e64,2026-12-25,clock tree and trial global route,-0.18,,,183,not routed,,
+route_macro_tiles h3,7a4618a33e64,2026-12-25,clock tree and trial global route,-0.42,,,373,not routed,,
+route_macro_tiles h4,7a4618a33e64,2026-12-25,clock tree and trial global route,-0.19,,,43,not routed,,
+route_macro_tiles h5,7a4618a33e64,2026-12-25,clock tree and trial global route,-0.23,,,207,not routed,,

@@ -40,7 +40,7 @@ Passed in the sign-off command: run s5 passed 28 classes, among them the testben
 
 Closed besides: the specification and interface (`doc/`), the design review table (`doc/design_review.rst`, findings R1 to R12, S1 to S3 and C1 to C10, each with its test or run), the bit-exact reference model (`model/`) and its generated cases (`tests/cases/`), the RTL (`rtl/`) and its lint, the self-checking testbench (twelve runs, all passing, mutant bars 29 of 30 and 19 of 20, both survivors proved equivalent by `make proofs`), the constraints of both modes (`constraints/`), the project's own checks, each seen to fail on a bad input (`make checks-selftest`), the clk_core skew (0.489 ns), the hold-buffer area, the hold reports at the crossings and the SRAM pins, and the hand-off views with their comparison against flat timing and their load test (`doc/integration.rst`).
 
-Open, each with its figure in `signoff/pending`: the insertion delays of clk_core, clk_tx and clk_cfg at ss, measured by the project's clock tree check, after four tree structures and two floorplans (`runs/cts_clustered_gates.rst`, `runs/route_channel_widths.rst`, `runs/route_twiddle_gaps.rst`); the cause is 3.3 mm of clock trunk from the west pin, a gate and a tree four to six levels deep, and the best figure was release 1.1's (clk_core 4.139 ns). The global route overflows by 30 tracks, one track on each of 30 gcell edges at macro edges, against 628 in release 1.1, after the twiddle bank was mirrored, the channel between the spectrum columns widened to 190 um and the placer set to aim at 80% of the routing capacity (`runs/route_twiddle_gaps.rst`); detailed routing closes with no marker. Because of the clock tree check, `make signoff` exits with a failure, and the design is not signed off.
+Open, each with its figure in `signoff/pending`: the insertion delays of clk_core, clk_tx and clk_cfg at ss, measured by the project's clock tree check, after four tree structures and two floorplans (`runs/cts_clustered_gates.rst`, `runs/route_channel_widths.rst`, `runs/route_twiddle_gaps.rst`); the cause is 3.3 mm of clock trunk from the west pin, a gate and a tree four to six levels deep, and the best figure was release 1.1's (clk_core 4.139 ns). The global route overflows by 30 tracks, one track on each of 30 gcell edges at macro edges, against 628 in release 1.1, after the twiddle bank was mirrored, the channel between the spectrum columns widened to 190 um and the placer set to aim at 80% of the routing capacity (`runs/route_twiddle_gaps.rst`); five further floorplans did not lower it (`runs/route_macro_tiles.rst`), and detailed routing closes with no marker. Because of the clock tree check, `make signoff` exits with a failure, and the design is not signed off.
 
 ## Using the repository
 
