@@ -73,11 +73,11 @@ SDC_shift := $(SDC_SHIFT)
 CHECK_ENV = CHECK_DEF=$(FINAL_DEF) CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
 	CHECK_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
-.PHONY: checks clock-tree hold-area hold-crossings
+.PHONY: checks clock-tree hold-area hold-crossings crossing-setup
 
 # each check runs even where an earlier one fails
 checks:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k clock-tree hold-area hold-crossings scan-shift
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k clock-tree hold-area hold-crossings crossing-setup scan-shift
 
 # func at ss holds the skew, insertion and latency bars and writes clock_tree/clock_tree.rpt;
 # every run reads the slew at each pin of the trees, in clock_tree/MODE_CORNER/ for the others
@@ -127,6 +127,25 @@ hold-crossings: $(SRAM_LIBS)
 	  cat $(CHECKS_DIR)/hold/*.csv; } > $(CHECKS_DIR)/hold_crossings.csv; \
 	exit $$status
 
+# setup of the crossings in func, a report with no bar of its own, since sign-off holds the slacks
+crossing-setup: $(SRAM_LIBS)
+	rm -rf $(CHECKS_DIR)/crossing_setup
+	mkdir -p $(CHECKS_DIR)/crossing_setup
+	status=0; \
+	for corner in $(CHECK_CORNERS); do \
+		case $$corner in ss) lib=$(LIB_ss); spef=$(SPEF_ss) ;; tt) lib=$(LIB_tt); spef=$(SPEF_tt) ;; \
+			ff) lib=$(LIB_ff); spef=$(SPEF_ff) ;; esac; \
+		$(CHECK_ENV) CHECK_LIBS="$$lib $(SRAM_LIBS)" CHECK_SDC=$(SDC_func) CHECK_SPEF=$$spef \
+		CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS_DIR)/crossing_setup \
+		timeout 1800 $(STA_EXE) -no_init -threads $(CHECK_THREADS) -exit scripts/crossing_setup.tcl \
+			> $(CHECKS_DIR)/crossing_setup/func_$$corner.log 2>&1 || status=1; \
+		grep -q "^CROSSING SETUP REPORT func_$$corner" $(CHECKS_DIR)/crossing_setup/func_$$corner.log || status=1; \
+		grep -E "^clk_|^CROSSING" $(CHECKS_DIR)/crossing_setup/func_$$corner.log || tail -n 10 $(CHECKS_DIR)/crossing_setup/func_$$corner.log; \
+	done; \
+	{ echo "mode,corner,crossing,end,setup_slack_ns,startpoint,endpoint"; \
+	  cat $(CHECKS_DIR)/crossing_setup/*.csv; } > $(CHECKS_DIR)/crossing_setup.csv; \
+	exit $$status
+
 # self-test of the checks
 # each check runs on a bad input made here from the layout, the netlists or the sources,
 # and must reject it with its own message
@@ -146,7 +165,7 @@ SELFTEST_DELAY_CELLS := 6000
 SELFTEST_MODEL_PIN := ref_valid
 SELFTEST_MODEL_SHIFT := 0.1
 SELFTEST_MODEL = $(HANDOFF_DIR)/$(TOP)_func_$(firstword $(HANDOFF_CORNERS)).lib
-SELFTEST_COUNT := 11
+SELFTEST_COUNT := 14
 SELFTEST_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # the bad layouts have no parasitics of their own, so every layout check estimates them
 SELFTEST_LAYOUT = SPEF= SPEF_ss= SPEF_tt= SPEF_ff=
@@ -170,7 +189,7 @@ no_input = echo "SELFTEST $(1) FAIL: $(2) could not be made" | tee -a $(SELFTEST
 checks-selftest: $(SRAM_LIBS)
 	rm -rf $(SELFTEST_DIR)
 	mkdir -p $(SELFTEST_INPUTS)/sdc $(addprefix $(SELFTEST_DIR)/,hold-area check-floorplan check-floorplan-strap check-floorplan-scan-mode clock-tree hold-crossings \
-		hold-crossings-pin model-compare model-load-test xcheck xcheck-netlist scan-trace scan-shift)
+		hold-crossings-pin crossing-setup model-compare model-load-test xcheck xcheck-netlist scan-trace scan-shift)
 
 	@if awk -v count=$(SELFTEST_DELAY_CELLS) '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS " $$2 + count " ;"; \
 		for (i = 0; i < count; i++) print "    - selftest_hold_" i " sky130_fd_sc_hd__dlygate4sd3_1 ;"; added = 1; next } \
@@ -217,6 +236,14 @@ checks-selftest: $(SRAM_LIBS)
 			> $(SELFTEST_DIR)/hold-crossings/check.log 2>&1 && rc=0 || rc=$$?; \
 		$(call judge,hold-crossings,hold-crossings,^FAIL: clk_[a-z]+ to clk_tx hold slack -,$(notdir $(SELFTEST_DEF)) under the func SDC with clk_tx 2.5 ns late at ff); \
 	else $(call no_input,hold-crossings,the func SDC with clk_tx late or $(SELFTEST_DEF)); fi
+
+	@if mkdir -p $(SELFTEST_INPUTS)/sdc_async && cat $(SDC_func) $(SELFTEST_CASES)/clk_tx_asynchronous.sdc > $(SELFTEST_INPUTS)/sdc_async/$(notdir $(SDC_func)) \
+		&& cp $(SDC_COMMON) $(SELFTEST_INPUTS)/sdc_async/ && test -f $(SELFTEST_DEF); then \
+		$(SELFTEST_MAKE) crossing-setup FINAL_DEF=$(SELFTEST_DEF) $(SELFTEST_LAYOUT) SDC_func=$(SELFTEST_INPUTS)/sdc_async/$(notdir $(SDC_func)) \
+			CHECK_CORNERS=ss CHECKS_DIR=$(SELFTEST_DIR)/crossing-setup \
+			> $(SELFTEST_DIR)/crossing-setup/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,crossing-setup,crossing-setup,^CROSSING SETUP FAIL: no data path from clk_tx to clk_core,$(notdir $(SELFTEST_DEF)) under the func SDC with clk_tx asynchronous to clk_core); \
+	else $(call no_input,crossing-setup,the func SDC with clk_tx asynchronous or $(SELFTEST_DEF)); fi
 
 	@if awk -v pin='( $(SELFTEST_MACRO) $(SELFTEST_MACRO_PIN) )' '/^NETS [0-9]+ ;/ { nets = 1 } \
 		nets && (at = index($$0, pin)) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin) + 1); cut++ } \
