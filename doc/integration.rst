@@ -71,7 +71,7 @@ In shift, clk_scan reaches every register through the four clock muxes and the s
 Crossings of the synchronous clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-clk_tx to clk_core is the timed crossing of the reference samples. A clk_tx register launches at a clk_tx edge and the clk_core register captures at the next clk_core edge, so the worst setup window is 5.425 ns (clk_tx edge at 16.275 ns, clk_core edge at 21.700 ns), and hold is checked at coincident edges. The launch and capture registers stand together at the north edge. The hold slack of each crossing, per direction, is given below for both modes (``make hold-crossings``). No path runs between clk_tx and clk_cfg in either direction.
+clk_tx to clk_core is the timed crossing of the reference samples. A clk_tx register launches at a clk_tx edge and the clk_core register captures at the next clk_core edge, so the worst setup window is 5.425 ns (clk_tx edge at 16.275 ns, clk_core edge at 21.700 ns), and hold is checked at coincident edges. The launch and capture registers stand together at the north edge. The hold slack of each crossing, per direction, is given below for both modes (``make hold-crossings``). No path runs from clk_tx to clk_cfg. From clk_cfg to clk_tx only a scan chain passes, through a lockup latch into the scan input of u_ref_capture.hold_valid, and so does the path from clk_core to clk_tx.
 
 =====================  =======  =======  =======  ========  ========  ========
 crossing               func ss  func tt  func ff  shift ss  shift tt  shift ff
@@ -80,9 +80,26 @@ clk_tx to clk_core     0.981    0.524    0.303    0.882     0.459     0.232
 clk_core to clk_tx     0.829    0.355    0.200    25.550    25.217    25.126
 clk_cfg to clk_core    1.038    0.560    0.328    0.918     0.534     0.316
 clk_core to clk_cfg    1.196    0.552    0.334    1.088     0.387     0.200
+clk_cfg to clk_tx      0.926    0.436    0.248    25.563    25.285    25.171
 =====================  =======  =======  =======  ========  ========  ========
 
-The figures are hold slacks in ns with the constraints' 50 ps hold uncertainty. In shift the paths from clk_core to clk_tx start at a lockup latch, which opens on the other edge of clk_scan. The setup slack of each crossing was not read out for this layout, and the worst setup slack of the whole block at ss is +1.234 ns. A phase offset between two clock pins moves these slacks one for one. At ff the block allows clk_core to reach its pin at most 0.303 ns after clk_tx and 0.200 ns before it, and at most 0.328 ns after clk_cfg and 0.334 ns before it.
+The figures are hold slacks in ns with the constraints' 50 ps hold uncertainty. In shift the paths from clk_core to clk_tx start at a lockup latch, which opens on the other edge of clk_scan. The setup slack of each crossing in func is given below (``make crossing-setup`` on sign-off's parasitics of s5), as the worst path of each pair of clocks, apart for the data inputs, the scan inputs (the paths through the lockup latches, timed in func as well) and the reset synchronizers' recovery.
+
+=====================  ===================  =======  =======  =======
+crossing               end                  ss       tt       ff
+=====================  ===================  =======  =======  =======
+clk_tx to clk_core     data                 2.360    3.676    4.187
+clk_tx to clk_core     recovery             2.516    3.782    4.262
+clk_core to clk_tx     scan input           2.798    3.890    4.307
+clk_cfg to clk_core    data                 2.337    6.343    7.907
+clk_cfg to clk_core    recovery             3.125    6.569    7.953
+clk_core to clk_cfg    data                 5.259    7.784    8.712
+clk_core to clk_cfg    scan input           2.263    3.549    4.021
+clk_core to clk_cfg    recovery             7.722    8.929    9.373
+clk_cfg to clk_tx      scan input           2.674    3.794    4.250
+=====================  ===================  =======  =======  =======
+
+The figures are setup slacks in ns with the constraints' uncertainties. The reference crossing (clk_tx to clk_core, data) keeps 2.360 ns of its 5.425 ns window at ss. A phase offset between two clock pins moves these slacks one for one. At ff the block allows clk_core to reach its pin at most 0.303 ns after clk_tx and 0.200 ns before it, and at most 0.328 ns after clk_cfg and 0.334 ns before it.
 
 clk_orx and the feedback FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -212,5 +229,4 @@ Open items
 
 - The insertion delays of clk_core (4.253 ns), clk_tx (4.047 ns) and clk_cfg (3.914 ns) at ss exceed the specification's 3.5 ns, which sets the chip's balancing delays of the table in the section "Clocks".
 - The IR drop with the straps fed from their ends only has not been analysed.
-- The setup slack at the crossings was not read out for this layout.
 - The pin positions, the chains, the reference pins of the hand-off SDC and every figure above are those of s5, and change with the next layout.

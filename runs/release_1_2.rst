@@ -78,3 +78,12 @@ Record
     SIGNOFF PASS tangier_oca: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 with the same figures as the first run, and its ``runs/signoff.csv`` is committed, so that the record class of later runs compares with s5.
+
+Checks made later on the same clone
+-----------------------------------
+
+``make check-floorplan check-place``, which ``make signoff`` did not run at that time, was run on the clone's placement (placed DEF 8d9cab27, the same as trial g15's). All 66 items of the floorplan check passed, among them the chains (977 to 978 flops, a lockup latch at every change of clock tree, no chain ending on a synchronizer's first stage) and the scan_en tree (widest net 56 loads), and the placement check reported a legal placement with both grids whole. ``make signoff`` now runs both.
+
+The setup slack of each crossing of the synchronous clocks was read in func at ss, tt and ff on sign-off's parasitics with ``make crossing-setup``, which ``make checks`` now runs too. The least was +2.263 ns at ss, from clk_core into a scan input of u_cfg_regs, and the reference crossing from clk_tx to clk_core kept +2.360 ns. The table is in "Tangier-OCA integration notes", section "Clocks".
+
+``make checks-selftest`` was run on the same clone with the new crossing setup case and rejected all 14 bad inputs (table in "Tangier-OCA verification", section "Checks of the layout").
