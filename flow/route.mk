@@ -9,8 +9,12 @@ FINAL_GDS ?= $(FINAL_DIR)/$(DESIGN_NAME).gds
 ROUTE_REPORTS = $(ROUTE_DIR)/reports
 ROUTE_STAMPS = $(ROUTE_DIR)/stamps
 ROUTE_CORES ?= 8
-# the final layout is that of the ECO round on the routed one
-FINAL_SOURCE ?= $(ROUTE_DIR)/5_eco.odb
+# the final layout is that of the ECO round on the routed one, with its met5 straps widened
+FINAL_SOURCE ?= $(ROUTE_DIR)/5_straps.odb
+# met5 straps of the final layout; the grid is built with 3.2 um straps, and they are widened after
+# routing because a chip grid on met5, the kit's top metal, feeds them at the die's edges only,
+# where 3.2 um left 3.0% of drop on VSS, and wider straps in the grid moved the placement (run p1)
+STRAP_WIDTH ?= 9.6
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # constraints of both modes, and what they source
@@ -96,6 +100,7 @@ ROUTE_COMMON = $(ROUTE_FLOW_DIR)/load_layout.tcl $(ROUTE_FLOW_DIR)/tie_padding.t
 CTS_INPUTS = $(PLACED_DB) $(ROUTE_COMMON) $(ROUTE_FLOW_DIR)/cts.tcl $(ROUTE_FLOW_DIR)/clock_trunk.tcl \
   $(ROUTE_FLOW_DIR)/clock_balance.tcl
 ROUTE_INPUTS = $(ROUTE_DIR)/4_cts.odb $(ROUTE_COMMON) $(ROUTE_FLOW_DIR)/route.tcl $(ROUTE_PRE_HOOKS) $(ROUTE_HOOKS)
+STRAPS_INPUTS = $(ROUTE_DIR)/5_eco.odb $(ROUTE_FLOW_DIR)/strap_width.tcl
 FINAL_INPUTS = $(FINAL_SOURCE) $(ROUTE_FLOW_DIR)/write_def.tcl
 ECO_HOLD_MARGIN ?= -0.001
 # the round's extraction reads slews up to 5% under sign-off's, which left antenna buffers
@@ -117,6 +122,7 @@ ROUTE_TOOL_SETTINGS = $(ROUTE_CORES) $(OPENROAD_EXE)
 $(eval $(call route_stamp,cts,$(CTS_INPUTS),$(ROUTE_TOOL_SETTINGS) $(CLOCK_TRUNK_DRIVER) $(CLOCK_TRUNK_REPEATER) $(CLOCK_TAP_INVERTER) $(CLOCK_TAP_BUFFER) $(CLOCK_ROOT_BUFFER) $(CTS_ROOT_BUFFER) $(CLOCK_TAP_PITCH) $(CLOCK_REPEATER_SPAN) $(CLOCK_CLONE_MIN_SINKS) $(PORT_BUFFER) $(CTS_MAX_SKEW) $(CTS_ARGS) $(CLOCK_BALANCE_SCENE) $(CLOCK_BALANCE_TOLERANCE) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ROUTE_DONT_USE)))
 $(eval $(call route_stamp,route,$(ROUTE_INPUTS),$(ROUTE_TOOL_SETTINGS) $(ROUTE_HOOK_SETTINGS) $(CTS_MAX_SKEW) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_ALLOW_CONGESTION) $(ROUTE_TIME_LIMIT) $(ANTENNA_DIODE) $(ANTENNA_RATIO_MARGIN) $(ROUTE_SEED) $(ROUTE_RCX_RULES) $(ROUTE_CUT_RESISTANCE) $(FILL_CELLS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 $(eval $(call route_stamp,eco,$(ECO_INPUTS),$(ROUTE_TOOL_SETTINGS) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MOVES) $(ROUTE_SEED) $(FILL_CELLS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call route_stamp,straps,$(STRAPS_INPUTS),$(OPENROAD_EXE) $(STRAP_WIDTH)))
 $(eval $(call route_stamp,final,$(FINAL_INPUTS),$(OPENROAD_EXE) $(FINAL_SOURCE)))
 $(eval $(call route_stamp,gds,$(GDS_INPUTS),$(KLAYOUT_PYTHON)))
 
@@ -159,6 +165,14 @@ $(ROUTE_DIR)/5_eco.odb: $(ROUTE_STAMPS)/eco.sha
 	  > $(ROUTE_DIR)/5_eco.log 2>&1 || { tail -30 $(ROUTE_DIR)/5_eco.log; exit 1; }
 	mv $@.partial $@
 	grep -E 'FLW-097|^worst slack' $(ROUTE_DIR)/5_eco.log
+
+$(ROUTE_DIR)/5_straps.odb: $(ROUTE_STAMPS)/straps.sha
+	$(route_need_router)
+	LAYOUT_DB_IN=$(ROUTE_DIR)/5_eco.odb LAYOUT_DB_OUT=$@.partial STRAP_WIDTH=$(STRAP_WIDTH) \
+	  $(OPENROAD_EXE) -no_init -exit $(ROUTE_FLOW_DIR)/strap_width.tcl > $(ROUTE_DIR)/5_straps.log 2>&1 \
+	  || { tail -20 $(ROUTE_DIR)/5_straps.log; exit 1; }
+	mv $@.partial $@
+	grep 'FLW-0992' $(ROUTE_DIR)/5_straps.log
 
 # the open tools cannot read the router's database, so the layout leaves as DEF
 $(FINAL_DEF): $(ROUTE_STAMPS)/final.sha

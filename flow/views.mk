@@ -12,7 +12,7 @@ HANDOFF_STA ?= sta
 # met5 supply straps that the chip grid continues, as net and centre above the south edge
 HANDOFF_STRAPS ?= VDD 45 VSS 135
 HANDOFF_STRAP_PITCH ?= 180
-HANDOFF_STRAP_WIDTH ?= 3.2
+HANDOFF_STRAP_WIDTH ?= $(STRAP_WIDTH)
 
 # extraction where sign-off's parasitics are missing or of another layout; the kit's rules of
 # each corner, the same as sign-off's, and the kit's typical resistance of each cut in ohms,
