@@ -117,3 +117,23 @@ The next round was read from the records of sign-off run s2 (the first whole run
      - Channel repair of the power grid left two VDD met5 straps off the chip grid's 180 um pitch beside the twiddle bank.
      - The grid script removes every met5 strap off the pitch with its met4 vias and its pin shape, and the floorplan check fails on a met5 strap off the pitch or short of the die.
      - ``make check-floorplan`` in CI; ``make checks-selftest`` (case check-floorplan-strap, a strap moved 10 um off the pitch, is rejected).
+
+Findings after release 1.2
+--------------------------
+
+This round was read from the integration notes and the power grid of release run s5 against the kit's layer stack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - serious
+     - The integration notes asked the chip to feed the met5 straps along their length from a grid above the block, but met5 is the kit's top metal and the block blocks every layer below it, so a chip can join the straps only at the die's west and east edges. Fed there, the 3.2 um straps of s5 dropped 2.57% on VDD and 3.02% on VSS, over the specification's 3% and with nothing left for the chip's own grid, while sign-off's check, which feeds each strap over its length, read 0.16% and 0.22%.
+     - The met5 straps are widened to 9.6 um after the ECO round, which gives 1.38% and 1.58% with the edge feed, and the integration notes state the feed and what it leaves to the chip.
+     - ``make ir-feed`` in ``make signoff`` (release run s6); ``make checks-selftest`` (case ir-feed, straps at 1.6 um, is rejected); ``runs/power_strap_width.rst``.

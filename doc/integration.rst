@@ -24,7 +24,7 @@ The spans are measured from the lower left corner to the pin centres. The clk_co
 Power
 -----
 
-The block's supply pins are its met5 straps, 3.2 um wide, which run east-west across the whole die.
+The block's supply pins are its met5 straps, 9.6 um wide, which run east-west across the whole die.
 
 ===  =======================================  ======  ==========
 net  strap centres (um above the south edge)  straps  pitch (um)
@@ -35,7 +35,7 @@ VSS  135 + 180 k                              8       180
 
 The chip grid's met5 pitch is 180 um. The block must be placed with its south edge on a multiple of 180 um of the chip grid, so that its straps continue the chip's straps of the same net. Inside the block, met4 straps at 54.28 um and met1 rails carry the supply down to the cells, and the nine SRAMs take vccd1 and vssd1 from the met5 straps that cross their supply rings.
 
-The block's IR drop limit is 3% per rail, the whole share of the specification's limit. Sign-off read 0.16% (2.8 mV) on VDD and 0.22% (4.0 mV) on VSS in s5 with the supply fed over every met5 strap, which is an estimate. The chip must therefore feed each of the 17 straps along its length, from the chip grid above the block, and not only where the straps meet the block's west and east edges. A strap fed from its ends alone carries the current of 4.4 mm of cells, and that drop has not been analysed.
+met5 is the kit's top metal and the block blocks every layer below it, so the chip can feed the straps only where they meet the block's west and east edges, by continuing its own met5 straps into them at both edges. Sign-off's IR check feeds each strap over its whole length and read 0.16% (2.8 mV) on VDD and 0.22% (4.0 mV) on VSS in s5. With the straps fed at the two edges only, ``make ir-feed`` reads 1.38% (24.8 mV) on VDD and 1.58% (28.4 mV) on VSS at tt, an estimate on s5's power (128.3 mW). The straps were widened from 3.2 to 9.6 um for this feed (``runs/power_strap_width.rst``), since at 3.2 um VSS dropped 3.02%. The chip's grid therefore has 1.4% of the specification's 3% left for its own drop up to the block's edges, on each rail and at both edges.
 
 Routing
 -------
@@ -228,5 +228,4 @@ Open items
 ----------
 
 - The insertion delays of clk_core (4.253 ns), clk_tx (4.047 ns) and clk_cfg (3.914 ns) at ss exceed the specification's 3.5 ns, which sets the chip's balancing delays of the table in the section "Clocks".
-- The IR drop with the straps fed from their ends only has not been analysed.
 - The pin positions, the chains, the reference pins of the hand-off SDC and every figure above are those of s5, and change with the next layout.

@@ -288,7 +288,7 @@ The north and south spans lie above and below the spectrum block's strips, and t
 Power grid
 ^^^^^^^^^^
 
-The met1 rails (0.48 um) follow the rows. The met4 straps are 1.6 um wide at a pitch of 54.28 um (59 met4 tracks). The met5 straps are 3.2 um wide at the chip grid's pitch of 180 um, with VDD centred 45 um and VSS 135 um above the die's south edge plus a multiple of the pitch, and they run to the die edges as the block's supply pins. Each SRAM joins the grid where met5 straps cross the met4 sides of its supply ring, and every macro is crossed by at least two straps of each net. Taps (sky130_fd_sc_hd__tapvpwrvgnd_1) stand in a checkerboard 14 um apart, so every cell is within the kit's 15 um of a tap.
+The met1 rails (0.48 um) follow the rows. The met4 straps are 1.6 um wide at a pitch of 54.28 um (59 met4 tracks). The met5 straps stand at the chip grid's pitch of 180 um, with VDD centred 45 um and VSS 135 um above the die's south edge plus a multiple of the pitch, and they run to the die edges as the block's supply pins. The grid is built with 3.2 um straps, and a stage after the ECO round widens them to 9.6 um, because met5 is the kit's top metal and a chip can feed them only at the die's west and east edges. Fed there, a 3.2 um strap of 4,434 um has about 40 ohms from end to end, and the drop reached 3.02% on VSS, while at 9.6 um it is 1.58%. Widening them in the grid script changed the global placement, so they are widened after routing, where met5 carries no signal. Each SRAM joins the grid where met5 straps cross the met4 sides of its supply ring, and every macro is crossed by at least two straps of each net. Taps (sky130_fd_sc_hd__tapvpwrvgnd_1) stand in a checkerboard 14 um apart, so every cell is within the kit's 15 um of a tap.
 
 Scan chains
 ^^^^^^^^^^^
@@ -312,7 +312,7 @@ Checks
 Power
 -----
 
-The grid has met1 rails, met4 straps and met5 straps at the chip grid's pitch. Signal routing uses met1 to met4 only. Each SRAM's vccd1 and vssd1 join the met4 and met5 grid. The static IR drop must stay under 3% per rail, counting each macro at 6 mW (54 mW for all nine) on top of the logic's power from the workload. The block takes its whole share of the limit, since it has no inner level.
+The grid has met1 rails, met4 straps and met5 straps at the chip grid's pitch. Signal routing uses met1 to met4 only. Each SRAM's vccd1 and vssd1 join the met4 and met5 grid. The static IR drop must stay under 3% per rail, counting each macro at 6 mW (54 mW for all nine) on top of the logic's power from the workload. The block has no inner level, but the chip's grid feeds the met5 straps at the die's edges and its drop adds to the block's, so ``make ir-feed`` holds the block's drop with that feed to the limit as well, and what it leaves below 3% is the chip's.
 
 Timing budgets
 --------------
