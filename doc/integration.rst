@@ -3,7 +3,7 @@ Tangier-OCA integration notes
 
 ``tangier_oca`` is one hard block of 4,434.40 by 1,541.00 um in sky130hd. It fills the channel between the transmit datapath to the north and the observation receiver to the south, with its long side east-west. The sizes are derived in the Tangier-OCA specification (section "Floorplan derivation"), and the ports are specified in the Tangier-OCA interface specification (section "Ports").
 
-The figures below are those of sign-off run s5 of the final layout of release 1.2 (DEF d3185b794a47, netlist 793ec6eafb1d, recorded in ``runs/release_1_2.rst``), with the parasitics that sign-off extracted. The SRAM macros have a typical timing view only, so every figure at ss or ff that rests on a path through an SRAM or into its pins is an estimate, and so are the power and the IR drop. Such figures are marked below.
+The figures below are those of sign-off run s6 of the final layout of release 1.3 (DEF 91daafebe542, netlist 793ec6eafb1d, recorded in ``runs/release_1_3.rst``), with the parasitics that sign-off extracted. Its cells, wires and pins are those of release 1.2 (run s5), and only its met5 straps are wider. The SRAM macros have a typical timing view only, so every figure at ss or ff that rests on a path through an SRAM or into its pins is an estimate, and so are the power and the IR drop. Such figures are marked below.
 
 Outline and pins
 ----------------
@@ -11,7 +11,7 @@ Outline and pins
 Every signal pin lies on the die edge that the interface specification's port table gives it, on met2 at the north and south edges and on met3 at the east and west edges. The pin placer may put a pin anywhere in the span allowed for its edge, and it packs them at the west end of that span, so the chip's channels must be routed from the final LEF.
 
 =====  ===============================  ======================  ======================  =====
-edge   ports                            allowed span (um)       pins in s5 (um)         layer
+edge   ports                            allowed span (um)       pins in s6 (um)         layer
 =====  ===============================  ======================  ======================  =====
 north  ref_valid, ref_i, ref_q, clk_tx  x 1,661.98 to 3,218.62  x 1,662.67 to 1,693.03  met2
 south  fb_valid, fb_i, fb_q, clk_orx    x 1,661.98 to 3,218.62  x 1,662.67 to 1,689.35  met2
@@ -35,7 +35,7 @@ VSS  135 + 180 k                              8       180
 
 The chip grid's met5 pitch is 180 um. The block must be placed with its south edge on a multiple of 180 um of the chip grid, so that its straps continue the chip's straps of the same net. Inside the block, met4 straps at 54.28 um and met1 rails carry the supply down to the cells, and the nine SRAMs take vccd1 and vssd1 from the met5 straps that cross their supply rings.
 
-met5 is the kit's top metal and the block blocks every layer below it, so the chip can feed the straps only where they meet the block's west and east edges, by continuing its own met5 straps into them at both edges. Sign-off's IR check feeds each strap over its whole length and read 0.16% (2.8 mV) on VDD and 0.22% (4.0 mV) on VSS in s5. With the straps fed at the two edges only, ``make ir-feed`` reads 1.38% (24.8 mV) on VDD and 1.58% (28.4 mV) on VSS at tt, an estimate on s5's power (128.3 mW). The straps were widened from 3.2 to 9.6 um for this feed (``runs/power_strap_width.rst``), since at 3.2 um VSS dropped 3.02%. The chip's grid therefore has 1.4% of the specification's 3% left for its own drop up to the block's edges, on each rail and at both edges.
+met5 is the kit's top metal and the block blocks every layer below it, so the chip can feed the straps only where they meet the block's west and east edges, by continuing its own met5 straps into them at both edges. Sign-off's IR check feeds each strap over its whole length and read 0.16% (2.8 mV) on VDD and 0.22% (4.0 mV) on VSS in s6. With the straps fed at the two edges only, ``make ir-feed`` reads 1.38% (24.8 mV) on VDD and 1.58% (28.4 mV) on VSS at tt, an estimate on s6's power (128.3 mW). The straps were widened from 3.2 to 9.6 um for this feed (``runs/power_strap_width.rst``), since at 3.2 um VSS dropped 3.02%. The chip's grid therefore has 1.4% of the specification's 3% left for its own drop up to the block's edges, on each rail and at both edges.
 
 Routing
 -------
@@ -52,21 +52,21 @@ The block's trees are balanced against each other, so that the mean arrivals of 
 ========  ============  =============  =========  ===========
 clock     corner        earliest (ns)  mean (ns)  latest (ns)
 ========  ============  =============  =========  ===========
-clk_core  ss_100C_1v60  3.764          4.083      4.253
-clk_core  tt_025C_1v80  2.087          2.269      2.365
-clk_core  ff_n40C_1v95  1.387          1.511      1.594
-clk_tx    ss_100C_1v60  4.001          4.008      4.047
-clk_tx    tt_025C_1v80  2.267          2.271      2.287
-clk_tx    ff_n40C_1v95  1.511          1.513      1.516
-clk_cfg   ss_100C_1v60  3.841          3.907      3.914
-clk_cfg   tt_025C_1v80  2.218          2.265      2.271
-clk_cfg   ff_n40C_1v95  1.480          1.517      1.523
-clk_orx   ss_100C_1v60  1.940          1.984      1.990
-clk_orx   tt_025C_1v80  1.094          1.124      1.129
-clk_orx   ff_n40C_1v95  0.731          0.754      0.758
+clk_core  ss_100C_1v60  3.771          4.090      4.261
+clk_core  tt_025C_1v80  2.090          2.272      2.369
+clk_core  ff_n40C_1v95  1.389          1.513      1.595
+clk_tx    ss_100C_1v60  4.005          4.012      4.052
+clk_tx    tt_025C_1v80  2.268          2.272      2.290
+clk_tx    ff_n40C_1v95  1.512          1.514      1.518
+clk_cfg   ss_100C_1v60  3.845          3.910      3.918
+clk_cfg   tt_025C_1v80  2.220          2.266      2.272
+clk_cfg   ff_n40C_1v95  1.481          1.517      1.523
+clk_orx   ss_100C_1v60  1.949          1.993      1.999
+clk_orx   tt_025C_1v80  1.098          1.129      1.134
+clk_orx   ff_n40C_1v95  0.734          0.757      0.761
 ========  ============  =============  =========  ===========
 
-In shift, clk_scan reaches every register through the four clock muxes and the same trees, from 5.761 to 6.249 ns at ss, 3.199 to 3.477 ns at tt and 2.121 to 2.328 ns at ff. The insertion delays of clk_core, clk_tx and clk_cfg at ss exceed the specification's 3.5 ns, which is an open item. The clk_core skew at ss, 0.489 ns, meets its 0.6 ns. The figures come from the project's clock tree check on sign-off's parasitics of each corner.
+In shift, clk_scan reaches every register through the four clock muxes and the same trees, from 5.773 to 6.263 ns at ss, 3.205 to 3.484 ns at tt and 2.124 to 2.330 ns at ff. The insertion delays of clk_core, clk_tx and clk_cfg at ss exceed the specification's 3.5 ns, which is an open item. The clk_core skew at ss, 0.490 ns, meets its 0.6 ns. The figures come from the project's clock tree check on sign-off's parasitics of each corner.
 
 Crossings of the synchronous clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -76,30 +76,30 @@ clk_tx to clk_core is the timed crossing of the reference samples. A clk_tx regi
 =====================  =======  =======  =======  ========  ========  ========
 crossing               func ss  func tt  func ff  shift ss  shift tt  shift ff
 =====================  =======  =======  =======  ========  ========  ========
-clk_tx to clk_core     0.981    0.524    0.303    0.882     0.459     0.232
-clk_core to clk_tx     0.829    0.355    0.200    25.550    25.217    25.126
-clk_cfg to clk_core    1.038    0.560    0.328    0.918     0.534     0.316
-clk_core to clk_cfg    1.196    0.552    0.334    1.088     0.387     0.200
-clk_cfg to clk_tx      0.926    0.436    0.248    25.563    25.285    25.171
+clk_tx to clk_core     0.981    0.523    0.302    0.882     0.459     0.232
+clk_core to clk_tx     0.831    0.357    0.201    25.549    25.217    25.126
+clk_cfg to clk_core    1.034    0.558    0.327    0.908     0.530     0.314
+clk_core to clk_cfg    1.198    0.553    0.335    1.096     0.390     0.202
+clk_cfg to clk_tx      0.923    0.435    0.248    25.554    25.282    25.169
 =====================  =======  =======  =======  ========  ========  ========
 
-The figures are hold slacks in ns with the constraints' 50 ps hold uncertainty. In shift the paths from clk_core to clk_tx start at a lockup latch, which opens on the other edge of clk_scan. The setup slack of each crossing in func is given below (``make crossing-setup`` on sign-off's parasitics of s5), as the worst path of each pair of clocks, apart for the data inputs, the scan inputs (the paths through the lockup latches, timed in func as well) and the reset synchronizers' recovery.
+The figures are hold slacks in ns with the constraints' 50 ps hold uncertainty. In shift the paths from clk_core to clk_tx start at a lockup latch, which opens on the other edge of clk_scan. The setup slack of each crossing in func is given below (``make crossing-setup`` on sign-off's parasitics of s6), as the worst path of each pair of clocks, apart for the data inputs, the scan inputs (the paths through the lockup latches, timed in func as well) and the reset synchronizers' recovery.
 
 =====================  ===================  =======  =======  =======
 crossing               end                  ss       tt       ff
 =====================  ===================  =======  =======  =======
-clk_tx to clk_core     data                 2.360    3.676    4.187
-clk_tx to clk_core     recovery             2.516    3.782    4.262
-clk_core to clk_tx     scan input           2.798    3.890    4.307
-clk_cfg to clk_core    data                 2.337    6.343    7.907
-clk_cfg to clk_core    recovery             3.125    6.569    7.953
-clk_core to clk_cfg    data                 5.259    7.784    8.712
-clk_core to clk_cfg    scan input           2.263    3.549    4.021
-clk_core to clk_cfg    recovery             7.722    8.929    9.373
-clk_cfg to clk_tx      scan input           2.674    3.794    4.250
+clk_tx to clk_core     data                 2.363    3.675    4.186
+clk_tx to clk_core     recovery             2.516    3.783    4.262
+clk_core to clk_tx     scan input           2.795    3.888    4.306
+clk_cfg to clk_core    data                 2.333    6.343    7.907
+clk_cfg to clk_core    recovery             3.121    6.568    7.952
+clk_core to clk_cfg    data                 5.256    7.783    8.711
+clk_core to clk_cfg    scan input           2.260    3.547    4.020
+clk_core to clk_cfg    recovery             7.719    8.928    9.372
+clk_cfg to clk_tx      scan input           2.675    3.794    4.250
 =====================  ===================  =======  =======  =======
 
-The figures are setup slacks in ns with the constraints' uncertainties. The reference crossing (clk_tx to clk_core, data) keeps 2.360 ns of its 5.425 ns window at ss. A phase offset between two clock pins moves these slacks one for one. At ff the block allows clk_core to reach its pin at most 0.303 ns after clk_tx and 0.200 ns before it, and at most 0.328 ns after clk_cfg and 0.334 ns before it.
+The figures are setup slacks in ns with the constraints' uncertainties. The reference crossing (clk_tx to clk_core, data) keeps 2.363 ns of its 5.425 ns window at ss. A phase offset between two clock pins moves these slacks one for one. At ff the block allows clk_core to reach its pin at most 0.302 ns after clk_tx and 0.201 ns before it, and at most 0.327 ns after clk_cfg and 0.335 ns before it.
 
 clk_orx and the feedback FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,14 +205,14 @@ func   0.028         0.014         0.007
 shift  0.030         0.013         0.014
 =====  ============  ============  ============
 
-The table gives the largest difference in ns over the setup and hold figures of the ports, 486 in ``func`` and 506 in ``shift``, in run s5. Every model whose path passes through an SRAM is an estimate at ss and ff.
+The table gives the largest difference in ns over the setup and hold figures of the ports, 486 in ``func`` and 506 in ``shift``, in run s6. Every model whose path passes through an SRAM is an estimate at ss and ff.
 
-The step also fails if a model's nominal temperature and voltage are not those of its corner, if a model has no clock-to-output arc, or if the clk_core tree delay of the ``func`` models does not fall from ss to tt to ff (4.007, 2.230 and 1.504 ns in s5).
+The step also fails if a model's nominal temperature and voltage are not those of its corner, if a model has no clock-to-output arc, or if the clk_core tree delay of the ``func`` models does not fall from ss to tt to ff (4.015, 2.235 and 1.505 ns in s6).
 
 Load test
 ~~~~~~~~~
 
-``make views-load-test`` places the block in a small top (``tests/cases/views``), reads the technology and cell LEF, the block's LEF, the corner's cell Liberty and the block's model, and times a path into the block and one out of it for setup and hold, in each mode at each corner. In ``func`` the top launches ref_valid from a clk_tx register and captures m_axis_tvalid in a clk_core register, and in ``shift`` it does the same with scan_in[0] and scan_out[0] on clk_scan. The test fails if a view does not load or a path is not timed. In s5 every path was timed. The top's clocks reach its own registers with no tree, while the block's clk_tx tree is longer than the path from ref_valid to its port register, so the path into the block misses hold (by 1.635 ns at ss in ``func``). The chip must therefore balance its clocks to the block's pins as given in the section "Clocks".
+``make views-load-test`` places the block in a small top (``tests/cases/views``), reads the technology and cell LEF, the block's LEF, the corner's cell Liberty and the block's model, and times a path into the block and one out of it for setup and hold, in each mode at each corner. In ``func`` the top launches ref_valid from a clk_tx register and captures m_axis_tvalid in a clk_core register, and in ``shift`` it does the same with scan_in[0] and scan_out[0] on clk_scan. The test fails if a view does not load or a path is not timed. In s6 every path was timed. The top's clocks reach its own registers with no tree, while the block's clk_tx tree is longer than the path from ref_valid to its port register, so the path into the block misses hold (by 1.638 ns at ss in ``func``). The chip must therefore balance its clocks to the block's pins as given in the section "Clocks".
 
 Parasitics and netlist
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -222,10 +222,10 @@ Sign-off's SPEF of a corner is handed over only when sign-off was run on the fin
 Estimates
 ---------
 
-The SRAMs' typical view is used at every corner with the constraints' 10% derate. The following figures rest on it and are estimates: every model arc at ss and ff whose path passes through an SRAM, the hold slack at the SRAM input pins at ss and ff (least 0.156 ns at ff, on addr0[7] of u_spec_bank0), and the power and IR drop.
+The SRAMs' typical view is used at every corner with the constraints' 10% derate. The following figures rest on it and are estimates: every model arc at ss and ff whose path passes through an SRAM, the hold slack at the SRAM input pins at ss and ff (least 0.157 ns at ff, on addr0[7] of u_spec_bank0), and the power and IR drop.
 
 Open items
 ----------
 
-- The insertion delays of clk_core (4.253 ns), clk_tx (4.047 ns) and clk_cfg (3.914 ns) at ss exceed the specification's 3.5 ns, which sets the chip's balancing delays of the table in the section "Clocks".
-- The pin positions, the chains, the reference pins of the hand-off SDC and every figure above are those of s5, and change with the next layout.
+- The insertion delays of clk_core (4.261 ns), clk_tx (4.052 ns) and clk_cfg (3.918 ns) at ss exceed the specification's 3.5 ns, which sets the chip's balancing delays of the table in the section "Clocks".
+- The pin positions, the chains, the reference pins of the hand-off SDC and every figure above are those of s6, and change with the next layout.

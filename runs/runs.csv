@@ -66,3 +66,4 @@ route_macro_tiles h3,7a4618a33e64,2026-12-25,clock tree and trial global route,-
 route_macro_tiles h4,7a4618a33e64,2026-12-25,clock tree and trial global route,-0.19,,,43,not routed,,
 route_macro_tiles h5,7a4618a33e64,2026-12-25,clock tree and trial global route,-0.23,,,207,not routed,,
 power_strap_width p1,7a4618a33e64,2026-12-25,clock tree and trial global route,0.09,,,42,not routed,,
+release_1_3 s6,7a4618a33e64,2026-12-25,sign-off (SIGNOFF PASS; make signoff failed on the clock tree check only),1.232,0.00,0.093,30,0,3197528,49

@@ -5,11 +5,11 @@ tangier_oca,core_area_um2,6.57646e+06
 tangier_oca,die_area_um2,6.83341e+06
 tangier_oca,excepted_endpoints,112
 tangier_oca,exceptions,23
-tangier_oca,hold_slack_ns,0.092567
+tangier_oca,hold_slack_ns,0.092605
 tangier_oca,max_delays_ns,48.775
 tangier_oca,period_ns,10.85
-tangier_oca,power_mw,128.256
-tangier_oca,setup_slack_ns,1.23352
+tangier_oca,power_mw,128.28
+tangier_oca,setup_slack_ns,1.23204
 tangier_oca,synth_cells,51472
 tangier_oca,timed_endpoints,36916
 tangier_oca,wire_length_um,4.41276e+06
