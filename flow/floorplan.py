@@ -2,6 +2,7 @@
 """Writes the tangier_oca floorplan (die, core, macros, blockages and pins) from the synthesized netlist."""
 
 import argparse
+import csv
 import json
 import math
 import re
@@ -32,8 +33,8 @@ CLOCK_RADIUS = 3490.0
 CLOCK_MARGIN = 80.0
 STAIR_HEIGHT = 40.8
 
-PIN_LAYER_H = "met3"
-PIN_LAYER_V = "met2"
+PIN_LAYERS = {"north": "met2", "south": "met2", "east": "met3", "west": "met3"}
+DATABASE_UNITS = 1000
 
 BANKS = {
     "u_ref_bank0": "north",
@@ -145,6 +146,71 @@ def place_on_grid(bottom, height):
     return snap(bottom - shift)
 
 
+def read_pin_table(path):
+    with open(path, newline="") as table:
+        rows = list(csv.DictReader(line for line in table if not line.startswith("#")))
+    pins = {}
+    for row in rows:
+        if row["port"] in pins:
+            sys.exit(f"floorplan: {row['port']} appears twice in {path}")
+        try:
+            centre = [float(row["x"]), float(row["y"])]
+            size = [float(row["width"]), float(row["height"])]
+        except (TypeError, ValueError):
+            sys.exit(f"floorplan: no position for {row['port']} in {path}")
+        pins[row["port"]] = {"edge": row["edge"], "layer": row["layer"], "centre": centre, "size": size}
+    return pins
+
+
+def pin_box(pin):
+    """Box of a pin in database units; its sides must fall on the database grid."""
+    box = []
+    for sign in (-1, 1):
+        for axis in (0, 1):
+            doubled = round(2 * DATABASE_UNITS * pin["centre"][axis]) + sign * round(DATABASE_UNITS * pin["size"][axis])
+            if doubled % 2:
+                return None
+            box.append(doubled // 2)
+    return box
+
+
+def check_pins(ports, table, die):
+    """Committed position of every port, on the edge and layer that the port's name gives."""
+    missing = [p for p in ports if p not in table]
+    extra = [p for p in table if p not in ports]
+    if missing or extra:
+        sys.exit("floorplan: the pin table does not match the netlist's ports: "
+                 + ", ".join([f"{p} missing" for p in missing[:4]] + [f"{p} not a port" for p in extra[:4]]))
+
+    edge_x0, edge_y0, edge_x1, edge_y1 = (round(v * DATABASE_UNITS) for v in die)
+    sides = {side: [] for side in PIN_LAYERS}
+    for port in ports:
+        if port.startswith(NORTH_PORTS):
+            side = "north"
+        elif port.startswith(SOUTH_PORTS):
+            side = "south"
+        elif port.startswith(EAST_PORTS):
+            side = "east"
+        else:
+            side = "west"
+        pin = table[port]
+        box = pin_box(pin)
+        if pin["edge"] != side or pin["layer"] != PIN_LAYERS[side]:
+            sys.exit(f"floorplan: {port} is committed to the {pin['edge']} edge on {pin['layer']}, "
+                     f"not the {side} edge on {PIN_LAYERS[side]}")
+        if box is None:
+            sys.exit(f"floorplan: {port} has a side off the {1000 / DATABASE_UNITS:g} nm database grid")
+        inside = box[0] >= edge_x0 and box[1] >= edge_y0 and box[2] <= edge_x1 and box[3] <= edge_y1
+        touching = {"north": box[3] == edge_y1, "south": box[1] == edge_y0,
+                    "east": box[2] == edge_x1, "west": box[0] == edge_x0}[side]
+        if not inside or not touching:
+            sys.exit(f"floorplan: {port} does not sit on the die's {side} edge")
+        sides[side].append({"port": port, "layer": pin["layer"], "centre": pin["centre"], "size": pin["size"], "box": box})
+    for side, pins in sides.items():
+        pins.sort(key=lambda p: p["centre"][0 if side in ("north", "south") else 1])
+    return sides
+
+
 def build(args):
     areas = read_liberty_areas(args.liberty)
     lefs = read_macro_lefs(args.macro_lef)
@@ -195,7 +261,6 @@ def build(args):
     # 120 and 100 um, and the clock branches to the north strip detoured round the congestion
     spec0 = snap(capture_right + SPECTRUM_WEST_CHANNEL, SITE_WIDTH, "up")
     spec1 = snap(spec0 + bank_w + SPECTRUM_MIDDLE_CHANNEL, SITE_WIDTH, "up")
-    spectrum_right = spec1 + bank_w
 
     # the middle strip carries the west band's traffic to the datapath, so the rows move apart
     strip = (height - 2 * bank_h) / 3
@@ -258,24 +323,7 @@ def build(args):
             east.append([limit, round(y, 3), x1, round(top, 3)])
         y = top
 
-    west_low = snap(band_low + HALO, 0.01)
-    west_high = snap(band_high - HALO, 0.01)
-    sides = {"north": [], "south": [], "east": [], "west": []}
-    for port in ports:
-        if port.startswith(NORTH_PORTS):
-            sides["north"].append(port)
-        elif port.startswith(SOUTH_PORTS):
-            sides["south"].append(port)
-        elif port.startswith(EAST_PORTS):
-            sides["east"].append(port)
-        else:
-            sides["west"].append(port)
-    regions = {
-        "north": ("top", spec0, spectrum_right),
-        "south": ("bottom", spec0, spectrum_right),
-        "east": ("right", y0, y1),
-        "west": ("left", west_low, west_high),
-    }
+    pins = check_pins(ports, read_pin_table(args.pins), [0.0, 0.0, die_w, die_h])
 
     return {
         "design": args.top,
@@ -293,9 +341,8 @@ def build(args):
         "soft_blockages": soft,
         "east_blockages": east,
         "clock_pin": {"name": "clk_core", "location": clock_pin, "radius_um": CLOCK_RADIUS},
-        "pins": {side: {"ports": sides[side], "edge": regions[side][0],
-                        "range": [round(regions[side][1], 3), round(regions[side][2], 3)]} for side in sides},
-        "pin_layers": {"horizontal": PIN_LAYER_H, "vertical": PIN_LAYER_V},
+        "pin_table": str(args.pins),
+        "pins": pins,
     }
 
 
@@ -332,24 +379,44 @@ def write_tcl(plan, path):
         lines.append(f"odb::dbBlockage_create $block {' '.join(str(int(round(v * 1000))) for v in box)}")
     lines.append("")
     lines.append("# clk_core entry, fixed because the east-end radius counts from it")
-    cx, cy = plan["clock_pin"]["location"]
-    lines.append(f"place_pin -pin_name clk_core -layer {plan['pin_layers']['horizontal']} -location {{{cx} {cy}}}"
-                 " -force_to_die_boundary")
+    clock = next(p for side in plan["pins"].values() for p in side if p["port"] == plan["clock_pin"]["name"])
+    lines.append(f"place_pin -pin_name {clock['port']} -layer {clock['layer']} -location {{{tcl_numbers(clock['centre'])}}}"
+                 f" -pin_size {{{tcl_numbers(clock['size'])}}}")
     Path(path).write_text("\n".join(lines) + "\n")
+
+
+def tcl_numbers(values):
+    return " ".join(f"{v:g}" for v in values)
 
 
 def write_pins(plan, path):
     lines = []
-    for side in ("west", "north", "south", "east"):
-        pins = [p for p in plan["pins"][side]["ports"] if p != plan["clock_pin"]["name"]]
+    lines.append("set block [ord::get_db_block]")
+    lines.append("")
+    lines.append("# place_pin makes the 0.485 um met2 pins 0.49 um long, so every pin is drawn as its")
+    lines.append("# committed box and fixed, which also keeps the pin placer off it")
+    lines.append("proc fix_pin {block name layer xmin ymin xmax ymax} {")
+    lines.append("  set bterm [$block findBTerm $name]")
+    lines.append("  set tech_layer [[$block getTech] findLayer $layer]")
+    lines.append("  if {$bterm eq \"NULL\" || $tech_layer eq \"NULL\"} {")
+    lines.append("    utl::error FLW 902 \"no port $name or no layer $layer for its committed pin\"")
+    lines.append("  }")
+    lines.append("  foreach bpin [$bterm getBPins] {")
+    lines.append("    odb::dbBPin_destroy $bpin")
+    lines.append("  }")
+    lines.append("  set bpin [odb::dbBPin_create $bterm]")
+    lines.append("  odb::dbBox_create $bpin $tech_layer $xmin $ymin $xmax $ymax")
+    lines.append("  $bpin setPlacementStatus FIRM")
+    lines.append("}")
+    for side in ("north", "south", "east", "west"):
+        pins = [p for p in plan["pins"][side] if p["port"] != plan["clock_pin"]["name"]]
         if not pins:
             continue
-        edge = plan["pins"][side]["edge"]
-        low, high = plan["pins"][side]["range"]
-        lines.append(f"# {side} edge")
-        lines.append(f"set_io_pin_constraint -region {edge}:{low}-{high} -pin_names {{{' '.join(pins)}}}")
         lines.append("")
-    Path(path).write_text("\n".join(lines))
+        lines.append(f"# {side} edge")
+        for pin in pins:
+            lines.append(f"fix_pin $block {{{pin['port']}}} {pin['layer']} {' '.join(str(v) for v in pin['box'])}")
+    Path(path).write_text("\n".join(lines) + "\n")
 
 
 def write_make(plan, path):
@@ -367,6 +434,7 @@ def main():
     parser.add_argument("--top", default="tangier_oca")
     parser.add_argument("--liberty", required=True, nargs="+")
     parser.add_argument("--macro-lef", required=True, nargs="+")
+    parser.add_argument("--pins", required=True, type=Path)
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 

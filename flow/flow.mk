@@ -35,10 +35,10 @@ $(VIEW_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
 VIEWS = $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 
 # floorplan.mk has no rule of its own, so that no other target remakes it as an included makefile
-$(FLOORPLAN_DIR)/floorplan.json: $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.py $(VIEWS)
+$(FLOORPLAN_DIR)/floorplan.json: $(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/pins.csv $(VIEWS)
 	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(SYNTH_NETLIST) \
 	  --liberty $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
-	  --macro-lef $(ADDITIONAL_LEFS) --out $(FLOORPLAN_DIR)
+	  --macro-lef $(ADDITIONAL_LEFS) --pins $(FLOW_DIR)/pins.csv --out $(FLOORPLAN_DIR)
 
 # a stage reruns only when the content of its inputs changes
 define content_stamp
