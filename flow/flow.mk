@@ -111,7 +111,8 @@ check-place: $(RESULTS_BASE)/3_place.odb
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py $(PLACED_DEF) \
 	  --lef $(PLATFORM_LEFS) $(ADDITIONAL_LEFS) --liberty $(SLOW_LIB_FILES) \
-	  --config $(FLOW_DIR)/config.mk --interface $(PROJECT_DIR)/doc/interface.rst --netlist $(SYNTH_NETLIST)
+	  --config $(FLOW_DIR)/config.mk --interface $(PROJECT_DIR)/doc/interface.rst --pins $(FLOW_DIR)/pins.csv \
+	  --netlist $(SYNTH_NETLIST)
 
 FORCE:
 

@@ -2,6 +2,7 @@
 """Holds a placed tangier_oca DEF and the layout settings to the floorplan and scan rules."""
 
 import argparse
+import csv
 import re
 import sys
 from collections import defaultdict, deque
@@ -76,13 +77,21 @@ def read_def(path):
         if "+ SPECIAL" in rest:
             continue
         layer = re.search(r"\+ LAYER (\S+)", rest)
+        shapes = re.findall(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", rest)
         direction = re.search(r"\+ DIRECTION (\w+)", rest)
-        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", rest)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        # box in database units, for a single shape in orientation N only
+        box = None
+        if place and len(shapes) == 1 and place.group(4) == "N":
+            x, y = int(place.group(2)), int(place.group(3))
+            rect = list(map(int, shapes[0]))
+            box = [x + rect[0], y + rect[1], x + rect[2], y + rect[3]]
         design["pins"][unescape(name)] = {
             "net": unescape(net), "layer": layer.group(1) if layer else None,
             "direction": direction.group(1) if direction else "INPUT",
             "x": int(place.group(2)) * scale if place else None,
-            "y": int(place.group(3)) * scale if place else None}
+            "y": int(place.group(3)) * scale if place else None,
+            "box": box}
 
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
     for match in re.finditer(r"- (\S+)(.*?);", section, re.S):
@@ -399,6 +408,55 @@ def check_pins(design, edges, settings, found):
            else "; ".join((wrong + [f'{u} unplaced' for u in unplaced] + [f'{m} missing' for m in missing])[:4]))
 
 
+def read_pin_table(path, units):
+    """Committed pins as doubled centres and sizes in database units, so that half units stay exact."""
+    with open(path, newline="") as table:
+        rows = list(csv.DictReader(line for line in table if not line.startswith("#")))
+    pins = {}
+    for row in rows:
+        try:
+            centre = [round(2 * units * float(row[k])) for k in ("x", "y")]
+            size = [round(2 * units * float(row[k])) for k in ("width", "height")]
+        except (KeyError, TypeError, ValueError):
+            return None
+        pins[row["port"]] = {"layer": row["layer"], "centre": centre, "size": size}
+    return pins
+
+
+def check_pin_positions(design, path):
+    units = design["units"]
+    table = read_pin_table(path, units)
+    if not table:
+        report(False, "pins at their committed positions", f"no pin table read from {path}")
+        return
+
+    def microns(doubled):
+        return f"({doubled[0] / (2 * units):.4f}, {doubled[1] / (2 * units):.4f})"
+
+    wrong = []
+    for name, pin in sorted(design["pins"].items()):
+        committed = table.get(name)
+        if committed is None:
+            wrong.append(f"{name} has no committed position")
+            continue
+        box = pin["box"]
+        if box is None:
+            wrong.append(f"{name} is not one shape in orientation N")
+            continue
+        centre = [box[0] + box[2], box[1] + box[3]]
+        size = [2 * (box[2] - box[0]), 2 * (box[3] - box[1])]
+        if pin["layer"] != committed["layer"] or centre != committed["centre"]:
+            wrong.append(f"{name} on {pin['layer']} at {microns(centre)}, committed on {committed['layer']} "
+                         f"at {microns(committed['centre'])}")
+        elif size != committed["size"]:
+            wrong.append(f"{name} is {size[0] / (2 * units):g} by {size[1] / (2 * units):g} um, committed "
+                         f"{committed['size'][0] / (2 * units):g} by {committed['size'][1] / (2 * units):g} um")
+    missing = [p for p in table if p not in design["pins"]]
+    report(not wrong and not missing, "pins at their committed positions",
+           f"{len(table)} pins to the database unit" if not (wrong or missing)
+           else "; ".join((wrong + [f"{m} missing" for m in missing])[:4]))
+
+
 def check_layers(design, settings):
     top = settings.get("MAX_ROUTING_LAYER")
     report(top == MAX_ROUTING_LAYER, "MAX_ROUTING_LAYER met4 in the flow settings", f"{top}")
@@ -641,11 +699,12 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, type=Path)
     parser.add_argument("--config", required=True, type=Path)
     parser.add_argument("--interface", required=True, type=Path)
+    parser.add_argument("--pins", required=True, type=Path)
     parser.add_argument("--netlist", type=Path)
     parser.add_argument("--stage", choices=["floorplan", "place"], default="place")
     args = parser.parse_args()
 
-    for path in [args.def_file, args.config, args.interface, *args.lef, *args.liberty] + ([args.netlist] if args.netlist else []):
+    for path in [args.def_file, args.config, args.interface, args.pins, *args.lef, *args.liberty] + ([args.netlist] if args.netlist else []):
         if not path.is_file():
             print(f"FAIL  input {path} is missing")
             return 1
@@ -669,6 +728,7 @@ def main():
     if args.stage == "place":
         check_placed_utilization(design, masters, core_area, macro_area, areas)
         check_pins(design, edges, settings, found)
+        check_pin_positions(design, args.pins)
         check_chains(design, masters)
     else:
         print("NOTE  pins, chains and placed utilization are judged on the placed DEF only")
