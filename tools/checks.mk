@@ -185,11 +185,13 @@ SELFTEST_SCAN_FLOP := \u_aclr_unit.aclr_lower[0]$$
 SELFTEST_MACRO := u_spec_bank1.u_sram
 SELFTEST_MACRO_OFFSET := 3450
 SELFTEST_MACRO_PIN := din0[3]
+SELFTEST_PORT := ref_valid
+SELFTEST_PORT_OFFSET := 10000
 SELFTEST_DELAY_CELLS := 6000
 SELFTEST_MODEL_PIN := ref_valid
 SELFTEST_MODEL_SHIFT := 0.1
 SELFTEST_MODEL = $(HANDOFF_DIR)/$(TOP)_func_$(firstword $(HANDOFF_CORNERS)).lib
-SELFTEST_COUNT := 15
+SELFTEST_COUNT := 16
 SELFTEST_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # the bad layouts have no parasitics of their own, so every layout check estimates them
 SELFTEST_LAYOUT = SPEF= SPEF_ss= SPEF_tt= SPEF_ff=
@@ -212,7 +214,7 @@ no_input = echo "SELFTEST $(1) FAIL: $(2) could not be made" | tee -a $(SELFTEST
 
 checks-selftest: $(SRAM_LIBS)
 	rm -rf $(SELFTEST_DIR)
-	mkdir -p $(SELFTEST_INPUTS)/sdc $(addprefix $(SELFTEST_DIR)/,hold-area check-floorplan check-floorplan-strap check-floorplan-scan-mode clock-tree hold-crossings \
+	mkdir -p $(SELFTEST_INPUTS)/sdc $(addprefix $(SELFTEST_DIR)/,hold-area check-floorplan check-floorplan-strap check-floorplan-scan-mode check-floorplan-pin clock-tree hold-crossings \
 		hold-crossings-pin crossing-setup ir-feed model-compare model-load-test xcheck xcheck-netlist scan-trace scan-shift)
 
 	@if awk -v count=$(SELFTEST_DELAY_CELLS) '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS " $$2 + count " ;"; \
@@ -246,6 +248,14 @@ checks-selftest: $(SRAM_LIBS)
 			> $(SELFTEST_DIR)/check-floorplan-scan-mode/check.log 2>&1 && rc=0 || rc=$$?; \
 		$(call judge,check-floorplan,check-floorplan-scan-mode,^FAIL  chain 0 from scan_in to scan_out,$(notdir $(SELFTEST_PLACED_DEF)) with scan_out_gate_0 gated by an inverted scan_mode); \
 	else $(call no_input,check-floorplan,$(notdir $(SELFTEST_PLACED_DEF)) with an inverter ahead of scan_out_gate_0); fi
+
+	@if awk -v port='$(SELFTEST_PORT)' -v offset=$(SELFTEST_PORT_OFFSET) '$$1 == "-" && $$2 == port && $$4 == "NET" { pin = 1 } \
+		pin && ($$2 == "PLACED" || $$2 == "FIXED") { $$4 += offset; pin = 0; moved++ } \
+		{ print } END { exit moved != 1 }' $(SELFTEST_PLACED_DEF) > $(SELFTEST_INPUTS)/pin_moved.def; then \
+		$(SELFTEST_MAKE) check-floorplan PLACED_DEF=$(SELFTEST_INPUTS)/pin_moved.def -o $(SELFTEST_INPUTS)/pin_moved.def \
+			> $(SELFTEST_DIR)/check-floorplan-pin/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,check-floorplan,check-floorplan-pin,^FAIL  pins at their committed positions  $(SELFTEST_PORT) on,$(notdir $(SELFTEST_PLACED_DEF)) with $(SELFTEST_PORT) moved east along the north edge); \
+	else $(call no_input,check-floorplan,$(notdir $(SELFTEST_PLACED_DEF)) with $(SELFTEST_PORT) moved); fi
 
 	@if test -f $(SELFTEST_PLACED_DEF); then \
 		$(SELFTEST_MAKE) clock-tree FINAL_DEF=$(SELFTEST_PLACED_DEF) $(SELFTEST_LAYOUT) CLOCK_TREE_RUNS=func_ss CHECKS_DIR=$(SELFTEST_DIR)/clock-tree \
