@@ -8,18 +8,18 @@ The figures below are those of sign-off run s6 of the final layout of release 1.
 Outline and pins
 ----------------
 
-Every signal pin lies on the die edge that the interface specification's port table gives it, on met2 at the north and south edges and on met3 at the east and west edges. The pin placer may put a pin anywhere in the span allowed for its edge, and it packs them at the west end of that span, so the chip's channels must be routed from the final LEF.
+Every signal pin lies on the die edge that the interface specification's port table gives it, on met2 at the north and south edges and on met3 at the east and west edges. The pin positions are committed and stay those of release 1.3, so the chip's channels can be planned on them. The floorplan script places every pin at its committed position and fixes it there, and the pin placer leaves fixed pins in place. The floorplan check fails when a pin's layer, centre or size differs from its committed position by one database unit (0.001 um).
 
-=====  ===============================  ======================  ======================  =====
-edge   ports                            allowed span (um)       pins in s6 (um)         layer
-=====  ===============================  ======================  ======================  =====
-north  ref_valid, ref_i, ref_q, clk_tx  x 1,661.98 to 3,218.62  x 1,662.67 to 1,693.03  met2
-south  fb_valid, fb_i, fb_q, clk_orx    x 1,661.98 to 3,218.62  x 1,662.67 to 1,689.35  met2
-east   m_axis_*                         y 32.64 to 1,525.92     y 738.82 to 1,195.78    met3
-west   all others                       y 459.18 to 1,099.38    y 460.02 to 1,099.22    met3
-=====  ===============================  ======================  ======================  =====
+=====  =================================  ====  =======================  ============  =====  ==========  ==========
+edge   ports                              pins  centres (um)             pitch (um)    layer  width (um)  depth (um)
+=====  =================================  ====  =======================  ============  =====  ==========  ==========
+north  clk_tx, ref_i, ref_q, ref_valid    34    x 1,662.67 to 1,693.03   0.92          met2   0.14        0.485
+south  clk_orx, fb_i, fb_q, fb_valid      30    x 1,662.67 to 1,689.35   0.92          met2   0.14        0.485
+east   m_axis_*                           67    y 738.82 to 1,195.78     1.36 or more  met3   0.30        0.80
+west   all others                         133   y 460.02 to 1,099.22     1.36 or more  met3   0.30        0.80
+=====  =================================  ====  =======================  ============  =====  ==========  ==========
 
-The spans are measured from the lower left corner to the pin centres. The clk_core pin is fixed at x = 0, y = 779.28 um, because the block's clock tree counts its reach from there.
+Centres are measured from the die's lower left corner. The width is taken along the edge and the depth into the die from the edge, so the centres of the north pins lie at y = 1,540.7575 um, those of the south pins at y = 0.2425 um, and those of the east and west pins at x = 4,434.00 and 0.40 um. The north and south pins stand in one row at two met2 tracks apart. The east and west pins stand in groups at two met3 tracks apart, with gaps of up to 310 um between the groups. The section "Pin positions" gives the position of every pin. The block's clock tree counts its reach from the clk_core pin, at y = 779.62 um on the west edge.
 
 Power
 -----
@@ -228,4 +228,109 @@ Open items
 ----------
 
 - The insertion delays of clk_core (4.261 ns), clk_tx (4.052 ns) and clk_cfg (3.918 ns) at ss exceed the specification's 3.5 ns, which sets the chip's balancing delays of the table in the section "Clocks".
-- The pin positions, the chains, the reference pins of the hand-off SDC and every figure above are those of s6, and change with the next layout.
+- The chains, the reference pins of the hand-off SDC and every figure above are those of s6, and change with the next layout. The pin positions do not.
+
+Pin positions
+-------------
+
+The tables give the centre of every signal pin along its edge, in um from the die's lower left corner, in order of position down each column. The committed table, ``flow/pins.csv``, also holds the other coordinate, the layer and the size of each pin, and the floorplan script places the pins from it.
+
+North edge
+~~~~~~~~~~
+
+=========  ========  =========  ========  =========  ========  =========  ========
+port       x (um)    port       x (um)    port       x (um)    port       x (um)
+=========  ========  =========  ========  =========  ========  =========  ========
+clk_tx     1,662.67  ref_i[2]   1,670.95  ref_q[10]  1,679.23  ref_q[4]   1,687.51
+ref_i[0]   1,663.59  ref_i[3]   1,671.87  ref_q[11]  1,680.15  ref_q[5]   1,688.43
+ref_i[10]  1,664.51  ref_i[4]   1,672.79  ref_q[12]  1,681.07  ref_q[6]   1,689.35
+ref_i[11]  1,665.43  ref_i[5]   1,673.71  ref_q[13]  1,681.99  ref_q[7]   1,690.27
+ref_i[12]  1,666.35  ref_i[6]   1,674.63  ref_q[14]  1,682.91  ref_q[8]   1,691.19
+ref_i[13]  1,667.27  ref_i[7]   1,675.55  ref_q[15]  1,683.83  ref_q[9]   1,692.11
+ref_i[14]  1,668.19  ref_i[8]   1,676.47  ref_q[1]   1,684.75  ref_valid  1,693.03
+ref_i[15]  1,669.11  ref_i[9]   1,677.39  ref_q[2]   1,685.67
+ref_i[1]   1,670.03  ref_q[0]   1,678.31  ref_q[3]   1,686.59
+=========  ========  =========  ========  =========  ========  =========  ========
+
+South edge
+~~~~~~~~~~
+
+========  ========  ========  ========  ========  ========  ========  ========
+port      x (um)    port      x (um)    port      x (um)    port      x (um)
+========  ========  ========  ========  ========  ========  ========  ========
+clk_orx   1,662.67  fb_i[3]   1,670.03  fb_q[10]  1,677.39  fb_q[5]   1,684.75
+fb_i[0]   1,663.59  fb_i[4]   1,670.95  fb_q[11]  1,678.31  fb_q[6]   1,685.67
+fb_i[10]  1,664.51  fb_i[5]   1,671.87  fb_q[12]  1,679.23  fb_q[7]   1,686.59
+fb_i[11]  1,665.43  fb_i[6]   1,672.79  fb_q[13]  1,680.15  fb_q[8]   1,687.51
+fb_i[12]  1,666.35  fb_i[7]   1,673.71  fb_q[1]   1,681.07  fb_q[9]   1,688.43
+fb_i[13]  1,667.27  fb_i[8]   1,674.63  fb_q[2]   1,681.99  fb_valid  1,689.35
+fb_i[1]   1,668.19  fb_i[9]   1,675.55  fb_q[3]   1,682.91
+fb_i[2]   1,669.11  fb_q[0]   1,676.47  fb_q[4]   1,683.83
+========  ========  ========  ========  ========  ========  ========  ========
+
+East edge
+~~~~~~~~~
+
+================  ========  ================  ========  ================  ========  ================  ========
+port              y (um)    port              y (um)    port              y (um)    port              y (um)
+================  ========  ================  ========  ================  ========  ================  ========
+m_axis_tready     738.82    m_axis_tdata[40]  1,129.14  m_axis_tdata[41]  1,152.26  m_axis_tdata[11]  1,175.38
+m_axis_tvalid     741.54    m_axis_tdata[53]  1,130.50  m_axis_tdata[63]  1,153.62  m_axis_tdata[4]   1,176.74
+m_axis_tlast      800.02    m_axis_tdata[60]  1,131.86  m_axis_tdata[25]  1,154.98  m_axis_tdata[18]  1,178.10
+m_axis_tdata[45]  1,110.10  m_axis_tdata[48]  1,133.22  m_axis_tdata[8]   1,156.34  m_axis_tdata[26]  1,179.46
+m_axis_tdata[33]  1,111.46  m_axis_tdata[2]   1,134.58  m_axis_tdata[16]  1,157.70  m_axis_tdata[51]  1,180.82
+m_axis_tdata[43]  1,112.82  m_axis_tdata[29]  1,135.94  m_axis_tdata[6]   1,159.06  m_axis_tdata[19]  1,182.18
+m_axis_tdata[35]  1,114.18  m_axis_tdata[52]  1,137.30  m_axis_tdata[56]  1,160.42  m_axis_tdata[13]  1,183.54
+m_axis_tdata[12]  1,115.54  m_axis_tdata[57]  1,138.66  m_axis_tdata[54]  1,161.78  m_axis_tdata[31]  1,184.90
+m_axis_tdata[42]  1,116.90  m_axis_tdata[28]  1,140.02  m_axis_tdata[58]  1,163.14  m_axis_tdata[21]  1,186.26
+m_axis_tdata[47]  1,118.26  m_axis_tdata[10]  1,141.38  m_axis_tdata[46]  1,164.50  m_axis_tdata[17]  1,187.62
+m_axis_tdata[39]  1,119.62  m_axis_tdata[0]   1,142.74  m_axis_tdata[37]  1,165.86  m_axis_tdata[27]  1,188.98
+m_axis_tdata[59]  1,120.98  m_axis_tdata[61]  1,144.10  m_axis_tdata[5]   1,167.22  m_axis_tdata[20]  1,190.34
+m_axis_tdata[34]  1,122.34  m_axis_tdata[7]   1,145.46  m_axis_tdata[14]  1,168.58  m_axis_tdata[62]  1,191.70
+m_axis_tdata[32]  1,123.70  m_axis_tdata[50]  1,146.82  m_axis_tdata[49]  1,169.94  m_axis_tdata[3]   1,193.06
+m_axis_tdata[30]  1,125.06  m_axis_tdata[44]  1,148.18  m_axis_tdata[38]  1,171.30  m_axis_tdata[1]   1,194.42
+m_axis_tdata[55]  1,126.42  m_axis_tdata[9]   1,149.54  m_axis_tdata[23]  1,172.66  m_axis_tdata[15]  1,195.78
+m_axis_tdata[24]  1,127.78  m_axis_tdata[36]  1,150.90  m_axis_tdata[22]  1,174.02
+================  ========  ================  ========  ================  ========  ================  ========
+
+West edge
+~~~~~~~~~
+
+=================  ========  =================  ========  =================  ========  =================  ========
+port               y (um)    port               y (um)    port               y (um)    port               y (um)
+=================  ========  =================  ========  =================  ========  =================  ========
+s_axil_wvalid      460.02    s_axil_bresp[1]    506.26    s_axil_rdata[23]   552.50    s_axil_wdata[26]   955.06
+s_axil_awvalid     461.38    s_axil_rdata[1]    507.62    s_axil_rdata[19]   553.86    s_axil_wdata[12]   963.22
+s_axil_bready      462.74    s_axil_bvalid      508.98    s_axil_wdata[1]    555.22    s_axil_wdata[30]   1,009.46
+s_axil_araddr[3]   464.10    s_axil_rvalid      510.34    irq                556.58    s_axil_wdata[31]   1,012.18
+s_axil_awaddr[3]   465.46    s_axil_rdata[2]    511.70    clk_cfg            557.94    scan_in[7]         1,040.74
+s_axil_awaddr[4]   466.82    s_axil_rdata[12]   513.06    rst_cfg_n          559.30    scan_in[6]         1,042.10
+s_axil_araddr[4]   468.18    s_axil_rdata[13]   514.42    trigger            560.66    scan_in[5]         1,043.46
+s_axil_awaddr[2]   469.54    s_axil_rdata[10]   515.78    rst_core_n         562.02    scan_in[4]         1,044.82
+s_axil_araddr[2]   470.90    s_axil_rdata[9]    517.14    rst_orx_n          563.38    scan_in[3]         1,046.18
+s_axil_awaddr[5]   472.26    s_axil_rdata[15]   518.50    rst_tx_n           564.74    scan_in[2]         1,047.54
+s_axil_araddr[5]   473.62    s_axil_rdata[11]   519.86    clk_scan           566.10    scan_in[1]         1,048.90
+s_axil_awaddr[10]  474.98    s_axil_rdata[16]   521.22    scan_mode          718.42    scan_in[0]         1,050.26
+s_axil_araddr[10]  476.34    s_axil_wdata[2]    522.58    scan_en            766.02    s_axil_awaddr[1]   1,051.62
+s_axil_awaddr[11]  477.70    s_axil_rdata[25]   523.94    clk_core           779.62    s_axil_awaddr[0]   1,052.98
+s_axil_araddr[11]  479.06    s_axil_rdata[27]   525.30    s_axil_wdata[7]    915.62    s_axil_araddr[1]   1,054.34
+s_axil_awaddr[9]   480.42    s_axil_rdata[24]   526.66    s_axil_wdata[4]    925.14    s_axil_wdata[5]    1,073.38
+s_axil_araddr[9]   481.78    s_axil_rdata[31]   528.02    s_axil_wdata[23]   926.50    s_axil_wdata[14]   1,080.18
+s_axil_awaddr[7]   483.14    s_axil_rdata[28]   529.38    s_axil_wdata[27]   927.86    s_axil_wdata[15]   1,081.54
+s_axil_araddr[7]   484.50    s_axil_rdata[30]   530.74    s_axil_wdata[9]    931.94    s_axil_wdata[13]   1,082.90
+s_axil_rready      485.86    s_axil_rdata[26]   532.10    s_axil_wdata[21]   933.30    s_axil_wdata[11]   1,084.26
+s_axil_awaddr[8]   487.22    s_axil_rdata[6]    533.46    s_axil_wdata[20]   934.66    s_axil_wdata[25]   1,085.62
+s_axil_araddr[8]   488.58    s_axil_rdata[8]    534.82    s_axil_wstrb[2]    937.38    s_axil_wdata[18]   1,086.98
+s_axil_awaddr[6]   489.94    s_axil_rdata[7]    536.18    s_axil_wdata[16]   938.74    s_axil_araddr[0]   1,088.34
+s_axil_araddr[6]   491.30    s_axil_rdata[14]   537.54    s_axil_wstrb[3]    940.10    scan_out[7]        1,089.70
+s_axil_arready     492.66    s_axil_rdata[22]   538.90    s_axil_wdata[8]    941.46    scan_out[6]        1,091.06
+s_axil_bresp[0]    494.02    s_axil_rdata[18]   540.26    s_axil_wdata[24]   942.82    scan_out[5]        1,092.42
+s_axil_awready     495.38    s_axil_rdata[0]    541.62    s_axil_wdata[29]   944.18    scan_out[4]        1,093.78
+s_axil_wdata[3]    496.74    s_axil_rdata[5]    542.98    s_axil_wstrb[1]    945.54    scan_out[3]        1,095.14
+s_axil_wstrb[0]    498.10    s_axil_rdata[20]   544.34    s_axil_wdata[17]   946.90    scan_out[2]        1,096.50
+s_axil_arvalid     499.46    s_axil_rdata[21]   545.70    s_axil_wdata[10]   948.26    scan_out[1]        1,097.86
+s_axil_rresp[0]    500.82    s_axil_rdata[29]   547.06    s_axil_wdata[19]   949.62    scan_out[0]        1,099.22
+s_axil_wready      502.18    s_axil_rdata[3]    548.42    s_axil_wdata[28]   950.98
+s_axil_rresp[1]    503.54    s_axil_rdata[4]    549.78    s_axil_wdata[6]    952.34
+s_axil_wdata[0]    504.90    s_axil_rdata[17]   551.14    s_axil_wdata[22]   953.70
+=================  ========  =================  ========  =================  ========  =================  ========

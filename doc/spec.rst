@@ -283,7 +283,7 @@ east   m_axis_*                          y 32.64 to 1,525.92              met3
 west   all others                        y 459.18 to 1,099.38             met3
 =====  ================================  ===============================  =====
 
-The north and south spans lie above and below the spectrum block's strips, and the west span is the west band less the halo. The pin placer orders the pins inside each span, except clk_core, which is fixed.
+The north and south spans lie above and below the spectrum block's strips, and the west span is the west band less the halo. Every pin is fixed at the position that release 1.3 gave it inside its span, so that a chip can plan its channels on the pins. The Tangier-OCA integration notes list the positions (section "Pin positions").
 
 Power grid
 ^^^^^^^^^^
@@ -307,7 +307,7 @@ At ss the fixed stages are 0.36 ns for the port and the clock mux, about 0.6 ns 
 Checks
 ^^^^^^
 
-``scripts/check_floorplan.py`` holds a placed DEF and ``flow/config.mk`` to the rules of this section and to the port edges of the interface specification. It counts the core as the extent of the rows. Beyond the figures above it allows a starting utilization of 45% within 1.5 points, an outline within 5% of 3:1 and a placed utilization of at most 60%, and it requires MAX_ROUTING_LAYER = met4, no signal pin above met4 and no cell inside a macro halo. The twiddle bank must be centred under the second capture column within 1 um and stand at least 200 um from the spectrum block, the channels west of and inside the spectrum block must be at least 220 and 190 um wide, and the middle strip must be at least 40 um taller than the outer strips. ``make check-floorplan`` runs it.
+``scripts/check_floorplan.py`` holds a placed DEF and ``flow/config.mk`` to the rules of this section, to the port edges of the interface specification and to the committed pin positions. It counts the core as the extent of the rows. Beyond the figures above it allows a starting utilization of 45% within 1.5 points, an outline within 5% of 3:1 and a placed utilization of at most 60%, and it requires MAX_ROUTING_LAYER = met4, no signal pin above met4 and no cell inside a macro halo. The twiddle bank must be centred under the second capture column within 1 um and stand at least 200 um from the spectrum block, the channels west of and inside the spectrum block must be at least 220 and 190 um wide, and the middle strip must be at least 40 um taller than the outer strips. ``make check-floorplan`` runs it.
 
 Power
 -----
