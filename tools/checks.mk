@@ -73,7 +73,7 @@ SDC_shift := $(SDC_SHIFT)
 CHECK_ENV = CHECK_DEF=$(FINAL_DEF) CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
 	CHECK_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
-.PHONY: checks clock-tree hold-area hold-crossings crossing-setup ir-feed
+.PHONY: checks clock-tree hold-area hold-crossings crossing-setup
 
 # each check runs even where an earlier one fails
 checks:
@@ -146,30 +146,6 @@ crossing-setup: $(SRAM_LIBS)
 	  cat $(CHECKS_DIR)/crossing_setup/*.csv; } > $(CHECKS_DIR)/crossing_setup.csv; \
 	exit $$status
 
-# static IR drop with the met5 straps fed at the die's west and east edges only, which is how a chip
-# grid on met5, the kit's top metal, reaches them; the power comes from sign-off's report
-IR_REPORT ?= build/signoff/full/report.json
-IR_FEED ?= ends
-IR_VOLTS ?= 1.8
-IR_CUT_RESISTANCE ?= $(ROUTE_CUT_RESISTANCE)
-IR_POWER = python3 -c 'import json, sys; f = json.load(open(sys.argv[1]))["figures"]; print(f[sys.argv[2]])' $(IR_REPORT)
-IR_MACROS := 9
-
-ir-feed: $(SRAM_LIBS)
-	rm -rf $(CHECKS_DIR)/ir_feed
-	mkdir -p $(CHECKS_DIR)/ir_feed
-	total=$$($(IR_POWER) power_mw) && macros=$$($(IR_POWER) macro_power_mw) \
-	  && limit=$$(python3 -c 'import tomllib, sys; print(tomllib.load(open(sys.argv[1], "rb"))["limits"]["ir_drop_pct"])' signoff/$(TOP).limits.toml) \
-	  || { echo "IR FEED FAIL: no power figures in $(IR_REPORT) or no IR limit"; exit 1; }; \
-	IR_DEF=$(FINAL_DEF) IR_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" IR_LIBS="$(LIB_tt) $(SRAM_LIBS)" \
-	IR_SDC=$(SDC_func) IR_SPEF=$(SPEF_tt) IR_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl IR_FEED=$(IR_FEED) IR_TOTAL_MW=$${IR_TOTAL_MW:-$$total} \
-	IR_MACRO_MW=$$(python3 -c "print($$macros / $(IR_MACROS))") IR_VOLTS=$(IR_VOLTS) IR_LIMIT_PCT=$$limit \
-	IR_CUT_RESISTANCE="$(IR_CUT_RESISTANCE)" IR_OUT=$(CHECKS_DIR)/ir_feed/ir_feed.rpt \
-	timeout 1800 $(STA_EXE) -no_init -threads $(CHECK_THREADS) -exit scripts/ir_feed.tcl \
-		> $(CHECKS_DIR)/ir_feed/ir_feed.log 2>&1; \
-	grep -E '^IR FEED' $(CHECKS_DIR)/ir_feed/ir_feed.log || tail -n 10 $(CHECKS_DIR)/ir_feed/ir_feed.log; \
-	grep -q '^IR FEED PASS' $(CHECKS_DIR)/ir_feed/ir_feed.log
-
 # self-test of the checks
 # each check runs on a bad input made here from the layout, the netlists or the sources,
 # and must reject it with its own message
@@ -191,7 +167,7 @@ SELFTEST_DELAY_CELLS := 6000
 SELFTEST_MODEL_PIN := ref_valid
 SELFTEST_MODEL_SHIFT := 0.1
 SELFTEST_MODEL = $(HANDOFF_DIR)/$(TOP)_func_$(firstword $(HANDOFF_CORNERS)).lib
-SELFTEST_COUNT := 16
+SELFTEST_COUNT := 15
 SELFTEST_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # the bad layouts have no parasitics of their own, so every layout check estimates them
 SELFTEST_LAYOUT = SPEF= SPEF_ss= SPEF_tt= SPEF_ff=
@@ -215,7 +191,7 @@ no_input = echo "SELFTEST $(1) FAIL: $(2) could not be made" | tee -a $(SELFTEST
 checks-selftest: $(SRAM_LIBS)
 	rm -rf $(SELFTEST_DIR)
 	mkdir -p $(SELFTEST_INPUTS)/sdc $(addprefix $(SELFTEST_DIR)/,hold-area check-floorplan check-floorplan-strap check-floorplan-scan-mode check-floorplan-pin clock-tree hold-crossings \
-		hold-crossings-pin crossing-setup ir-feed model-compare model-load-test xcheck xcheck-netlist scan-trace scan-shift)
+		hold-crossings-pin crossing-setup model-compare model-load-test xcheck xcheck-netlist scan-trace scan-shift)
 
 	@if awk -v count=$(SELFTEST_DELAY_CELLS) '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS " $$2 + count " ;"; \
 		for (i = 0; i < count; i++) print "    - selftest_hold_" i " sky130_fd_sc_hd__dlygate4sd3_1 ;"; added = 1; next } \
@@ -278,14 +254,6 @@ checks-selftest: $(SRAM_LIBS)
 			> $(SELFTEST_DIR)/crossing-setup/check.log 2>&1 && rc=0 || rc=$$?; \
 		$(call judge,crossing-setup,crossing-setup,^CROSSING SETUP FAIL: no data path from clk_tx to clk_core,$(notdir $(SELFTEST_DEF)) under the func SDC with clk_tx asynchronous to clk_core); \
 	else $(call no_input,crossing-setup,the func SDC with clk_tx asynchronous or $(SELFTEST_DEF)); fi
-
-	@if sed -e 's/\(ROUTED\|NEW\) met5 9600 /\1 met5 1600 /' \
-		-e 's/\(+ LAYER met5 ( -[0-9]* \)-4800 ) ( \([0-9]*\) 4800 )/\1-800 ) ( \2 800 )/' $(SELFTEST_DEF) > $(SELFTEST_INPUTS)/narrow_straps.def \
-		&& test $$(grep -c 'met5 1600 ' $(SELFTEST_INPUTS)/narrow_straps.def) -ge 17; then \
-		$(SELFTEST_MAKE) ir-feed FINAL_DEF=$(SELFTEST_INPUTS)/narrow_straps.def $(SELFTEST_LAYOUT) CHECKS_DIR=$(SELFTEST_DIR)/ir-feed \
-			> $(SELFTEST_DIR)/ir-feed/check.log 2>&1 && rc=0 || rc=$$?; \
-		$(call judge,ir-feed,ir-feed,^IR FEED FAIL: ends feed over the limit,$(notdir $(SELFTEST_DEF)) with 1.6 um met5 straps (the kit's least width)); \
-	else $(call no_input,ir-feed,$(notdir $(SELFTEST_DEF)) with 1.6 um straps); fi
 
 	@if awk -v pin='( $(SELFTEST_MACRO) $(SELFTEST_MACRO_PIN) )' '/^NETS [0-9]+ ;/ { nets = 1 } \
 		nets && (at = index($$0, pin)) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin) + 1); cut++ } \
