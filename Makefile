@@ -132,8 +132,8 @@ test:
 	$(MAKE) early EARLY_FROM=$(PLACED_DEF)
 
 # the whole sign-off, then the floorplan check on the placement that was routed, the project's own
-# checks on the same layout and its extracted parasitics, the IR drop with the straps fed at their
-# ends, and the hand-off views; every part runs, and the target fails if any of them failed
+# checks on the same layout and its extracted parasitics, and the hand-off views; every part runs,
+# and the target fails if any of them failed
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_SPEF = build/signoff/full/parasitics
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
@@ -143,6 +143,5 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	$(MAKE) check-floorplan check-place || status=1; \
 	$(MAKE) checks FINAL_DEF=$(FINAL_DEF) SPEF_ss=$(SIGNOFF_SPEF)/ss_100C_1v60.spef \
 	  SPEF_tt=$(SIGNOFF_SPEF)/tt_025C_1v80.spef SPEF_ff=$(SIGNOFF_SPEF)/ff_n40C_1v95.spef || status=1; \
-	$(MAKE) ir-feed FINAL_DEF=$(FINAL_DEF) SPEF_tt=$(SIGNOFF_SPEF)/tt_025C_1v80.spef || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status

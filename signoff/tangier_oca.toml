@@ -31,6 +31,31 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/f2/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
+# feed points at both ends of each met5 strap, on its centre line 0.8 um inside the die
+# met5 is the top metal and the block blocks every layer below it, so the chip's grid can reach the straps only at the west and east edges
+[power]
+sources.VDD = [
+    ["met5", 0.8, 1485.0], ["met5", 4433.6, 1485.0],
+    ["met5", 0.8, 1305.0], ["met5", 4433.6, 1305.0],
+    ["met5", 0.8, 1125.0], ["met5", 4433.6, 1125.0],
+    ["met5", 0.8, 945.0], ["met5", 4433.6, 945.0],
+    ["met5", 0.8, 765.0], ["met5", 4433.6, 765.0],
+    ["met5", 0.8, 585.0], ["met5", 4433.6, 585.0],
+    ["met5", 0.8, 405.0], ["met5", 4433.6, 405.0],
+    ["met5", 0.8, 225.0], ["met5", 4433.6, 225.0],
+    ["met5", 0.8, 45.0], ["met5", 4433.6, 45.0],
+]
+sources.VSS = [
+    ["met5", 0.8, 1395.0], ["met5", 4433.6, 1395.0],
+    ["met5", 0.8, 1215.0], ["met5", 4433.6, 1215.0],
+    ["met5", 0.8, 1035.0], ["met5", 4433.6, 1035.0],
+    ["met5", 0.8, 855.0], ["met5", 4433.6, 855.0],
+    ["met5", 0.8, 675.0], ["met5", 4433.6, 675.0],
+    ["met5", 0.8, 495.0], ["met5", 4433.6, 495.0],
+    ["met5", 0.8, 315.0], ["met5", 4433.6, 315.0],
+    ["met5", 0.8, 135.0], ["met5", 4433.6, 135.0],
+]
+
 # port budgets that the locked limits leave to the specification (interface specification, "Port timing")
 [[timing.port]]
 name = ["trigger"]
