@@ -35,7 +35,7 @@ VSS  135 + 180 k                              8       180
 
 The chip grid's met5 pitch is 180 um. The block must be placed with its south edge on a multiple of 180 um of the chip grid, so that its straps continue the chip's straps of the same net. Inside the block, met4 straps at 54.28 um and met1 rails carry the supply down to the cells, and the nine SRAMs take vccd1 and vssd1 from the met5 straps that cross their supply rings.
 
-met5 is the kit's top metal and the block blocks every layer below it, so the chip can feed the straps only where they meet the block's west and east edges, by continuing its own met5 straps into them at both edges. Sign-off's IR check feeds each strap over its whole length and read 0.16% (2.8 mV) on VDD and 0.22% (4.0 mV) on VSS in s6. With the straps fed at the two edges only, ``make ir-feed`` reads 1.38% (24.8 mV) on VDD and 1.58% (28.4 mV) on VSS at tt, an estimate on s6's power (128.3 mW). The straps were widened from 3.2 to 9.6 um for this feed (``runs/power_strap_width.rst``), since at 3.2 um VSS dropped 3.02%. The chip's grid therefore has 1.4% of the specification's 3% left for its own drop up to the block's edges, on each rail and at both edges.
+met5 is the kit's top metal and the block blocks every layer below it, so the chip can feed the straps only where they meet the block's west and east edges, by continuing its own met5 straps into them at both edges. Sign-off's IR check is given that feed, a point on each strap's centre line 0.8 um inside the die at both ends. It read 0.84% (15.1 mV) on VDD and 0.96% (17.4 mV) on VSS at tt on s6's power of 128.3 mW, an estimate (sign-off's ir class with the edge feed points, on release 1.3's layout (run s6's database)). The straps were widened from 3.2 to 9.6 um for this feed, since the project's earlier estimate put VSS at 3.02% with 3.2 um straps (run record power_strap_width). The chip's grid therefore has 2.0% of the specification's 3% left for its own drop up to the block's edges, on each rail and at both edges.
 
 Routing
 -------
@@ -167,7 +167,7 @@ Abstract
 
 All layers from li1 to met4 are blocked over the whole outline, and the chip routes nothing across the block below met5. The VDD and VSS straps on met5 are the supply pins, at the centres given in the section "Power". The rest of met5 is blocked up to one met5 spacing (1.6 um) from each supply pin. The chip grid can then continue the straps, while no chip signal crosses the block. The signal pins carry the antenna areas of their nets, which the chip's antenna repair needs.
 
-The step fails unless the LEF has a pin for every port, every signal pin touches the edge of the port table on that edge's layer, a blockage covers met1 to met5, and a full-width VDD and VSS strap, 3.2 um wide, stands at every grid position inside the outline and at no other. A met5 shape of a supply net that is not part of such a strap is reported as a warning.
+The step fails unless the LEF has a pin for every port, every signal pin touches the edge of the port table on that edge's layer, a blockage covers met1 to met5, and a full-width VDD and VSS strap, as wide as the final layout's straps (9.6 um), stands at every grid position inside the outline and at no other. A met5 shape of a supply net that is not part of such a strap is reported as a warning.
 
 Constraints
 ~~~~~~~~~~~

@@ -312,7 +312,7 @@ Checks
 Power
 -----
 
-The grid has met1 rails, met4 straps and met5 straps at the chip grid's pitch. Signal routing uses met1 to met4 only. Each SRAM's vccd1 and vssd1 join the met4 and met5 grid. The static IR drop must stay under 3% per rail, counting each macro at 6 mW (54 mW for all nine) on top of the logic's power from the workload. The block has no inner level, but the chip's grid feeds the met5 straps at the die's edges and its drop adds to the block's, so ``make ir-feed`` holds the block's drop with that feed to the limit as well, and what it leaves below 3% is the chip's.
+The grid has met1 rails, met4 straps and met5 straps at the chip grid's pitch. Signal routing uses met1 to met4 only. Each SRAM's vccd1 and vssd1 join the met4 and met5 grid. The static IR drop must stay under 3% per rail, counting each macro at 6 mW (54 mW for all nine) on top of the logic's power from the workload. The block has no inner level, but the chip's grid feeds the met5 straps at the die's edges and its drop adds to the block's, so sign-off's IR check feeds each strap at those two edges only and holds the block's drop with that feed to the limit, and what it leaves below 3% is the chip's.
 
 Timing budgets
 --------------

@@ -26,9 +26,29 @@ met5 strap width           VDD      VSS
 9.6 um, widened            1.38%    1.58%
 =========================  =======  =======
 
-9.6 um was chosen because the drop falls slowly beyond it, since the met4 straps and the rails then carry most of it, and because it leaves the chip 1.4% of the limit. ``make ir-feed`` holds the final layout to the locked limit with the end feed, and ``make signoff`` runs it. On s5's layout with 3.2 um straps it failed with ``IR FEED FAIL: ends feed over the limit: VSS 3.02 %``.
+9.6 um was chosen because the drop falls slowly beyond it, since the met4 straps and the rails then carry most of it, and because it leaves the chip 1.4% of the limit. ``make ir-feed`` then held the final layout to the locked limit with the end feed, inside ``make signoff``. On s5's layout with 3.2 um straps it failed with ``IR FEED FAIL: ends feed over the limit: VSS 3.02 %``.
+
+Edge feed in sign-off
+---------------------
+
+Sign-off's ir class accepts feed points, so the sign-off configuration now gives it one point at each end of every met5 strap, on the strap's centre line 0.8 um inside the die (18 on VDD, 16 on VSS). The class then makes the edge-feed check itself, and ``make ir-feed``, its script and its self-test case were removed. On release 1.3's layout it passed (sign-off's ir class with the edge feed points, on release 1.3's layout (run s6's database)):
+
+::
+
+    PASS  ir           2 of 2 items passed, 492 s
+            note: static, with ideal supplies: VDD at the 18 points of power.sources; VSS at the 16 points of power.sources
+
+=========================================  =======  =======
+9.6 um straps, s6's power                  VDD      VSS
+=========================================  =======  =======
+sign-off, fed over length                  0.16%    0.22%
+project's script, fed at the edges         1.38%    1.58%
+sign-off, fed at the edges                 0.84%    0.96%
+=========================================  =======  =======
+
+Both edge-feed figures use the same total (128.28 mW) and macro power (88.31 mW). The class spreads the power over the instances by their activity in the workload, where the script gave each SRAM an equal share and spread the cells' share by a uniform activity. The difference between the two was not traced further. The worst point of both rails is at u_spec_bank0.u_sram.
 
 Not checked
 -----------
 
-The figures rest on the SRAMs' typical view and on a uniform activity inside the logic, and are estimates. Only one width of the strap in the grid script was placed (p1). The drop at ss (1.60 V) was not computed. The chip's own drop up to the block's edges is the chip's to budget.
+Every figure rests on the SRAMs' typical view and is an estimate. The script's figures also rest on a uniform activity inside the logic, and sign-off's on the workload. Only one width of the strap in the grid script was placed (p1). The drop at ss (1.60 V) was not computed. The chip's own drop up to the block's edges is the chip's to budget.
