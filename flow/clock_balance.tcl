@@ -1,6 +1,10 @@
 set balance_scene $::env(CLOCK_BALANCE_SCENE)
 set balance_tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+set balance_window $::env(CLOCK_BALANCE_WINDOW)
 set pad_count 0
+# in the ECO round the parasitics are the extracted ones, which an estimate would replace,
+# and that round legalizes the pads with the rest of its cells
+set balance_on_placement 1
 
 # nominal delays at ss into a light load, largest first
 set pad_cells {
@@ -91,26 +95,39 @@ proc insert_pad {gap args} {
   return 1
 }
 
-proc report_branches {title branches} {
+# a summary of the branch means, with the latest few branches by name
+proc report_branches {title branches {latest 8}} {
+  set rows {}
   foreach {name net} $branches {
     set latency [branch_latency [[ord::get_db_block] findNet $net]]
     if {![llength $latency]} {
       utl::warn FLW 950 "$title: branch $name has no timed sinks"
       continue
     }
-    lassign $latency mean low high count
+    lappend rows [list $name {*}$latency]
+  }
+  set means [lsort -real [lmap row $rows {lindex $row 1}]]
+  set sinks [tcl::mathop::+ {*}[lmap row $rows {lindex $row 4}]]
+  utl::info FLW 954 [format "%s: %d branches, %d sinks, branch means %.3f to %.3f ns (median %.3f), sinks %.3f to %.3f ns" \
+    $title [llength $rows] $sinks [lindex $means 0] [lindex $means end] [lindex $means [expr {[llength $means] / 2}]] \
+    [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 2}]] [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 3}]]]
+  foreach row [lrange [lsort -real -decreasing -index 1 $rows] 0 [expr {$latest - 1}]] {
+    lassign $row name mean low high count
     utl::info FLW 951 [format "%s: %-28s %5d sinks  mean %.3f  min %.3f  max %.3f ns" $title $name $count $mean $low $high]
   }
 }
 
-# pads each early branch to the target, by default the latest mean; a branch is a
-# name and the net it starts from, padded behind that net's driver (output) or in
-# front of the driver's input pins named in pad_at
+# pads each early branch to the target, by default the latest mean less the window, so
+# that the latest branch keeps its insertion and no pad sits on it; a branch is a name and
+# the net it starts from, padded behind that net's driver (output) or in front of the
+# driver's input pins named in pad_at
 proc balance_branches {title branches rounds pad_at {target ""}} {
   set block [ord::get_db_block]
   set fixed_target $target
   for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
+    if {$::balance_on_placement} {
+      estimate_parasitics -placement
+    }
     set means {}
     foreach {name net} $branches {
       set latency [branch_latency [$block findNet $net]]
@@ -118,7 +135,8 @@ proc balance_branches {title branches rounds pad_at {target ""}} {
         dict set means $name [lindex $latency 0]
       }
     }
-    set target [expr {$fixed_target eq "" ? [tcl::mathfunc::max {*}[dict values $means]] : $fixed_target}]
+    set target [expr {$fixed_target eq "" ? [tcl::mathfunc::max {*}[dict values $means]] - $::balance_window : $fixed_target}]
+    set ::balance_target $target
     set padded 0
     foreach {name net} $branches {
       if {![dict exists $means $name]} continue
@@ -142,6 +160,8 @@ proc balance_branches {title branches rounds pad_at {target ""}} {
     utl::info FLW 952 [format "%s: round %d, target mean %.3f ns, %d pads" $title $round $target $padded]
     if {!$padded} break
   }
-  detailed_placement
-  estimate_parasitics -placement
+  if {$::balance_on_placement} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }

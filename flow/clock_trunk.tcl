@@ -3,11 +3,8 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set driver_master [$db findMaster $::env(CLOCK_TRUNK_DRIVER)]
 set repeater_master [$db findMaster $::env(CLOCK_TRUNK_REPEATER)]
-set tap_inverter_master [$db findMaster $::env(CLOCK_TAP_INVERTER)]
-set tap_buffer_master [$db findMaster $::env(CLOCK_TAP_BUFFER)]
-set root_buffer_master [$db findMaster $::env(CLOCK_ROOT_BUFFER)]
+set tap_master [$db findMaster $::env(CLOCK_TAP_BUFFER)]
 set tap_pitch [expr {$::env(CLOCK_TAP_PITCH) * $dbu}]
-set clone_min_sinks $::env(CLOCK_CLONE_MIN_SINKS)
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set halo [expr {round(max($halo_x, $halo_y) * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -22,13 +19,8 @@ proc clock_gate_output {inst} {
 }
 
 proc pin_center {iterm} {
-  set box [[$iterm getInst] getBBox]
+  set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc median {values} {
-  set sorted [lsort -integer $values]
-  lindex $sorted [expr {[llength $sorted] / 2}]
 }
 
 # a point inside a macro or its halo slides east or west to the nearer clear side
@@ -57,6 +49,9 @@ foreach iterm [$port_net getITerms] {
 if {$mux eq "" || [llength [$port_net getITerms]] != 1} {
   utl::error FLW 940 "clk_core must reach exactly one clock mux"
 }
+
+# the mux drives two clkinv_16 inputs, each five times a clkbuf_16's
+$mux swapMaster [$db findMaster $::env(CLOCK_ROOT_MUX)]
 set root_net ""
 foreach iterm [$mux getITerms] {
   if {[$iterm isOutputSignal]} {
@@ -89,8 +84,7 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
-# each tap serves two halves of the core, north and south of the trunk, and the gates and
-# root buffers of a half sit beside the trunk, so that every tap cell drives a short net
+# each tap serves two halves of the core, north and south of the trunk
 proc side_of {y} {
   expr {$y >= $::trunk_y ? "north" : "south"}
 }
@@ -134,120 +128,179 @@ foreach iterm [$root_net getITerms] {
 [$driver findITerm A] connect $root_net
 
 # the trunk is a chain of inverters, one every repeater span, because a single inverting
-# stage drives a long met4 segment in about half the time of a two-stage clock buffer.
-# Each tap drives its gates and root buffers through a cell of its own, an inverter where
-# the segment is inverted and a buffer elsewhere, so that the segments carry no more than
-# the next repeater and the tap cells
+# stage drives a long segment in about two thirds of the time of a two-stage clock buffer
 set repeater_span [expr {$::env(CLOCK_REPEATER_SPAN) * $dbu}]
 set trunk_nets {}
 set segment_count 0
-proc trunk_segment {driver} {
+proc trunk_segment {driver {spaced 1}} {
   set net [odb::dbNet_create $::block clk_core_trunk_$::segment_count]
   incr ::segment_count
   $net setSigType CLOCK
   [$driver findITerm [expr {[$driver findITerm X] eq "NULL" ? "Y" : "X"}]] connect $net
-  lappend ::trunk_nets $net
+  if {$spaced} {
+    lappend ::trunk_nets $net
+  }
   return $net
 }
+
+# the trunk stops at a site every repeater span, as long as taps lie beyond it. The taps
+# between one site and the next hang each on a branch of its own, an inverter at the
+# site that drives only the wire out to that tap, so that no tap's wire and tap cells
+# load the through segment or another tap's branch. The last site's taps, where no
+# segment passes on, hang on the trunk itself
+set sites [list [expr {$site_x + 10 * $dbu}]]
+set site_of {}
+foreach tap_x $taps {
+  while {$tap_x - [lindex $sites end] > $repeater_span} {
+    lappend sites [clear_of_macros [expr {[lindex $sites end] + $repeater_span}] $trunk_y]
+  }
+  lappend site_of [expr {[llength $sites] - 1}]
+}
+set last_site [expr {[llength $sites] - 1}]
+
+# the first site's taps have a driver of their own beside the trunk driver, which keeps
+# their wires off the first through segment, the longest and most loaded one
+set near_driver [odb::dbInst_create $block $driver_master clk_core_near_driver]
+$near_driver setLocation [expr {$site_x + 10 * $dbu}] [expr {$trunk_y - 3 * $row_height}]
+$near_driver setPlacementStatus PLACED
+[$near_driver findITerm A] connect $root_net
+set near_segment [trunk_segment $near_driver 0]
 set segment [trunk_segment $driver]
 set inverted [expr {[$driver findITerm X] eq "NULL"}]
-set segment_start [expr {$site_x + 10 * $dbu}]
-set tap_sources {}
-for {set i 0} {$i < $tap_count} {incr i} {
-  set tap_x [lindex $taps $i]
-  while {$tap_x - $segment_start > $repeater_span} {
-    set x [clear_of_macros [expr {$segment_start + $repeater_span}] $trunk_y]
-    set repeater [odb::dbInst_create $block $repeater_master clk_core_repeater_$segment_count]
-    $repeater setLocation $x [expr {$trunk_y + 2 * $row_height}]
+set tap_points [dict create]
+for {set site 0} {$site <= $last_site} {incr site} {
+  set arriving $segment
+  if {$site > 0 && $site < $last_site} {
+    set repeater [odb::dbInst_create $block $repeater_master clk_core_repeater_$site]
+    $repeater setLocation [lindex $sites $site] [expr {$trunk_y + 2 * $row_height}]
     $repeater setPlacementStatus PLACED
-    [$repeater findITerm A] connect $segment
+    [$repeater findITerm A] connect $arriving
+  }
+  for {set i 0} {$i < $tap_count} {incr i} {
+    if {[lindex $site_of $i] != $site} continue
+    if {$site == 0} {
+      dict set tap_points $i [list $near_segment $inverted]
+      continue
+    }
+    if {$site == $last_site} {
+      dict set tap_points $i [list $arriving $inverted]
+      continue
+    }
+    set branch_cell [odb::dbInst_create $block $repeater_master clk_core_tap_${i}_branch]
+    $branch_cell setLocation [expr {[lindex $sites $site] + 10 * ($i % 3) * $dbu}] [expr {$trunk_y - 3 * $row_height}]
+    $branch_cell setPlacementStatus PLACED
+    [$branch_cell findITerm A] connect $arriving
+    dict set tap_points $i [list [trunk_segment $branch_cell 0] [expr {!$inverted}]]
+  }
+  if {$site > 0 && $site < $last_site} {
     set segment [trunk_segment $repeater]
     set inverted [expr {!$inverted}]
-    set segment_start $x
   }
-  set tap_master [expr {$inverted ? $tap_inverter_master : $tap_buffer_master}]
-  set tap_cell [odb::dbInst_create $block $tap_master clk_core_tap_${i}_driver]
-  $tap_cell setLocation $tap_x [expr {$trunk_y - 2 * $row_height}]
-  $tap_cell setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clk_core_tap_$i]
-  $net setSigType CLOCK
-  [$tap_cell findITerm A] connect $segment
-  [$tap_cell findITerm [expr {$inverted ? "Y" : "X"}]] connect $net
-  lappend tap_sources $net
 }
 
-# ungated sinks, by tap and half, each group behind a root buffer
-set tap_nets {}
-set groups [dict create]
-foreach iterm $root_sinks {
-  lassign [pin_center $iterm] x y
-  dict lappend groups [list [nearest_tap $x] [side_of $y]] $iterm
+# a group is cut in two along the longer side of its box until it holds no more than
+# the limit; for the sinks of a head, also until the head's estimated load, pin
+# capacitance and a wire as long as the box's half perimeter, is within the head load
+proc split_by_place {items limit {load_limit 0}} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set load 0
+  if {$load_limit > 0} {
+    set load [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 3}]] + $::wire_cap * ($width + $height) / $::dbu}]
+  }
+  if {[llength $items] <= 1 || ([llength $items] <= $limit && $load <= $load_limit)} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $load_limit] \
+    [split_by_place [lrange $sorted $half end] $limit $load_limit]
 }
-dict for {key members} $groups {
-  lassign $key tap side
-  set name clk_core_tap_${tap}_$side
-  set buffer [odb::dbInst_create $block $root_buffer_master $name]
-  set y [side_y $side]
-  $buffer setLocation [clear_of_macros [expr {[lindex $taps $tap] + 12 * $dbu}] $y] $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_clock]
+
+proc centroid {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  list [expr {round($x / double([llength $items]))}] [expr {round($y / double([llength $items]))}]
+}
+
+proc snap_to_row {y} {
+  set core_y [[$::block getCoreArea] yMin]
+  expr {$core_y + round(double($y - $core_y) / $::row_height) * $::row_height}
+}
+
+# clock pin capacitance by master and pin, the largest of the corners loaded
+set pin_caps [dict create]
+proc sink_record {iterm} {
+  lassign [pin_center $iterm] x y
+  set pin [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+  if {![dict exists $::pin_caps $pin]} {
+    dict set ::pin_caps $pin [tcl::mathfunc::max {*}[lmap lib_pin [get_lib_pins $pin] {get_property $lib_pin capacitance}]]
+  }
+  list $iterm $x $y [dict get $::pin_caps $pin]
+}
+
+# the estimate's clock wire capacitance, which it gives in farads per metre
+set wire_cap [expr {[est::wire_clk_capacitance] * 1e6}]
+if {$wire_cap < 1e-5 || $wire_cap > 1e-3} {
+  utl::error FLW 943 "clock wire capacitance of $wire_cap pF per um is not plausible"
+}
+
+# a cluster's head, a gate copy or a leaf buffer, sits at its centre and drives its sinks
+set cluster_size $::env(CLOCK_CLUSTER_SINKS)
+set head_load $::env(CLOCK_HEAD_LOAD)
+set leaf_master [$db findMaster $::env(CLOCK_LEAF_BUFFER)]
+set cluster_nets {}
+set heads {}
+proc add_head {head output members} {
+  lassign [centroid $members] x y
+  set y [snap_to_row $y]
+  set x [clear_of_macros $x $y]
+  $head setLocation $x $y
+  $head setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block clk_core_cluster_[llength $::cluster_nets]]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [lindex $tap_sources $tap]
-  [$buffer findITerm X] connect $net
-  foreach iterm $members {
+  [$head findITerm $output] disconnect
+  [$head findITerm $output] connect $net
+  foreach sink $members {
+    set iterm [lindex $sink 0]
     $iterm disconnect
     $iterm connect $net
   }
-  lappend tap_nets $net
+  lappend ::cluster_nets $net
+  lappend ::heads [list $head $x $y]
 }
 
-# each unit gate is copied once for every tap and half that holds enough of its
-# registers, so that no tree below a gate spans more than one tap's share of a half;
-# a smaller group joins the nearest larger one
-proc group_distance {a b} {
-  lassign $a tap_a side_a
-  lassign $b tap_b side_b
-  expr {abs($tap_a - $tap_b) * 2 + ($side_a ne $side_b)}
+# ungated sinks, in clusters behind leaf buffers
+foreach cluster [split_by_place [lmap iterm $root_sinks {sink_record $iterm}] $cluster_size $head_load] {
+  set leaf [odb::dbInst_create $block $leaf_master clk_core_leaf_[llength $cluster_nets]]
+  add_head $leaf X $cluster
 }
-set gate_nets {}
-set offset 0
+
+# each unit gate is copied once for every cluster of its registers
+set gate_copies 0
+set emptied_nets {}
+foreach gate $gates {
+  lappend emptied_nets [[clock_gate_output $gate] getNet]
+}
 foreach gate $gates {
   set gate_output [clock_gate_output $gate]
-  set groups [dict create]
+  set members {}
   foreach sink [[$gate_output getNet] getITerms] {
     if {[$sink isInputSignal]} {
-      lassign [pin_center $sink] x y
-      dict lappend groups [list [nearest_tap $x] [side_of $y]] $sink
+      lappend members [sink_record $sink]
     }
   }
-  while {[dict size $groups] > 1} {
-    set smallest ""
-    dict for {key members} $groups {
-      if {$smallest eq "" || [llength $members] < [llength [dict get $groups $smallest]]} {
-        set smallest $key
-      }
-    }
-    if {[llength [dict get $groups $smallest]] >= $clone_min_sinks} break
-    set nearest ""
-    dict for {key members} $groups {
-      if {$key eq $smallest} continue
-      if {$nearest eq "" || [group_distance $key $smallest] < [group_distance $nearest $smallest]} {
-        set nearest $key
-      }
-    }
-    dict set groups $nearest [concat [dict get $groups $nearest] [dict get $groups $smallest]]
-    dict unset groups $smallest
-  }
-  set ordered [lsort -decreasing -command {apply {{a b} {
-    expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}
-  }}} [lmap key [dict keys $groups] {list $key [dict get $groups $key]}]]
   set copy 0
-  foreach group $ordered {
-    lassign $group key members
-    lassign $key tap side
+  foreach cluster [split_by_place $members $cluster_size $head_load] {
     if {$copy == 0} {
       set cell $gate
-      set net [$gate_output getNet]
     } else {
       set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$copy"]
       foreach iterm [$gate getITerms] {
@@ -255,30 +308,81 @@ foreach gate $gates {
           [$cell findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
         }
       }
-      set net [odb::dbNet_create $block "[$gate getName]_copy_${copy}_clock"]
-      $net setSigType CLOCK
-      [$cell findITerm GCLK] connect $net
-      foreach sink $members {
-        $sink disconnect
-        $sink connect $net
-      }
+      incr gate_copies
     }
-    incr offset
-    set y [expr {[side_y $side] + ($side eq "north" ? 1 : -1) * ($offset % 3) * $row_height}]
-    $cell setLocation [clear_of_macros [expr {[lindex $taps $tap] + 8 * (($offset % 7) - 3) * $dbu}] $y] $y
-    $cell setPlacementStatus PLACED
-    [$cell findITerm CLK] disconnect
-    [$cell findITerm CLK] connect [lindex $tap_sources $tap]
-    lappend gate_nets $net
-    utl::info FLW 942 "clock trunk: [$cell getName] with [llength $members] sinks at tap $tap $side"
+    add_head $cell GCLK $cluster
     incr copy
   }
 }
+foreach net $emptied_nets {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
 
-# the trunk gets double spacing, and the root buffers and gate outputs are
-# the roots that the tree builder works from
+# heads by tap and half, in groups of neighbours, each group on a rib whose driver
+# stands at the tap and drives the wire out to the group. Where the trunk is inverted
+# the rib driver is the inverter, so that the tap cell loads the trunk with a buffer's
+# input and the long rib wire has the faster driver
+set rib_size $::env(CLOCK_RIB_HEADS)
+set rib_buffer_master [$db findMaster $::env(CLOCK_RIB_BUFFER)]
+set rib_inverter_master [$db findMaster $::env(CLOCK_RIB_INVERTER)]
+set tap_ribs $::env(CLOCK_TAP_RIBS)
+set groups [dict create]
+foreach record $heads {
+  lassign $record head x y
+  dict lappend groups [list [nearest_tap $x] [side_of $y]] $record
+}
+set rib_count 0
+set tap_nets {}
+dict for {key members} $groups {
+  lassign $key tap side
+  lassign [dict get $tap_points $tap] segment inverted
+  set ribs {}
+  foreach rib [split_by_place $members $rib_size] {
+    lassign [centroid $rib] x y
+    lappend ribs [list $rib $x $y]
+  }
+
+  # a tap cell for every few ribs, so that no tap loads the trunk or drives its ribs beyond the budget
+  foreach rib_group [split_by_place $ribs $tap_ribs] {
+    set tap_name clk_core_tap_${tap}_${side}_[llength $tap_nets]
+    set tap_cell [odb::dbInst_create $block $tap_master ${tap_name}_driver]
+    set y [expr {$trunk_y + ($side eq "north" ? 2 : -3) * $row_height}]
+    $tap_cell setLocation [expr {[lindex $taps $tap] + 10 * ([llength $tap_nets] % 3) * $dbu}] $y
+    $tap_cell setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block $tap_name]
+    $tap_net setSigType CLOCK
+    [$tap_cell findITerm A] connect $segment
+    [$tap_cell findITerm X] connect $tap_net
+    lappend tap_nets $tap_net
+
+    foreach rib_record $rib_group {
+      set rib [lindex $rib_record 0]
+      set driver [odb::dbInst_create $block [expr {$inverted ? $rib_inverter_master : $rib_buffer_master}] clk_core_rib_${rib_count}_driver]
+      set y [expr {[side_y $side] + ($side eq "north" ? 1 : -1) * ($rib_count % 3) * $row_height}]
+      $driver setLocation [clear_of_macros [expr {[lindex $taps $tap] + 8 * (($rib_count % 5) - 2) * $dbu}] $y] $y
+      $driver setPlacementStatus PLACED
+      set net [odb::dbNet_create $block clk_core_rib_$rib_count]
+      $net setSigType CLOCK
+      [$driver findITerm A] connect $tap_net
+      [$driver findITerm [expr {$inverted ? "Y" : "X"}]] connect $net
+      foreach record $rib {
+        set head [lindex $record 0]
+        set input [expr {[$head findITerm CLK] eq "NULL" ? "A" : "CLK"}]
+        [$head findITerm $input] disconnect
+        [$head findITerm $input] connect $net
+      }
+      incr rib_count
+    }
+  }
+}
+utl::info FLW 942 "clock trunk: [llength $cluster_nets] clusters of at most $cluster_size sinks, $gate_copies gate copies, $rib_count ribs, [llength $tap_nets] tap cells"
+
+# the through segments get double spacing; the branches keep the default rule, because
+# three of them leave the first site beside the middle strip's mouth, where global
+# routing is tightest
 create_ndr -name clock_trunk -spacing *2
 foreach segment $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$segment getName]
 }
-set clock_tree_nets [concat [lmap net $tap_nets {$net getName}] [lmap net $gate_nets {$net getName}]]

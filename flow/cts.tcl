@@ -5,7 +5,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# clk_core trunk, then trees below its taps and gates
+# clk_core trunk, taps, ribs and clusters
 source $::env(FLOW_DIR)/clock_trunk.tcl
 
 # the other domains start at their clock muxes, which move to their pins, because
@@ -28,7 +28,7 @@ foreach port {clk_tx clk_cfg clk_orx} {
 }
 detailed_placement
 clock_tree_synthesis \
-  -clk_nets [concat $clock_tree_nets [dict values $domain_nets]] \
+  -clk_nets [dict values $domain_nets] \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) \
   -apply_ndr none \
@@ -40,11 +40,11 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# gated and ungated branches of clk_core to one latency, then clk_tx and clk_cfg to clk_core
+# clusters of clk_core into a window below the latest, then clk_tx and clk_cfg to clk_core
 set domain_ports {clk_core clk_tx clk_cfg clk_orx}
 source $::env(FLOW_DIR)/clock_balance.tcl
 set core_branches {}
-foreach net [concat $tap_nets $gate_nets] {
+foreach net $cluster_nets {
   lappend core_branches [[[$net getFirstOutput] getInst] getName] [$net getName]
 }
 report_branches "clk_core before padding" $core_branches

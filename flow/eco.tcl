@@ -17,6 +17,18 @@ set_mode func
 report_worst_slack -max
 report_worst_slack -min
 
+# clk_core clusters into the window below the latest once more, on the extracted wires, whose
+# long ribs and trunk segments the tree stage's estimate undervalues; one round only, because
+# a padded net has no extracted parasitics until it is routed again
+source $::env(FLOW_DIR)/clock_balance.tcl
+set balance_on_placement 0
+set core_branches {}
+foreach net [$block getNets] {
+  if {[string match clk_core_cluster_* [$net getName]]} {
+    lappend core_branches [[[$net getFirstOutput] getInst] getName] [$net getName]
+  }
+}
+
 # what each net connects, and where, so that only changed nets are rerouted
 proc net_signature {net} {
   set pins {}
@@ -46,6 +58,18 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+report_branches "clk_core routed" $core_branches
+balance_branches "clk_core routed" $core_branches 1 {A CLK}
+
+# clk_tx and clk_cfg follow the padded clk_core, to the window's lower edge
+set domain_branches {}
+foreach port {clk_tx clk_cfg} {
+  set mux [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  lappend domain_branches $port [[[$mux findITerm X] getNet] getName]
+}
+report_branches "clk_tx and clk_cfg routed" $domain_branches
+balance_branches "clk_tx and clk_cfg routed" $domain_branches 1 output $balance_target
+utl::info FLW 976 "eco: clock pads: $pad_count"
 repair_design_with_test_ports -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence $::env(ECO_SETUP_MOVES) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

@@ -24,22 +24,33 @@ ROUTE_SDC_FILES = $(FUNC_SDC) $(SHIFT_SDC) $(PROJECT_DIR)/constraints/$(DESIGN_N
 # and2_0 is left out of every repair, because in orientation FS it breaks npc.2 against a cell on its left
 ROUTE_DONT_USE ?= sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0
 
-# clock tree
-CLOCK_TRUNK_DRIVER ?= sky130_fd_sc_hd__clkbuf_16
+# clock tree; the stages, cells and loads follow the specification's clock tree budget
+CLOCK_ROOT_MUX ?= sky130_fd_sc_hd__mux2_8
+CLOCK_TRUNK_DRIVER ?= sky130_fd_sc_hd__clkinv_16
 CLOCK_TRUNK_REPEATER ?= sky130_fd_sc_hd__clkinv_16
-CLOCK_TAP_INVERTER ?= sky130_fd_sc_hd__clkinv_8
-CLOCK_TAP_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
-CLOCK_ROOT_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
-CTS_ROOT_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
+CLOCK_REPEATER_SPAN ?= 1200
 CLOCK_TAP_PITCH ?= 550
-CLOCK_REPEATER_SPAN ?= 1100
-CLOCK_CLONE_MIN_SINKS ?= 32
+CLOCK_TAP_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
+CLOCK_TAP_RIBS ?= 8
+CLOCK_RIB_BUFFER ?= sky130_fd_sc_hd__buf_16
+CLOCK_RIB_INVERTER ?= sky130_fd_sc_hd__clkinv_16
+CLOCK_RIB_HEADS ?= 8
+CLOCK_CLUSTER_SINKS ?= 16
+# a head's estimated load; sign-off holds clock pins to 150 ps at tt, which sdlclkp_4 gives
+# at 0.046 pF, and the extracted wires come out longer than the estimate
+CLOCK_HEAD_LOAD ?= 0.036
+CLOCK_LEAF_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
+CTS_ROOT_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 PORT_BUFFER ?= sky130_fd_sc_hd__buf_4
 CTS_MAX_SKEW ?= 0.25
-# the builder balances no branch against another, because the flow pads them after the tree
+# the builder makes the trees of clk_tx, clk_cfg and clk_orx and balances no branch against
+# another, because the flow pads them after the tree
 CTS_ARGS ?= -distance_between_buffers 1200 -sink_clustering_size 40 -no_insertion_delay
 CLOCK_BALANCE_SCENE ?= func_ss
 CLOCK_BALANCE_TOLERANCE ?= 0.08
+# early clusters are padded to 0.15 ns below the latest, which leaves the routed skew
+# well under 0.6 ns and costs fewer pads than balancing to the latest
+CLOCK_BALANCE_WINDOW ?= 0.15
 SETUP_SLACK_MARGIN ?= 0.05
 HOLD_SLACK_MARGIN ?= 0.10
 
@@ -65,16 +76,17 @@ MACRO_GDS ?= $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/sky130_sram_macros/gds/$(m).
 
 -include $(PROJECT_DIR)/tools/route_hooks.mk
 
+CLOCK_SETTINGS = CLOCK_ROOT_MUX CLOCK_TRUNK_DRIVER CLOCK_TRUNK_REPEATER CLOCK_REPEATER_SPAN CLOCK_TAP_PITCH CLOCK_TAP_BUFFER \
+  CLOCK_TAP_RIBS CLOCK_RIB_BUFFER CLOCK_RIB_INVERTER CLOCK_RIB_HEADS CLOCK_CLUSTER_SINKS CLOCK_HEAD_LOAD CLOCK_LEAF_BUFFER \
+  CTS_ROOT_BUFFER PORT_BUFFER CTS_MAX_SKEW CTS_ARGS CLOCK_BALANCE_SCENE CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_WINDOW
+
 # the halo is read from the floorplan's make include when the recipe runs, because a clean
 # build writes that file only after make has read this one
 ROUTE_ENV = FLOW_DIR=$(ROUTE_FLOW_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) \
   SLOW_LIB_FILES="$(SLOW_LIB_FILES)" FAST_LIB_FILES="$(FAST_LIB_FILES)" \
   FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) DONT_USE_CELLS="$(ROUTE_DONT_USE)" \
   MACRO_PLACE_HALO="$$(sed -n 's/^export MACRO_PLACE_HALO = //p' $(FLOORPLAN_DIR)/floorplan.mk)" REPORT_DIR=$(ROUTE_REPORTS) \
-  CLOCK_TRUNK_DRIVER=$(CLOCK_TRUNK_DRIVER) CLOCK_TRUNK_REPEATER=$(CLOCK_TRUNK_REPEATER) \
-  CLOCK_TAP_INVERTER=$(CLOCK_TAP_INVERTER) CLOCK_TAP_BUFFER=$(CLOCK_TAP_BUFFER) CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) CLOCK_TAP_PITCH=$(CLOCK_TAP_PITCH) \
-  CLOCK_REPEATER_SPAN=$(CLOCK_REPEATER_SPAN) CLOCK_CLONE_MIN_SINKS=$(CLOCK_CLONE_MIN_SINKS) PORT_BUFFER=$(PORT_BUFFER) CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_ARGS="$(CTS_ARGS)" \
-  CLOCK_BALANCE_SCENE=$(CLOCK_BALANCE_SCENE) CLOCK_BALANCE_TOLERANCE=$(CLOCK_BALANCE_TOLERANCE) \
+  $(foreach setting,$(CLOCK_SETTINGS),$(setting)="$($(setting))") \
   SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) \
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) ROUTE_LAYER_ADJUSTMENTS="$(ROUTE_LAYER_ADJUSTMENTS)" \
@@ -115,13 +127,14 @@ ECO_SETUP_MOVES ?= sizeup,swap
 ECO_SPEF_DIR ?= $(ROUTE_DIR)/eco_parasitics
 ECO_SPEF_SS = $(ECO_SPEF_DIR)/ss_100C_1v60.spef
 ECO_SPEF_FF = $(ECO_SPEF_DIR)/ff_n40C_1v95.spef
-ECO_INPUTS = $(ROUTE_DIR)/5_route.odb $(ECO_SPEF_SS) $(ECO_SPEF_FF) $(ROUTE_COMMON) $(ROUTE_FLOW_DIR)/eco.tcl
+ECO_INPUTS = $(ROUTE_DIR)/5_route.odb $(ECO_SPEF_SS) $(ECO_SPEF_FF) $(ROUTE_COMMON) $(ROUTE_FLOW_DIR)/eco.tcl \
+  $(ROUTE_FLOW_DIR)/clock_balance.tcl
 GDS_INPUTS = $(FINAL_DEF) $(ROUTE_FLOW_DIR)/stream_gds.py $(PLATFORM_LEFS) $(ADDITIONAL_LEFS) $(CELL_GDS) $(MACRO_GDS)
 
 ROUTE_TOOL_SETTINGS = $(ROUTE_CORES) $(OPENROAD_EXE)
-$(eval $(call route_stamp,cts,$(CTS_INPUTS),$(ROUTE_TOOL_SETTINGS) $(CLOCK_TRUNK_DRIVER) $(CLOCK_TRUNK_REPEATER) $(CLOCK_TAP_INVERTER) $(CLOCK_TAP_BUFFER) $(CLOCK_ROOT_BUFFER) $(CTS_ROOT_BUFFER) $(CLOCK_TAP_PITCH) $(CLOCK_REPEATER_SPAN) $(CLOCK_CLONE_MIN_SINKS) $(PORT_BUFFER) $(CTS_MAX_SKEW) $(CTS_ARGS) $(CLOCK_BALANCE_SCENE) $(CLOCK_BALANCE_TOLERANCE) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ROUTE_DONT_USE)))
+$(eval $(call route_stamp,cts,$(CTS_INPUTS),$(ROUTE_TOOL_SETTINGS) $(foreach setting,$(CLOCK_SETTINGS),$($(setting))) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ROUTE_DONT_USE)))
 $(eval $(call route_stamp,route,$(ROUTE_INPUTS),$(ROUTE_TOOL_SETTINGS) $(ROUTE_HOOK_SETTINGS) $(CTS_MAX_SKEW) $(ROUTE_LAYER_ADJUSTMENTS) $(ROUTE_ALLOW_CONGESTION) $(ROUTE_TIME_LIMIT) $(ANTENNA_DIODE) $(ANTENNA_RATIO_MARGIN) $(ROUTE_SEED) $(ROUTE_RCX_RULES) $(ROUTE_CUT_RESISTANCE) $(FILL_CELLS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
-$(eval $(call route_stamp,eco,$(ECO_INPUTS),$(ROUTE_TOOL_SETTINGS) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MOVES) $(ROUTE_SEED) $(FILL_CELLS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call route_stamp,eco,$(ECO_INPUTS),$(ROUTE_TOOL_SETTINGS) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MOVES) $(CLOCK_BALANCE_SCENE) $(CLOCK_BALANCE_TOLERANCE) $(CLOCK_BALANCE_WINDOW) $(ROUTE_SEED) $(FILL_CELLS) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 $(eval $(call route_stamp,straps,$(STRAPS_INPUTS),$(OPENROAD_EXE) $(STRAP_WIDTH)))
 $(eval $(call route_stamp,final,$(FINAL_INPUTS),$(OPENROAD_EXE) $(FINAL_SOURCE)))
 $(eval $(call route_stamp,gds,$(GDS_INPUTS),$(KLAYOUT_PYTHON)))
@@ -134,7 +147,7 @@ $(ROUTE_DIR)/4_cts.odb: $(ROUTE_STAMPS)/cts.sha
 	  $(OPENROAD_EXE) -no_init -threads $(ROUTE_CORES) -exit $(ROUTE_FLOW_DIR)/cts.tcl \
 	  > $(ROUTE_DIR)/4_cts.log 2>&1 || { tail -30 $(ROUTE_DIR)/4_cts.log; exit 1; }
 	mv $@.partial $@
-	grep -E 'FLW-095[13]|^worst slack|^tns' $(ROUTE_DIR)/4_cts.log
+	grep -E 'FLW-095[134]|^worst slack|^tns' $(ROUTE_DIR)/4_cts.log
 
 $(ROUTE_DIR)/5_route.odb: $(ROUTE_STAMPS)/route.sha
 	$(route_need_router)
