@@ -81,7 +81,7 @@ The next round was read from the records of sign-off run s2 (the first whole run
      - serious
      - The floorplan puts clk_core sinks up to 3.3 mm east of the west pin. By the delay budget of the inverter trunk (port and mux 0.36 ns, trunk about 0.45 ns a millimetre, gate 0.36 ns, 1.0 to 1.3 ns below a gate copy) that span cannot give 3.5 ns at ss, and three trees reached 3.80 to 3.99 ns before routing.
      - A fourth attempt wrote the budget from the clock path of s2 and tried clustered gate copies, region buffers, closer repeaters and a smaller radius (3,300 um) at the tree stage, fourteen trees in all. Every clustered tree lowered the median branch and raised the latest one, and the tree of s2 on the smaller radius was kept. The floorplan of finding C5 then removed the routed detours, which took the latest sink from 4.824 to 4.139 ns (s4), but the trunk's length still sets about 3.8 ns at the tree stage. The later floorplan against the overflow, with a wider spectrum block and the placer aiming at 80% of the routing capacity, spread the logic further and took the latest clk_core sink to 4.253 ns (s5). The target stays listed with the best figure of each attempt.
-     - ``runs/cts_clustered_gates.rst``, ``runs/route_channel_widths.rst``, ``runs/route_twiddle_gaps.rst``; the clock tree check of run s4 (clk_core 3.653 to 4.139 ns, clk_tx 3.780 ns, clk_cfg 3.665 ns at ss) and of run s5 (clk_core 3.764 to 4.253 ns, clk_tx 4.047 ns, clk_cfg 3.914 ns); ``signoff/pending`` (clock_insertion), open.
+     - ``runs/cts_clustered_gates.rst``, ``runs/route_channel_widths.rst``, ``runs/route_twiddle_gaps.rst``; the clock tree check of run s4 (clk_core 3.653 to 4.139 ns, clk_tx 3.780 ns, clk_cfg 3.665 ns at ss) and of run s5 (clk_core 3.764 to 4.253 ns, clk_tx 4.047 ns, clk_cfg 3.914 ns); closed by finding C11, whose tree meets 3.5 ns in release run s7.
    * - C4
      - serious
      - Routing lengthened one clk_core branch by about 0.6 ns over the tree stage's estimate and took the skew from 0.19 to 0.93 ns (s2).
@@ -137,3 +137,23 @@ This round was read from the integration notes and the power grid of release run
      - The integration notes asked the chip to feed the met5 straps along their length from a grid above the block, but met5 is the kit's top metal and the block blocks every layer below it, so a chip can join the straps only at the die's west and east edges. Fed there, the 3.2 um straps of s5 dropped 2.57% on VDD and 3.02% on VSS, over the specification's 3% and with nothing left for the chip's own grid, while sign-off's check, which feeds each strap over its length, read 0.16% and 0.22%.
      - The met5 straps are widened to 9.6 um after the ECO round, which gives 1.38% and 1.58% with the edge feed, and the integration notes state the feed and what it leaves to the chip.
      - Sign-off's ir class with a feed point at each end of every met5 strap, 0.84% on VDD and 0.96% on VSS (sign-off's ir class with the edge feed points, on release 1.3's layout (run s6's database)); run record power_strap_width.
+
+Findings after release 1.3
+--------------------------
+
+This round was read from the clock stage's branch report and the clock tree check of release run s6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C11
+     - serious
+     - The clk_core tree of release 1.3 copied each unit gate once for every tap and half of the core, placed the copies beside the trunk and let the tree builder make four to six levels below each. Its latest branch spent 1.74 ns below the gate, and balancing padded every branch up to the latest mean, so clk_core reached 4.261 ns at ss (run s6), clk_tx 4.052 ns and clk_cfg 3.918 ns, above the specification's 3.5 ns.
+     - The tree is built to a stage budget (specification, section "Clock tree budget"): a sized clock mux, a clkinv_16 trunk with a site every 1,200 um, a branch inverter for each tap past the first site, tap cells of at most eight ribs, ribs of at most eight heads, and clusters of at most 16 sinks within 0.036 pF driven directly by a gate copy or a clkbuf_8. The early clusters are padded into a window of 0.15 ns below the latest, at the tree stage and again in the ECO round on the extracted wires, and clk_tx and clk_cfg follow.
+     - ``runs/cts_stage_budget.rst`` (24 trees judged at the tree stage, seven routed); the clock tree check of release run s7, on sign-off's parasitics (clk_core 2.885 to 3.326 ns, skew 0.440 ns, clk_tx 3.056 ns, clk_cfg 2.947 ns at ss).

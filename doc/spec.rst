@@ -298,11 +298,32 @@ Every flop is replaced by its scan twin of the same drive after the floorplan. A
 Clock tree
 ^^^^^^^^^^
 
-clk_core passes the clock mux at its pin and a clkbuf_16 driver into a trunk along the pin's row, y = 779.28 um, through the west band and the middle strip. The trunk is a chain of clkinv_16 repeaters 1,100 um apart. One inverting stage drives such a segment at ss in about 0.3 ns with a sharp input edge, half the time of a clkbuf_16, which has two stages. Taps stand at the centres of equal shares of the sinks' span, about 550 um apart (six taps over 3.3 mm). Each tap has a cell of its own on the trunk, a clkinv_8 where the segment is inverted and a clkbuf_8 elsewhere, so that every segment carries only the next repeater and two or three tap cells.
+clk_core reaches its 7,383 sinks through a planned tree, built by ``flow/clock_trunk.tcl`` in the flow's clock stage from the placed sinks, found by query. The pin, at y = 779.62 um on the west edge, enters the clk_core clock mux, which the flow sizes up to mux2_8 because it drives two clkinv_16 inverters beside the pin. One drives the trunk, which runs east along the pin's row through the west band and the middle strip and stops at a site every 1,200 um as long as taps lie beyond it. The other drives the taps of the first 1,200 um. Taps stand at the centres of six equal shares of the sinks' span, about 550 um apart. A middle site holds a clkinv_16 repeater for the trunk and one clkinv_16 branch for each tap up to the next site, which drives only the wire out to that tap. The taps of the last site hang on the trunk's last segment. So no segment carries another tap's wire, and the through segments carry only the inverters of the next site. A tap carries one clkbuf_16 tap cell for every eight ribs that it serves.
 
-The registers of a gated unit lie beside the banks and units they exchange data with, up to 2.8 mm apart for fft_engine, and a single gate per unit needed a tree of seven to nine levels below it. The unit gates are therefore copied by location. Every tap and half of the core (north or south of the trunk) that holds at least 32 registers of a unit gets its own copy of the unit's gate, with the same enable and test enable, and the registers go to the copy of their tap and half. A smaller group joins the nearest larger one. Ungated sinks are grouped the same way behind a clkbuf_16 root buffer. Every copy and root buffer stands beside the trunk at its tap, and the tree builder builds one tree below each without balancing one against another. The early branches are then padded with delay cells in front of their gate or root buffer to the latest mean at ss, within 0.08 ns, and clk_tx and clk_cfg are padded behind their muxes to the clk_core mean.
+A rib is a driver beside the trunk at its tap that drives one wire out to up to eight cluster heads in its half of the core, north or south of the trunk. It is a clkinv_16 where the tap's clock is inverted and a buf_16 elsewhere, which restores the polarity and gives the long wire the faster driver where the polarity allows it. A cluster holds at most 16 sinks of one unit gate, or of the ungated sinks, and no more load than its head can drive with an edge of 150 ps at tt. Clusters are found by cutting a gate's sinks in two along the longer side of their box until both limits hold, with the load estimated as the sinks' pin capacitance and a wire as long as the box's half perimeter, at most 0.036 pF. The head of a cluster stands at its centre and drives its sinks directly. It is a copy of the unit's clock gate (sdlclkp_4, with the gate's enable and test enable) or, for ungated sinks, a clkbuf_8. Below a gate copy there is therefore no further level.
 
-At ss the fixed stages are 0.36 ns for the port and the clock mux, about 0.6 ns for the driver and 0.3 to 0.55 ns for each repeater, 0.3 to 0.37 ns for a tap cell and 0.36 ns for a gate. The trees below the gates take 1.0 to 1.3 ns, so the latest branches arrive 3.8 to 4.0 ns after the pin before padding, depending on the placement, above the specification's 3.5 ns. The run records in ``runs/`` give the figures of each layout.
+The early clusters are padded with clock delay cells in front of their heads, up to 0.15 ns below the latest cluster's mean arrival at ss, so that the latest cluster carries no pad and the window sets the skew. clk_tx and clk_cfg are padded behind their muxes to the clk_core mean. The tree stage pads on the placement's estimate, and the ECO round pads once more on the extracted wires, which add most delay to the long ribs and trunk segments, and brings clk_tx and clk_cfg to the lower edge of the window. The trees of clk_tx, clk_cfg and clk_orx are built by the tree builder.
+
+Clock tree budget
+^^^^^^^^^^^^^^^^^
+
+The budget holds the latest clk_core register within 3.5 ns of the pin at ss on sign-off's parasitics. The farthest sinks lie about 3,300 um east of the pin and 700 um north or south of the trunk, so a path passes the mux, one or two trunk stages, a tap cell, a rib of up to 700 um and a head. Each stage's delay is read from the ss_100C_1v60 Liberty at an input slew of 0.3 to 0.4 ns, with 0.215 fF per um of clock wire (the estimate's met3 figure), and the load that each stage may drive follows from its share of the budget. Routing adds about a fifth to every wire, because the slow corner's extraction rules and the routed detours give more capacitance than the estimate, so each stage's share is set for the routed wire.
+
+==================================  ==========================================  ============  ===========
+stage                               load it may drive                           Liberty (ns)  budget (ns)
+==================================  ==========================================  ============  ===========
+pin wire and clock mux (mux2_8)     two clkinv_16 inputs (0.077 pF)                           0.50
+trunk driver and through segment    1,340 um (0.29 pF), the next site's         0.50          0.65
+(clkinv_16)                         inverters (0.15 pF)
+branch or last segment (clkinv_16)  up to 1,100 um (0.24 pF), 8 tap cells       0.44          0.45
+                                    (0.06 pF)
+tap cell (clkbuf_16)                8 rib buffers (0.11 pF)                     0.48          0.50
+rib (buf_16 or clkinv_16)           700 um (0.15 pF), 8 heads, 0.05 pF between  0.51, 0.36    0.70
+head (sdlclkp_4 or clkbuf_8)        16 sinks within 0.036 pF                    0.49, 0.40    0.65
+total                                                                                         3.45
+==================================  ==========================================  ============  ===========
+
+The mux has no table figure, because the Liberty arc from A0 includes the select's path. Its share is the flow estimate of the mux with its two loads. A tap cell that drives rib inverters (8 times 0.038 pF) is slower than one that drives buffers, by about as much as the inverting rib is faster, so either pair stays within 1.20 ns. The wire resistance does not count: 1,340 um of met3 has about 210 ohms, which adds 0.03 ns to a segment, so the clock wires keep the default width. The through segments have double spacing, while the branches keep the default rule, because three of them leave the first site beside the middle strip's mouth, where global routing is tightest. The loads above set the tree's settings in ``flow/route.mk``: the site spacing, eight ribs a tap cell, eight heads a rib, and 16 sinks within 0.036 pF a cluster. The budget leaves 0.05 ns of margin below 3.5 ns, and the window of 0.15 ns leaves the skew well under 0.6 ns.
 
 Checks
 ^^^^^^

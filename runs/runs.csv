@@ -67,3 +67,12 @@ route_macro_tiles h4,7a4618a33e64,2026-12-25,clock tree and trial global route,-
 route_macro_tiles h5,7a4618a33e64,2026-12-25,clock tree and trial global route,-0.23,,,207,not routed,,
 power_strap_width p1,7a4618a33e64,2026-12-25,clock tree and trial global route,0.09,,,42,not routed,,
 release_1_3 s6,7a4618a33e64,2026-12-25,sign-off (SIGNOFF PASS; make signoff failed on the clock tree check only),1.232,0.00,0.093,30,0,3197528,49
+cts_stage_budget b1 to b24,7a4618a33e64,2026-12-25,clock tree (trials on release 1.3's placement),,,,,not routed,,
+cts_stage_budget r1,7a4618a33e64,2026-12-25,sign-off parasitics slack clocks electrical (parasitics and clocks failed),0.338,0.00,0.057,27,not judged,,
+cts_stage_budget r2,7a4618a33e64,2026-12-25,sign-off parasitics slack clocks electrical (clocks failed),0.304,0.00,0.107,71,not judged,,
+cts_stage_budget r3,7a4618a33e64,2026-12-25,ECO round,,,,57,not judged,,
+cts_stage_budget r4,7a4618a33e64,2026-12-25,sign-off parasitics slack clocks electrical,0.286,0.00,0.068,30,not judged,,
+cts_stage_budget r5,7a4618a33e64,2026-12-25,sign-off parasitics slack clocks electrical,,,,31,not judged,,
+cts_stage_budget r6,7a4618a33e64,2026-12-25,ECO round,,,,40,not judged,,
+cts_stage_budget r7,7a4618a33e64,2026-12-25,sign-off parasitics slack clocks electrical,0.449,0.00,0.071,30,not judged,3237591,49
+release_1_4 s7,7a4618a33e64,2026-12-25,sign-off (SIGNOFF PASS; make signoff passed),0.449,0.00,0.071,30,0,3237591,49

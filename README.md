@@ -4,43 +4,43 @@ Tangier-OCA is the observation capture and alignment engine of a digital predist
 
 ![final layout of tangier_oca](runs/layout_final.png)
 
-This is release 1.3, made from commit 71186d3. The design is **not signed off**: the insertion delays, which only the project's own clock tree check measures, miss the specification's 3.5 ns, and the global route still overflows by 30 tracks. `make signoff SIGNOFF_ARGS=--record`, run once from a fresh clone with an empty build folder (run s6, recorded in `runs/release_1_3.rst`), took it to GDS and through every check in 2 hours 11 minutes. The sign-off command ended SIGNOFF PASS with every class passed, and `make signoff` failed only on the clock tree check's insertion delays. Release 1.3 is release 1.2's layout with the met5 straps widened to 9.6 um, because a chip can feed them only at the die's edges (`runs/power_strap_width.rst`). The misses that remain stand in `signoff/pending` with their figures: the insertion delays and the global-route overflow. The RTL is frozen at commit 5bf1709.
+This is release 1.4, made from commit cb2fc57. `make signoff SIGNOFF_ARGS=--record`, run once from a fresh clone with an empty build folder (run s7, recorded in `runs/release_1_4.rst`), took it to GDS and through every check in 1 hour 50 minutes: the sign-off command ended SIGNOFF PASS with 29 classes passed, and the project's own checks, the clock tree check among them, and the hand-off views passed. @@RELEASE@@ Release 1.4 keeps the netlist, floorplan, pins and met5 straps of release 1.3 and rebuilds the clk_core tree to a stage budget (`runs/cts_stage_budget.rst`), which brings the insertion delays under the specification's 3.5 ns. One item stays open in `signoff/pending`: the global route before detailed routing overflows by 30 tracks, where the review asks zero, and detailed routing closes with no marker. The RTL is frozen at commit 5bf1709.
 
 ## Targets and results
 
-Figures come from run s6 (commit 71186d3, netlist 7a4618a33e64) unless stated. Sign-off extracts the layout itself, with the kit's maximum rules at ss and minimum rules at ff. Figures on paths through the SRAMs rest on their typical-only timing views and are estimates, and so are power and IR drop.
+Figures come from run s7 (commit cb2fc57, netlist 7a4618a33e64) unless stated. Sign-off extracts the layout itself, with the kit's maximum rules at ss and minimum rules at ff. Figures on paths through the SRAMs rest on their typical-only timing views and are estimates, and so are power and IR drop.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| alignment, trigger to done | at most 31,000 clk_core cycles | 26,860 | testbench run workload in s6 |
-| cells | about 37,000 (ceiling 74,000) | 51,472 | synthesis in s6 |
-| starting utilization | 45% | 45.0% | floorplan in s6 |
-| setup, func, ss / tt / ff | met | +1.232 / +2.131 / +2.179 ns | s6 |
-| recovery, func, ss | met | +1.532 ns | s6 |
-| hold, func, ss / tt / ff | met | +0.445 / +0.172 / +0.093 ns | s6 |
-| hold, shift, ss / tt / ff | met | +0.445 / +0.172 / +0.093 ns | s6 |
-| slew and capacitance | Liberty's and 0.75 ns | no pin over a limit | s6 |
-| skew per functional domain | under 0.6 ns | clk_core 0.490, clk_tx 0.047, clk_cfg 0.073, clk_orx 0.050 ns | clock tree check on s6's parasitics |
-| insertion delay per functional domain | under 3.5 ns | clk_core 4.261, clk_tx 4.052, clk_cfg 3.918 (open), clk_orx 1.999 ns | clock tree check on s6's parasitics |
-| clk_core, clk_tx, clk_cfg latency spread at ss | within 0.5 ns | 0.179 ns | clock tree check on s6's parasitics |
-| clock-pin slew, func, ss / tt / ff | 0.75 ns | 0.639 / 0.413 / 0.300 ns | clock tree check on s6's parasitics |
-| clock-pin slew, shift, ss / tt / ff | 0.75 ns | 0.639 / 0.413 / 0.300 ns | clock tree check on s6's parasitics |
-| hold buffers and delay cells | under 8% of cell area | 0.73% (774 cells, 4,871 um2) | hold area check on s6 |
-| hold at the crossings of clk_core, clk_tx, clk_cfg | reported | least +0.201 ns (clk_core to clk_tx in func at ff) | hold crossings check on s6 |
-| hold at the SRAM input pins | reported | least +0.157 ns at ff (estimate), 439 of 529 pins timed, 90 with their reason | hold crossings check on s6 |
-| signal routing layers | met1 to met4 | met1 to met4, no router marker, no antenna violation; global-route overflow 30 tracks (open) | s6 |
-| DRC and LVS | clean | clean | s6 |
-| static IR drop | under 3% per rail | 0.84% VDD, 0.96% VSS with the straps fed at the die's edges | sign-off's ir class with the edge feed points, on release 1.3's layout (run s6's database) |
+| alignment, trigger to done | at most 31,000 clk_core cycles | 26,860 | testbench run workload in s7 |
+| cells | about 37,000 (ceiling 74,000) | 51,472 | synthesis in s7 |
+| starting utilization | 45% | 45.0% | floorplan in s7 |
+| setup, func, ss / tt / ff | met | +0.449 / +1.278 / +1.611 ns | s7 |
+| recovery, func, ss | met | +1.488 ns | s7 |
+| hold, func, ss / tt / ff | met | +0.470 / +0.204 / +0.096 ns | s7 |
+| hold, shift, ss / tt / ff | met | +0.325 / +0.159 / +0.071 ns | s7 |
+| slew and capacitance | Liberty's and 0.75 ns | no pin over a limit | s7 |
+| skew per functional domain | under 0.6 ns | clk_core 0.440, clk_tx 0.054, clk_cfg 0.072, clk_orx 0.017 ns | clock tree check on s7's parasitics |
+| insertion delay per functional domain | under 3.5 ns | clk_core 3.326, clk_tx 3.056, clk_cfg 2.947, clk_orx 2.375 ns | clock tree check on s7's parasitics |
+| clk_core, clk_tx, clk_cfg latency spread at ss | within 0.5 ns | 0.121 ns | clock tree check on s7's parasitics |
+| clock-pin slew, func, ss / tt / ff | 0.75 ns | 0.677 / 0.465 / 0.352 ns | clock tree check on s7's parasitics |
+| clock-pin slew, shift, ss / tt / ff | 0.75 ns | 0.677 / 0.465 / 0.352 ns | clock tree check on s7's parasitics |
+| hold buffers and delay cells | under 8% of cell area | 1.73% (1,798 cells, 12,233 um2); 2.08% with the 488 clkbuf_2 clock pads | hold area check on s7 |
+| hold at the crossings of clk_core, clk_tx, clk_cfg | reported | least +0.153 ns (clk_tx to clk_core in func at ff) | hold crossings check on s7 |
+| hold at the SRAM input pins | reported | least +0.195 ns at ff (estimate), 439 of 529 pins timed, 90 with their reason | hold crossings check on s7 |
+| signal routing layers | met1 to met4 | met1 to met4, no router marker, no antenna violation; global-route overflow 30 tracks (open) | s7 |
+| DRC and LVS | clean | clean | s7 |
+| static IR drop | under 3% per rail | 1.06% (19.0 mV) with the straps fed at the die's edges (estimate) | sign-off's ir class in s7 |
 
-The port budgets (7.3 ns on the reference port, 6.5 ns on the feedback port, 5.4 ns on the stream, 8.7 ns on AXI4-Lite) are in the constraints of both modes and are held by the sign-off command's sdc check, which passed in s6 and passes in every landing check.
+The port budgets (7.3 ns on the reference port, 6.5 ns on the feedback port, 5.4 ns on the stream, 8.7 ns on AXI4-Lite) are in the constraints of both modes and are held by the sign-off command's sdc check, which passed in s7 and passes in every landing check.
 
 ## What is closed and what is open
 
-Passed in the sign-off command: run s6 ended SIGNOFF PASS with 28 classes passed, among them the testbench on the RTL and the netlists, coverage, mutants, equivalence, the rtl check, crossings, setup and hold in both modes at ss, tt and ff, slew and capacitance, placement, routing, antennas, the power grid, IR drop, DRC and LVS. The locked limits were not compared in that run, because the clone stood outside the project's working folder, and are compared in every landing check (`runs/release_1_3.rst`). Run s6 fed each supply over its pins, the whole length of the met5 straps, and read 0.22%. A chip on this kit can feed the straps only at the die's west and east edges, because met5 is the top metal, so the sign-off configuration now gives the ir class a feed point at each end of every strap. With that feed it read 0.84% on VDD and 0.96% on VSS (sign-off's ir class with the edge feed points, on release 1.3's layout (run s6's database)).
+Passed in the sign-off command: run s7 ended SIGNOFF PASS with 29 classes passed, among them the locked limits, the testbench on the RTL and the netlists, coverage, mutants, equivalence, the rtl check, crossings, setup and hold in both modes at ss, tt and ff, clock slew at tt, slew and capacitance, placement, routing, antennas, the power grid, IR drop with the met5 straps fed only at the die's west and east edges (the only feed a chip can give on this kit, whose top metal is met5), DRC and LVS (`runs/release_1_4.rst`).
 
-Closed besides: the specification and interface (`doc/`), the design review table (`doc/design_review.rst`, findings R1 to R12, S1 to S3 and C1 to C10 and P1, each with its test or run), the bit-exact reference model (`model/`) and its generated cases (`tests/cases/`), the RTL (`rtl/`) and its lint, the self-checking testbench (twelve runs, all passing, mutant bars 29 of 30 and 19 of 20, both survivors proved equivalent by `make proofs`), the constraints of both modes (`constraints/`), the project's own checks, each seen to fail on a bad input (`make checks-selftest`), the clk_core skew (0.490 ns), the hold-buffer area, the hold and setup reports at the crossings and the hold report at the SRAM pins, and the hand-off views with their comparison against flat timing and their load test (`doc/integration.rst`).
+Closed besides: the specification and interface (`doc/`), the design review table (`doc/design_review.rst`, findings R1 to R12, S1 to S3, C1 to C11 and P1, each with its test or run), the bit-exact reference model (`model/`) and its generated cases (`tests/cases/`), the RTL (`rtl/`) and its lint, the self-checking testbench (twelve runs, all passing, mutant bars 29 of 30 and 19 of 20, both survivors proved equivalent by `make proofs`), the constraints of both modes (`constraints/`), the project's own checks, each seen to fail on a bad input (`make checks-selftest`), the insertion delays, skews and latency spread of the clock trees, measured by the project's clock tree check after the clk_core tree was rebuilt to a stage budget (`runs/cts_stage_budget.rst`), the hold-buffer area, the hold and setup reports at the crossings and the hold report at the SRAM pins, the pin positions, which the floorplan script fixes and the floorplan check holds, and the hand-off views with their comparison against flat timing and their load test (`doc/integration.rst`).
 
-Open, each with its figure in `signoff/pending`: the insertion delays of clk_core, clk_tx and clk_cfg at ss, measured by the project's clock tree check, after four tree structures and two floorplans (`runs/cts_clustered_gates.rst`, `runs/route_channel_widths.rst`, `runs/route_twiddle_gaps.rst`); the cause is 3.3 mm of clock trunk from the west pin, a gate and a tree four to six levels deep, and the best figure was release 1.1's (clk_core 4.139 ns). The global route overflows by 30 tracks, one track on each of 30 gcell edges at macro edges, against 628 in release 1.1, after the twiddle bank was mirrored, the channel between the spectrum columns widened to 190 um and the placer set to aim at 80% of the routing capacity (`runs/route_twiddle_gaps.rst`); five further floorplans did not lower it (`runs/route_macro_tiles.rst`), and detailed routing closes with no marker. Because of the clock tree check, `make signoff` exits with a failure, and the design is not signed off.
+Open, with its figure in `signoff/pending`: the global route overflows by 30 tracks before detailed routing, one track on each of 30 gcell edges at macro edges, against 628 in release 1.1, after the twiddle bank was mirrored, the channel between the spectrum columns widened to 190 um and the placer set to aim at 80% of the routing capacity (`runs/route_twiddle_gaps.rst`); five further floorplans did not lower it (`runs/route_macro_tiles.rst`), and detailed routing closes with no marker.
 
 ## Using the repository
 
