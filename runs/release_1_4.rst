@@ -3,7 +3,12 @@ release_1_4
 
 Run s7 is the release run of Tangier-OCA 1.4: release 1.3's netlist, floorplan, pins and met5 straps with the clk_core tree rebuilt to the stage budget of the specification (``runs/cts_stage_budget.rst``). Commit cb2fc57 was cloned into an empty folder beside the project's working folder and ``make signoff SIGNOFF_ARGS=--record`` was run once, from synthesis to GDS, then the whole sign-off with ``--record``, the floorplan and placement checks, the project's checks and the hand-off views. The floorplan now fixes every pin at release 1.3's position, and the placement came out as release 1.3's with only the pins' status turned from PLACED to FIXED. The tree stage, the route and the ECO round printed the same figures as trial r7. The final DEF is e3bb8036558d and the netlist 4e356045f77c.
 
-``make signoff`` passed: the sign-off command, the floorplan and placement checks on the routed placement, every project check and the hand-off views. The run took 6,596 s (1 hour 50 minutes) on 15 cores, while the landing check of the same commit ran beside it for its first 8 minutes. ``signoff run signoff/tangier_oca.toml --release`` was then run on the same build: @@RELEASE@@
+``make signoff`` passed: the sign-off command, the floorplan and placement checks on the routed placement, every project check and the hand-off views. The run took 6,596 s (1 hour 50 minutes) on 15 cores, while the landing check of the same commit ran beside it for its first 8 minutes. ``signoff run signoff/tangier_oca.toml --release`` was then run on the same build, beside the project checks and views of ``make signoff`` for its first 35 minutes, and ended in 3,319 s::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tangier_oca: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal those of the first run, and the record class found them within 2% of the ``runs/signoff.csv`` that the first run wrote.
 
 Sign-off
 --------

@@ -4,7 +4,7 @@ Tangier-OCA is the observation capture and alignment engine of a digital predist
 
 ![final layout of tangier_oca](runs/layout_final.png)
 
-This is release 1.4, made from commit cb2fc57. `make signoff SIGNOFF_ARGS=--record`, run once from a fresh clone with an empty build folder (run s7, recorded in `runs/release_1_4.rst`), took it to GDS and through every check in 1 hour 50 minutes: the sign-off command ended SIGNOFF PASS with 29 classes passed, and the project's own checks, the clock tree check among them, and the hand-off views passed. @@RELEASE@@ Release 1.4 keeps the netlist, floorplan, pins and met5 straps of release 1.3 and rebuilds the clk_core tree to a stage budget (`runs/cts_stage_budget.rst`), which brings the insertion delays under the specification's 3.5 ns. One item stays open in `signoff/pending`: the global route before detailed routing overflows by 30 tracks, where the review asks zero, and detailed routing closes with no marker. The RTL is frozen at commit 5bf1709.
+This is release 1.4, made from commit cb2fc57. `make signoff SIGNOFF_ARGS=--record`, run once from a fresh clone with an empty build folder (run s7, recorded in `runs/release_1_4.rst`), took it to GDS and through every check in 1 hour 50 minutes: the sign-off command ended SIGNOFF PASS with 29 classes passed, and the project's own checks, the clock tree check among them, and the hand-off views passed. `signoff run signoff/tangier_oca.toml --release` on the same build then ended SIGNOFF PASS with 30 classes, its record class holding the run to `runs/signoff.csv`. The design is signed off. Release 1.4 keeps the netlist, floorplan, pins and met5 straps of release 1.3 and rebuilds the clk_core tree to a stage budget (`runs/cts_stage_budget.rst`), which brings the insertion delays under the specification's 3.5 ns. One item stays open in `signoff/pending`: the global route before detailed routing overflows by 30 tracks, where the review asks zero, and detailed routing closes with no marker. The RTL is frozen at commit 5bf1709.
 
 ## Targets and results
 
