@@ -252,66 +252,161 @@ if {$wire_cap < 1e-5 || $wire_cap > 1e-3} {
   utl::error FLW 943 "clock wire capacitance of $wire_cap pF per um is not plausible"
 }
 
-# a cluster's head, a gate copy or a leaf buffer, sits at its centre and drives its sinks
+# a cluster's head is an inverter at its centre that drives its sinks
 set cluster_size $::env(CLOCK_CLUSTER_SINKS)
 set head_load $::env(CLOCK_HEAD_LOAD)
-set leaf_master [$db findMaster $::env(CLOCK_LEAF_BUFFER)]
+set head_master [$db findMaster $::env(CLOCK_HEAD_INVERTER)]
+set rib_master [$db findMaster $::env(CLOCK_RIB_INVERTER)]
+set tap_inverter_master [$db findMaster $::env(CLOCK_TAP_INVERTER)]
+
+# the polarity below each tap rests on inverting ribs and heads
+foreach master [list $head_master $rib_master $tap_inverter_master] {
+  if {[$master findMTerm Y] eq "NULL"} {
+    utl::error FLW 945 "[$master getName] is not an inverter"
+  }
+}
 set cluster_nets {}
 set heads {}
-proc add_head {head output members} {
+proc add_head {members gate} {
   lassign [centroid $members] x y
   set y [snap_to_row $y]
   set x [clear_of_macros $x $y]
+  set head [odb::dbInst_create $::block $::head_master clk_core_leaf_[llength $::cluster_nets]]
   $head setLocation $x $y
   $head setPlacementStatus PLACED
   set net [odb::dbNet_create $::block clk_core_cluster_[llength $::cluster_nets]]
   $net setSigType CLOCK
-  [$head findITerm $output] disconnect
-  [$head findITerm $output] connect $net
+  [$head findITerm Y] connect $net
   foreach sink $members {
     set iterm [lindex $sink 0]
     $iterm disconnect
     $iterm connect $net
   }
   lappend ::cluster_nets $net
-  lappend ::heads [list $head $x $y]
+  lappend ::heads [list $head $x $y $gate]
 }
 
-# ungated sinks, in clusters behind leaf buffers
+# clusters of the ungated sinks and of each unit gate's registers
+set emptied_nets [lmap gate $gates {[clock_gate_output $gate] getNet}]
 foreach cluster [split_by_place [lmap iterm $root_sinks {sink_record $iterm}] $cluster_size $head_load] {
-  set leaf [odb::dbInst_create $block $leaf_master clk_core_leaf_[llength $cluster_nets]]
-  add_head $leaf X $cluster
-}
-
-# each unit gate is copied once for every cluster of its registers
-set gate_copies 0
-set emptied_nets {}
-foreach gate $gates {
-  lappend emptied_nets [[clock_gate_output $gate] getNet]
+  add_head $cluster ""
 }
 foreach gate $gates {
-  set gate_output [clock_gate_output $gate]
   set members {}
-  foreach sink [[$gate_output getNet] getITerms] {
+  foreach sink [[[clock_gate_output $gate] getNet] getITerms] {
     if {[$sink isInputSignal]} {
       lappend members [sink_record $sink]
     }
   }
-  set copy 0
   foreach cluster [split_by_place $members $cluster_size $head_load] {
-    if {$copy == 0} {
-      set cell $gate
-    } else {
-      set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$copy"]
-      foreach iterm [$gate getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
-          [$cell findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-        }
-      }
-      incr gate_copies
+    add_head $cluster $gate
+  }
+}
+
+# heads by tap, half and unit gate, in groups of neighbours, each group on a rib whose
+# inverter stands at the tap and drives the wire out to the group. A gated rib has a
+# gate copy of its own beside its inverter, so that the rib and its heads stop with
+# the unit; the gates and the ungated ribs hang on tap cells, inverting ones where
+# the trunk is inverted, so that every gate's clock pin sees the true clock
+set rib_size $::env(CLOCK_RIB_HEADS)
+set tap_buffer_master $tap_master
+set tap_loads $::env(CLOCK_TAP_LOADS)
+set groups [dict create]
+foreach record $heads {
+  lassign $record head x y gate
+  dict lappend groups [list [nearest_tap $x] [side_of $y]] $record
+}
+set rib_count 0
+set gate_copies 0
+set gate_used [dict create]
+set tap_nets {}
+set rib_branches {}
+set gated_ribs {}
+dict for {key members} $groups {
+  lassign $key tap side
+  lassign [dict get $tap_points $tap] segment inverted
+
+  # ribs of each unit gate, and of the ungated heads, at this tap and half
+  set by_gate [dict create]
+  foreach record $members {
+    dict lappend by_gate [lindex $record 3] $record
+  }
+  set loads {}
+  dict for {gate gate_members} $by_gate {
+    foreach rib [split_by_place $gate_members $rib_size] {
+      lassign [centroid $rib] x y
+      lappend loads [list $rib $x $y $gate]
     }
-    add_head $cell GCLK $cluster
-    incr copy
+  }
+
+  # a tap cell for every few loads, a load being a gated rib's gate copy or an ungated rib's inverter
+  foreach load_group [split_by_place $loads $tap_loads] {
+    set tap_name clk_core_tap_${tap}_${side}_[llength $tap_nets]
+    set tap_cell [odb::dbInst_create $block [expr {$inverted ? $tap_inverter_master : $tap_buffer_master}] ${tap_name}_driver]
+    set y [expr {$trunk_y + ($side eq "north" ? 2 : -3) * $row_height}]
+    $tap_cell setLocation [expr {[lindex $taps $tap] + 10 * ([llength $tap_nets] % 3) * $dbu}] $y
+    $tap_cell setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block $tap_name]
+    $tap_net setSigType CLOCK
+    [$tap_cell findITerm A] connect $segment
+    [$tap_cell findITerm [expr {$inverted ? "Y" : "X"}]] connect $tap_net
+    lappend tap_nets $tap_net
+
+    foreach load $load_group {
+      lassign $load rib x y gate
+      set y [expr {[side_y $side] + ($side eq "north" ? 1 : -1) * ($rib_count % 3) * $row_height}]
+      set x [clear_of_macros [expr {[lindex $taps $tap] + 8 * (($rib_count % 5) - 2) * $dbu}] $y]
+      set driver [odb::dbInst_create $block $rib_master clk_core_rib_${rib_count}_driver]
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
+      if {$gate eq ""} {
+        [$driver findITerm A] connect $tap_net
+        lappend rib_branches [$driver getName] clk_core_rib_$rib_count
+      } else {
+        if {![dict exists $gate_used $gate]} {
+          set cell $gate
+          dict set gate_used $gate 1
+        } else {
+          set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_[dict get $gate_used $gate]"]
+          foreach iterm [$gate getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+              [$cell findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+            }
+          }
+          dict incr gate_used $gate
+          incr gate_copies
+        }
+        set gate_y [expr {$y + ($side eq "north" ? 3 : -3) * $row_height}]
+        $cell setLocation [clear_of_macros $x $gate_y] $gate_y
+        $cell setPlacementStatus PLACED
+        set gate_net [odb::dbNet_create $block clk_core_gated_$rib_count]
+        $gate_net setSigType CLOCK
+        [$cell findITerm CLK] disconnect
+        [$cell findITerm CLK] connect $tap_net
+        set gate_output [clock_gate_output $cell]
+        if {[$gate_output getNet] ne "NULL"} {
+          $gate_output disconnect
+        }
+        $gate_output connect $gate_net
+        [$driver findITerm A] connect $gate_net
+        lappend gated_ribs $rib_count
+        lappend rib_branches [$cell getName] [$gate_net getName]
+      }
+      set net [odb::dbNet_create $block clk_core_rib_$rib_count]
+      $net setSigType CLOCK
+      [$driver findITerm Y] connect $net
+      foreach record $rib {
+        [[lindex $record 0] findITerm A] connect $net
+      }
+      incr rib_count
+    }
+  }
+}
+
+# the unit gates' own nets lost their sinks to the clusters
+foreach gate $gates {
+  if {![dict exists $gate_used $gate]} {
+    utl::error FLW 944 "clock gate [$gate getName] drives no cluster"
   }
 }
 foreach net $emptied_nets {
@@ -319,65 +414,7 @@ foreach net $emptied_nets {
     odb::dbNet_destroy $net
   }
 }
-
-# heads by tap and half, in groups of neighbours, each group on a rib whose driver
-# stands at the tap and drives the wire out to the group. Where the trunk is inverted
-# the rib driver is the inverter, so that the tap cell loads the trunk with a buffer's
-# input and the long rib wire has the faster driver
-set rib_size $::env(CLOCK_RIB_HEADS)
-set rib_buffer_master [$db findMaster $::env(CLOCK_RIB_BUFFER)]
-set rib_inverter_master [$db findMaster $::env(CLOCK_RIB_INVERTER)]
-set tap_ribs $::env(CLOCK_TAP_RIBS)
-set groups [dict create]
-foreach record $heads {
-  lassign $record head x y
-  dict lappend groups [list [nearest_tap $x] [side_of $y]] $record
-}
-set rib_count 0
-set tap_nets {}
-dict for {key members} $groups {
-  lassign $key tap side
-  lassign [dict get $tap_points $tap] segment inverted
-  set ribs {}
-  foreach rib [split_by_place $members $rib_size] {
-    lassign [centroid $rib] x y
-    lappend ribs [list $rib $x $y]
-  }
-
-  # a tap cell for every few ribs, so that no tap loads the trunk or drives its ribs beyond the budget
-  foreach rib_group [split_by_place $ribs $tap_ribs] {
-    set tap_name clk_core_tap_${tap}_${side}_[llength $tap_nets]
-    set tap_cell [odb::dbInst_create $block $tap_master ${tap_name}_driver]
-    set y [expr {$trunk_y + ($side eq "north" ? 2 : -3) * $row_height}]
-    $tap_cell setLocation [expr {[lindex $taps $tap] + 10 * ([llength $tap_nets] % 3) * $dbu}] $y
-    $tap_cell setPlacementStatus PLACED
-    set tap_net [odb::dbNet_create $block $tap_name]
-    $tap_net setSigType CLOCK
-    [$tap_cell findITerm A] connect $segment
-    [$tap_cell findITerm X] connect $tap_net
-    lappend tap_nets $tap_net
-
-    foreach rib_record $rib_group {
-      set rib [lindex $rib_record 0]
-      set driver [odb::dbInst_create $block [expr {$inverted ? $rib_inverter_master : $rib_buffer_master}] clk_core_rib_${rib_count}_driver]
-      set y [expr {[side_y $side] + ($side eq "north" ? 1 : -1) * ($rib_count % 3) * $row_height}]
-      $driver setLocation [clear_of_macros [expr {[lindex $taps $tap] + 8 * (($rib_count % 5) - 2) * $dbu}] $y] $y
-      $driver setPlacementStatus PLACED
-      set net [odb::dbNet_create $block clk_core_rib_$rib_count]
-      $net setSigType CLOCK
-      [$driver findITerm A] connect $tap_net
-      [$driver findITerm [expr {$inverted ? "Y" : "X"}]] connect $net
-      foreach record $rib {
-        set head [lindex $record 0]
-        set input [expr {[$head findITerm CLK] eq "NULL" ? "A" : "CLK"}]
-        [$head findITerm $input] disconnect
-        [$head findITerm $input] connect $net
-      }
-      incr rib_count
-    }
-  }
-}
-utl::info FLW 942 "clock trunk: [llength $cluster_nets] clusters of at most $cluster_size sinks, $gate_copies gate copies, $rib_count ribs, [llength $tap_nets] tap cells"
+utl::info FLW 942 "clock trunk: [llength $cluster_nets] clusters of at most $cluster_size sinks, [llength $gated_ribs] gated ribs with $gate_copies gate copies, [expr {$rib_count - [llength $gated_ribs]}] ungated ribs, [llength $tap_nets] tap cells"
 
 # the through segments get double spacing; the branches keep the default rule, because
 # three of them leave the first site beside the middle strip's mouth, where global

@@ -48,7 +48,16 @@ foreach net $cluster_nets {
   lappend core_branches [[[$net getFirstOutput] getInst] getName] [$net getName]
 }
 report_branches "clk_core before padding" $core_branches
-balance_branches "clk_core" $core_branches 4 {A CLK}
+
+# early taps and ribs are padded whole, so that few pads stand where the clock never stops;
+# a gated rib's pad stands in front of its gate copy, whose clock pin is a light load
+set tap_branches {}
+foreach net $tap_nets {
+  lappend tap_branches [[[$net getFirstOutput] getInst] getName] [$net getName]
+}
+balance_branches "clk_core taps" $tap_branches 4 {A} "" latest $::env(CLOCK_TAP_WINDOW)
+balance_branches "clk_core ribs" $rib_branches 4 {A CLK} "" latest $::env(CLOCK_RIB_WINDOW)
+balance_branches "clk_core" $core_branches 4 {A}
 set core_mean [lindex [branch_latency $root_net] 0]
 set balanced_domains [list clk_tx [dict get $domain_nets clk_tx] clk_cfg [dict get $domain_nets clk_cfg]]
 balance_branches "clk_tx and clk_cfg" $balanced_domains 4 output $core_mean
@@ -103,4 +112,5 @@ report_worst_slack -min
 report_tns
 report_clock_skew
 report_design_area
+write_pad_record $::env(REPORT_DIR)/clock_pads_cts.txt
 write_db $::env(LAYOUT_DB_OUT)

@@ -59,16 +59,18 @@ foreach inst [$block getInsts] {
   }
 }
 report_branches "clk_core routed" $core_branches
-balance_branches "clk_core routed" $core_branches 1 {A CLK}
+balance_branches "clk_core routed" $core_branches 1 {A}
 
-# clk_tx and clk_cfg follow the padded clk_core, to the window's lower edge
+# clk_tx and clk_cfg follow the padded clk_core's mean
+set core_mux [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
+set core_mean [lindex [branch_latency [[$core_mux findITerm X] getNet]] 0]
 set domain_branches {}
 foreach port {clk_tx clk_cfg} {
   set mux [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
   lappend domain_branches $port [[[$mux findITerm X] getNet] getName]
 }
 report_branches "clk_tx and clk_cfg routed" $domain_branches
-balance_branches "clk_tx and clk_cfg routed" $domain_branches 1 output $balance_target
+balance_branches "clk_tx and clk_cfg routed" $domain_branches 1 output $core_mean
 utl::info FLW 976 "eco: clock pads: $pad_count"
 repair_design_with_test_ports -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence $::env(ECO_SETUP_MOVES) -verbose
@@ -161,4 +163,5 @@ utl::info FLW 971 "eco: antennas after detailed route: [check_antennas -report_f
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+write_pad_record $::env(REPORT_DIR)/clock_pads_eco.txt
 write_db $::env(LAYOUT_DB_OUT)

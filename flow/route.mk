@@ -31,15 +31,15 @@ CLOCK_TRUNK_REPEATER ?= sky130_fd_sc_hd__clkinv_16
 CLOCK_REPEATER_SPAN ?= 1200
 CLOCK_TAP_PITCH ?= 550
 CLOCK_TAP_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
-CLOCK_TAP_RIBS ?= 8
-CLOCK_RIB_BUFFER ?= sky130_fd_sc_hd__buf_16
+CLOCK_TAP_INVERTER ?= sky130_fd_sc_hd__clkinv_16
+CLOCK_TAP_LOADS ?= 8
 CLOCK_RIB_INVERTER ?= sky130_fd_sc_hd__clkinv_16
 CLOCK_RIB_HEADS ?= 8
 CLOCK_CLUSTER_SINKS ?= 16
-# a head's estimated load; sign-off holds clock pins to 150 ps at tt, which sdlclkp_4 gives
-# at 0.046 pF, and the extracted wires come out longer than the estimate
+# a head's estimated load; sign-off holds clock pins to 150 ps at tt, and the extracted
+# wires come out longer than the estimate
 CLOCK_HEAD_LOAD ?= 0.036
-CLOCK_LEAF_BUFFER ?= sky130_fd_sc_hd__clkbuf_8
+CLOCK_HEAD_INVERTER ?= sky130_fd_sc_hd__clkinv_4
 CTS_ROOT_BUFFER ?= sky130_fd_sc_hd__clkbuf_16
 PORT_BUFFER ?= sky130_fd_sc_hd__buf_4
 CTS_MAX_SKEW ?= 0.25
@@ -48,9 +48,11 @@ CTS_MAX_SKEW ?= 0.25
 CTS_ARGS ?= -distance_between_buffers 1200 -sink_clustering_size 40 -no_insertion_delay
 CLOCK_BALANCE_SCENE ?= func_ss
 CLOCK_BALANCE_TOLERANCE ?= 0.08
-# early clusters are padded to 0.15 ns below the latest, which leaves the routed skew
-# well under 0.6 ns and costs fewer pads than balancing to the latest
-CLOCK_BALANCE_WINDOW ?= 0.15
+# early taps and ribs are padded to within 0.10 and 0.15 ns of the latest cluster, and then
+# early clusters to within the window, which the skew limit and the routed spread set
+CLOCK_TAP_WINDOW ?= 0.10
+CLOCK_RIB_WINDOW ?= 0.15
+CLOCK_BALANCE_WINDOW ?= 0.25
 SETUP_SLACK_MARGIN ?= 0.05
 HOLD_SLACK_MARGIN ?= 0.10
 
@@ -77,8 +79,9 @@ MACRO_GDS ?= $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/sky130_sram_macros/gds/$(m).
 -include $(PROJECT_DIR)/tools/route_hooks.mk
 
 CLOCK_SETTINGS = CLOCK_ROOT_MUX CLOCK_TRUNK_DRIVER CLOCK_TRUNK_REPEATER CLOCK_REPEATER_SPAN CLOCK_TAP_PITCH CLOCK_TAP_BUFFER \
-  CLOCK_TAP_RIBS CLOCK_RIB_BUFFER CLOCK_RIB_INVERTER CLOCK_RIB_HEADS CLOCK_CLUSTER_SINKS CLOCK_HEAD_LOAD CLOCK_LEAF_BUFFER \
-  CTS_ROOT_BUFFER PORT_BUFFER CTS_MAX_SKEW CTS_ARGS CLOCK_BALANCE_SCENE CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_WINDOW
+  CLOCK_TAP_INVERTER CLOCK_TAP_LOADS CLOCK_RIB_INVERTER CLOCK_RIB_HEADS CLOCK_CLUSTER_SINKS CLOCK_HEAD_LOAD CLOCK_HEAD_INVERTER \
+  CTS_ROOT_BUFFER PORT_BUFFER CTS_MAX_SKEW CTS_ARGS CLOCK_BALANCE_SCENE CLOCK_BALANCE_TOLERANCE CLOCK_TAP_WINDOW CLOCK_RIB_WINDOW \
+  CLOCK_BALANCE_WINDOW
 
 # the halo is read from the floorplan's make include when the recipe runs, because a clean
 # build writes that file only after make has read this one
