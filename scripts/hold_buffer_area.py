@@ -69,6 +69,19 @@ def read_netlist(path):
     return instances
 
 
+def read_pad_records(paths):
+    pads = set()
+    for path in paths:
+        for number, line in enumerate(read_text(path).splitlines(), 1):
+            name = line.strip()
+            if not name:
+                continue
+            if " " in name:
+                raise CheckError(f"{path}:{number}: not an instance name: {name}")
+            pads.add(name.replace("\\", ""))
+    return pads
+
+
 def matches(name, patterns):
     return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
 
@@ -78,6 +91,8 @@ def main():
     parser.add_argument("layout", help="DEF, or a flat Verilog netlist (.v)")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--report", help="file for the report")
+    parser.add_argument("--clock-pads", nargs="+", required=True,
+                        help="the flow's records of the delay cells that it put into the clock trees")
     parser.add_argument("--hold-instance", default=HOLD_INSTANCE,
                         help="regular expression for the names that hold repair gives its buffers")
     args = parser.parse_args()
@@ -95,12 +110,13 @@ def main():
         if unknown:
             raise CheckError(f"{len(unknown)} masters are in no LEF given: {' '.join(unknown[:8])}")
 
+        pads = read_pad_records(args.clock_pads)
         hold_name = re.compile(args.hold_instance)
         cell_area = 0.0
         cell_count = 0
         hold_area = defaultdict(float)
         hold_count = defaultdict(int)
-        recognized = {}
+        pad_found = 0
         for name, master in instances:
             area, kind = macros[master]
             if not kind.startswith("CORE") or kind in EXCLUDED_CLASSES or matches(master, EXCLUDED_MASTERS):
@@ -109,14 +125,17 @@ def main():
             cell_count += 1
             leaf = name.split("/")[-1]
             delay = [pattern for pattern in HOLD_MASTERS if fnmatch.fnmatchcase(master, pattern)]
-            if delay:
-                recognized[master] = f"delay cell ({delay[0]})"
+            if name in pads:
+                role = "clock pad (flow's record)"
+                pad_found += 1
+            elif delay:
+                role = f"delay cell ({delay[0]})"
             elif matches(master, HOLD_BUFFER_MASTERS) and hold_name.fullmatch(leaf):
-                recognized[master] = f"buffer named by hold repair ({args.hold_instance})"
+                role = f"hold buffer ({args.hold_instance})"
             else:
                 continue
-            hold_area[master] += area
-            hold_count[master] += 1
+            hold_area[(master, role)] += area
+            hold_count[(master, role)] += 1
         if cell_count == 0 or cell_area <= 0:
             raise CheckError(f"{args.layout}: no standard cells")
     except CheckError as error:
@@ -124,18 +143,21 @@ def main():
         return 1
 
     total = sum(hold_area.values())
+    pad_area = sum(area for (master, role), area in hold_area.items() if role.startswith("clock pad"))
     percent = 100.0 * total / cell_area
     lines.append(f"Hold buffers and delay cells in {Path(args.layout).name}")
     lines.append("")
-    width = max([len(text) for text in recognized.values()] + [13])
-    lines.append(f"{'master':40s} {'recognized by':{width}s} {'count':>7s} {'area_um2':>12s}")
-    for master in sorted(hold_area):
-        lines.append(f"{master:40s} {recognized[master]:{width}s} {hold_count[master]:7d} {hold_area[master]:12.1f}")
+    width = max([len(role) for _, role in hold_area] + [13])
+    lines.append(f"{'master':40s} {'recognized as':{width}s} {'count':>7s} {'area_um2':>12s}")
+    for master, role in sorted(hold_area):
+        lines.append(f"{master:40s} {role:{width}s} {hold_count[(master, role)]:7d} {hold_area[(master, role)]:12.1f}")
     lines.append(f"{'total':40s} {'':{width}s} {sum(hold_count.values()):7d} {total:12.1f}")
     lines.append("")
     lines.append(f"Standard cells (fill, tap and decap excluded): {cell_count} cells, {cell_area:.1f} um2")
+    lines.append(f"Clock pads: {len(pads)} in the flow's records, {pad_found} in the layout")
+    lines.append(f"Share without the clock pads: {100.0 * (total - pad_area) / cell_area:.2f} %")
     verdict = "PASS" if percent < AREA_BAR_PCT else "FAIL"
-    lines.append(f"Hold share: {percent:.2f} % of the standard-cell area (bar {AREA_BAR_PCT:.0f} %)")
+    lines.append(f"Hold share: {percent:.2f} % of the standard-cell area, clock pads included (bar {AREA_BAR_PCT:.0f} %)")
     lines.append(f"HOLD AREA {verdict}")
     text = "\n".join(lines)
     print(text)
