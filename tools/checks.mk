@@ -103,9 +103,12 @@ clock-tree: $(SRAM_LIBS)
 	done; \
 	exit $$status
 
+# the clock stage and the ECO round record the delay cells that they put into the trees
+CLOCK_PAD_RECORDS ?= build/flow/route/reports/clock_pads_cts.txt build/flow/route/reports/clock_pads_eco.txt
+
 hold-area:
 	python3 scripts/hold_buffer_area.py $(FINAL_DEF) --lef $(CELL_LEF) $(SRAM_LEFS) \
-		--report $(CHECKS_DIR)/hold_area.rpt
+		--clock-pads $(CLOCK_PAD_RECORDS) --report $(CHECKS_DIR)/hold_area.rpt
 
 # one session for each mode and corner, as sign-off times them
 hold-crossings: $(SRAM_LIBS)
