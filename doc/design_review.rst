@@ -157,3 +157,23 @@ This round was read from the clock stage's branch report and the clock tree chec
      - The clk_core tree of release 1.3 copied each unit gate once for every tap and half of the core, placed the copies beside the trunk and let the tree builder make four to six levels below each. Its latest branch spent 1.74 ns below the gate, and balancing padded every branch up to the latest mean, so clk_core reached 4.261 ns at ss (run s6), clk_tx 4.052 ns and clk_cfg 3.918 ns, above the specification's 3.5 ns.
      - The tree is built to a stage budget (specification, section "Clock tree budget"): a sized clock mux, a clkinv_16 trunk with a site every 1,200 um, a branch inverter for each tap past the first site, tap cells of at most eight ribs, ribs of at most eight heads, and clusters of at most 16 sinks within 0.036 pF driven directly by a gate copy or a clkbuf_8. The early clusters are padded into a window of 0.15 ns below the latest, at the tree stage and again in the ECO round on the extracted wires, and clk_tx and clk_cfg follow.
      - ``runs/cts_stage_budget.rst`` (24 trees judged at the tree stage, seven routed); the clock tree check of release run s7, on sign-off's parasitics (clk_core 2.885 to 3.326 ns, skew 0.440 ns, clk_tx 3.056 ns, clk_cfg 2.947 ns at ss).
+
+Findings after release 1.4
+--------------------------
+
+This round was read from the per-instance table of sign-off's power class of release run s7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P2
+     - moderate
+     - Release 1.4's clk_core tree put every gate copy at a leaf, so its trunk, tap cells, ribs, 1,180 pads and the gate copies' clock pins toggled every cycle: 26.4 of the clock group's 28.0 mW (run s7), for a block that the chip carries twice, while eight of the ten unit gates are enabled less than a fifth of the workload.
+     - A clock power budget (specification, section "Clock power budget"): each gated rib is driven by a gate copy of its own, ribs and heads are inverters, and early parts of the tree are padded whole at a tap or a rib before any cluster is.
+     - ``runs/cts_clock_power.rst`` (seven trees judged at the tree stage, two routed); sign-off's power class of release run s8 (clock group 12.35 mW, block 130.35 mW) and the clock tree check of s8.

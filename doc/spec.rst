@@ -269,7 +269,7 @@ The two capture columns are 60.26 um apart (131 sites). The channel between the 
 East end
 ^^^^^^^^
 
-Every clk_core sink must lie within 3.5 mm of the clk_core pin, counted as x plus y, and that includes the clock pins of the macros. The farthest of those is clk0 of u_spec_bank3, 3,389 um away. The pin is fixed on the west edge at y = 779.28 um, the middle of the west band. A placement blockage covers the core beyond 3,410 um from the pin, which is 3,490 um less a margin of 80 um, in steps of 40.8 um (15 rows), from x = 2,663 um at the north and south edges to x = 3,381 um level with the pin. The distance of 3,490 um keeps the datapath area east of the spectrum block as large as it was before the channels were widened. A step may start over a macro, because the spectrum block's east edge lies beyond the radius near the north and south edges, and a trial whose steps began east of the macro placed 13 registers beyond the radius. The 80 um margin covers legalization, which runs after the blockage has turned soft and once moved a register 65 um into it. The blockage is hard up to global placement, so that the timing-driven placer can pull no register into it, and soft from detailed placement on, because the taps under a hard blockage fail the placement check. Repair and clock buffers may therefore stand there later. Every input port but the clocks gets a buf_4 at its pin once the tree is built. Output buffers are left out, because the repair keeps a port buffer at its first size and the stream's output buffers would stand at the blockage, 900 um from their pins.
+Every clk_core sink must lie within 3.5 mm of the clk_core pin, counted as x plus y, and that includes the clock pins of the macros. The farthest of those is clk0 of u_spec_bank3, 3,389 um away. The pin is fixed on the west edge at y = 779.62 um, on the met3 track nearest the middle of the west band (779.28 um). A placement blockage covers the core beyond 3,410 um from the middle of the band, which is 3,490 um less a margin of 80 um, in steps of 40.8 um (15 rows), from x = 2,663 um at the north and south edges to x = 3,381 um level with the pin. The blockage is measured from the band's middle, 0.34 um below the pin, which moves the edge of each step by at most one site (0.46 um), well inside the margin, and keeps the blockage of releases 1.3 to 1.5. The distance of 3,490 um keeps the datapath area east of the spectrum block as large as it was before the channels were widened. A step may start over a macro, because the spectrum block's east edge lies beyond the radius near the north and south edges, and a trial whose steps began east of the macro placed 13 registers beyond the radius. The 80 um margin covers legalization, which runs after the blockage has turned soft and once moved a register 65 um into it. The blockage is hard up to global placement, so that the timing-driven placer can pull no register into it, and soft from detailed placement on, because the taps under a hard blockage fail the placement check. Repair and clock buffers may therefore stand there later. Every input port but the clocks gets a buf_4 at its pin once the tree is built. Output buffers are left out, because the repair keeps a port buffer at its first size and the stream's output buffers would stand at the blockage, 900 um from their pins.
 
 Pins
 ^^^^
@@ -298,16 +298,16 @@ Every flop is replaced by its scan twin of the same drive after the floorplan. A
 Clock tree
 ^^^^^^^^^^
 
-clk_core reaches its 7,383 sinks through a planned tree, built by ``flow/clock_trunk.tcl`` in the flow's clock stage from the placed sinks, found by query. The pin, at y = 779.62 um on the west edge, enters the clk_core clock mux, which the flow sizes up to mux2_8 because it drives two clkinv_16 inverters beside the pin. One drives the trunk, which runs east along the pin's row through the west band and the middle strip and stops at a site every 1,200 um as long as taps lie beyond it. The other drives the taps of the first 1,200 um. Taps stand at the centres of six equal shares of the sinks' span, about 550 um apart. A middle site holds a clkinv_16 repeater for the trunk and one clkinv_16 branch for each tap up to the next site, which drives only the wire out to that tap. The taps of the last site hang on the trunk's last segment. So no segment carries another tap's wire, and the through segments carry only the inverters of the next site. A tap carries one clkbuf_16 tap cell for every eight ribs that it serves.
+clk_core reaches its 7,383 sinks through a planned tree, built by ``flow/clock_trunk.tcl`` in the flow's clock stage from the placed sinks, found by query. The pin, at y = 779.62 um on the west edge, enters the clk_core clock mux, which the flow sizes up to mux2_8 because it drives two clkinv_16 inverters beside the pin. One drives the trunk, which runs east along the pin's row through the west band and the middle strip and stops at a site every 1,200 um as long as taps lie beyond it. The other drives the taps of the first 1,200 um. Taps stand at the centres of six equal shares of the sinks' span, about 550 um apart. A middle site holds a clkinv_16 repeater for the trunk and one clkinv_16 branch for each tap up to the next site, which drives only the wire out to that tap. The taps of the last site hang on the trunk's last segment. So no segment carries another tap's wire, and the through segments carry only the inverters of the next site. A tap carries tap cells of up to eight loads each, a load being a gate copy or an ungated rib's inverter. A tap cell is a clkbuf_16 where the trunk's clock is true and a clkinv_16 where it is inverted (the first site's taps), so that every tap cell puts out the true clock.
 
-A rib is a driver beside the trunk at its tap that drives one wire out to up to eight cluster heads in its half of the core, north or south of the trunk. It is a clkinv_16 where the tap's clock is inverted and a buf_16 elsewhere, which restores the polarity and gives the long wire the faster driver where the polarity allows it. A cluster holds at most 16 sinks of one unit gate, or of the ungated sinks, and no more load than its head can drive with an edge of 150 ps at tt. Clusters are found by cutting a gate's sinks in two along the longer side of their box until both limits hold, with the load estimated as the sinks' pin capacitance and a wire as long as the box's half perimeter, at most 0.036 pF. The head of a cluster stands at its centre and drives its sinks directly. It is a copy of the unit's clock gate (sdlclkp_4, with the gate's enable and test enable) or, for ungated sinks, a clkbuf_8. Below a gate copy there is therefore no further level.
+A cluster holds at most 16 sinks of one unit gate, or of the ungated sinks, and no more load than its head can drive with an edge of 150 ps at tt. Clusters are found by cutting a gate's sinks in two along the longer side of their box until both limits hold, with the load estimated as the sinks' pin capacitance and a wire as long as the box's half perimeter, at most 0.036 pF. The head of a cluster is a clkinv_4 at its centre that drives its sinks directly. A rib is a clkinv_16 beside the trunk at its tap that drives one wire out to up to eight heads of one unit gate, or of the ungated sinks, in its half of the core, north or south of the trunk. A gated rib is driven by a copy of its unit's clock gate (sdlclkp_4, with the gate's enable and test enable), which stands beside the rib's inverter and hangs on a tap cell. While a unit is idle its ribs, heads and clusters therefore stand still, and only the gate copies' clock pins toggle. The rib's and the head's inversions cancel, and an inverter draws a fraction of a buffer's internal power.
 
-The early clusters are padded with clock delay cells in front of their heads, up to 0.15 ns below the latest cluster's mean arrival at ss, so that the latest cluster carries no pad and the window sets the skew. clk_tx and clk_cfg are padded behind their muxes to the clk_core mean. The tree stage pads on the placement's estimate, and the ECO round pads once more on the extracted wires, which add most delay to the long ribs and trunk segments, and brings clk_tx and clk_cfg to the lower edge of the window. The trees of clk_tx, clk_cfg and clk_orx are built by the tree builder.
+The early parts of the tree are padded with clock delay cells at the highest level that can take the delay, each judged by its latest cluster's mean arrival at ss. First each tap cell is padded in front of its input to within 0.10 ns of the latest cluster, then each rib, in front of its gate copy's clock pin or its ungated inverter, to within 0.15 ns, and last each cluster, in front of its head, to within 0.25 ns. A pad is chosen by its delay into the load that it drives, and may pass its target by up to the window less the 0.08 ns tolerance, because the smallest pad takes about 0.25 ns. So the latest cluster carries no pad and no pad delays a cluster past it. clk_tx and clk_cfg are padded behind their muxes to the clk_core mean. The tree stage pads on the placement's estimate, and the ECO round pads the clusters once more on the extracted wires, which add most delay to the long ribs and trunk segments, and brings clk_tx and clk_cfg to the padded clk_core mean. Both stages record the pads that they insert, and the hold area check counts them as delay cells. The trees of clk_tx, clk_cfg and clk_orx are built by the tree builder.
 
 Clock tree budget
 ^^^^^^^^^^^^^^^^^
 
-The budget holds the latest clk_core register within 3.5 ns of the pin at ss on sign-off's parasitics. The farthest sinks lie about 3,300 um east of the pin and 700 um north or south of the trunk, so a path passes the mux, one or two trunk stages, a tap cell, a rib of up to 700 um and a head. Each stage's delay is read from the ss_100C_1v60 Liberty at an input slew of 0.3 to 0.4 ns, with 0.215 fF per um of clock wire (the estimate's met3 figure), and the load that each stage may drive follows from its share of the budget. Routing adds about a fifth to every wire, because the slow corner's extraction rules and the routed detours give more capacitance than the estimate, so each stage's share is set for the routed wire.
+The budget holds the latest clk_core register within 3.5 ns of the pin at ss on sign-off's parasitics. The farthest sinks lie about 3,300 um east of the pin and 700 um north or south of the trunk, so a path passes the mux, one or two trunk stages, a tap cell, a gate copy, a rib of up to 700 um and a head. Each stage's delay is read from the ss_100C_1v60 Liberty at an input slew of 0.3 to 0.4 ns, with 0.215 fF per um of clock wire (the estimate's met3 figure), and the load that each stage may drive follows from its share of the budget. Routing adds about a fifth to every wire, because the slow corner's extraction rules and the routed detours give more capacitance than the estimate, so each stage's share is set for the routed wire.
 
 ==================================  ==========================================  ============  ===========
 stage                               load it may drive                           Liberty (ns)  budget (ns)
@@ -317,13 +317,56 @@ trunk driver and through segment    1,340 um (0.29 pF), the next site's         
 (clkinv_16)                         inverters (0.15 pF)
 branch or last segment (clkinv_16)  up to 1,100 um (0.24 pF), 8 tap cells       0.44          0.45
                                     (0.06 pF)
-tap cell (clkbuf_16)                8 rib buffers (0.11 pF)                     0.48          0.50
-rib (buf_16 or clkinv_16)           700 um (0.15 pF), 8 heads, 0.05 pF between  0.51, 0.36    0.70
-head (sdlclkp_4 or clkbuf_8)        16 sinks within 0.036 pF                    0.49, 0.40    0.65
+tap cell (clkbuf_16)                8 gate copies (0.04 pF) and 50 um           0.46          0.45
+gate copy (sdlclkp_4)               its rib inverter (0.038 pF) and 20 um       0.56          0.55
+rib (clkinv_16)                     700 um (0.15 pF), 8 heads (0.08 pF)         0.38          0.55
+head (clkinv_4)                     16 sinks within 0.036 pF                    0.25          0.30
 total                                                                                         3.45
 ==================================  ==========================================  ============  ===========
 
-The mux has no table figure, because the Liberty arc from A0 includes the select's path. Its share is the flow estimate of the mux with its two loads. A tap cell that drives rib inverters (8 times 0.038 pF) is slower than one that drives buffers, by about as much as the inverting rib is faster, so either pair stays within 1.20 ns. The wire resistance does not count: 1,340 um of met3 has about 210 ohms, which adds 0.03 ns to a segment, so the clock wires keep the default width. The through segments have double spacing, while the branches keep the default rule, because three of them leave the first site beside the middle strip's mouth, where global routing is tightest. The loads above set the tree's settings in ``flow/route.mk``: the site spacing, eight ribs a tap cell, eight heads a rib, and 16 sinks within 0.036 pF a cluster. The budget leaves 0.05 ns of margin below 3.5 ns, and the window of 0.15 ns leaves the skew well under 0.6 ns.
+The mux has no table figure, because the Liberty arc from A0 includes the select's path. Its share is the flow estimate of the mux with its two loads. An ungated rib hangs on its tap cell without a gate copy, so a tap cell that drives eight rib inverters (0.30 pF) may take 0.67 ns and stays within the pair's 1.00 ns. The rib's share is larger than its table figure because the routed rib wire is the longest wire below the trunk and its resistance counts there. Elsewhere the wire resistance does not count: 1,340 um of met3 has about 210 ohms, which adds 0.03 ns to a segment, so the clock wires keep the default width. The through segments have double spacing, while the branches keep the default rule, because three of them leave the first site beside the middle strip's mouth, where global routing is tightest. The loads above set the tree's settings in ``flow/route.mk``: the site spacing, eight loads a tap cell, eight heads a rib, and 16 sinks within 0.036 pF a cluster. The budget leaves 0.05 ns of margin below 3.5 ns, and the cluster window of 0.25 ns, with about 0.25 ns that routing adds to the spread, leaves the skew under 0.6 ns.
+
+Clock power budget
+^^^^^^^^^^^^^^^^^^
+
+The chip carries two blocks, so the clock distribution is held to 16 mW in the clock group of sign-off's power report (tt, workload activity). The clock group holds every cell whose output carries a clock: trees, gates, muxes and pads. A register's own clock pin counts in the sequential group. The power that a tree draws is mostly the switching of its wires and of the pins that they reach, and the internal power of its cells, both once for each edge. So what toggles every cycle costs in full, and what stands behind a unit gate costs in proportion to the gate's enabled share of the workload:
+
+============  ==============  ==========  ==============
+unit gate     enabled share   clusters    ribs
+============  ==============  ==========  ==============
+fft           0.677           198         31
+aclr          0.163           114         21
+peak          0.161           27          5
+divider       0.201           18          4
+multiplier    0.098           220         32
+fit           0.067           67          12
+farrow        0.066           192         30
+lag           0.035           128         20
+product       0.032           9           4
+stream        0.032           56          10
+ungated       1               196         32 (no gate)
+============  ==============  ==========  ==============
+
+The enabled share is the gate's output toggle rate against its clock's in the workload. Eight of the ten units are enabled less than a fifth of the time, so gating a rib and everything below it saves most of the tree. The budget by role, against the tree of release 1.4, from the per-instance table of sign-off's power class (workload activity, tt):
+
+===========================  ==========================  =====  =============================  =====
+role                         release 1.4 (s7)            mW     this tree                      mW
+===========================  ==========================  =====  =============================  =====
+clock muxes                  4 muxes                     0.05   4 muxes                        0.05
+trunk and branches           6 clkinv_16                 0.49   6 clkinv_16                    0.49
+tap cells                    26 clkbuf_16                1.79   24 clkbuf_16, 12 clkinv_16     0.82
+ribs                         130 buf_16, 59 clkinv_16    10.10  201 clkinv_16                  3.75
+gates and gate copies        1,029 sdlclkp_4, as heads   5.15   169 sdlclkp_4, as rib drivers  1.01
+heads                        196 clkbuf_8, ungated only  2.95   1,225 clkinv_4                 3.60
+pads                         1,180                       6.44   343                            1.69
+clk_tx, clk_cfg and clk_orx  52 cells                    1.00   56 cells                       0.95
+total                                                    27.97                                 12.36
+toggling every cycle                                     26.42                                 7.93
+===========================  ==========================  =====  =============================  =====
+
+The figures of this tree are those of its routed layout on sign-off's tt parasitics (trial g4 of ``runs/cts_clock_power.rst``). The share that toggles every cycle counts every cell whose input runs with the clock, less the switching of a gate copy's output.
+
+Each choice was paid for in the clock tree budget. A gate copy above its rib adds a stage, which the inverting rib and head repay: on the latest routed path the tap cell, gate copy, rib and head take 1.72 ns, against 1.76 ns for the tap cell, rib and gate copy head of release 1.4, because a clkinv_4 head takes about 0.25 ns where an sdlclkp_4 head took 0.64 ns. Gating at the tap instead, with the gate driving eight ribs, would load the sdlclkp_4 with 0.30 pF and cost about 0.6 ns. Padding a tap or a rib whole replaces several head pads with one, and the cluster window of 0.25 ns, set by the skew limit less the routed spread, leaves fewer clusters to pad than 0.15 ns did. A rib's pad stands in front of its gate copy's clock pin, which is a light load, so it toggles every cycle, while a cluster's pad stands behind the gate.
 
 Checks
 ^^^^^^

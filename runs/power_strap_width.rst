@@ -6,7 +6,7 @@ Sign-off's IR check of release run s5 read 0.16% on VDD and 0.22% on VSS. It fee
 Cause
 -----
 
-``scripts/ir_feed.tcl`` solves the static drop of each rail with the straps' pins cut down to their last 1.6 um at each die edge, and the rest of each strap kept as metal. The power is sign-off's of s5 (128.26 mW, the macros at their share of 88.31 mW), and the cells take the rest in proportion to their power at a uniform input activity. The drop is read at tt (1.8 V), as sign-off reads it. With the feed over the whole strap the script gives 0.16% and 0.18%, close to sign-off's figures, which checks the power and the grid that it reads.
+``scripts/ir_feed.tcl`` solves the static drop of each rail with the straps' pins cut down to their last 1.6 um at each die edge, and the rest of each strap kept as metal. The power is sign-off's total of s5 (128.26 mW). The script gave the nine macros 88.31 mW, the Liberty figure that sign-off's power report prints beside the total, and the cells the rest in proportion to their power at a uniform input activity. Sign-off's total counts each macro at the specification's 6 mW (54.0 mW for nine, from ``power.macro_mw`` in the locked limits) and the cells at 74.26 mW, so the script moved about 34 mW from the cells to the macros. The drop is read at tt (1.8 V), as sign-off reads it. With the feed over the whole strap the script gives 0.16% and 0.18%, close to sign-off's figures, which checks the power and the grid that it reads.
 
 With the end feed the drop rose to 2.57% on VDD and 3.02% on VSS, over the specification's 3%, and it would leave nothing to the chip's own grid, whose drop adds to the block's. The die is 4,434 um long, and a 3.2 um met5 strap has about 40 ohms from end to end. VSS has eight straps against nine of VDD, so each VSS strap carries more current.
 
@@ -46,7 +46,7 @@ project's script, fed at the edges         1.38%    1.58%
 sign-off, fed at the edges                 0.84%    0.96%
 =========================================  =======  =======
 
-Both edge-feed figures use the same total (128.28 mW) and macro power (88.31 mW). The class spreads the power over the instances by their activity in the workload, where the script gave each SRAM an equal share and spread the cells' share by a uniform activity. The difference between the two was not traced further. The worst point of both rails is at u_spec_bank0.u_sram.
+Both edge-feed figures use the same total (128.28 mW). The class counts the macros at 6 mW each (54.0 mW) and spreads the cells' 74.3 mW over the instances by their activity in the workload, where the script gave the SRAMs 88.31 mW in equal shares and spread the rest by a uniform activity. That split puts more current into the macro pins at the spectrum block, which accounts for part of the difference between the two figures; the rest was not traced further. The worst point of both rails is at u_spec_bank0.u_sram.
 
 Not checked
 -----------
