@@ -3,7 +3,7 @@ Tangier-OCA integration notes
 
 ``tangier_oca`` is one hard block of 4,434.40 by 1,541.00 um in sky130hd. It fills the channel between the transmit datapath to the north and the observation receiver to the south, with its long side east-west. The sizes are derived in the Tangier-OCA specification (section "Floorplan derivation"), and the ports are specified in the Tangier-OCA interface specification (section "Ports").
 
-The figures below are those of sign-off run s7 of the final layout of release 1.4 (DEF e3bb8036558d, netlist 4e356045f77c, recorded in the run record release_1_4), with the parasitics that sign-off extracted. Its floorplan, pins and met5 straps are those of release 1.3, and its clk_core tree is built to the stage budget of the Tangier-OCA specification (section "Clock tree budget"). The SRAM macros have a typical timing view only, so every figure at ss or ff that rests on a path through an SRAM or into its pins is an estimate, and so are the power and the IR drop. Such figures are marked below.
+The figures below are those of sign-off run s8 of the final layout of release 1.5 (DEF a6b4bdec2920, netlist 14574282d475, recorded in the run record release_1_5), with the parasitics that sign-off extracted. Its floorplan, pins and met5 straps are those of release 1.3, and its clk_core tree is built to the stage and power budgets of the Tangier-OCA specification (sections "Clock tree budget" and "Clock power budget"). The SRAM macros have a typical timing view only, so every figure at ss or ff that rests on a path through an SRAM or into its pins is an estimate, and so are the power and the IR drop. Such figures are marked below.
 
 Outline and pins
 ----------------
@@ -35,7 +35,7 @@ VSS  135 + 180 k                              8       180
 
 The chip grid's met5 pitch is 180 um. The block must be placed with its south edge on a multiple of 180 um of the chip grid, so that its straps continue the chip's straps of the same net. Inside the block, met4 straps at 54.28 um and met1 rails carry the supply down to the cells, and the nine SRAMs take vccd1 and vssd1 from the met5 straps that cross their supply rings.
 
-met5 is the kit's top metal and the block blocks every layer below it, so the chip can feed the straps only where they meet the block's west and east edges, by continuing its own met5 straps into them at both edges. Sign-off's IR check is given that feed, a point on each strap's centre line 0.8 um inside the die at both ends. It read 0.92% (16.6 mV) on VDD and 1.06% (19.0 mV) on VSS at tt on the power of 146.4 mW that sign-off computed in release run s7, an estimate. The clock tree of release 1.4 draws 28.0 mW against 10.4 mW in release 1.3, whose layout read 0.84% and 0.96% with the same feed. The straps were widened from 3.2 to 9.6 um for this feed, since the project's earlier estimate put VSS at 3.02% with 3.2 um straps (run record power_strap_width). The chip's grid therefore has 1.9% of the specification's 3% left for its own drop up to the block's edges, on each rail and at both edges.
+met5 is the kit's top metal and the block blocks every layer below it, so the chip can feed the straps only where they meet the block's west and east edges, by continuing its own met5 straps into them at both edges. Sign-off's IR check is given that feed, a point on each strap's centre line 0.8 um inside the die at both ends. It read 0.85% (15.2 mV) on VDD and 0.97% (17.5 mV) on VSS at tt on the power of 130.35 mW that sign-off computed in release run s8, an estimate. That power counts the nine SRAMs at the specification's 6 mW each (54.0 mW) and the cells at 76.35 mW, of which the clock group is 12.35 mW. Release 1.4 read 0.92% and 1.06% on 146.45 mW, with a clock group of 27.96 mW. The straps were widened from 3.2 to 9.6 um for this feed, since the project's earlier estimate put VSS at 3.02% with 3.2 um straps (run record power_strap_width). The chip's grid therefore has 2.0% of the specification's 3% left for its own drop up to the block's edges, on each rail and at both edges.
 
 Routing
 -------
@@ -52,21 +52,21 @@ The block's trees are balanced against each other, so that the mean arrivals of 
 ========  ============  =============  =========  ===========
 clock     corner        earliest (ns)  mean (ns)  latest (ns)
 ========  ============  =============  =========  ===========
-clk_core  ss_100C_1v60  2.885          3.064      3.326
-clk_core  tt_025C_1v80  1.607          1.741      1.920
-clk_core  ff_n40C_1v95  1.082          1.177      1.287
-clk_tx    ss_100C_1v60  3.002          3.011      3.056
-clk_tx    tt_025C_1v80  1.700          1.705      1.727
-clk_tx    ff_n40C_1v95  1.126          1.129      1.140
-clk_cfg   ss_100C_1v60  2.875          2.943      2.947
-clk_cfg   tt_025C_1v80  1.600          1.641      1.644
-clk_cfg   ff_n40C_1v95  1.066          1.098      1.101
-clk_orx   ss_100C_1v60  2.358          2.366      2.375
-clk_orx   tt_025C_1v80  1.317          1.328      1.342
-clk_orx   ff_n40C_1v95  0.878          0.887      0.900
+clk_core  ss_100C_1v60  2.750          2.974      3.259
+clk_core  tt_025C_1v80  1.530          1.674      1.896
+clk_core  ff_n40C_1v95  1.022          1.130      1.295
+clk_tx    ss_100C_1v60  3.066          3.070      3.088
+clk_tx    tt_025C_1v80  1.727          1.730      1.732
+clk_tx    ff_n40C_1v95  1.137          1.145      1.146
+clk_cfg   ss_100C_1v60  2.848          2.913      2.921
+clk_cfg   tt_025C_1v80  1.586          1.633      1.639
+clk_cfg   ff_n40C_1v95  1.053          1.089      1.095
+clk_orx   ss_100C_1v60  1.995          2.018      2.024
+clk_orx   tt_025C_1v80  1.134          1.149      1.155
+clk_orx   ff_n40C_1v95  0.761          0.773      0.777
 ========  ============  =============  =========  ===========
 
-In shift, clk_scan reaches every register through the four clock muxes and the same trees, from 4.373 to 5.094 ns at ss, 2.457 to 2.859 ns at tt and 1.647 to 1.875 ns at ff. In func at ss every functional domain meets the specification's 3.5 ns of insertion and 0.6 ns of skew (clk_core 0.440 ns), and the means of clk_core, clk_tx and clk_cfg lie within 0.121 ns. The figures come from the project's clock tree check on sign-off's parasitics of each corner.
+In shift, clk_scan reaches every register through the four clock muxes and the same trees, from 4.484 to 5.132 ns at ss, 2.508 to 2.874 ns at tt and 1.668 to 1.942 ns at ff. In func at ss every functional domain meets the specification's 3.5 ns of insertion and 0.6 ns of skew (clk_core 0.509 ns), and the means of clk_core, clk_tx and clk_cfg lie within 0.158 ns. The figures come from the project's clock tree check on sign-off's parasitics of each corner.
 
 Crossings of the synchronous clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -76,30 +76,31 @@ clk_tx to clk_core is the timed crossing of the reference samples. A clk_tx regi
 ===================  =======  =======  =======  ========  ========  ========
 crossing             func ss  func tt  func ff  shift ss  shift tt  shift ff
 ===================  =======  =======  =======  ========  ========  ========
-clk_tx to clk_core   0.808    0.349    0.153    1.187     0.535     0.261
-clk_core to clk_tx   0.757    0.342    0.207    25.057    24.973    24.968
-clk_cfg to clk_core  1.030    0.419    0.203    1.112     0.491     0.252
-clk_core to clk_cfg  1.204    0.587    0.349    0.816     0.337     0.180
-clk_cfg to clk_tx    1.099    0.496    0.307    25.452    25.179    25.107
+clk_tx to clk_core   0.962    0.461    0.234    1.101     0.515     0.250
+clk_core to clk_tx   0.572    0.263    0.145    25.074    25.003    24.990
+clk_cfg to clk_core  1.146    0.518    0.279    1.137     0.546     0.303
+clk_core to clk_cfg  1.174    0.578    0.337    0.841     0.350     0.180
+clk_cfg to clk_tx    0.934    0.414    0.235    25.447    25.190    25.105
 ===================  =======  =======  =======  ========  ========  ========
 
-The figures are hold slacks in ns with the constraints' 50 ps hold uncertainty. In shift the paths from clk_core to clk_tx start at a lockup latch, which opens on the other edge of clk_scan. The setup slack of each crossing in func is given below (``make crossing-setup`` on sign-off's parasitics of s7), as the worst path of each pair of clocks, apart for the data inputs, the scan inputs (the paths through the lockup latches, timed in func as well) and the reset synchronizers' recovery.
+The figures are hold slacks in ns with the constraints' 50 ps hold uncertainty. In shift the paths from clk_core to clk_tx start at a lockup latch, which opens on the other edge of clk_scan. The setup slack of each crossing in func is given below (``make crossing-setup`` on sign-off's parasitics of s8), as the worst path of each pair of clocks, apart for the data inputs, the scan inputs (the paths through the lockup latches, timed in func as well) and the reset synchronizers' recovery.
 
 ===================  ==========  =====  =====  =====
 crossing             end         ss     tt     ff
 ===================  ==========  =====  =====  =====
-clk_tx to clk_core   data        2.361  3.733  4.248
-clk_tx to clk_core   recovery    2.539  3.820  4.302
-clk_core to clk_tx   scan input  3.088  4.026  4.379
-clk_cfg to clk_core  data        2.270  6.338  7.987
-clk_cfg to clk_core  recovery    6.183  8.259  9.123
-clk_core to clk_cfg  data        5.695  7.864  8.731
-clk_core to clk_cfg  scan input  2.235  3.406  3.924
-clk_core to clk_cfg  recovery    7.691  8.820  9.286
-clk_cfg to clk_tx    scan input  2.729  3.875  4.285
+clk_tx to clk_core   data        1.980  3.572  4.130
+clk_tx to clk_core   recovery    2.475  3.800  4.276
+clk_core to clk_tx   scan input  3.282  4.110  4.447
+clk_cfg to clk_core  data        2.208  6.413  7.987
+clk_cfg to clk_core  recovery    6.174  8.243  9.117
+clk_core to clk_cfg  data        6.167  8.091  8.909
+clk_core to clk_cfg  scan input  2.416  3.524  4.008
+clk_core to clk_cfg  recovery    7.967  8.968  9.395
+clk_cfg to clk_tx    scan input  3.019  4.000  4.362
 ===================  ==========  =====  =====  =====
 
-The figures are setup slacks in ns with the constraints' uncertainties. The reference crossing (clk_tx to clk_core, data) keeps 2.361 ns of its 5.425 ns window at ss. A phase offset between two clock pins moves these slacks one for one. At ff the block allows clk_core to reach its pin at most 0.153 ns after clk_tx and 0.207 ns before it, and at most 0.203 ns after clk_cfg and 0.180 ns before it (the last in shift).
+
+The figures are setup slacks in ns with the constraints' uncertainties. The reference crossing (clk_tx to clk_core, data) keeps 1.980 ns of its 5.425 ns window at ss. A phase offset between two clock pins moves these slacks one for one. At ff the block allows clk_core to reach its pin at most 0.234 ns after clk_tx and 0.145 ns before it, and at most 0.279 ns after clk_cfg and 0.180 ns before it (the last in shift).
 
 clk_orx and the feedback FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,18 +202,18 @@ Each model is compared with flat timing of the final netlist on the same SPEF (`
 =====  ============  ============  ============
 mode   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =====  ============  ============  ============
-func   0.018         0.010         0.007
-shift  0.032         0.017         0.014
+func   0.016         0.009         0.007
+shift  0.042         0.014         0.014
 =====  ============  ============  ============
 
-The table gives the largest difference in ns over the setup and hold figures of the ports, 486 in ``func`` and 506 in ``shift``, in run s7. Every model whose path passes through an SRAM is an estimate at ss and ff.
+The table gives the largest difference in ns over the setup and hold figures of the ports, 486 in ``func`` and 506 in ``shift``, in run s8. Every model whose path passes through an SRAM is an estimate at ss and ff.
 
-The step also fails if a model's nominal temperature and voltage are not those of its corner, if a model has no clock-to-output arc, or if the clk_core tree delay of the ``func`` models does not fall from ss to tt to ff (3.105, 1.796 and 1.205 ns in s7).
+The step also fails if a model's nominal temperature and voltage are not those of its corner, if a model has no clock-to-output arc, or if the clk_core tree delay of the ``func`` models does not fall from ss to tt to ff (3.039, 1.772 and 1.211 ns in s8).
 
 Load test
 ~~~~~~~~~
 
-``make views-load-test`` places the block in a small top (``tests/cases/views``), reads the technology and cell LEF, the block's LEF, the corner's cell Liberty and the block's model, and times a path into the block and one out of it for setup and hold, in each mode at each corner. In ``func`` the top launches ref_valid from a clk_tx register and captures m_axis_tvalid in a clk_core register, and in ``shift`` it does the same with scan_in[0] and scan_out[0] on clk_scan. The test fails if a view does not load or a path is not timed. In s7 every path was timed. The top's clocks reach its own registers with no tree, while the block's clk_tx tree is longer than the path from ref_valid to its port register, so a path into the block can miss hold. In s7 the path in ``func`` holds (+1.193 ns at ss, +0.293 ns at ff), and the path in ``shift``, whose clk_scan reaches the block's registers 4.4 to 5.1 ns after its pin at ss, misses by 1.581 ns at ss and 0.725 ns at ff. The chip must therefore balance its clocks to the block's pins as given in the section "Clocks".
+``make views-load-test`` places the block in a small top (``tests/cases/views``), reads the technology and cell LEF, the block's LEF, the corner's cell Liberty and the block's model, and times a path into the block and one out of it for setup and hold, in each mode at each corner. In ``func`` the top launches ref_valid from a clk_tx register and captures m_axis_tvalid in a clk_core register, and in ``shift`` it does the same with scan_in[0] and scan_out[0] on clk_scan. The test fails if a view does not load or a path is not timed. In s8 every path was timed. The top's clocks reach its own registers with no tree, while the block's clk_tx tree is longer than the path from ref_valid to its port register, so a path into the block can miss hold. In s8 the path in ``func`` misses by 0.787 ns at ss and 0.389 ns at ff, and the path in ``shift``, whose clk_scan reaches the block's registers 4.5 to 5.1 ns after its pin at ss, misses by 1.613 ns at ss and 0.720 ns at ff. In s7 the path in ``func`` held (+1.193 ns at ss), because hold repair had put two dlygate4sd3_1 and a clkbuf_4 between ref_valid's port buffer and its register, where s8 has three buf_2. The model's hold arc at ref_valid rose from -0.51 to +1.47 ns at ss accordingly. Both layouts meet the block's own port budget, which counts from the mean clk_tx arrival. The chip must therefore balance its clocks to the block's pins as given in the section "Clocks".
 
 Parasitics and netlist
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -222,12 +223,12 @@ Sign-off's SPEF of a corner is handed over only when sign-off was run on the fin
 Estimates
 ---------
 
-The SRAMs' typical view is used at every corner with the constraints' 10% derate. The following figures rest on it and are estimates: every model arc at ss and ff whose path passes through an SRAM, the hold slack at the SRAM input pins at ss and ff (least 0.195 ns at ff, on din0[10] of u_fb_bank0), and the power and IR drop.
+The SRAMs' typical view is used at every corner with the constraints' 10% derate. The following figures rest on it and are estimates: every model arc at ss and ff whose path passes through an SRAM, the hold slack at the SRAM input pins at ss and ff (least 0.185 ns at ff, on addr1[0] of u_twiddle_bank), and the power and IR drop.
 
 Open items
 ----------
 
-- The chains, the reference pins of the hand-off SDC and every figure above are those of s7, and change with the next layout. The pin positions do not.
+- The chains, the reference pins of the hand-off SDC and every figure above are those of s8, and change with the next layout. The pin positions do not.
 
 Pin positions
 -------------

@@ -3,7 +3,7 @@ Layout runs
 
 ``runs.csv`` holds one row for each layout run that decided something. For placed runs the slacks are in ns at ss_100C_1v60 (setup, worst clk_core endpoint) and at ff_n40C_1v95 (hold, worst endpoint), from the placed database with ideal clocks and placement parasitics, and the overflow is that of a trial global route with the clock nets left out. For clock-tree runs they are the flow's figures after the tree stage's repair. The trials of route_channel_widths, route_twiddle_gaps and route_macro_tiles that stop at a trial global route give the setup slack of func at ss on the global routes, before any repair there, and that route's overflow. For routed runs they are sign-off's, from its own extraction, with the worst of every mode and check (setup, recovery, hold, removal), and the DRC count is the router's markers after detailed routing, or the kit's deck where sign-off ran it. Area is the cell, tap and macro area, and utilization is that area over the core.
 
-``signoff.csv`` is written by the sign-off command from the last run made with ``--record``, release run s7, and its record class compares later runs with it. Each run has a short record named after it. ``place_final.png`` shows the placement density of the last placed run, and ``layout_final.png`` the final layout.
+``signoff.csv`` is written by the sign-off command from the last run made with ``--record``, release run s8, and its record class compares later runs with it. Each run has a short record named after it. ``place_final.png`` shows the placement density of the last placed run, and ``layout_final.png`` the final layout.
 
 RTL freeze
 ----------

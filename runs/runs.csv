@@ -79,3 +79,4 @@ release_1_4 s7,7a4618a33e64,2026-12-25,sign-off (SIGNOFF PASS; make signoff pass
 cts_clock_power g1 to g7,7a4618a33e64,2026-12-25,clock tree (trials on release 1.4's placement),,,,,not routed,,
 cts_clock_power q1,7a4618a33e64,2026-12-25,sign-off parasitics slack clocks electrical power,0.587,0.00,0.057,47,not judged,3202447,49
 cts_clock_power q2,7a4618a33e64,2026-12-25,sign-off parasitics slack clocks electrical power,0.815,0.00,0.049,60,not judged,3213782,49
+release_1_5 s8,7a4618a33e64,2026-12-25,sign-off (SIGNOFF PASS; make signoff passed),0.587,0.00,0.057,47,0,3202447,49
