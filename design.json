@@ -5,6 +5,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/metal_tie.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_256x32.sv",
     "rtl/multiplier_array.sv",
@@ -21,6 +22,7 @@
     "rtl/stream_out.sv",
     "rtl/aclr_unit.sv",
     "rtl/cfg_regs.sv",
+    "rtl/spare_group.sv",
     "rtl/tangier_oca.sv"
   ],
   "inc": [],

@@ -69,7 +69,7 @@ module cfg_regs (
     input  logic [31:0] twid_rdata
 );
 
-    localparam logic [31:0] ID_VALUE = 32'h0CA1_0001;
+    localparam logic [23:0] ID_BASE = 24'h0CA1_00;
 
     localparam logic [1:0] OKAY   = 2'b00;
     localparam logic [1:0] SLVERR = 2'b10;
@@ -149,6 +149,53 @@ module cfg_regs (
     logic [8:0]  wipe;
     logic [3:0]  exponent_reached;
     logic [15:0] exponent_mask;
+    logic [7:0]  revision;
+    logic [7:0]  revision_high;
+    logic [7:0]  revision_low;
+
+    // metal revision
+    // every bit has a tie cell of its own, so that a change of metal alone sets the revision
+    metal_tie u_revision_tie_0 (
+        .high (revision_high[0]),
+        .low  (revision_low[0])
+    );
+
+    metal_tie u_revision_tie_1 (
+        .high (revision_high[1]),
+        .low  (revision_low[1])
+    );
+
+    metal_tie u_revision_tie_2 (
+        .high (revision_high[2]),
+        .low  (revision_low[2])
+    );
+
+    metal_tie u_revision_tie_3 (
+        .high (revision_high[3]),
+        .low  (revision_low[3])
+    );
+
+    metal_tie u_revision_tie_4 (
+        .high (revision_high[4]),
+        .low  (revision_low[4])
+    );
+
+    metal_tie u_revision_tie_5 (
+        .high (revision_high[5]),
+        .low  (revision_low[5])
+    );
+
+    metal_tie u_revision_tie_6 (
+        .high (revision_high[6]),
+        .low  (revision_low[6])
+    );
+
+    metal_tie u_revision_tie_7 (
+        .high (revision_high[7]),
+        .low  (revision_low[7])
+    );
+
+    assign revision = {revision_low[7:1], revision_high[0]};
 
     // reset of each side as seen by the other
     reset_sync u_core_reset_sync (
@@ -223,7 +270,7 @@ module cfg_regs (
                         s_axil_bresp <= cfg_word ? OKAY : SLVERR;
                         s_axil_rresp <= cfg_word ? OKAY : SLVERR;
                         case (request_word)
-                            WORD_ID:         s_axil_rdata <= ID_VALUE;
+                            WORD_ID:         s_axil_rdata <= {ID_BASE, revision};
                             WORD_CTRL:       s_axil_rdata <= {28'd0, irq_enable, trigger_enable};
                             WORD_IRQ_STATUS: s_axil_rdata <= {29'd0, irq_status};
                             default:         s_axil_rdata <= '0;

@@ -45,6 +45,8 @@ module tangier_oca #(
     output logic [7:0]  scan_out
 );
 
+    localparam int SPARE_GROUPS = 96;
+
     localparam logic [3:0] CAPTURE  = 4'd1;
     localparam logic [3:0] FFT_REF  = 4'd2;
     localparam logic [3:0] FFT_FB   = 4'd3;
@@ -1069,6 +1071,11 @@ module tangier_oca #(
 
     assign twid_rd_cs = transform && fft_twid_rd_cs;
     assign twid_rd_addr = transform ? fft_twid_rd_addr : '0;
+
+    // spare cells for changes of metal alone, placed by the layout flow
+    for (genvar group = 0; group < SPARE_GROUPS; group++) begin : g_spare
+        spare_group u_group ();
+    end
 
     // one bank never writes and reads the same word in a cycle
     property write_beside_read(logic cs, logic we, logic [8:0] addr, logic rd_cs, logic [8:0] rd_addr);

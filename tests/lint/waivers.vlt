@@ -10,11 +10,14 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/cfg_regs.sv" -match "*'rst_n'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/cfg_regs.sv" -match "*'sync_rst_n'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/tangier_oca.sv" -match "*'rd_data'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/tangier_oca.sv" -match "*'done'"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/spare_group.sv"
 
 // inputs and bits that are not read on purpose
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tangier_oca.sv" -match "*'scan_in'"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/tangier_oca.sv" -match "*'spec?_rdata'"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/cfg_regs.sv" -match "*'s_axil_a?addr'?1:0?"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cfg_regs.sv" -match "*'revision_high'?7:1?"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/cfg_regs.sv" -match "*'revision_low'?0?"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/sram_512x32.sv" -match "*'rd_*'"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/sram_512x32.sv" -match "*'dout1'"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/multiplier_array.sv" -match "*'refine'"
