@@ -47,7 +47,7 @@ scan-shift:
 	test -f "$(SCAN_NETLIST)" || { echo "scan-shift: no netlist $(SCAN_NETLIST)" >&2; exit 1; }
 	rm -f $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/scan_chains.rpt $(SCAN_DIR)/sim.log
 	mkdir -p $(SCAN_DIR)
-	timeout 600 python3 scripts/scan_chains.py $(SCAN_NETLIST) --out $(SCAN_DIR)
+	timeout 600 python3 scripts/scan_chains.py $(SCAN_NETLIST) --out $(SCAN_DIR) --spare '$(SPARE_INSTANCES)'
 	printf '%s\n' $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLIST) $(SCAN_TB) > $(SCAN_DIR)/files.f
 	$(POPPY_SCAN) -nospecify -DUNIT_DELAY= +incdir+$(SCAN_DIR) -f $(SCAN_DIR)/files.f \
 		> $(SCAN_DIR)/sim.log 2>&1 || { grep '^SCAN ' $(SCAN_DIR)/sim.log; tail -n 20 $(SCAN_DIR)/sim.log >&2; exit 1; }

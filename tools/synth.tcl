@@ -42,6 +42,15 @@ if {[llength $clock_cells]} {
     error "no clock gate or clock mux found"
 }
 
+# spare cells and the revision's tie cells stay as the RTL places them, outputs open or not
+set kept_cells [get_cells -hierarchical {*u_group.u_* *u_revision_tie_*.u_tie}]
+puts "spare and revision cells kept: [llength $kept_cells]"
+if {[llength $kept_cells]} {
+    set_dont_touch $kept_cells
+} elseif {!$by_unit} {
+    error "no spare or revision cell found"
+}
+
 if {$by_unit} {
     synthesize
     report_results > $out/results.txt

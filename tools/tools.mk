@@ -49,3 +49,15 @@ $(EQ_DIR)/passed: build/stamps/eq_$(EQ_NAME).sha | $(SYNTH_NETLIST)
 	REMOVED_PORTS="$(EQ_REMOVED_PORTS)" GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
 	tools/eqcheck.sh $(EQ_DIR)
 	touch $@
+
+# equivalence of the RTL with the RTL of an earlier commit, for a change that must keep the function
+FROZEN_COMMIT ?= 87de74f
+RTL_EQ_DIR := build/eq/rtl_$(FROZEN_COMMIT)
+
+.PHONY: rtl-equivalence
+rtl-equivalence: $(EQ_DIR)/passed
+	TOP=$(TOP) NETLIST=$(EQ_NETLIST) STAGES=$(SYNTH_DIR)/stages FROZEN_COMMIT=$(FROZEN_COMMIT) \
+	LIBS="$(LIB_SLOW) $(SRAM_LIBS)" CLOCKS="$(EQ_CLOCKS)" HELD="$(EQ_HELD)" \
+	REMOVED_PORTS="$(EQ_REMOVED_PORTS)" GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
+	tools/rtl_equivalence.sh $(RTL_EQ_DIR)
+	touch $(RTL_EQ_DIR)/passed
