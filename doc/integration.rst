@@ -64,9 +64,12 @@ clk_cfg   ff_n40C_1v95  1.053          1.089      1.095
 clk_orx   ss_100C_1v60  1.995          2.018      2.024
 clk_orx   tt_025C_1v80  1.134          1.149      1.155
 clk_orx   ff_n40C_1v95  0.761          0.773      0.777
+clk_scan  ss_100C_1v60  4.484          4.716      5.132
+clk_scan  tt_025C_1v80  2.508          2.656      2.874
+clk_scan  ff_n40C_1v95  1.668          1.778      1.942
 ========  ============  =============  =========  ===========
 
-In shift, clk_scan reaches every register through the four clock muxes and the same trees, from 4.484 to 5.132 ns at ss, 2.508 to 2.874 ns at tt and 1.668 to 1.942 ns at ff. In func at ss every functional domain meets the specification's 3.5 ns of insertion and 0.6 ns of skew (clk_core 0.509 ns), and the means of clk_core, clk_tx and clk_cfg lie within 0.158 ns. The figures come from the project's clock tree check on sign-off's parasitics of each corner.
+In shift, clk_scan reaches every register through the four clock muxes and the same trees. In func at ss every functional domain meets the specification's 3.5 ns of insertion and 0.6 ns of skew (clk_core 0.509 ns), and the means of clk_core, clk_tx and clk_cfg lie within 0.158 ns. The figures come from the project's clock tree check on sign-off's parasitics of each corner.
 
 Crossings of the synchronous clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -7,6 +7,7 @@ HANDOFF_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_SIGNOFF_DIR ?= $(PROJECT_DIR)/build/signoff/full
 HANDOFF_SCRIPT = $(HANDOFF_FLOW_DIR)/write_views.tcl
 HANDOFF_INTERFACE = $(PROJECT_DIR)/doc/interface.rst
+HANDOFF_NOTES = $(PROJECT_DIR)/doc/integration.rst
 HANDOFF_STA ?= sta
 
 # met5 supply straps that the chip grid continues, as net and centre above the south edge
@@ -139,8 +140,9 @@ define handoff_load_test
 	@mkdir -p $(dir $(4))
 	LOAD_MODE=$(1) LOAD_CORNER=$(2) LOAD_LEFS="$(PLATFORM_LEFS) $(HANDOFF_LEF)" \
 	  LOAD_LIBS="$(call HANDOFF_CELL_LIB,$(2)) $(3)" \
-	  LOAD_BOUNDARY=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_boundary.sdc LOAD_CASE=$(PROJECT_DIR)/tests/cases/views LOAD_OUT=$(4).partial \
-	  openroad -no_init -exit $(PROJECT_DIR)/scripts/views_load_test.tcl > $(basename $(4)).log 2>&1 \
+	  LOAD_BOUNDARY=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_boundary.sdc LOAD_CASE=$(PROJECT_DIR)/tests/cases/views \
+	  LOAD_NOTES=$(HANDOFF_NOTES) LOAD_OUT=$(4).partial \
+	  openroad -no_init -threads $(HANDOFF_CORES) -exit $(PROJECT_DIR)/scripts/views_load_test.tcl > $(basename $(4)).log 2>&1 \
 	  || { tail -20 $(basename $(4)).log; exit 1; }
 	mv $(4).partial $(4)
 	cat $(4)
@@ -166,9 +168,10 @@ $(HANDOFF_WORK)/compare/$(1)_$(2)/compare.txt: $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1
   $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).sdc $(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef $(FINAL_NETLIST) $(PROJECT_DIR)/scripts/compare_model.tcl
 	$$(call handoff_compare,$(1),$(2),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib,$$(@D))
 
-# a small top that loads the views and times a path into and out of the block
+# a small top that loads the views, clocks its own registers as the integration notes tell the
+# chip to, and times every port group into and out of the block
 $(HANDOFF_WORK)/load/$(1)_$(2).txt: $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_boundary.sdc \
-  $(HANDOFF_LEF) $(PROJECT_DIR)/scripts/views_load_test.tcl $(wildcard $(PROJECT_DIR)/tests/cases/views/*)
+  $(HANDOFF_LEF) $(PROJECT_DIR)/scripts/views_load_test.tcl $(wildcard $(PROJECT_DIR)/tests/cases/views/*) $(HANDOFF_NOTES)
 	$$(call handoff_load_test,$(1),$(2),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib,$$@)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
