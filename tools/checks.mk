@@ -169,8 +169,9 @@ SELFTEST_PORT_OFFSET := 10000
 SELFTEST_DELAY_CELLS := 6000
 SELFTEST_MODEL_PIN := ref_valid
 SELFTEST_MODEL_SHIFT := 0.1
+SELFTEST_MODEL_HOLD_SHIFT := 2.5
 SELFTEST_MODEL = $(HANDOFF_DIR)/$(TOP)_func_$(firstword $(HANDOFF_CORNERS)).lib
-SELFTEST_COUNT := 15
+SELFTEST_COUNT := 16
 SELFTEST_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # the bad layouts have no parasitics of their own, so every layout check estimates them
 SELFTEST_LAYOUT = SPEF= SPEF_ss= SPEF_tt= SPEF_ff=
@@ -189,12 +190,12 @@ judge = { if [ $$rc -eq 0 ]; then echo "SELFTEST $(1) FAIL: $(4) passed"; \
 # $(call no_input,CHECK,INPUT) records a bad input that could not be made
 no_input = echo "SELFTEST $(1) FAIL: $(2) could not be made" | tee -a $(SELFTEST_DIR)/results.txt
 
-.PHONY: checks-selftest
+.PHONY: checks-selftest selftest-load-test
 
 checks-selftest: $(SRAM_LIBS)
 	rm -rf $(SELFTEST_DIR)
 	mkdir -p $(SELFTEST_INPUTS)/sdc $(addprefix $(SELFTEST_DIR)/,hold-area check-floorplan check-floorplan-strap check-floorplan-scan-mode check-floorplan-pin clock-tree hold-crossings \
-		hold-crossings-pin crossing-setup model-compare model-load-test xcheck xcheck-netlist scan-trace scan-shift)
+		hold-crossings-pin crossing-setup model-compare xcheck xcheck-netlist scan-trace scan-shift)
 
 	@if awk -v count=$(SELFTEST_DELAY_CELLS) '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS " $$2 + count " ;"; \
 		for (i = 0; i < count; i++) print "    - selftest_hold_" i " sky130_fd_sc_hd__dlygate4sd3_1 ;"; added = 1; next } \
@@ -277,13 +278,7 @@ checks-selftest: $(SRAM_LIBS)
 		$(call judge,model-compare,model-compare,^FAIL: $(SELFTEST_MODEL_PIN) clk_[a-z]+ setup: model .* over the,$(notdir $(SELFTEST_MODEL)) with the setup arc of $(SELFTEST_MODEL_PIN) $(SELFTEST_MODEL_SHIFT) ns late); \
 	else $(call no_input,model-compare,$(notdir $(SELFTEST_MODEL)) with the setup arc of $(SELFTEST_MODEL_PIN) moved); fi
 
-	@if awk '/pin\("$(SELFTEST_MODEL_PIN)"\)/ { pin = 1 } pin && /timing\(\) \{/ { skip = 1; depth = 0 } \
-		skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) { skip = 0; cut++ } next } \
-		pin && /^    }$$/ { pin = 0 } { print } END { exit cut == 0 }' $(SELFTEST_MODEL) > $(SELFTEST_INPUTS)/model_no_arcs.lib; then \
-		$(SELFTEST_MAKE) model-load-test HANDOFF_TEST_MODEL=$(SELFTEST_INPUTS)/model_no_arcs.lib HANDOFF_TEST_DIR=$(SELFTEST_DIR)/model-load-test/run \
-			> $(SELFTEST_DIR)/model-load-test/check.log 2>&1 && rc=0 || rc=$$?; \
-		$(call judge,model-load-test,model-load-test,^FAIL: the path into the block through u_oca/$(SELFTEST_MODEL_PIN) is not timed,$(notdir $(SELFTEST_MODEL)) without the arcs of $(SELFTEST_MODEL_PIN)); \
-	else $(call no_input,model-load-test,$(notdir $(SELFTEST_MODEL)) without the arcs of $(SELFTEST_MODEL_PIN)); fi
+	@$(SELFTEST_MAKE) selftest-load-test || true
 
 	@if test -n "$(filter rtl/cfg_regs.sv,$(RTL_FILES))" \
 		&& patch -s -o - rtl/cfg_regs.sv < $(SELFTEST_CASES)/cfg_regs_bvalid_reset.patch > $(SELFTEST_INPUTS)/cfg_regs.sv; then \
@@ -312,3 +307,30 @@ checks-selftest: $(SRAM_LIBS)
 
 	@passed=$$(grep -c '^SELFTEST .* PASS: ' $(SELFTEST_DIR)/results.txt || true); \
 	echo "SELFTEST $$passed of $(SELFTEST_COUNT) bad inputs rejected as expected"; test $$passed -eq $(SELFTEST_COUNT)
+
+# the load test's cases need the hand-off views only, so they also run on their own
+selftest-load-test:
+	mkdir -p $(SELFTEST_INPUTS) $(SELFTEST_DIR)/model-load-test $(SELFTEST_DIR)/model-load-test-hold
+	rm -rf $(SELFTEST_DIR)/model-load-test/* $(SELFTEST_DIR)/model-load-test-hold/*
+	test ! -f $(SELFTEST_DIR)/results.txt || sed -i '/^SELFTEST model-load-test /d' $(SELFTEST_DIR)/results.txt
+
+	@if awk '/pin\("$(SELFTEST_MODEL_PIN)"\)/ { pin = 1 } pin && /timing\(\) \{/ { skip = 1; depth = 0 } \
+		skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) { skip = 0; cut++ } next } \
+		pin && /^    }$$/ { pin = 0 } { print } END { exit cut == 0 }' $(SELFTEST_MODEL) > $(SELFTEST_INPUTS)/model_no_arcs.lib; then \
+		$(SELFTEST_MAKE) model-load-test HANDOFF_TEST_MODEL=$(SELFTEST_INPUTS)/model_no_arcs.lib HANDOFF_TEST_DIR=$(SELFTEST_DIR)/model-load-test/run \
+			> $(SELFTEST_DIR)/model-load-test/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,model-load-test,model-load-test,^FAIL: the path into the block through u_oca/$(SELFTEST_MODEL_PIN) is not timed,$(notdir $(SELFTEST_MODEL)) without the arcs of $(SELFTEST_MODEL_PIN)); \
+	else $(call no_input,model-load-test,$(notdir $(SELFTEST_MODEL)) without the arcs of $(SELFTEST_MODEL_PIN)); fi
+
+	@if awk -v shift=$(SELFTEST_MODEL_HOLD_SHIFT) '/pin\("$(SELFTEST_MODEL_PIN)"\)/ { pin = 1 } pin && /timing_type : hold_rising/ { arc = 1 } \
+		arc && /"[-0-9.]/ { rest = $$0; line = ""; while (match(rest, /-?[0-9]+[.][0-9]+/)) { \
+			line = line substr(rest, 1, RSTART - 1) sprintf("%.6f", substr(rest, RSTART, RLENGTH) + shift); rest = substr(rest, RSTART + RLENGTH) } \
+			$$0 = line rest; moved++ } \
+		arc && /^      }$$/ { arc = 0; pin = 0 } { print } END { exit moved == 0 }' $(SELFTEST_MODEL) > $(SELFTEST_INPUTS)/model_hold_late.lib; then \
+		$(SELFTEST_MAKE) model-load-test HANDOFF_TEST_MODEL=$(SELFTEST_INPUTS)/model_hold_late.lib HANDOFF_TEST_DIR=$(SELFTEST_DIR)/model-load-test-hold/run \
+			> $(SELFTEST_DIR)/model-load-test-hold/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,model-load-test,model-load-test-hold,^FAIL: into +hold +clk_tx +u_oca/$(SELFTEST_MODEL_PIN) +-[0-9.]+ ns,$(notdir $(SELFTEST_MODEL)) with the hold arc of $(SELFTEST_MODEL_PIN) $(SELFTEST_MODEL_HOLD_SHIFT) ns late); \
+	else $(call no_input,model-load-test,$(notdir $(SELFTEST_MODEL)) with the hold arc of $(SELFTEST_MODEL_PIN) moved); fi
+
+	@passed=$$(grep -c '^SELFTEST model-load-test PASS: ' $(SELFTEST_DIR)/results.txt || true); \
+	echo "SELFTEST $$passed of 2 bad models rejected by the load test"; test $$passed -eq 2
