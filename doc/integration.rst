@@ -213,6 +213,119 @@ The table gives the largest difference in ns over the setup and hold figures of 
 
 The step also fails if a model's nominal temperature and voltage are not those of its corner, if a model has no clock-to-output arc, or if the clk_core tree delay of the ``func`` models does not fall from ss to tt to ff (3.039, 1.772 and 1.211 ns in s8).
 
+Interface timing
+~~~~~~~~~~~~~~~~
+
+The tables below give the arcs of the six models at the block's ports. Every arc counts from the rising clock edge at the block's clock pin, so it contains the block's own clock tree, which the models carry at each clock pin without derate (first table). These tree delays lie 5 to 7% below the table of the section "Clocks", which gives late arrivals with the derate and the buf_4 drive. A chip register that exchanges data with the block sees the clock at the mean insertion M of that section, and its paths are then timed as follows.
+
+=========  =====  ======================================================
+path       check  condition
+=========  =====  ======================================================
+into       setup  M + d_max + S <= T - U_setup
+into       hold   M + d_min >= H + U_hold
+out of     setup  Q_latest + d_max + t_setup <= T + M - U_setup
+out of     hold   Q_earliest + d_min >= M + t_hold + U_hold
+=========  =====  ======================================================
+
+Here d is the chip's delay from its register's clock pin to the block's input pin, or from the block's output pin to its register's data pin, S and H are the setup and hold arcs, Q is the clock-to-output delay, T is the period, U the chip's uncertainty and t the setup or hold time of the chip's register.
+
+Each entry is the worst pin of its group, named where the group has more than one pin. For the inputs this is the largest setup and hold arc, and for the outputs the latest and the earliest clock-to-output delay. A "setup, bound" row is the delay inside the block from a reset pin to the synchronizer of another domain plus its recovery time, which the top times against the bound in the boundary SDC without clock latency (section "Timing models"). The arcs are read at 0.05 ns of transition on the clock and data pins, about what the interface specification's buf_4 gives, and the clock-to-output delays at 10 fF besides the pin's own capacitance. The pins that the load test leaves out are left out here as well.
+
+Clock tree delay from each clock pin to the registers, rising edge (ns):
+
+========  =====  ==============  ==============  ==============
+clock     mode   ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
+========  =====  ==============  ==============  ==============
+clk_cfg   func   2.692 to 2.762  1.507 to 1.557  1.003 to 1.043
+clk_core  func   2.575 to 3.060  1.440 to 1.789  0.965 to 1.225
+clk_orx   func   1.857 to 1.885  1.064 to 1.084  0.717 to 0.733
+clk_tx    func   2.900 to 2.921  1.641 to 1.645  1.083 to 1.092
+clk_scan  shift  4.196 to 4.814  2.354 to 2.703  1.569 to 1.829
+========  =====  ==============  ==============  ==============
+
+Setup and hold arcs of the inputs in ``func``, the worst pin of each group (ns):
+
+=======================  ========  ============  ========================  ========================  =======================
+ports                    clock     check         ss_100C_1v60              tt_025C_1v80              ff_n40C_1v95
+=======================  ========  ============  ========================  ========================  =======================
+ref_valid, ref_i, ref_q  clk_tx    setup         -0.039 (ref_q[7])         -0.219 (ref_q[7])         -0.184 (ref_q[7])
+ref_valid, ref_i, ref_q  clk_tx    hold          1.473 (ref_valid)         0.885 (ref_valid)         0.595 (ref_valid)
+fb_valid, fb_i, fb_q     clk_orx   setup         1.400 (fb_valid)          0.659 (fb_valid)          0.379 (fb_valid)
+fb_valid, fb_i, fb_q     clk_orx   hold          0.391 (fb_q[6])           0.286 (fb_i[13])          0.227 (fb_i[13])
+m_axis_tready            clk_core  setup         0.489                     0.312                     0.049
+m_axis_tready            clk_core  hold          0.922                     0.565                     0.372
+trigger                  clk_core  setup         -0.920                    -0.657                    -0.495
+trigger                  clk_core  hold          1.804                     1.092                     0.762
+s_axil_* inputs          clk_cfg   setup         0.395 (s_axil_wvalid)     0.301 (s_axil_wvalid)     0.045 (s_axil_wvalid)
+s_axil_* inputs          clk_cfg   hold          1.786 (s_axil_wdata[25])  1.074 (s_axil_wdata[13])  0.747 (s_axil_wstrb[3])
+rst_core_n               clk_core  setup         -0.346                    -0.258                    -0.188
+rst_core_n               clk_core  hold          1.531                     0.914                     0.625
+rst_core_n               clk_orx   setup, bound  1.920                     1.031                     0.681
+rst_tx_n                 clk_tx    setup         0.178                     0.026                     0.038
+rst_tx_n                 clk_tx    hold          1.129                     0.658                     0.401
+rst_tx_n                 clk_core  setup, bound  2.623                     1.423                     0.966
+rst_cfg_n                clk_cfg   setup         -0.964                    -0.574                    -0.361
+rst_cfg_n                clk_cfg   hold          1.706                     0.964                     0.618
+rst_cfg_n                clk_core  setup, bound  1.731                     0.965                     0.641
+rst_orx_n                clk_orx   setup         0.763                     0.324                     0.223
+rst_orx_n                clk_orx   hold          -0.056                    0.047                     0.023
+rst_orx_n                clk_core  setup, bound  2.425                     1.289                     0.870
+scan_in                  clk_core  hold          2.169 (scan_in[5])        1.233 (scan_in[5])        0.834 (scan_in[5])
+=======================  ========  ============  ========================  ========================  =======================
+
+Clock-to-output delays in ``func``, the latest and the earliest pin of each group (ns):
+
+=========================================  ========  ========  ========================  ========================  ========================
+ports                                      clock     delay     ss_100C_1v60              tt_025C_1v80              ff_n40C_1v95
+=========================================  ========  ========  ========================  ========================  ========================
+m_axis_tdata, m_axis_tvalid, m_axis_tlast  clk_core  latest    6.613 (m_axis_tdata[39])  3.607 (m_axis_tdata[0])   2.370 (m_axis_tdata[39])
+m_axis_tdata, m_axis_tvalid, m_axis_tlast  clk_core  earliest  4.832 (m_axis_tdata[33])  2.704 (m_axis_tdata[33])  1.795 (m_axis_tdata[33])
+s_axil_* outputs                           clk_cfg   latest    5.536 (s_axil_bresp[1])   2.906 (s_axil_bresp[1])   1.921 (s_axil_bresp[1])
+s_axil_* outputs                           clk_cfg   earliest  4.357 (s_axil_rdata[3])   2.361 (s_axil_rdata[3])   1.557 (s_axil_rdata[3])
+irq                                        clk_cfg   latest    5.500                     2.955                     1.847
+irq                                        clk_cfg   earliest  4.510                     2.453                     1.604
+=========================================  ========  ========  ========================  ========================  ========================
+
+Setup and hold arcs of the inputs in ``shift``, the worst pin of each group (ns):
+
+===============  ========  =====  ========================  ========================  =======================
+ports            clock     check  ss_100C_1v60              tt_025C_1v80              ff_n40C_1v95
+===============  ========  =====  ========================  ========================  =======================
+scan_in          clk_scan  setup  -1.243 (scan_in[0])       -0.740 (scan_in[0])       -0.546 (scan_in[0])
+scan_in          clk_scan  hold   3.872 (scan_in[5])        2.192 (scan_in[5])        1.468 (scan_in[5])
+ref_*            clk_scan  setup  -1.837 (ref_q[7])         -1.210 (ref_q[7])         -0.820 (ref_q[7])
+ref_*            clk_scan  hold   3.461 (ref_valid)         1.980 (ref_valid)         1.298 (ref_valid)
+fb_*             clk_scan  setup  -1.079 (fb_valid)         -0.708 (fb_valid)         -0.506 (fb_valid)
+fb_*             clk_scan  hold   3.130 (fb_q[6])           1.796 (fb_i[13])          1.205 (fb_i[13])
+m_axis_tready    clk_scan  setup  -1.052                    -0.556                    -0.524
+m_axis_tready    clk_scan  hold   2.625                     1.525                     1.007
+s_axil_* inputs  clk_scan  setup  -1.281 (s_axil_wvalid)    -0.677 (s_axil_wvalid)    -0.606 (s_axil_wvalid)
+s_axil_* inputs  clk_scan  hold   3.638 (s_axil_wdata[25])  2.155 (s_axil_wdata[13])  1.467 (s_axil_wstrb[3])
+trigger          clk_scan  setup  -2.460                    -1.525                    -1.069
+trigger          clk_scan  hold   3.507                     2.051                     1.396
+rst_*            clk_scan  setup  5.800 (rst_core_n)        2.867 (rst_core_n)        1.765 (rst_core_n)
+rst_*            clk_scan  hold   3.792 (rst_cfg_n)         2.162 (rst_cfg_n)         1.431 (rst_cfg_n)
+===============  ========  =====  ========================  ========================  =======================
+
+Clock-to-output delays in ``shift``, the latest and the earliest pin of each group (ns):
+
+================  ========  ========  ========================  ========================  ========================
+ports             clock     delay     ss_100C_1v60              tt_025C_1v80              ff_n40C_1v95
+================  ========  ========  ========================  ========================  ========================
+scan_out          clk_scan  latest    8.887 (scan_out[7])       4.879 (scan_out[7])       3.161 (scan_out[7])
+scan_out          clk_scan  earliest  5.603 (scan_out[3])       3.078 (scan_out[3])       2.035 (scan_out[3])
+m_axis_* outputs  clk_scan  latest    8.315 (m_axis_tdata[39])  4.568 (m_axis_tdata[0])   3.006 (m_axis_tdata[39])
+m_axis_* outputs  clk_scan  earliest  6.371 (m_axis_tdata[33])  3.573 (m_axis_tdata[33])  2.369 (m_axis_tdata[33])
+s_axil_* outputs  clk_scan  latest    7.386 (s_axil_bresp[1])   3.988 (s_axil_bresp[1])   2.641 (s_axil_bresp[1])
+s_axil_* outputs  clk_scan  earliest  6.031 (s_axil_rdata[3])   3.339 (s_axil_rdata[3])   2.207 (s_axil_rdata[29])
+irq               clk_scan  latest    7.350                     4.034                     2.567
+irq               clk_scan  earliest  6.186                     3.432                     2.254
+================  ========  ========  ========================  ========================  ========================
+
+The tables are printed by ``python3 scripts/interface_timing.py --groups tests/cases/views/ports.txt build/flow/views/tangier_oca_*.lib`` from the six models of release run s8, and are printed again for each release.
+
+The hold arc at ref_valid is the late clk_tx arrival at its port register, u_ref_capture.port_valid, plus that flop's hold time less the early delay from the pin to the flop's D input (3.07 - 0.21 - 1.39 ns at ss in s8), so it moves one for one with the delay that hold repair leaves on the input path, which is three buf_2 in s8 and was two dlygate4sd3_1 and a clkbuf_4 in release 1.4. The constraints bound it from above only, since the minimum input delay of 0.0 ns from the mean clk_tx arrival lets it rise by the block's own hold slack at the pin (1.262 ns at ss and 0.395 ns at ff in s8), and that is the bound a chip needs. A chip that clocks its registers at the mean insertion meets hold at ref_valid anywhere below it (2.191 ns of slack in the load test at ss), so the constraints need no tighter bound, which would only add hold buffers to the block.
+
 Load test
 ~~~~~~~~~
 
