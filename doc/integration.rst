@@ -47,7 +47,7 @@ Clocks
 
 clk_core, clk_tx and clk_cfg come from one source with exact ratios (92.16, 61.44 and 46.08 MHz), and their rising edges must coincide at the block's pins. The block times every path between them, so it needs them phase-aligned at its pins, within the hold slack of the crossings below. clk_orx is asynchronous to the others, and clk_scan runs only in shift.
 
-The block's trees are balanced against each other, so that the mean arrivals of clk_core, clk_tx and clk_cfg at their registers lie within 0.5 ns. The chip balances its own clock tree to the block's pins with the insertion delays below, which are measured from each clock pin to the register clock pins with the constraints' derate. The mean is the reference from which every port budget counts.
+The block's trees are balanced against each other, so that the mean arrivals of clk_core, clk_tx and clk_cfg at their registers lie within 0.5 ns. The chip balances its own clock tree to the block's pins with the insertion delays below, so that its registers that exchange data with the block see each clock at the mean insertion after the edge at the block's pin. The delays are the late arrivals of the rising edge at the register clock pins, with the constraints' derate and the interface specification's buf_4 driving each clock pin. The mean is the reference from which every port budget counts, and the load test reads it from this table (section "Load test").
 
 ========  ============  =============  =========  ===========
 clock     corner        earliest (ns)  mean (ns)  latest (ns)
@@ -163,7 +163,8 @@ tangier_oca_<mode>_boundary.sdc      exceptions at the ports, for the top that r
 tangier_oca_<corner>.spef            parasitics of the final layout at each corner               ``make views``
 tangier_oca.v                        netlist of the final layout                                 ``make views``
 compare/<mode>_<corner>/compare.txt  the models against flat timing, in the views' work folder   ``make views-compare``
-load/<mode>_<corner>.txt             the load test of the views, in the views' work folder       ``make views-load-test``
+load/<mode>_<corner>.txt             the load test of the views and its top, in the views' work  ``make views-load-test``
+                                     folder
 ===================================  ==========================================================  ========================
 
 Abstract
@@ -329,7 +330,45 @@ The hold arc at ref_valid is the late clk_tx arrival at its port register, u_ref
 Load test
 ~~~~~~~~~
 
-``make views-load-test`` places the block in a small top (``tests/cases/views``), reads the technology and cell LEF, the block's LEF, the corner's cell Liberty and the block's model, and times a path into the block and one out of it for setup and hold, in each mode at each corner. In ``func`` the top launches ref_valid from a clk_tx register and captures m_axis_tvalid in a clk_core register, and in ``shift`` it does the same with scan_in[0] and scan_out[0] on clk_scan. The test fails if a view does not load or a path is not timed. In s8 every path was timed. The top's clocks reach its own registers with no tree, while the block's clk_tx tree is longer than the path from ref_valid to its port register, so a path into the block can miss hold. In s8 the path in ``func`` misses by 0.787 ns at ss and 0.389 ns at ff, and the path in ``shift``, whose clk_scan reaches the block's registers 4.5 to 5.1 ns after its pin at ss, misses by 1.613 ns at ss and 0.720 ns at ff. In s7 the path in ``func`` held (+1.193 ns at ss), because hold repair had put two dlygate4sd3_1 and a clkbuf_4 between ref_valid's port buffer and its register, where s8 has three buf_2. The model's hold arc at ref_valid rose from -0.51 to +1.47 ns at ss accordingly. Both layouts meet the block's own port budget, which counts from the mean clk_tx arrival. The chip must therefore balance its clocks to the block's pins as given in the section "Clocks".
+``make views-load-test`` times each model under a test top, in each mode at each corner. The test builds the top from the port groups of ``tests/cases/views/ports.txt`` and reads the technology and cell LEF, the block's LEF, the corner's cell Liberty, the model and the mode's boundary SDC. Every timed pin of the block gets a sky130_fd_sc_hd__dfxtp_1 on its group's clock, which launches into an input pin or captures from an output pin. The top clocks these registers as the section "Clocks" tells the chip to. Each clock reaches the block's pin through the interface specification's buf_4 and propagates into the model, while the registers take the clock from a port of their own and see it at the mean insertion delay of that clock and corner. The test reads the mean from the table of that section and sets it as clock latency on the registers' clock pins. The top keeps the block's uncertainties and loads each output with 10 fF.
+
+The registers have a clock port of their own because the 253 register pins of shift mode, hung on the net of the block's clock pin, would load its buf_4 with 0.45 pF and delay the block's clock by 1.36 ns at ss. Hold at scan_in[5] would then miss by 0.125 ns, a miss that a chip with its own clock tree does not have.
+
+Each pin must be timed for every check of its group and meet it. The checks are setup and hold against the group's clock, and for each reset in ``func`` also the bound into the other domain's synchronizer. scan_in has a hold check only in ``func``, because the constraints make its setup false there. The test fails on a negative slack, a check that is not timed, a pin in no group, a group that names no pin and a clock that the table of the section "Clocks" lacks at the corner. The pins below are left out.
+
+=========================================  =====  ==========================================================
+pins                                       mode   reason
+=========================================  =====  ==========================================================
+clk_scan                                   func   not a clock in func
+clk_core, clk_tx, clk_cfg, clk_orx         shift  the clock muxes select clk_scan
+scan_mode, scan_en                         both   held by case analysis, so the models have no arcs
+scan_out                                   func   held low by scan_mode, so the model has no arc
+s_axil_araddr[1:0], s_axil_awaddr[1:0]     both   the register interface decodes word addresses from bit 2 up
+=========================================  =====  ==========================================================
+
+The report gives one line for each group, check and direction with the worst pin and its slack, then a FAIL line for each pin that misses or is not timed, and ends with ``LOAD TEST PASS`` or ``LOAD TEST FAIL`` and the mode and corner. The top of each run is written beside its report. On the six models of s8 every pin met both checks. The least slacks were:
+
+=====  ============  ==========================  =======================
+mode   corner        least setup (ns)            least hold (ns)
+=====  ============  ==========================  =======================
+func   ss_100C_1v60  6.487 (m_axis_tready)       1.339 (scan_in[5])
+func   tt_025C_1v80  8.205 (m_axis_tready)       0.670 (scan_in[5])
+func   ff_n40C_1v95  9.136 (m_axis_tready)       0.417 (scan_in[5])
+shift  ss_100C_1v60  37.433 (rst_core_n)         1.091 (scan_out[3])
+shift  tt_025C_1v80  42.705 (rst_core_n)         0.499 (scan_out[3])
+shift  ff_n40C_1v95  44.789 (rst_core_n)         0.287 (scan_out[3])
+=====  ============  ==========================  =======================
+
+The test top of release 1.5 clocked its registers straight from the clock ports with no latency and timed one path into the block and one out of it in each mode. The block's trees then delayed the capture inside the block by their whole insertion, and its paths into the block missed hold. The hold slack of the same pins, in ns, under the earlier and the present top:
+
+=====  =============  ======  ============  ============  ============  ============
+mode   pin            check   earlier, ss   now, ss       earlier, ff   now, ff
+=====  =============  ======  ============  ============  ============  ============
+func   ref_valid      hold    -0.787        2.191         -0.389        0.692
+func   m_axis_tvalid  hold    5.532         2.610         1.984         0.841
+shift  scan_in[0]     hold    -1.613        2.952         -0.720        0.973
+shift  scan_out[0]    hold    7.480         2.849         2.743         0.964
+=====  =============  ======  ============  ============  ============  ============
 
 Parasitics and netlist
 ~~~~~~~~~~~~~~~~~~~~~~
