@@ -29,12 +29,17 @@ export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDI
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# spare cells and revision tie cells, by name
+export SPARE_INSTANCES = g_spare*
+export REVISION_TIE_INSTANCES = u_cfg_regs.u_revision_tie_*
+
 # floorplan
 -include $(FLOORPLAN_DIR)/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_pitch.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/spare_keep.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
@@ -55,6 +60,16 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/pins.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_pre.tcl
+# spare groups are placed and fixed on the global placement, every cell within their radius, clear of the
+# macro corners where routing gathers; the footprint is that of four rows of a group, taps included
+export SPARE_RADIUS = 150
+export SPARE_FOOTPRINT = 14 11
+export SPARE_CLEARANCE = 5
+export SPARE_CORNER_CLEARANCE = 40
+export SPARE_PLAN_STEP = 20
+export SPARE_PLAN_BIN = 10
+export SPARE_MACRO_HALO = $(MACRO_PLACE_HALO)
+export SPARE_PLAN = $(PROJECT_DIR)/flow/spare_plan.py
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 
 # clock tree and route keep the tie padding

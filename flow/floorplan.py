@@ -14,6 +14,10 @@ ROW_HEIGHT = 2.72
 GRID = 0.005
 
 UTILIZATION = 0.45
+SPARE_PREFIX = "g_spare["
+# the outline is frozen with the netlist of release 1.5 (7a4618a33e64), whose cells it was sized for, so that
+# later netlists keep the die, the pins and the straps
+OUTLINE_CELL_AREA = 492366.0
 ASPECT = 3.0
 MIN_MARGIN = 15.0
 CHANNEL = 60.0
@@ -217,12 +221,15 @@ def build(args):
     ports, cells = read_netlist(args.netlist, args.top)
 
     cell_area = 0.0
+    spare_area = 0.0
     macro_area = 0.0
     missing = set()
     macros = {}
     for master, name in cells:
         name = name.lstrip("\\")
-        if master in lefs:
+        if name.startswith(SPARE_PREFIX) and master in areas:
+            spare_area += areas[master]
+        elif master in lefs:
             macro_area += lefs[master]["width"] * lefs[master]["height"]
             macros[name] = master
         elif master in areas:
@@ -245,7 +252,7 @@ def build(args):
     bank_w = size["u_ref_bank0"]["width"]
     bank_h = size["u_ref_bank0"]["height"]
 
-    total = (cell_area + macro_area) / UTILIZATION
+    total = (OUTLINE_CELL_AREA + macro_area) / UTILIZATION
     y0, height, width = choose_core(total, bank_h, MIN_MARGIN)
     x0 = snap(MIN_MARGIN, SITE_WIDTH, "up")
     x1 = snap(x0 + width, SITE_WIDTH)
@@ -310,7 +317,10 @@ def build(args):
             if 0 < gap_y <= SOFT_CHANNEL_MAX and overlap_x[1] > overlap_x[0]:
                 soft.append([round(overlap_x[0], 3), round(low[3], 3), round(overlap_x[1], 3), round(high[1], 3)])
 
-    clock_pin = (0.0, snap((band_low + band_high) / 2, 0.34))
+    pins = check_pins(ports, read_pin_table(args.pins), [0.0, 0.0, die_w, die_h])
+
+    # the clk_core radius counts from the centre of its pin
+    clock_pin = next(tuple(p["centre"]) for side in pins.values() for p in side if p["port"] == "clk_core")
     east = []
     y = y0
     while y < y1 - 1e-6:
@@ -323,12 +333,11 @@ def build(args):
             east.append([limit, round(y, 3), x1, round(top, 3)])
         y = top
 
-    pins = check_pins(ports, read_pin_table(args.pins), [0.0, 0.0, die_w, die_h])
-
     return {
         "design": args.top,
         "netlist": str(args.netlist),
         "cell_area_um2": round(cell_area, 1),
+        "spare_area_um2": round(spare_area, 1),
         "macro_area_um2": round(macro_area, 1),
         "utilization": UTILIZATION,
         "die": [0.0, 0.0, die_w, die_h],
@@ -454,7 +463,7 @@ def main():
     used = (plan["cell_area_um2"] + plan["macro_area_um2"]) / ((core[2] - core[0]) * (core[3] - core[1]))
     print(f"floorplan: die {die[2]:g} x {die[3]:g} um, core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, "
           f"cells {plan['cell_area_um2'] / 1e6:.3f} mm2, macros {plan['macro_area_um2'] / 1e6:.3f} mm2, "
-          f"utilization {100 * used:.1f}%, strips {plan['strips_um']}")
+          f"spare cells {plan['spare_area_um2'] / 1e6:.3f} mm2, utilization {100 * used:.1f}%, strips {plan['strips_um']}")
 
 
 if __name__ == "__main__":

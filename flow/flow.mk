@@ -50,10 +50,11 @@ endef
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(LAYOUT_SDC) $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(VIEWS) \
   $(FLOORPLAN_DIR)/floorplan.json $(FLOW_DIR)/config.mk $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pdn_pitch.tcl $(FLOW_DIR)/tapcell.tcl \
-  $(FLOW_DIR)/scan_swap.tcl
+  $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/spare_keep.tcl
 FLOORPLAN_MADE = $(FLOORPLAN_DIR)/floorplan.mk $(FLOORPLAN_DIR)/macros.tcl
 PLACE_INPUTS = $(RESULTS_BASE)/2_floorplan.odb $(RESULTS_BASE)/2_floorplan.sdc $(FLOW_DIR)/config.mk \
-  $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/tie_padding.tcl $(FLOW_DIR)/detail_place_pre.tcl $(FLOW_DIR)/place_repair.tcl
+  $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/tie_padding.tcl $(FLOW_DIR)/detail_place_pre.tcl $(FLOW_DIR)/place_repair.tcl \
+  $(FLOW_DIR)/spare_place.tcl $(FLOW_DIR)/spare_plan.py
 PLACE_MADE = $(FLOORPLAN_DIR)/pins.tcl
 # settings of other steps given on the command line (equivalence, early sign-off) leave the layout alone
 STAMP_SETTINGS = $(LAYOUT_CORES) $(OPENROAD_EXE) $(filter-out EQ_% EARLY_% ROUTE_% FINAL_% ECO_% HANDOFF_% SIGNOFF_% CLOCK_% CTS_% PORT_BUFFER=% SETUP_% HOLD_% SPEF% XCHECK_% CHECK_% CHECKS_% SCAN_% SELFTEST_%,$(MAKEOVERRIDES))

@@ -32,8 +32,12 @@ report_checks -path_delay min -corner fast -group_path_count 20 > $report_dir/pl
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.rpt
 
 # congestion from a trial global route, not saved; the clock nets have no tree
-# yet, so they are taken out to keep their thousand-pin stars from swamping it
+# yet, so they are taken out to keep their thousand-pin stars from swamping it; the spare
+# groups' ties reach a clock pin too, and stay
 foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    continue
+  }
   set clock 0
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] in {CLK CLK_N clk0 clk1 GATE_N}} {

@@ -219,11 +219,10 @@ final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS)
 # hand-off views
 include $(ROUTE_FLOW_DIR)/views.mk
 
-# picture of the final layout, which runs/layout_final.png copies
+# picture of the final layout, which runs/layout_final.png copies: cell density, macros and a
+# white square on each spare group
 .PHONY: final-image
 final-image: $(FINAL_DEF)
 	@mkdir -p $(ROUTE_REPORTS)
-	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_LEFS="$(PLATFORM_LEFS) $(ADDITIONAL_LEFS)" \
-	  LAYOUT_IMAGE=$(ROUTE_REPORTS)/final.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit $(ROUTE_FLOW_DIR)/layout_image.tcl > $(ROUTE_REPORTS)/final_image.log 2>&1
-	test -s $(ROUTE_REPORTS)/final.png
+	python3 $(PROJECT_DIR)/scripts/layout_map.py $(FINAL_DEF) --lef $(PLATFORM_LEFS) $(ADDITIONAL_LEFS) \
+	  --spare '$(SPARE_INSTANCES)' --out $(ROUTE_REPORTS)/final.png

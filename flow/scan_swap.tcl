@@ -15,6 +15,10 @@ if {$scan_en eq "NULL"} {
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
+  # spare flops stay off the chains, so that a change of metal alone can use them
+  if {[string match $::env(SPARE_INSTANCES) [$inst getName]]} {
+    continue
+  }
   set master [[$inst getMaster] getName]
   if {![regexp {^sky130_fd_sc_hd__([a-z]+)_([0-9]+)$} $master -> kind drive]} {
     continue

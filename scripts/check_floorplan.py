@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import fnmatch
 import re
 import sys
 from collections import defaultdict, deque
@@ -378,6 +379,51 @@ def check_keepouts(design, masters, found, clock_pin):
     report(bool(east), "east-end placement blockage", f"{len(east)} pieces")
 
 
+def check_spares(design, masters, settings, synthesized):
+    pattern = settings.get("SPARE_INSTANCES")
+    radius = float(settings.get("SPARE_RADIUS", "nan"))
+    if not pattern or radius != radius:
+        report(False, "spare groups", "SPARE_INSTANCES or SPARE_RADIUS missing from the flow settings")
+        return
+    groups = {}
+    unfixed = []
+    blocked = []
+    cells = []
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if not master or master["class"] == "BLOCK" or not component["placed"]:
+            continue
+        box = box_of(component, master)
+        if fnmatch.fnmatchcase(name, pattern):
+            groups.setdefault(name.split(".u_group.")[0], []).append(box)
+            if component["status"] not in ("FIXED", "FIRM"):
+                unfixed.append(name)
+            if any(box[0] < b[2] and box[2] > b[0] and box[1] < b[3] and box[3] > b[1] for b in design["blockages"]):
+                blocked.append(name)
+        elif not re.search(r"__(fill|tap|decap|diode)", component["master"]):
+            cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            if not any(b[0] <= cx <= b[2] and b[1] <= cy <= b[3] for b in design["blockages"]):
+                cells.append((name, cx, cy, name.replace("\\", "") in synthesized))
+    count = sum(len(boxes) for boxes in groups.values())
+    report(bool(groups) and not unfixed, f"spare cells ({pattern}) fixed",
+           f"{len(unfixed)} not fixed, such as {unfixed[:2]}" if unfixed else f"{count} cells in {len(groups)} groups")
+    report(bool(groups) and not blocked, "no spare cell under a placement blockage",
+           f"{len(blocked)} under one, such as {blocked[:2]}" if blocked else "")
+    centres = [(sum((b[0] + b[2]) / 2 for b in boxes) / len(boxes), sum((b[1] + b[3]) / 2 for b in boxes) / len(boxes))
+               for boxes in groups.values()]
+    # the radius holds for the cells of the synthesized netlist; buffers that the flow adds later follow
+    # their wires, and the farthest of them is printed
+    farthest = {True: (0.0, ""), False: (0.0, "")}
+    for name, x, y, from_netlist in cells:
+        gap = min(((x - gx) ** 2 + (y - gy) ** 2) ** 0.5 for gx, gy in centres) if centres else float("inf")
+        if gap > farthest[from_netlist][0]:
+            farthest[from_netlist] = (gap, name)
+    report(bool(centres) and bool(synthesized) and farthest[True][0] <= radius,
+           f"every synthesized cell outside the blockages within {radius:g} um of a spare group",
+           f"farthest {farthest[True][1]} at {farthest[True][0]:.1f} um")
+    print(f"NOTE  farthest cell added by the flow {farthest[False][1]} at {farthest[False][0]:.1f} um from a spare group")
+
+
 def check_pins(design, edges, settings, found):
     die = design["die"]
     spectrum = [found[f"u_spec_bank{i}"][2] for i in range(4) if f"u_spec_bank{i}" in found]
@@ -567,12 +613,17 @@ class Netlist:
         return None
 
 
-def check_chains(design, masters):
+def check_chains(design, masters, spare_pattern):
     netlist = Netlist(design, masters)
     flops = [n for n, c in design["components"].items() if re.search(r"__s?e?df\w+_\d+$", c["master"])]
-    plain = [n for n in flops if not re.search(r"__s(e)?df", design["components"][n]["master"])]
-    scan = [n for n in flops if n not in plain]
-    report(not plain, "every flop is a scan flop", f"{len(plain)} plain, such as {plain[:2]}" if plain else f"{len(scan)} scan flops")
+    spare = [n for n in flops if spare_pattern and fnmatch.fnmatchcase(n, spare_pattern)]
+    plain = [n for n in flops if not re.search(r"__s(e)?df", design["components"][n]["master"]) and n not in spare]
+    scan = [n for n in flops if n not in plain and n not in spare]
+    report(not plain, "every flop is a scan flop, the spare flops aside",
+           f"{len(plain)} plain, such as {plain[:2]}" if plain else f"{len(scan)} scan flops, {len(spare)} spare flops")
+    spare_scan = [n for n in spare if re.search(r"__s(e)?df", design["components"][n]["master"])]
+    report(not spare_scan, f"spare flops ({spare_pattern}) are plain flops off the chains",
+           f"{len(spare_scan)} scan flops, such as {spare_scan[:2]}" if spare_scan else f"{len(spare)} spare flops")
 
     domain = {}
     for name in scan:
@@ -684,6 +735,10 @@ def netlist_area(path, areas):
     return total
 
 
+def netlist_names(path):
+    return {name.lstrip("\\") for name in re.findall(r"^\s*sky130_fd_sc_hd__\w+\s+(\S+)\s*\(", Path(path).read_text(), re.M)}
+
+
 def read_areas(paths):
     areas = {}
     for path in paths:
@@ -729,7 +784,8 @@ def main():
         check_placed_utilization(design, masters, core_area, macro_area, areas)
         check_pins(design, edges, settings, found)
         check_pin_positions(design, args.pins)
-        check_chains(design, masters)
+        check_chains(design, masters, settings.get("SPARE_INSTANCES"))
+        check_spares(design, masters, settings, netlist_names(args.netlist) if args.netlist else set())
     else:
         print("NOTE  pins, chains and placed utilization are judged on the placed DEF only")
 

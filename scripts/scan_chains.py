@@ -2,6 +2,7 @@
 """Traces the scan chains of a flat gate-level tangier_oca netlist for the shift simulation."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -433,7 +434,7 @@ def scan_mode_source(netlist, net):
     return None, inverted, "too deep"
 
 
-def trace_chains(netlist):
+def trace_chains(netlist, spare_pattern=None):
     flops = []
     plain = []
     latches = []
@@ -441,7 +442,7 @@ def trace_chains(netlist):
         kind = netlist.kind(name)
         if SCAN_FLOP.fullmatch(kind):
             flops.append(name)
-        elif PLAIN_FLOP.fullmatch(kind):
+        elif PLAIN_FLOP.fullmatch(kind) and not (spare_pattern and fnmatch.fnmatchcase(name, spare_pattern)):
             plain.append(name)
         elif LATCH.fullmatch(kind):
             latches.append(name)
@@ -542,6 +543,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--out", required=True, type=Path, help="build folder for the include and the report")
+    parser.add_argument("--spare", help="name pattern of the spare flops, which stay off the chains")
     args = parser.parse_args()
 
     repository = Path(__file__).resolve().parents[1]
@@ -555,7 +557,7 @@ def main():
         netlist = Netlist(args.netlist)
         netlist.read()
         netlist.build()
-        chains, flops = trace_chains(netlist)
+        chains, flops = trace_chains(netlist, args.spare)
         rows = []
         for index, (members, inverted) in enumerate(chains):
             in_chain = [m for m in members if m in flops]
