@@ -171,7 +171,9 @@ SELFTEST_MODEL_PIN := ref_valid
 SELFTEST_MODEL_SHIFT := 0.1
 SELFTEST_MODEL_HOLD_SHIFT := 2.5
 SELFTEST_MODEL = $(HANDOFF_DIR)/$(TOP)_func_$(firstword $(HANDOFF_CORNERS)).lib
-SELFTEST_COUNT := 16
+SELFTEST_SPARE_FLOP := g_spare\\[0\\].u_group.u_flop
+SELFTEST_REVISION_TIE := u_cfg_regs.u_revision_tie_0.u_tie
+SELFTEST_COUNT := 18
 SELFTEST_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # the bad layouts have no parasitics of their own, so every layout check estimates them
 SELFTEST_LAYOUT = SPEF= SPEF_ss= SPEF_tt= SPEF_ff=
@@ -195,7 +197,7 @@ no_input = echo "SELFTEST $(1) FAIL: $(2) could not be made" | tee -a $(SELFTEST
 checks-selftest: $(SRAM_LIBS)
 	rm -rf $(SELFTEST_DIR)
 	mkdir -p $(SELFTEST_INPUTS)/sdc $(addprefix $(SELFTEST_DIR)/,hold-area check-floorplan check-floorplan-strap check-floorplan-scan-mode check-floorplan-pin clock-tree hold-crossings \
-		hold-crossings-pin crossing-setup model-compare xcheck xcheck-netlist scan-trace scan-shift)
+		hold-crossings-pin crossing-setup model-compare xcheck xcheck-netlist scan-trace scan-shift check-floorplan-spare rtl-equivalence)
 
 	@if awk -v count=$(SELFTEST_DELAY_CELLS) '/^COMPONENTS [0-9]+ ;/ { print "COMPONENTS " $$2 + count " ;"; \
 		for (i = 0; i < count; i++) print "    - selftest_hold_" i " sky130_fd_sc_hd__dlygate4sd3_1 ;"; added = 1; next } \
@@ -304,6 +306,22 @@ checks-selftest: $(SRAM_LIBS)
 			> $(SELFTEST_DIR)/scan-shift/check.log 2>&1 && rc=0 || rc=$$?; \
 		$(call judge,scan-shift,scan-shift,^SCAN SHIFT FAIL: 1 of 8 chains,$(notdir $(SELFTEST_NETLIST)) with one SCE tied low); \
 	else $(call no_input,scan-shift,$(SELFTEST_NETLIST) with one SCE tied low); fi
+
+	@if awk -v name='$(SELFTEST_SPARE_FLOP)' '{ while ((at = index($$0, name)) > 0) { \
+		$$0 = substr($$0, 1, at - 1) "g_extra" substr($$0, at + 7); renamed++ } print } END { exit renamed < 2 }' $(SELFTEST_PLACED_DEF) > $(SELFTEST_INPUTS)/spare_renamed.def; then \
+		$(SELFTEST_MAKE) check-floorplan PLACED_DEF=$(SELFTEST_INPUTS)/spare_renamed.def -o $(SELFTEST_INPUTS)/spare_renamed.def \
+			> $(SELFTEST_DIR)/check-floorplan-spare/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,check-floorplan,check-floorplan-spare,^FAIL  every flop is a scan flop. the spare flops aside  1 plain,$(notdir $(SELFTEST_PLACED_DEF)) with one spare flop renamed out of the spare pattern); \
+	else $(call no_input,check-floorplan,$(notdir $(SELFTEST_PLACED_DEF)) with one spare flop renamed); fi
+
+	@if awk -v name='$(SELFTEST_REVISION_TIE) ' 'index($$0, name) { inside = 1 } \
+		inside && /[.](HI|LO)[(]/ { if (sub("[.]HI[(]", ".low(") || sub("[.]LO[(]", ".HI(")) swapped++ } \
+		{ sub("[.]low[(]", ".LO("); print } /;[ \t]*$$/ { inside = 0 } END { exit swapped != 2 }' \
+		$(SELFTEST_SYNTH_NETLIST) > $(SELFTEST_INPUTS)/revision_swapped.v; then \
+		$(RTL_EQ_ENV) NETLIST=$(SELFTEST_INPUTS)/revision_swapped.v tools/rtl_equivalence.sh $(SELFTEST_DIR)/rtl-equivalence/run \
+			> $(SELFTEST_DIR)/rtl-equivalence/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,rtl-equivalence,rtl-equivalence,^equivalence not proved,$(notdir $(SELFTEST_SYNTH_NETLIST)) with bit 0 of the metal revision on the tie cell's other pin); \
+	else $(call no_input,rtl-equivalence,$(notdir $(SELFTEST_SYNTH_NETLIST)) with the revision tie swapped); fi
 
 	@passed=$$(grep -c '^SELFTEST .* PASS: ' $(SELFTEST_DIR)/results.txt || true); \
 	echo "SELFTEST $$passed of $(SELFTEST_COUNT) bad inputs rejected as expected"; test $$passed -eq $(SELFTEST_COUNT)
