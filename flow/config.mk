@@ -61,11 +61,13 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/pins.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_pre.tcl
 # spare groups are placed and fixed on the global placement, every cell within their radius, clear of the
-# macro corners where routing gathers; the footprint is that of four rows of a group, taps included
+# macro corners and of the busiest 40% of the wire demand, where the global route overflowed in trials
+# sp1 and sp2; the footprint is that of four rows of a group, taps included
 export SPARE_RADIUS = 150
 export SPARE_FOOTPRINT = 14 11
 export SPARE_CLEARANCE = 5
-export SPARE_CORNER_CLEARANCE = 40
+export SPARE_CORNER_CLEARANCE = 80
+export SPARE_ROOM_PERCENTILE = 60
 export SPARE_PLAN_STEP = 20
 export SPARE_PLAN_BIN = 10
 export SPARE_MACRO_HALO = $(MACRO_PLACE_HALO)

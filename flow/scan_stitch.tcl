@@ -222,11 +222,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach record $members {
     dict lappend groups "[lindex $record 4] [lindex $record 3]" $record
   }
+  # falling-edge groups first, then the domains in a fixed order, so that no chain passes from
+  # clk_tx into clk_core or clk_cfg: their rising edges follow a falling edge of clk_tx by only
+  # 2.7125 ns at the closest, and the lockup latch's path is timed in func as well
+  set domain_order {clk_core clk_cfg clk_orx clk_tx}
   set ranked {}
   foreach key [dict keys $groups] {
-    lappend ranked [list $key [lindex $key 0] [llength [dict get $groups $key]]]
+    set position [lsearch -exact $domain_order [clock_label $block [lindex $key 1]]]
+    if {$position < 0} {
+      set position [llength $domain_order]
+    }
+    lappend ranked [list $key [lindex $key 0] $position [llength [dict get $groups $key]]]
   }
-  set ranked [lsort -integer -decreasing -index 1 [lsort -integer -decreasing -index 2 $ranked]]
+  set ranked [lsort -integer -decreasing -index 1 [lsort -integer -index 2 [lsort -integer -decreasing -index 3 $ranked]]]
   set keys [lmap entry $ranked {lindex $entry 0}]
 
   # a last group of synchronizer first stages alone cannot end the chain, so the

@@ -39,12 +39,34 @@ foreach inst [$block getInsts] {
   puts $file [format "cell %.3f %.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
     [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]]
 }
+
+# the nets' bounding boxes, for the wire demand; clock nets are still stars here and the spare
+# groups' own ties are left out
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] < 2 || [llength $iterms] > 100} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  puts $file [format "net %.3f %.3f %.3f %.3f" [expr {double([tcl::mathfunc::min {*}$xs]) / $dbu}] [expr {double([tcl::mathfunc::min {*}$ys]) / $dbu}] \
+    [expr {double([tcl::mathfunc::max {*}$xs]) / $dbu}] [expr {double([tcl::mathfunc::max {*}$ys]) / $dbu}]]
+}
 close $file
 
 set plan [file join $work_dir spare_plan.txt]
 set command [list python3 $::env(SPARE_PLAN) $layout --groups [dict size $groups] \
   --radius $::env(SPARE_RADIUS) --footprint {*}$::env(SPARE_FOOTPRINT) --clearance $::env(SPARE_CLEARANCE) \
-  --corner-clearance $::env(SPARE_CORNER_CLEARANCE) --step $::env(SPARE_PLAN_STEP) --bin $::env(SPARE_PLAN_BIN) --out $plan]
+  --corner-clearance $::env(SPARE_CORNER_CLEARANCE) --step $::env(SPARE_PLAN_STEP) --bin $::env(SPARE_PLAN_BIN) \
+  --room-percentile $::env(SPARE_ROOM_PERCENTILE) --out $plan]
 # one thread, so that the plan repeats exactly
 set ::env(OPENBLAS_NUM_THREADS) 1
 set ::env(OMP_NUM_THREADS) 1

@@ -12,6 +12,7 @@ def read_layout(path):
     obstacles = []
     corners = []
     cells = []
+    nets = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -32,11 +33,13 @@ def read_layout(path):
                                 (numbers[2], numbers[1]), (numbers[2], numbers[3])])
             elif kind == "cell" and len(numbers) == 3:
                 cells.append(numbers)
+            elif kind == "net" and len(numbers) == 4:
+                nets.append(numbers)
             else:
                 sys.exit(f"spare plan: {path}:{number}: unreadable line: {line.strip()}")
     if core is None or not cells:
         sys.exit(f"spare plan: {path} gives no core or no cells")
-    return core, obstacles, corners, numpy.array(cells)
+    return core, obstacles, corners, numpy.array(cells), numpy.array(nets).reshape(-1, 4)
 
 
 def main():
@@ -49,10 +52,12 @@ def main():
     parser.add_argument("--corner-clearance", type=float, required=True, help="distance kept from macro corners (um)")
     parser.add_argument("--step", type=float, default=10.0, help="pitch of the candidate centres (um)")
     parser.add_argument("--bin", type=float, default=20.0, help="size of the cell area bins (um)")
+    parser.add_argument("--room-percentile", type=float, required=True,
+                        help="candidates whose wire demand lies above this percentile are used only to reach cells")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    core, obstacles, corners, everything = read_layout(args.layout)
+    core, obstacles, corners, everything, nets = read_layout(args.layout)
 
     # cells under a blockage (the stream's repeaters in the east end) take the nearest group outside it
     under = numpy.zeros(len(everything), dtype=bool)
@@ -93,15 +98,33 @@ def main():
     for x, y in corners:
         legal &= numpy.hypot(grid_x - x, grid_y - y) > args.corner_clearance
     candidates = numpy.column_stack([grid_x[legal], grid_y[legal]])
-    # room: the cell area within 15 um, so that a group displaces as little as it can
-    crowd = numpy.zeros(len(candidates))
+    # room: the wire demand of the nets' bounding boxes (RUDY) and the cell area within 15 um
+    demand = numpy.zeros((columns + 1, rows + 1))
+    if len(nets):
+        low_x = numpy.clip(((nets[:, 0] - core[0]) // step).astype(int), 0, columns - 1)
+        low_y = numpy.clip(((nets[:, 1] - core[1]) // step).astype(int), 0, rows - 1)
+        high_x = numpy.clip(((nets[:, 2] - core[0]) // step).astype(int), 0, columns - 1)
+        high_y = numpy.clip(((nets[:, 3] - core[1]) // step).astype(int), 0, rows - 1)
+        width = numpy.maximum(nets[:, 2] - nets[:, 0], step)
+        height = numpy.maximum(nets[:, 3] - nets[:, 1], step)
+        density = (width + height) / (width * height)
+        numpy.add.at(demand, (low_x, low_y), density)
+        numpy.add.at(demand, (high_x + 1, low_y), -density)
+        numpy.add.at(demand, (low_x, high_y + 1), -density)
+        numpy.add.at(demand, (high_x + 1, high_y + 1), density)
+    demand = demand.cumsum(axis=0).cumsum(axis=1)[:columns, :rows]
     reach = int(round(15.0 / step))
-    padded = numpy.pad(area, reach)
-    window = numpy.zeros_like(area)
+    padded_area = numpy.pad(area, reach)
+    padded_demand = numpy.pad(demand, reach)
+    window_area = numpy.zeros_like(area)
+    window_demand = numpy.zeros_like(area)
     for i in range(2 * reach + 1):
         for j in range(2 * reach + 1):
-            window += padded[i:i + columns, j:j + rows]
-    crowd = window[legal]
+            window_area += padded_area[i:i + columns, j:j + rows]
+            window_demand += padded_demand[i:i + columns, j:j + rows]
+    crowd = window_area[legal]
+    wires = window_demand[legal]
+    roomy = wires <= numpy.percentile(wires, args.room_percentile)
 
     def distance_from(chosen):
         points = candidates[chosen]
@@ -115,11 +138,18 @@ def main():
     chosen = []
 
     # cover: the candidate that reaches the most uncovered cell area, until every cell is reached
+    # first among the candidates with room, then among all for the cells that those cannot reach
     uncovered = numpy.ones(len(bin_xy), dtype=bool)
+    crowded = 0
     while uncovered.any():
         gain = reaches[:, uncovered] @ bin_area[uncovered]
-        best = int(numpy.argmax(gain - 1e-3 * crowd))
-        if gain[best] <= 0:
+        roomy_gain = numpy.where(roomy, gain, 0.0)
+        if roomy_gain.max() > 0:
+            best = int(numpy.argmax(roomy_gain - 1e-3 * crowd))
+        elif gain.max() > 0:
+            best = int(numpy.argmax(gain - 1e-3 * wires))
+            crowded += 1
+        else:
             far = bin_xy[uncovered][0]
             sys.exit(f"spare plan: no room within {args.radius} um of the cells at ({far[0]:.0f}, {far[1]:.0f})")
         chosen.append(best)
@@ -146,7 +176,7 @@ def main():
         taken = numpy.zeros(len(candidates), dtype=bool)
         taken[chosen] = True
         taken |= numpy.min(numpy.abs(candidates[:, None, :] - candidates[chosen][None, :, :]).max(axis=2), axis=1) < max(args.footprint) + step
-        score = numpy.where(taken | (offset > args.radius / 2), numpy.inf, offset + crowd / 10.0)
+        score = numpy.where(taken | ~roomy | (offset > args.radius / 2), numpy.inf, offset + crowd / 10.0)
         best = int(numpy.argmin(score))
         if not numpy.isfinite(score[best]):
             sys.exit(f"spare plan: no room for group {len(chosen)} near ({target[0]:.0f}, {target[1]:.0f})")
@@ -163,7 +193,8 @@ def main():
         for index, candidate in enumerate(chosen):
             x, y = candidates[candidate]
             handle.write(f"group {index} {x:.3f} {y:.3f}\n")
-    print(f"spare plan: {len(chosen)} groups, {covering} of them to reach every cell within {args.radius:g} um; "
+    print(f"spare plan: {len(chosen)} groups, {covering} of them to reach every cell within {args.radius:g} um "
+          f"({crowded} above the {args.room_percentile:g}th percentile of wire demand); "
           f"{load.min():.0f} to {load.max():.0f} um2 of cells (median {numpy.median(load):.0f}) nearest a group; "
           f"cells {numpy.median(gaps):.1f} um from their nearest group at the median, {numpy.percentile(gaps, 90):.1f} um at the 90th "
           f"percentile and {farthest:.1f} um at most; {int(under.sum())} cells under blockages left out")
