@@ -159,11 +159,16 @@ def main():
         sys.exit(f"spare plan: {covering} groups are needed to reach every cell within {args.radius} um, "
                  f"{args.groups} are in the netlist")
 
-    # density: each further group halves the busiest group's share, so the groups follow the cell area
+    # density: each further group halves the busiest group's share, so the groups follow the cell area;
+    # a group with no room near the far half of its share is passed over for the next busiest
+    full = set()
     while len(chosen) < args.groups:
         nearest = numpy.argmin(distance_from(chosen), axis=0)
         load = numpy.bincount(nearest, weights=bin_area, minlength=len(chosen))
+        load[list(full)] = -1.0
         busiest = int(numpy.argmax(load))
+        if load[busiest] < 0:
+            sys.exit(f"spare plan: no room for group {len(chosen)} near any group's share of the cells")
         members = numpy.flatnonzero(nearest == busiest)
         origin = candidates[chosen[busiest]]
         offsets = bin_xy[members] - origin
@@ -179,7 +184,8 @@ def main():
         score = numpy.where(taken | ~roomy | (offset > args.radius / 2), numpy.inf, offset + crowd / 10.0)
         best = int(numpy.argmin(score))
         if not numpy.isfinite(score[best]):
-            sys.exit(f"spare plan: no room for group {len(chosen)} near ({target[0]:.0f}, {target[1]:.0f})")
+            full.add(busiest)
+            continue
         chosen.append(best)
 
     nearest = numpy.argmin(distance_from(chosen), axis=0)
