@@ -145,6 +145,7 @@ foreach line [split [string trim [read $file]] \n] {
       if {$cursor + $cell_width > [[$row getBBox] xMax]} {
         utl::error FLW 936 "spare: $group runs past the end of its row"
       }
+      $inst setPlacementStatus PLACED
       $inst setOrient [$row getOrient]
       $inst setLocation [expr {$cursor + $pad}] $row_y
       $inst setPlacementStatus FIRM
