@@ -73,7 +73,7 @@ SDC_shift := $(SDC_SHIFT)
 CHECK_ENV = CHECK_DEF=$(FINAL_DEF) CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
 	CHECK_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
-.PHONY: checks clock-tree hold-area hold-crossings crossing-setup
+.PHONY: checks clock-tree hold-area hold-crossings crossing-setup setup-margin
 
 # each check runs even where an earlier one fails
 checks:
@@ -131,6 +131,17 @@ hold-crossings: $(SRAM_LIBS)
 	exit $$status
 
 # setup of the crossings in func, a report with no bar of its own, since sign-off holds the slacks
+# setup slack of every endpoint at ss against the loss of an ECO wire to a spare group; a report,
+# which fails only when it cannot run
+setup-margin: $(SRAM_LIBS)
+	rm -rf $(CHECKS_DIR)/setup_margin
+	mkdir -p $(CHECKS_DIR)/setup_margin
+	$(CHECK_ENV) CHECK_LIBS="$(LIB_ss) $(SRAM_LIBS)" CHECK_SDC=$(SDC_func) CHECK_SPEF=$(SPEF_ss) \
+	CHECK_OUT=$(CHECKS_DIR)/setup_margin/func_ss.txt \
+	timeout 1800 $(STA_EXE) -no_init -threads $(CHECK_THREADS) -exit scripts/setup_margin.tcl \
+		> $(CHECKS_DIR)/setup_margin/func_ss.log 2>&1 || { tail -n 10 $(CHECKS_DIR)/setup_margin/func_ss.log; exit 1; }
+	grep -A3 "^SETUP MARGIN REPORT" $(CHECKS_DIR)/setup_margin/func_ss.log
+
 crossing-setup: $(SRAM_LIBS)
 	rm -rf $(CHECKS_DIR)/crossing_setup
 	mkdir -p $(CHECKS_DIR)/crossing_setup
