@@ -177,3 +177,28 @@ This round was read from the per-instance table of sign-off's power class of rel
      - Release 1.4's clk_core tree put every gate copy at a leaf, so its trunk, tap cells, ribs, 1,180 pads and the gate copies' clock pins toggled every cycle: 26.4 of the clock group's 28.0 mW (run s7), for a block that the chip carries twice, while eight of the ten unit gates are enabled less than a fifth of the workload.
      - A clock power budget (specification, section "Clock power budget"): each gated rib is driven by a gate copy of its own, ribs and heads are inverters, and early parts of the tree are padded whole at a tap or a rib before any cluster is.
      - ``runs/cts_clock_power.rst`` (seven trees judged at the tree stage, two routed); sign-off's power class of release run s8 (clock group 12.35 mW, block 130.35 mW) and the clock tree check of s8.
+
+Findings after release 1.5
+--------------------------
+
+This round read the records of release run s8 (the README, the run records of the release and of the clock power work, the open items, the integration notes, the specification and the layout picture) as a chip team reads a block before tape-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - serious
+     - A fault found after tape-out could not be fixed by a change of metal alone, since the layout of release 1.5 has no spare cells, and firmware could not tell a metal revision from the base layers, since the ID register's value 0x0CA1_0001 is folded into the read logic by synthesis.
+     - 96 groups of spare cells, placed by cell density within 150 um of every cell and kept from RTL to GDS (specification, section "Spare cells"), and an ID register whose low byte, METAL_REVISION, comes from eight tie cells of their own (interface specification, section "Register map"). The RTL change is proved equal to release 1.5's RTL.
+     - ``make rtl-equivalence`` against commit 87de74f (run record release_1_6); the locked testbench, which reads ID, on the RTL and on both netlists; the floorplan and scan shift checks with the spare flops off the chains; release run s9.
+   * - E2
+     - moderate
+     - The views' load test passed on release 1.5's models while its path into the block missed hold by 0.787 ns in func and by 1.613 ns in shift at ss, because it asked only that the paths be timed, and its top clocked its registers straight from the clock ports, not at the block's insertion delay as the integration notes ask of the chip.
+     - The test's top clocks its registers at the mean insertion that the notes' section "Clocks" gives the chip, times a register at every pin of each port group and fails on any negative setup or hold slack in either mode at any corner.
+     - ``make views-load-test`` on release 1.5's six models (every path met) and on release run s9's; ``make selftest-load-test`` rejects a model whose hold arc at ref_valid is raised past its slack.

@@ -146,6 +146,15 @@ chain  flops  latches
 
 The chains are stitched by location at every layout, so their order is read from the chain report that ``make scan-shift`` writes (``build/checks/scan/scan_chains.rpt``), never fixed in the chip's test program.
 
+Spare cells and metal revision
+------------------------------
+
+The layout carries 96 groups of spare cells for fixes that change the metal layers alone. Each group holds two inverters, two buffers, NAND2, NAND3, NOR2, NOR3, AOI21, OAI21, XOR2, XNOR2, a 2:1 mux and a dfrtp_1 flop, with every input tied to the group's own conb_1 and every output open (Tangier-OCA specification, section "Spare cells"). The cells are named ``g_spare[N].u_group.u_CELL``, with N from 0 to 95 and CELL one of inv_2, inv_4, buf_2, buf_8, nand2, nand3, nor2, nor3, a21oi, o21ai, xor2, xnor2, mux2, flop and tie, so that the pattern ``g_spare*`` matches all of them and no other cell. Every cell of the block except the repeaters under the east-end and channel blockages lies within 150 um of a group, and the final DEF gives each group's position. The spare flops are not on a scan chain.
+
+The ID register's METAL_REVISION field (interface specification, section "Register map") comes from eight tie cells, ``u_cfg_regs.u_revision_tie_B.u_tie`` for bit B, in the west band next to the register interface. Each offers HI and LO, and the bit is wired to the one that gives its value, 0x01 in this release.
+
+A fix that uses them is made on the routed database of this release, not by a new layout. It takes the gates it needs from the nearest groups, cuts their inputs from the tie net and joins them and their outputs to the nets of the fix, and cuts the connections that the fix replaces, in met1 to met4 and their vias only. A new revision value moves each changed bit's wire from one pin of its tie cell to the other. A path that the fix lengthens loses setup slack to the ECO wire, about 0.93 ns at ss for a drive-1 gate 150 um away and 0.62 ns at 100 um. In release run s9, 329 of the 18,651 endpoints timed in func at ss (1.76%) have less than 0.93 ns of setup slack and 40 (0.21%) less than 0.62 ns (``make setup-margin``, which lists every endpoint's slack in ``build/checks/setup_margin/func_ss.txt``), so a fix on one of those paths takes a nearer group or drives the wire from a buf_8. Half the cells lie within about 65 um of a group. The RTL of this release and its scripts stay as they are, so that make rebuilds the base layout. The fix is a script on that database, with any RTL or test change as a patch that make applies to a copy, and it has a sign-off configuration of its own with the same limits, its own targets and a ``[frozen]`` table whose start is this release's final DEF and whose keep list holds ``base_layers`` (the same cells in the same places, fill included), so that sign-off's frozen class proves the change is in metal alone.
+
 Hand-off views
 --------------
 

@@ -115,7 +115,7 @@ Byte addresses, 32-bit registers. Bits 1:0 of s_axil_awaddr and s_axil_araddr ar
 ======  ============  ======  ====  ==========================================================================================
 offset  name          access  dom.  contents
 ======  ============  ======  ====  ==========================================================================================
-0x000   ID            RO      cfg   0x0CA1_0001
+0x000   ID            RO      cfg   31:16 DESIGN 0x0CA1, 15:8 BASE_REVISION 0x00, 7:0 METAL_REVISION 0x01
 0x004   CTRL          RW      cfg   0 ENABLE (trigger port accepted), 1 IRQ_DONE_EN, 2 IRQ_ERROR_EN, 3 IRQ_REFUSED_EN; reset 0
 0x008   COMMAND       WO      core  0 START (software start)
 0x00C   STATUS        RO      core  0 BUSY, 1 DONE, 2 ERROR, 7:4 ERROR_CODE, 9:8 PHASE
@@ -134,6 +134,8 @@ offset  name          access  dom.  contents
 0x04C   FB_FIRST      RO      core  first word written to the feedback bank
 0x400   TWIDDLE[k]    RW      core  k = 0 to 255, at 0x400 + 4k; 15:0 c_k, 31:16 s_k
 ======  ============  ======  ====  ==========================================================================================
+
+ID reads 0x0CA1_0001 in this release. DESIGN and BASE_REVISION are constants of the RTL. Each bit of METAL_REVISION comes from a tie cell of its own, which offers both levels, so that a change of the metal layers alone can give a revision of the layout a new value that firmware can tell apart from the base layers.
 
 STATUS.DONE and STATUS.ERROR are cleared when an alignment starts. DONE is set when it ends without an error and ERROR when it ends with one, and IRQ_STATUS.DONE and IRQ_STATUS.ERROR are set at the same moments. ERROR_CODE holds 0 (none), 1 (lag out of range), 2 (capture-side reset), 3 (invalid sample), 4 (capture timeout) or 5 (FIFO full). Result registers keep the values of the last alignment until the next one writes them, and all clear to 0 on rst_core_n. An alignment that ends with an error leaves every result it has not reached at 0. EXPONENTS is written once, when the alignment ends, with the nibbles of the transforms that it ran and 0 in the others. irq is high while any bit of IRQ_STATUS is set together with its enable in CTRL.
 

@@ -218,12 +218,12 @@ Floorplan derivation
 
 The arrangement follows the data flow. Reference samples enter at the north edge and feedback samples at the south edge, and both are written into the capture banks in the west. The transform engine moves data from the capture banks into the four spectrum banks east of them and works in the strips above, between and below those banks. The resampler, correlator, fit and ACLR units read both groups of banks from the datapath area east of the spectrum block, and the stream leaves at the east edge. The register interface, the sequencer and the capture logic sit in the west band between the capture banks, next to the west pins and the clock entries. The twiddle bank also stands in the west band, near cfg_regs, which writes it, and away from the mouth of the middle strip, through which the west band's traffic to the strips and the datapath passes.
 
-``flow/floorplan.py`` derives every size below from the synthesized netlist and the macros' LEF, and writes the macro placement, the blockages, the pin constraints and the die and core areas into ``build/f2/floorplan/``. The figures are those of the netlist 7a4618a33e64, of 51,472 cells and 7,822 registers.
+``flow/floorplan.py`` derives every size below from the synthesized netlist and the macros' LEF, and writes the macro placement, the blockages, the pin constraints and the die and core areas into ``build/f2/floorplan/``. The outline is that of the netlist 7a4618a33e64, of 51,472 cells and 7,822 registers, and the section "Cell count" gives the current netlist.
 
 Core and die
 ^^^^^^^^^^^^
 
-The cell area is the sum of the ss_100C_1v60 Liberty areas of the cells in the synthesized netlist, 0.492 mm2. The nine macros add 2.467 mm2 (eight banks of 683.10 by 416.54 um and one of 479.78 by 397.50 um). At 45% utilization the core is 6.576 mm2, which at 3:1 gives a height of 1,481 um.
+The outline is sized for the cell area of the netlist 7a4618a33e64, the sum of the ss_100C_1v60 Liberty areas of its cells, 0.492 mm2. The nine macros add 2.467 mm2 (eight banks of 683.10 by 416.54 um and one of 479.78 by 397.50 um). At 45% utilization the core is 6.576 mm2, which at 3:1 gives a height of 1,481 um. The floorplan script keeps that cell area as a constant, so that later netlists keep the die, the pins and the met5 straps. The current netlist has 0.493 mm2 of cells for the function and 0.012 mm2 of spare cells, a starting utilization of 45.2%.
 
 The global router works in tiles of 6.9 um, and an SRAM whose top edge lies 0.8 um above a tile line routes, while edges 2.5 and 3.6 um above one overflowed. Every SRAM top edge is therefore placed within 0.25 um of that position. The capture banks are flush with both the north and the south core edges, and the rows are 2.72 um high, so the core must start on a row whose position plus 416.54 um meets the rule and end on a row that meets it too. The nearest such height is 549 rows (1,493.28 um), starting 12 rows (32.64 um) above the die's south edge. The width is the area over that height, rounded up to whole 0.46 um sites, 4,404.04 um, which makes the core 2.95:1. The die is 4,434.40 by 1,541.00 um. Scan flops, taps and the repairs of placement and the tree stage raise the utilization to 48.6% in the final layout (run s5). The placer spreads the cells at a target density of 0.40, the lowest of the densities tried and the one with the least overflow in a trial global route. Its routability mode swells cells wherever its trial routes need more than 80% of the capacity, not the default 100%, because the tree stage and repair add wires after placement, and at 100% the global route after the tree stage overflowed at the west ends of the gaps beside the twiddle bank.
 
@@ -269,7 +269,7 @@ The two capture columns are 60.26 um apart (131 sites). The channel between the 
 East end
 ^^^^^^^^
 
-Every clk_core sink must lie within 3.5 mm of the clk_core pin, counted as x plus y, and that includes the clock pins of the macros. The farthest of those is clk0 of u_spec_bank3, 3,389 um away. The pin is fixed on the west edge at y = 779.62 um, on the met3 track nearest the middle of the west band (779.28 um). A placement blockage covers the core beyond 3,410 um from the middle of the band, which is 3,490 um less a margin of 80 um, in steps of 40.8 um (15 rows), from x = 2,663 um at the north and south edges to x = 3,381 um level with the pin. The blockage is measured from the band's middle, 0.34 um below the pin, which moves the edge of each step by at most one site (0.46 um), well inside the margin, and keeps the blockage of releases 1.3 to 1.5. The distance of 3,490 um keeps the datapath area east of the spectrum block as large as it was before the channels were widened. A step may start over a macro, because the spectrum block's east edge lies beyond the radius near the north and south edges, and a trial whose steps began east of the macro placed 13 registers beyond the radius. The 80 um margin covers legalization, which runs after the blockage has turned soft and once moved a register 65 um into it. The blockage is hard up to global placement, so that the timing-driven placer can pull no register into it, and soft from detailed placement on, because the taps under a hard blockage fail the placement check. Repair and clock buffers may therefore stand there later. Every input port but the clocks gets a buf_4 at its pin once the tree is built. Output buffers are left out, because the repair keeps a port buffer at its first size and the stream's output buffers would stand at the blockage, 900 um from their pins.
+Every clk_core sink must lie within 3.5 mm of the clk_core pin, counted as x plus y, and that includes the clock pins of the macros. The farthest of those is clk0 of u_spec_bank3, 3,389 um away. The pin is fixed on the west edge at y = 779.62 um, on the met3 track nearest the middle of the west band (779.28 um). A placement blockage covers the core beyond 3,410 um from the pin's centre (0.40, 779.62 um), which is 3,490 um less a margin of 80 um, in steps of 40.8 um (15 rows), from x = 2,662 um at the south edge and 2,663 um at the north edge to x = 3,381 um level with the pin. Releases 1.3 to 1.5 measured the blockage from the band's middle at the die edge, which put the edges of 20 of the 37 steps one or two sites (0.46 or 0.92 um) further east than the pin allows, and release 1.6 measures it from the pin. The distance of 3,490 um keeps the datapath area east of the spectrum block as large as it was before the channels were widened. A step may start over a macro, because the spectrum block's east edge lies beyond the radius near the north and south edges, and a trial whose steps began east of the macro placed 13 registers beyond the radius. The 80 um margin covers legalization, which runs after the blockage has turned soft and once moved a register 65 um into it. The blockage is hard up to global placement, so that the timing-driven placer can pull no register into it, and soft from detailed placement on, because the taps under a hard blockage fail the placement check. Repair and clock buffers may therefore stand there later. Every input port but the clocks gets a buf_4 at its pin once the tree is built. Output buffers are left out, because the repair keeps a port buffer at its first size and the stream's output buffers would stand at the blockage, 900 um from their pins.
 
 Pins
 ^^^^
@@ -293,7 +293,36 @@ The met1 rails (0.48 um) follow the rows. The met4 straps are 1.6 um wide at a p
 Scan chains
 ^^^^^^^^^^^
 
-Every flop is replaced by its scan twin of the same drive after the floorplan. After global placement the scan flops are split by height into eight chains, from scan_in[k] to scan_out[k], whose lengths differ by one flop at most. In each chain the flops are grouped by clock tree (the clock mux at each domain root), falling-edge groups first, and each group is ordered in lanes of 40 um that alternate direction, so that it starts and ends at its west side. A lockup latch (sky130_fd_sc_hd__dlxtn, clocked by the launching flop's clock) is placed wherever a chain passes from one tree to another. A chain never ends on the first stage of a synchronizer, which is a flop whose D comes from a flop of another tree or from a tie cell. The RTL declares the scan ports and ties scan_out low, and the stitch removes that tie and drives each scan_out from the last flop of its chain. scan_en reaches every SCE pin, of the flops and of the clock gates, through a buffer tree with at most 64 loads on a net.
+Every flop is replaced by its scan twin of the same drive after the floorplan. After global placement the scan flops are split by height into eight chains, from scan_in[k] to scan_out[k], whose lengths differ by one flop at most. In each chain the flops are grouped by clock tree (the clock mux at each domain root), falling-edge groups first and then in the order clk_core, clk_cfg, clk_orx, clk_tx, and each group is ordered in lanes of 40 um that alternate direction, so that it starts and ends at its west side. The order keeps every chain from passing from clk_tx into clk_core or clk_cfg, because the lockup latch of such a step opens on a falling edge of clk_tx, which a rising edge of clk_core or clk_cfg follows by only 2.7125 ns at the closest, and the paths through the lockup latches are timed in func as well. The steps between the synchronous trees that the order allows have at least 5.425 ns. A lockup latch (sky130_fd_sc_hd__dlxtn, clocked by the launching flop's clock) is placed wherever a chain passes from one tree to another. A chain never ends on the first stage of a synchronizer, which is a flop whose D comes from a flop of another tree or from a tie cell. The RTL declares the scan ports and ties scan_out low, and the stitch removes that tie and drives each scan_out from the last flop of its chain. scan_en reaches every SCE pin, of the flops and of the clock gates, through a buffer tree with at most 64 loads on a net.
+
+Spare cells
+^^^^^^^^^^^
+
+The block carries 96 groups of spare cells, so that a fault found after tape-out can be fixed by a change of the metal layers alone. The RTL instantiates them (module spare_group, instances ``g_spare[0].u_group`` to ``g_spare[95].u_group``), so synthesis, the rtl and equiv classes of sign-off and the testbench on the netlist all see the same cells as the layout. Every group holds the cells that common fixes need.
+
+===================  =====  =======================================================
+cell                 sites  use
+===================  =====  =======================================================
+inv_2, inv_4         3, 5   inverters of two drives
+buf_2, buf_8         4, 12  buffers of two drives, buf_8 for a long ECO wire
+nand2_2, nand3_1     5, 4   two- and three-input NAND
+nor2_2, nor3_1       5, 4   two- and three-input NOR
+a21oi_1, o21ai_1     4, 4   AND-OR-invert and OR-AND-invert
+xor2_1, xnor2_1      7, 7   XOR and XNOR
+mux2_1               9      2:1 mux
+dfrtp_1              20     flop with asynchronous reset, the family of the registers
+conb_1               3      tie cell with both levels (HI and LO), one free site each side
+===================  =====  =======================================================
+
+A group is 15 cells, 120.1 um2 of Liberty area and 98 sites, laid out as four rows of about 25 sites (11.5 by 10.9 um). Every input is tied to the group's conb_1, to LO except the flop's RESET_B, which is tied to HI, so the flop's clock is held low and its reset inactive. Every output is left open. A fix reconnects inputs to the nets of the fix, or to the other level of the tie, and takes outputs to their loads, all in metal.
+
+The radius is chosen first. An ECO gate taken from a group R away from the logic it fixes adds, at worst, a wire of about 1.41 R (x plus y) from the path's driver to the group and another back to the load. With the flow's met1 capacitance of 0.172 fF per um, a dfxtp_1 output that drives nand2_2 through that wire, which drives a flop's D through the other, loses 0.62 ns of setup slack at ss at R = 100 um, 0.93 ns at 150 um and 1.24 ns at 200 um, against the same two cells side by side (OpenSTA on the ss_100C_1v60 Liberty with the wire as a lumped load, whose own resistance adds under 10 ps). The radius is 150 um. Paths with less margin than that take a group nearer than the farthest one, or drive the ECO wire from the group's buf_8. The section "Spare cells" of the Tangier-OCA integration notes gives the setup margin of the layout's paths against these figures.
+
+The count follows from the radius and the area. Reaching every cell within 150 um takes 72 to 79 groups on the placements tried, since the logic lies in strips and channels between the macros, and the further groups follow the cell density. 96 groups are 1,440 cells and 11,531 um2, which is 1.7% of the standard cells of the final layout without fill, tap and decap cells, inside the 1 to 2% that a chip team expects.
+
+The spare cells take part in global placement like any other cell. Before detailed placement ``flow/spare_plan.py`` reads the centre and area of every other placed cell and the bounding box of every signal net, and chooses the group centres on a 20 um grid. A centre must keep the group's footprint 5 um clear of the macro halos and the blockages and 80 um from every macro corner, where the global route overflowed in release 1.5. The wire demand of each candidate is estimated from the nets' bounding boxes (RUDY, summed within 15 um), and candidates above its 60th percentile are taken only to reach cells that no other candidate reaches. First the plan adds, one at a time, the candidate that brings the most cell area that is still uncovered within the radius, until every cell is within it. Then it gives each further group to the group with the most cell area nearest to it, and places it near the centroid of the farther half of that area, so that the groups follow the cell density. Among the candidates near a target it takes the one with the least cell area within 15 um, which displaces the fewest cells. Cells under a blockage (the stream's repeaters in the east end and the repeaters in the narrow channels) are not counted, and no group stands there. The plan fails if any other cell lies beyond the radius. ``flow/spare_place.tcl`` then lays each group out in four rows beside the taps and fixes it, so that detailed placement moves the other cells round it and no later step moves it. The run record spare_cells gives the trials behind these settings and the overflow that the groups cost.
+
+The spare cells and the revision's tie cells (interface specification, section "Register map") are kept from RTL to GDS. Synthesis has them as don't-touch, the floorplan stage marks them and the nets between them don't-touch, so that no repair, buffering or tie split changes them, and fill fills round them. The spare flops keep the plain dfrtp_1 and stay off the scan chains. The floorplan check and the scan shift check know them by the name pattern ``g_spare*`` and still fail on any other flop that is not on a chain.
 
 Clock tree
 ^^^^^^^^^^
@@ -421,6 +450,8 @@ align_sequencer           332  phases, gates, counters
 spectrum_product          103  operand order
 =====================  ======  =====================================
 
-The current netlist (e1f3f23a193c) has 51,527 cells, 7,821 registers and 0.493 mm2 of standard cells. The shared multipliers now form four partial products of 16 by 4 bits in their first stage instead of two of 16 by 8, and every lane keeps its own copy of the select register, because the routed layouts of the earlier netlist missed setup at ss by up to 1 ns on those lanes (run record route_inverter_trunk). That added 421 registers and about 1,370 cells to multiplier_array, and the slew limit on the whole design, which synthesis now reads as well, about 440 buffers more.
+The netlist of release 1.5 (7a4618a33e64) had 51,472 cells, 7,822 registers and 0.492 mm2 of standard cells. The shared multipliers form four partial products of 16 by 4 bits in their first stage instead of two of 16 by 8, and every lane keeps its own copy of the select register, because the routed layouts of the earlier netlist missed setup at ss by up to 1 ns on those lanes (run record route_inverter_trunk). That added 421 registers and about 1,370 cells to multiplier_array, and the slew limit on the whole design, which synthesis reads as well, about 440 buffers more.
+
+The current netlist (c8333ef313f1) has 52,937 cells and 7,918 registers. Of these, 1,440 cells and 96 registers are the spare cells (section "Spare cells"), and 51,497 cells, 7,822 registers and 0.493 mm2 serve the function, among them the eight tie cells of the metal revision in cfg_regs.
 
 The count is 39% above the planned 37,000 with one butterfly, because the resampler needs six wide multipliers of its own and the window of the ACLR transform four more, beyond the shared array. A second butterfly would add a second complex multiplier, two more squarers, the four-bank mapping and its routing, roughly 5,000 cells, and move the count further from the plan. ``BUTTERFLIES`` is therefore 1, which meets the cycle limit with 4,140 cycles to spare (26,860 cycles measured by the testbench's workload run, against 31,000). The specification's ceiling of 74,000 cells is met.

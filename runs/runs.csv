@@ -80,3 +80,13 @@ cts_clock_power g1 to g7,7a4618a33e64,2026-12-25,clock tree (trials on release 1
 cts_clock_power q1,7a4618a33e64,2026-12-25,sign-off parasitics slack clocks electrical power,0.587,0.00,0.057,47,not judged,3202447,49
 cts_clock_power q2,7a4618a33e64,2026-12-25,sign-off parasitics slack clocks electrical power,0.815,0.00,0.049,60,not judged,3213782,49
 release_1_5 s8,7a4618a33e64,2026-12-25,sign-off (SIGNOFF PASS; make signoff passed),0.587,0.00,0.057,47,0,3202447,49
+spare_cells sp1,c8333ef313f1,2026-12-26,sign-off parasitics slack clocks electrical power structure crossings,-0.110,,0.072,81,not judged,3220312,49
+spare_cells sp2,c8333ef313f1,2026-12-26,global and detailed route (ECO round stopped),,,,76,not judged,,
+spare_cells sp3,c8333ef313f1,2026-12-26,final DEF (flow's timing only),-0.07,,0.11,69,not judged,,
+spare_cells sp4,c8333ef313f1,2026-12-26,sign-off parasitics slack clocks electrical power,0.276,0.00,0.045,105,not judged,,
+spare_cells sp5,c8333ef313f1,2026-12-26,spare plan (stopped without room),,,,,not routed,,
+spare_cells sp6,c8333ef313f1,2026-12-26,global and detailed route,,,,263,not judged,,
+spare_cells sp7,c8333ef313f1,2026-12-26,global and detailed route,,,,389,not judged,,
+spare_cells sp8,c8333ef313f1,2026-12-26,global and detailed route,,,,185,not judged,,
+spare_cells sp9,c8333ef313f1,2026-12-26,global and detailed route,-0.04,,,110,not judged,,
+spare_cells sp10 (no spare cells),no spare cells,2026-12-26,global and detailed route,,,,767,not judged,,
