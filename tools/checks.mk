@@ -180,7 +180,9 @@ SELFTEST_PORT_OFFSET := 10000
 SELFTEST_DELAY_CELLS := 6000
 SELFTEST_MODEL_PIN := ref_valid
 SELFTEST_MODEL_SHIFT := 0.1
-SELFTEST_MODEL_HOLD_SHIFT := 2.5
+# the hold arc is raised past any slack that the pin may have under the test top; 2.5 ns was within
+# the 3.26 ns of release run s9's models, and that case passed
+SELFTEST_MODEL_HOLD_SHIFT := 10
 SELFTEST_MODEL = $(HANDOFF_DIR)/$(TOP)_func_$(firstword $(HANDOFF_CORNERS)).lib
 SELFTEST_SPARE_FLOP := g_spare\\[0\\].u_group.u_flop
 SELFTEST_REVISION_TIE := u_cfg_regs.u_revision_tie_0.u_tie
