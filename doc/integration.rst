@@ -3,7 +3,7 @@ Tangier-OCA integration notes
 
 ``tangier_oca`` is one hard block of 4,434.40 by 1,541.00 um in sky130hd. It fills the channel between the transmit datapath to the north and the observation receiver to the south, with its long side east-west. The sizes are derived in the Tangier-OCA specification (section "Floorplan derivation"), and the ports are specified in the Tangier-OCA interface specification (section "Ports").
 
-The figures below are those of sign-off run s8 of the final layout of release 1.5 (DEF a6b4bdec2920, netlist 14574282d475, recorded in the run record release_1_5), with the parasitics that sign-off extracted. Its floorplan, pins and met5 straps are those of release 1.3, and its clk_core tree is built to the stage and power budgets of the Tangier-OCA specification (sections "Clock tree budget" and "Clock power budget"). The SRAM macros have a typical timing view only, so every figure at ss or ff that rests on a path through an SRAM or into its pins is an estimate, and so are the power and the IR drop. Such figures are marked below.
+The figures below are those of sign-off run s9 of the final layout of release 1.6 (DEF 9d338b9e289b, netlist 28a75a92e84c, recorded in the run record release_1_6), with the parasitics that sign-off extracted. Its pins and met5 straps are those of release 1.3, its floorplan that of release 1.5 with the east-end blockage counted from the clk_core pin, and its clk_core tree is built to the stage and power budgets of the Tangier-OCA specification (sections "Clock tree budget" and "Clock power budget"). The SRAM macros have a typical timing view only, so every figure at ss or ff that rests on a path through an SRAM or into its pins is an estimate, and so are the power and the IR drop. Such figures are marked below.
 
 Outline and pins
 ----------------
@@ -35,7 +35,7 @@ VSS  135 + 180 k                              8       180
 
 The chip grid's met5 pitch is 180 um. The block must be placed with its south edge on a multiple of 180 um of the chip grid, so that its straps continue the chip's straps of the same net. Inside the block, met4 straps at 54.28 um and met1 rails carry the supply down to the cells, and the nine SRAMs take vccd1 and vssd1 from the met5 straps that cross their supply rings.
 
-met5 is the kit's top metal and the block blocks every layer below it, so the chip can feed the straps only where they meet the block's west and east edges, by continuing its own met5 straps into them at both edges. Sign-off's IR check is given that feed, a point on each strap's centre line 0.8 um inside the die at both ends. It read 0.85% (15.2 mV) on VDD and 0.97% (17.5 mV) on VSS at tt on the power of 130.35 mW that sign-off computed in release run s8, an estimate. That power counts the nine SRAMs at the specification's 6 mW each (54.0 mW) and the cells at 76.35 mW, of which the clock group is 12.35 mW. Release 1.4 read 0.92% and 1.06% on 146.45 mW, with a clock group of 27.96 mW. The straps were widened from 3.2 to 9.6 um for this feed, since the project's earlier estimate put VSS at 3.02% with 3.2 um straps (run record power_strap_width). The chip's grid therefore has 2.0% of the specification's 3% left for its own drop up to the block's edges, on each rail and at both edges.
+met5 is the kit's top metal and the block blocks every layer below it, so the chip can feed the straps only where they meet the block's west and east edges, by continuing its own met5 straps into them at both edges. Sign-off's IR check is given that feed, a point on each strap's centre line 0.8 um inside the die at both ends. It read 0.85% on VDD and 0.98% (17.6 mV) on VSS at tt on the power of 130.05 mW that sign-off computed in release run s9, an estimate. That power counts the nine SRAMs at the specification's 6 mW each (54.0 mW) and the cells at 76.05 mW, of which the clock group is 13.16 mW. Release 1.5 read 0.85% and 0.97% on 130.35 mW, with a clock group of 12.35 mW. The straps were widened from 3.2 to 9.6 um for this feed, since the project's earlier estimate put VSS at 3.02% with 3.2 um straps (run record power_strap_width). The chip's grid therefore has 2.0% of the specification's 3% left for its own drop up to the block's edges, on each rail and at both edges.
 
 Routing
 -------
@@ -52,58 +52,58 @@ The block's trees are balanced against each other, so that the mean arrivals of 
 ========  ============  =============  =========  ===========
 clock     corner        earliest (ns)  mean (ns)  latest (ns)
 ========  ============  =============  =========  ===========
-clk_core  ss_100C_1v60  2.750          2.974      3.259
-clk_core  tt_025C_1v80  1.530          1.674      1.896
-clk_core  ff_n40C_1v95  1.022          1.130      1.295
-clk_tx    ss_100C_1v60  3.066          3.070      3.088
-clk_tx    tt_025C_1v80  1.727          1.730      1.732
-clk_tx    ff_n40C_1v95  1.137          1.145      1.146
-clk_cfg   ss_100C_1v60  2.848          2.913      2.921
-clk_cfg   tt_025C_1v80  1.586          1.633      1.639
-clk_cfg   ff_n40C_1v95  1.053          1.089      1.095
-clk_orx   ss_100C_1v60  1.995          2.018      2.024
-clk_orx   tt_025C_1v80  1.134          1.149      1.155
-clk_orx   ff_n40C_1v95  0.761          0.773      0.777
-clk_scan  ss_100C_1v60  4.484          4.716      5.132
-clk_scan  tt_025C_1v80  2.508          2.656      2.874
-clk_scan  ff_n40C_1v95  1.668          1.778      1.942
+clk_core  ss_100C_1v60  2.932          3.115      3.437
+clk_core  tt_025C_1v80  1.609          1.759      1.977
+clk_core  ff_n40C_1v95  1.078          1.190      1.356
+clk_tx    ss_100C_1v60  2.992          2.999      3.009
+clk_tx    tt_025C_1v80  1.688          1.695      1.701
+clk_tx    ff_n40C_1v95  1.125          1.130      1.132
+clk_cfg   ss_100C_1v60  2.919          3.003      3.016
+clk_cfg   tt_025C_1v80  1.622          1.670      1.678
+clk_cfg   ff_n40C_1v95  1.079          1.114      1.121
+clk_orx   ss_100C_1v60  1.681          1.690      1.697
+clk_orx   tt_025C_1v80  0.944          0.957      0.965
+clk_orx   ff_n40C_1v95  0.631          0.645      0.651
+clk_scan  ss_100C_1v60  4.844          5.035      5.506
+clk_scan  tt_025C_1v80  2.675          2.830      3.083
+clk_scan  ff_n40C_1v95  1.779          1.893      2.056
 ========  ============  =============  =========  ===========
 
-In shift, clk_scan reaches every register through the four clock muxes and the same trees. In func at ss every functional domain meets the specification's 3.5 ns of insertion and 0.6 ns of skew (clk_core 0.509 ns), and the means of clk_core, clk_tx and clk_cfg lie within 0.158 ns. The figures come from the project's clock tree check on sign-off's parasitics of each corner.
+In shift, clk_scan reaches every register through the four clock muxes and the same trees. In func at ss every functional domain meets the specification's 3.5 ns of insertion and 0.6 ns of skew (clk_core 0.505 ns, latest 3.437 ns), and the means of clk_core, clk_tx and clk_cfg lie within 0.116 ns. The figures come from the project's clock tree check on sign-off's parasitics of each corner in release run s9.
 
 Crossings of the synchronous clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-clk_tx to clk_core is the timed crossing of the reference samples. A clk_tx register launches at a clk_tx edge and the clk_core register captures at the next clk_core edge, so the worst setup window is 5.425 ns (clk_tx edge at 16.275 ns, clk_core edge at 21.700 ns), and hold is checked at coincident edges. The launch and capture registers stand together at the north edge. The hold slack of each crossing, per direction, is given below for both modes (``make hold-crossings``). No path runs from clk_tx to clk_cfg. From clk_cfg to clk_tx only a scan chain passes, through a lockup latch into the scan input of u_ref_capture.hold_valid, and so does the path from clk_core to clk_tx.
+clk_tx to clk_core is the timed crossing of the reference samples. A clk_tx register launches at a clk_tx edge and the clk_core register captures at the next clk_core edge, so the worst setup window is 5.425 ns (clk_tx edge at 16.275 ns, clk_core edge at 21.700 ns), and hold is checked at coincident edges. The launch and capture registers stand together at the north edge. The hold slack of each crossing, per direction, is given below for both modes (``make hold-crossings``). No path runs from clk_tx to clk_cfg. From clk_cfg to clk_tx only a scan chain passes, through a lockup latch into the scan input of u_ref_capture.hold_valid, and from clk_core to clk_tx likewise, into the scan input of u_ref_capture.hold_data[23].
 
 ===================  =======  =======  =======  ========  ========  ========
 crossing             func ss  func tt  func ff  shift ss  shift tt  shift ff
 ===================  =======  =======  =======  ========  ========  ========
-clk_tx to clk_core   0.962    0.461    0.234    1.101     0.515     0.250
-clk_core to clk_tx   0.572    0.263    0.145    25.074    25.003    24.990
-clk_cfg to clk_core  1.146    0.518    0.279    1.137     0.546     0.303
-clk_core to clk_cfg  1.174    0.578    0.337    0.841     0.350     0.180
-clk_cfg to clk_tx    0.934    0.414    0.235    25.447    25.190    25.105
+clk_tx to clk_core   0.827    0.414    0.221    1.173     0.599     0.333
+clk_core to clk_tx   1.048    0.511    0.306    25.033    24.949    24.950
+clk_cfg to clk_core  1.050    0.473    0.250    1.017     0.495     0.269
+clk_core to clk_cfg  1.079    0.552    0.318    0.732     0.314     0.156
+clk_cfg to clk_tx    1.130    0.506    0.296    25.200    25.025    24.993
 ===================  =======  =======  =======  ========  ========  ========
 
-The figures are hold slacks in ns with the constraints' 50 ps hold uncertainty. In shift the paths from clk_core to clk_tx start at a lockup latch, which opens on the other edge of clk_scan. The setup slack of each crossing in func is given below (``make crossing-setup`` on sign-off's parasitics of s8), as the worst path of each pair of clocks, apart for the data inputs, the scan inputs (the paths through the lockup latches, timed in func as well) and the reset synchronizers' recovery.
+The figures are hold slacks in ns with the constraints' 50 ps hold uncertainty. In shift the paths from clk_core to clk_tx start at a lockup latch, which opens on the other edge of clk_scan. The setup slack of each crossing in func is given below (``make crossing-setup`` on sign-off's parasitics of s9), as the worst path of each pair of clocks, apart for the data inputs, the scan inputs (the paths through the lockup latches, timed in func as well) and the reset synchronizers' recovery.
 
 ===================  ==========  =====  =====  =====
 crossing             end         ss     tt     ff
 ===================  ==========  =====  =====  =====
-clk_tx to clk_core   data        1.980  3.572  4.130
-clk_tx to clk_core   recovery    2.475  3.800  4.276
-clk_core to clk_tx   scan input  3.282  4.110  4.447
-clk_cfg to clk_core  data        2.208  6.413  7.987
-clk_cfg to clk_core  recovery    6.174  8.243  9.117
-clk_core to clk_cfg  data        6.167  8.091  8.909
-clk_core to clk_cfg  scan input  2.416  3.524  4.008
-clk_core to clk_cfg  recovery    7.967  8.968  9.395
-clk_cfg to clk_tx    scan input  3.019  4.000  4.362
+clk_tx to clk_core   data        2.265  3.703  4.233
+clk_tx to clk_core   recovery    2.807  3.933  4.356
+clk_core to clk_tx   scan input  2.686  3.790  4.242
+clk_cfg to clk_core  data        2.253  6.455  8.021
+clk_cfg to clk_core  recovery    5.509  7.811  8.816
+clk_core to clk_cfg  data        6.218  8.200  8.963
+clk_core to clk_cfg  scan input  2.307  3.453  3.954
+clk_core to clk_cfg  recovery    7.206  8.582  9.132
+clk_cfg to clk_tx    scan input  2.633  3.814  4.265
 ===================  ==========  =====  =====  =====
 
 
-The figures are setup slacks in ns with the constraints' uncertainties. The reference crossing (clk_tx to clk_core, data) keeps 1.980 ns of its 5.425 ns window at ss. A phase offset between two clock pins moves these slacks one for one. At ff the block allows clk_core to reach its pin at most 0.234 ns after clk_tx and 0.145 ns before it, and at most 0.279 ns after clk_cfg and 0.180 ns before it (the last in shift).
+The figures are setup slacks in ns with the constraints' uncertainties. The reference crossing (clk_tx to clk_core, data) keeps 2.265 ns of its 5.425 ns window at ss. A phase offset between two clock pins moves these slacks one for one. At ff the block allows clk_core to reach its pin at most 0.221 ns after clk_tx and 0.306 ns before it, and at most 0.250 ns after clk_cfg and 0.156 ns before it (the last in shift).
 
 clk_orx and the feedback FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -134,12 +134,12 @@ The block has eight scan chains from scan_in[k] to scan_out[k], all on the west 
 =====  =====  =======
 chain  flops  latches
 =====  =====  =======
-0      978    0
+0      978    1
 1      978    2
-2      978    3
+2      978    2
 3      978    0
-4      978    0
-5      978    1
+4      978    1
+5      978    2
 6      977    2
 7      977    1
 =====  =====  =======
@@ -215,18 +215,18 @@ Each model is compared with flat timing of the final netlist on the same SPEF (`
 =====  ============  ============  ============
 mode   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =====  ============  ============  ============
-func   0.016         0.009         0.007
-shift  0.042         0.014         0.014
+func   0.038         0.022         0.010
+shift  0.046         0.027         0.014
 =====  ============  ============  ============
 
-The table gives the largest difference in ns over the setup and hold figures of the ports, 486 in ``func`` and 506 in ``shift``, in run s8. Every model whose path passes through an SRAM is an estimate at ss and ff.
+The table gives the largest difference in ns over the setup and hold figures of the ports, 486 in ``func`` and 506 in ``shift``, in release run s9. Every model whose path passes through an SRAM is an estimate at ss and ff.
 
-The step also fails if a model's nominal temperature and voltage are not those of its corner, if a model has no clock-to-output arc, or if the clk_core tree delay of the ``func`` models does not fall from ss to tt to ff (3.039, 1.772 and 1.211 ns in s8).
+The step also fails if a model's nominal temperature and voltage are not those of its corner, if a model has no clock-to-output arc, or if the clk_core tree delay of the ``func`` models does not fall from ss to tt to ff (3.211, 1.851 and 1.270 ns in s9).
 
 Interface timing
 ~~~~~~~~~~~~~~~~
 
-The tables below give the arcs of the six models at the block's ports. Every arc counts from the rising clock edge at the block's clock pin, so it contains the block's own clock tree, which the models carry at each clock pin without derate (first table). These tree delays lie 5 to 7% below the table of the section "Clocks", which gives late arrivals with the derate and the buf_4 drive. A chip register that exchanges data with the block sees the clock at the mean insertion M of that section, and its paths are then timed as follows.
+The tables below give the arcs of the six models at the block's ports. Every arc counts from the rising clock edge at the block's clock pin, so it contains the block's own clock tree, which the models carry at each clock pin without derate (first table). These tree delays lie 5 to 8% below the table of the section "Clocks", which gives late arrivals with the derate and the buf_4 drive. A chip register that exchanges data with the block sees the clock at the mean insertion M of that section, and its paths are then timed as follows.
 
 =========  =====  ======================================================
 path       check  condition
@@ -246,95 +246,95 @@ Clock tree delay from each clock pin to the registers, rising edge (ns):
 ========  =====  ==============  ==============  ==============
 clock     mode   ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ========  =====  ==============  ==============  ==============
-clk_cfg   func   2.692 to 2.762  1.507 to 1.557  1.003 to 1.043
-clk_core  func   2.575 to 3.060  1.440 to 1.789  0.965 to 1.225
-clk_orx   func   1.857 to 1.885  1.064 to 1.084  0.717 to 0.733
-clk_tx    func   2.900 to 2.921  1.641 to 1.645  1.083 to 1.092
-clk_scan  shift  4.196 to 4.814  2.354 to 2.703  1.569 to 1.829
+clk_cfg   func   2.762 to 2.855  1.542 to 1.595  1.028 to 1.068
+clk_core  func   2.751 to 3.232  1.516 to 1.868  1.020 to 1.283
+clk_orx   func   1.558 to 1.573  0.883 to 0.903  0.594 to 0.612
+clk_tx    func   2.826 to 2.843  1.602 to 1.614  1.070 to 1.077
+clk_scan  shift  4.203 to 4.804  2.332 to 2.706  1.559 to 1.823
 ========  =====  ==============  ==============  ==============
 
 Setup and hold arcs of the inputs in ``func``, the worst pin of each group (ns):
 
-=======================  ========  ============  ========================  ========================  =======================
+=======================  ========  ============  ========================  ========================  =========================
 ports                    clock     check         ss_100C_1v60              tt_025C_1v80              ff_n40C_1v95
-=======================  ========  ============  ========================  ========================  =======================
-ref_valid, ref_i, ref_q  clk_tx    setup         -0.039 (ref_q[7])         -0.219 (ref_q[7])         -0.184 (ref_q[7])
-ref_valid, ref_i, ref_q  clk_tx    hold          1.473 (ref_valid)         0.885 (ref_valid)         0.595 (ref_valid)
-fb_valid, fb_i, fb_q     clk_orx   setup         1.400 (fb_valid)          0.659 (fb_valid)          0.379 (fb_valid)
-fb_valid, fb_i, fb_q     clk_orx   hold          0.391 (fb_q[6])           0.286 (fb_i[13])          0.227 (fb_i[13])
-m_axis_tready            clk_core  setup         0.489                     0.312                     0.049
-m_axis_tready            clk_core  hold          0.922                     0.565                     0.372
-trigger                  clk_core  setup         -0.920                    -0.657                    -0.495
-trigger                  clk_core  hold          1.804                     1.092                     0.762
-s_axil_* inputs          clk_cfg   setup         0.395 (s_axil_wvalid)     0.301 (s_axil_wvalid)     0.045 (s_axil_wvalid)
-s_axil_* inputs          clk_cfg   hold          1.786 (s_axil_wdata[25])  1.074 (s_axil_wdata[13])  0.747 (s_axil_wstrb[3])
-rst_core_n               clk_core  setup         -0.346                    -0.258                    -0.188
-rst_core_n               clk_core  hold          1.531                     0.914                     0.625
-rst_core_n               clk_orx   setup, bound  1.920                     1.031                     0.681
-rst_tx_n                 clk_tx    setup         0.178                     0.026                     0.038
-rst_tx_n                 clk_tx    hold          1.129                     0.658                     0.401
-rst_tx_n                 clk_core  setup, bound  2.623                     1.423                     0.966
-rst_cfg_n                clk_cfg   setup         -0.964                    -0.574                    -0.361
-rst_cfg_n                clk_cfg   hold          1.706                     0.964                     0.618
-rst_cfg_n                clk_core  setup, bound  1.731                     0.965                     0.641
-rst_orx_n                clk_orx   setup         0.763                     0.324                     0.223
-rst_orx_n                clk_orx   hold          -0.056                    0.047                     0.023
-rst_orx_n                clk_core  setup, bound  2.425                     1.289                     0.870
-scan_in                  clk_core  hold          2.169 (scan_in[5])        1.233 (scan_in[5])        0.834 (scan_in[5])
-=======================  ========  ============  ========================  ========================  =======================
+=======================  ========  ============  ========================  ========================  =========================
+ref_valid, ref_i, ref_q  clk_tx    setup         0.800 (ref_i[3])          0.266 (ref_i[3])          0.143 (ref_i[3])
+ref_valid, ref_i, ref_q  clk_tx    hold          0.578 (ref_i[4])          0.409 (ref_q[10])         0.283 (ref_i[4])
+fb_valid, fb_i, fb_q     clk_orx   setup         1.463 (fb_i[4])           0.696 (fb_i[4])           0.398 (fb_i[4])
+fb_valid, fb_i, fb_q     clk_orx   hold          0.119 (fb_q[2])           0.057 (fb_q[2])           0.061 (fb_q[2])
+m_axis_tready            clk_core  setup         1.128                     0.723                     0.290
+m_axis_tready            clk_core  hold          0.980                     0.596                     0.386
+trigger                  clk_core  setup         -1.139                    -0.754                    -0.553
+trigger                  clk_core  hold          2.038                     1.178                     0.815
+s_axil_* inputs          clk_cfg   setup         0.858 (s_axil_wvalid)     0.552 (s_axil_wvalid)     0.200 (s_axil_wvalid)
+s_axil_* inputs          clk_cfg   hold          1.992 (s_axil_wdata[25])  1.188 (s_axil_wdata[25])  0.824 (s_axil_awaddr[10])
+rst_core_n               clk_core  setup         -1.009                    -0.560                    -0.389
+rst_core_n               clk_core  hold          2.361                     1.285                     0.860
+rst_core_n               clk_orx   setup, bound  2.363                     1.283                     0.874
+rst_tx_n                 clk_tx    setup         0.566                     0.242                     0.145
+rst_tx_n                 clk_tx    hold          0.545                     0.348                     0.237
+rst_tx_n                 clk_core  setup, bound  3.431                     1.867                     1.227
+rst_cfg_n                clk_cfg   setup         -0.704                    -0.318                    -0.204
+rst_cfg_n                clk_cfg   hold          1.436                     0.712                     0.463
+rst_cfg_n                clk_core  setup, bound  2.302                     1.356                     0.915
+rst_orx_n                clk_orx   setup         1.261                     0.675                     0.465
+rst_orx_n                clk_orx   hold          -0.550                    -0.299                    -0.217
+rst_orx_n                clk_core  setup, bound  1.994                     1.145                     0.766
+scan_in                  clk_core  hold          2.341 (scan_in[4])        1.321 (scan_in[4])        0.894 (scan_in[4])
+=======================  ========  ============  ========================  ========================  =========================
 
 Clock-to-output delays in ``func``, the latest and the earliest pin of each group (ns):
 
 =========================================  ========  ========  ========================  ========================  ========================
 ports                                      clock     delay     ss_100C_1v60              tt_025C_1v80              ff_n40C_1v95
 =========================================  ========  ========  ========================  ========================  ========================
-m_axis_tdata, m_axis_tvalid, m_axis_tlast  clk_core  latest    6.613 (m_axis_tdata[39])  3.607 (m_axis_tdata[0])   2.370 (m_axis_tdata[39])
-m_axis_tdata, m_axis_tvalid, m_axis_tlast  clk_core  earliest  4.832 (m_axis_tdata[33])  2.704 (m_axis_tdata[33])  1.795 (m_axis_tdata[33])
-s_axil_* outputs                           clk_cfg   latest    5.536 (s_axil_bresp[1])   2.906 (s_axil_bresp[1])   1.921 (s_axil_bresp[1])
-s_axil_* outputs                           clk_cfg   earliest  4.357 (s_axil_rdata[3])   2.361 (s_axil_rdata[3])   1.557 (s_axil_rdata[3])
-irq                                        clk_cfg   latest    5.500                     2.955                     1.847
-irq                                        clk_cfg   earliest  4.510                     2.453                     1.604
+m_axis_tdata, m_axis_tvalid, m_axis_tlast  clk_core  latest    7.533 (m_axis_tdata[47])  4.145 (m_axis_tdata[47])  2.761 (m_axis_tdata[47])
+m_axis_tdata, m_axis_tvalid, m_axis_tlast  clk_core  earliest  5.165 (m_axis_tdata[53])  2.831 (m_axis_tdata[53])  1.862 (m_axis_tdata[53])
+s_axil_* outputs                           clk_cfg   latest    5.949 (s_axil_rdata[0])   3.163 (s_axil_rdata[0])   2.093 (s_axil_rdata[0])
+s_axil_* outputs                           clk_cfg   earliest  4.738 (s_axil_rdata[1])   2.559 (s_axil_rdata[2])   1.682 (s_axil_rdata[2])
+irq                                        clk_cfg   latest    5.804                     3.097                     1.973
+irq                                        clk_cfg   earliest  4.781                     2.582                     1.691
 =========================================  ========  ========  ========================  ========================  ========================
 
 Setup and hold arcs of the inputs in ``shift``, the worst pin of each group (ns):
 
-===============  ========  =====  ========================  ========================  =======================
+===============  ========  =====  ========================  ========================  =========================
 ports            clock     check  ss_100C_1v60              tt_025C_1v80              ff_n40C_1v95
-===============  ========  =====  ========================  ========================  =======================
-scan_in          clk_scan  setup  -1.243 (scan_in[0])       -0.740 (scan_in[0])       -0.546 (scan_in[0])
-scan_in          clk_scan  hold   3.872 (scan_in[5])        2.192 (scan_in[5])        1.468 (scan_in[5])
-ref_*            clk_scan  setup  -1.837 (ref_q[7])         -1.210 (ref_q[7])         -0.820 (ref_q[7])
-ref_*            clk_scan  hold   3.461 (ref_valid)         1.980 (ref_valid)         1.298 (ref_valid)
-fb_*             clk_scan  setup  -1.079 (fb_valid)         -0.708 (fb_valid)         -0.506 (fb_valid)
-fb_*             clk_scan  hold   3.130 (fb_q[6])           1.796 (fb_i[13])          1.205 (fb_i[13])
-m_axis_tready    clk_scan  setup  -1.052                    -0.556                    -0.524
-m_axis_tready    clk_scan  hold   2.625                     1.525                     1.007
-s_axil_* inputs  clk_scan  setup  -1.281 (s_axil_wvalid)    -0.677 (s_axil_wvalid)    -0.606 (s_axil_wvalid)
-s_axil_* inputs  clk_scan  hold   3.638 (s_axil_wdata[25])  2.155 (s_axil_wdata[13])  1.467 (s_axil_wstrb[3])
-trigger          clk_scan  setup  -2.460                    -1.525                    -1.069
-trigger          clk_scan  hold   3.507                     2.051                     1.396
-rst_*            clk_scan  setup  5.800 (rst_core_n)        2.867 (rst_core_n)        1.765 (rst_core_n)
-rst_*            clk_scan  hold   3.792 (rst_cfg_n)         2.162 (rst_cfg_n)         1.431 (rst_cfg_n)
-===============  ========  =====  ========================  ========================  =======================
+===============  ========  =====  ========================  ========================  =========================
+scan_in          clk_scan  setup  -1.072 (scan_in[0])       -0.703 (scan_in[0])       -0.563 (scan_in[0])
+scan_in          clk_scan  hold   3.866 (scan_in[4])        2.177 (scan_in[4])        1.461 (scan_in[4])
+ref_*            clk_scan  setup  -1.063 (ref_i[3])         -0.772 (ref_i[3])         -0.534 (ref_i[3])
+ref_*            clk_scan  hold   2.638 (ref_i[4])          1.556 (ref_q[10])         1.032 (ref_i[4])
+fb_*             clk_scan  setup  -1.253 (fb_i[4])          -0.827 (fb_i[4])          -0.599 (fb_i[4])
+fb_*             clk_scan  hold   3.121 (fb_q[2])           1.741 (fb_q[2])           1.164 (fb_q[2])
+m_axis_tready    clk_scan  setup  -0.252                    -0.052                    -0.223
+m_axis_tready    clk_scan  hold   2.505                     1.452                     0.953
+s_axil_* inputs  clk_scan  setup  -0.650 (s_axil_wvalid)    -0.335 (s_axil_wvalid)    -0.391 (s_axil_wvalid)
+s_axil_* inputs  clk_scan  hold   3.657 (s_axil_wdata[25])  2.168 (s_axil_wdata[25])  1.477 (s_axil_awaddr[10])
+trigger          clk_scan  setup  -2.519                    -1.529                    -1.065
+trigger          clk_scan  hold   3.563                     2.035                     1.381
+rst_*            clk_scan  setup  5.875 (rst_core_n)        3.104 (rst_core_n)        1.992 (rst_core_n)
+rst_*            clk_scan  hold   3.886 (rst_core_n)        2.141 (rst_core_n)        1.426 (rst_core_n)
+===============  ========  =====  ========================  ========================  =========================
 
 Clock-to-output delays in ``shift``, the latest and the earliest pin of each group (ns):
 
 ================  ========  ========  ========================  ========================  ========================
 ports             clock     delay     ss_100C_1v60              tt_025C_1v80              ff_n40C_1v95
 ================  ========  ========  ========================  ========================  ========================
-scan_out          clk_scan  latest    8.887 (scan_out[7])       4.879 (scan_out[7])       3.161 (scan_out[7])
-scan_out          clk_scan  earliest  5.603 (scan_out[3])       3.078 (scan_out[3])       2.035 (scan_out[3])
-m_axis_* outputs  clk_scan  latest    8.315 (m_axis_tdata[39])  4.568 (m_axis_tdata[0])   3.006 (m_axis_tdata[39])
-m_axis_* outputs  clk_scan  earliest  6.371 (m_axis_tdata[33])  3.573 (m_axis_tdata[33])  2.369 (m_axis_tdata[33])
-s_axil_* outputs  clk_scan  latest    7.386 (s_axil_bresp[1])   3.988 (s_axil_bresp[1])   2.641 (s_axil_bresp[1])
-s_axil_* outputs  clk_scan  earliest  6.031 (s_axil_rdata[3])   3.339 (s_axil_rdata[3])   2.207 (s_axil_rdata[29])
-irq               clk_scan  latest    7.350                     4.034                     2.567
-irq               clk_scan  earliest  6.186                     3.432                     2.254
+scan_out          clk_scan  latest    7.724 (scan_out[4])       4.082 (scan_out[4])       2.650 (scan_out[4])
+scan_out          clk_scan  earliest  5.977 (scan_out[0])       3.298 (scan_out[2])       2.162 (scan_out[1])
+m_axis_* outputs  clk_scan  latest    9.061 (m_axis_tdata[47])  5.002 (m_axis_tdata[47])  3.327 (m_axis_tdata[47])
+m_axis_* outputs  clk_scan  earliest  6.544 (m_axis_tdata[53])  3.607 (m_axis_tdata[53])  2.373 (m_axis_tdata[53])
+s_axil_* outputs  clk_scan  latest    7.614 (s_axil_rdata[0])   4.142 (s_axil_rdata[0])   2.746 (s_axil_rdata[0])
+s_axil_* outputs  clk_scan  earliest  6.246 (s_axil_rdata[1])   3.446 (s_axil_rdata[2])   2.272 (s_axil_rdata[2])
+irq               clk_scan  latest    7.469                     4.076                     2.626
+irq               clk_scan  earliest  6.288                     3.469                     2.281
 ================  ========  ========  ========================  ========================  ========================
 
-The tables are printed by ``python3 scripts/interface_timing.py --groups tests/cases/views/ports.txt build/flow/views/tangier_oca_*.lib`` from the six models of release run s8, and are printed again for each release.
+The tables are printed by ``python3 scripts/interface_timing.py --groups tests/cases/views/ports.txt build/flow/views/tangier_oca_*.lib`` from the six models of release run s9, and are printed again for each release.
 
-The hold arc at ref_valid is the late clk_tx arrival at its port register, u_ref_capture.port_valid, plus that flop's hold time less the early delay from the pin to the flop's D input (3.07 - 0.21 - 1.39 ns at ss in s8), so it moves one for one with the delay that hold repair leaves on the input path, which is three buf_2 in s8 and was two dlygate4sd3_1 and a clkbuf_4 in release 1.4. The constraints bound it from above only, since the minimum input delay of 0.0 ns from the mean clk_tx arrival lets it rise by the block's own hold slack at the pin (1.262 ns at ss and 0.395 ns at ff in s8), and that is the bound a chip needs. A chip that clocks its registers at the mean insertion meets hold at ref_valid anywhere below it (2.191 ns of slack in the load test at ss), so the constraints need no tighter bound, which would only add hold buffers to the block.
+The hold arc at ref_valid is the late clk_tx arrival at its port register, u_ref_capture.port_valid, plus that flop's hold time less the early delay from the pin to the flop's D input (3.07 - 0.21 - 1.39 ns at ss in release run s8), so it moves one for one with the delay that hold repair leaves on the input path. It was -0.51 ns at ss in release 1.4, 1.473 ns in release 1.5 and is 0.384 ns in s9. The constraints bound it from above only, since the minimum input delay of 0.0 ns from the mean clk_tx arrival lets it rise by the block's own hold slack at the pin (1.262 ns at ss and 0.395 ns at ff in s8), and that is the bound a chip needs. A chip that clocks its registers at the mean insertion meets hold at ref_valid anywhere below it, so the constraints need no tighter bound, which would only add hold buffers to the block.
 
 Load test
 ~~~~~~~~~
@@ -355,20 +355,20 @@ scan_out                                   func   held low by scan_mode, so the 
 s_axil_araddr[1:0], s_axil_awaddr[1:0]     both   the register interface decodes word addresses from bit 2 up
 =========================================  =====  ==========================================================
 
-The report gives one line for each group, check and direction with the worst pin and its slack, then a FAIL line for each pin that misses or is not timed, and ends with ``LOAD TEST PASS`` or ``LOAD TEST FAIL`` and the mode and corner. The top of each run is written beside its report. On the six models of s8 every pin met both checks. The least slacks were:
+The report gives one line for each group, check and direction with the worst pin and its slack, then a FAIL line for each pin that misses or is not timed, and ends with ``LOAD TEST PASS`` or ``LOAD TEST FAIL`` and the mode and corner. The top of each run is written beside its report. On the six models of release run s9, with the table of the section "Clocks" brought to s9, every pin met both checks. The least slacks were:
 
 =====  ============  ==========================  =======================
 mode   corner        least setup (ns)            least hold (ns)
 =====  ============  ==========================  =======================
-func   ss_100C_1v60  6.487 (m_axis_tready)       1.339 (scan_in[5])
-func   tt_025C_1v80  8.205 (m_axis_tready)       0.670 (scan_in[5])
-func   ff_n40C_1v95  9.136 (m_axis_tready)       0.417 (scan_in[5])
-shift  ss_100C_1v60  37.433 (rst_core_n)         1.091 (scan_out[3])
-shift  tt_025C_1v80  42.705 (rst_core_n)         0.499 (scan_out[3])
-shift  ff_n40C_1v95  44.789 (rst_core_n)         0.287 (scan_out[3])
+func   ss_100C_1v60  5.606 (m_axis_tready)       1.305 (scan_in[4])
+func   tt_025C_1v80  7.713 (m_axis_tready)       0.666 (scan_in[4])
+func   ff_n40C_1v95  8.839 (m_axis_tready)       0.417 (scan_in[4])
+shift  ss_100C_1v60  37.058 (rst_core_n)         1.321 (scan_in[4])
+shift  tt_025C_1v80  42.315 (rst_core_n)         0.675 (scan_in[4])
+shift  ff_n40C_1v95  44.468 (rst_core_n)         0.409 (s_axil_awaddr[10])
 =====  ============  ==========================  =======================
 
-The test top of release 1.5 clocked its registers straight from the clock ports with no latency and timed one path into the block and one out of it in each mode. The block's trees then delayed the capture inside the block by their whole insertion, and its paths into the block missed hold. The hold slack of the same pins, in ns, under the earlier and the present top:
+The test top of release 1.5 clocked its registers straight from the clock ports with no latency and timed one path into the block and one out of it in each mode. The block's trees then delayed the capture inside the block by their whole insertion, and its paths into the block missed hold. The hold slack of the same pins on release 1.5's models, in ns, under the earlier and the present top:
 
 =====  =============  ======  ============  ============  ============  ============
 mode   pin            check   earlier, ss   now, ss       earlier, ff   now, ff
@@ -387,12 +387,12 @@ Sign-off's SPEF of a corner is handed over only when sign-off was run on the fin
 Estimates
 ---------
 
-The SRAMs' typical view is used at every corner with the constraints' 10% derate. The following figures rest on it and are estimates: every model arc at ss and ff whose path passes through an SRAM, the hold slack at the SRAM input pins at ss and ff (least 0.185 ns at ff, on addr1[0] of u_twiddle_bank), and the power and IR drop.
+The SRAMs' typical view is used at every corner with the constraints' 10% derate. The following figures rest on it and are estimates: every model arc at ss and ff whose path passes through an SRAM, the hold slack at the SRAM input pins at ss and ff (least 0.190 ns at ff, on din0[9] of u_fb_bank0), and the power and IR drop.
 
 Open items
 ----------
 
-- The chains, the reference pins of the hand-off SDC and every figure above are those of s8, and change with the next layout. The pin positions do not.
+- The chains, the reference pins of the hand-off SDC and every figure above are those of s9, and change with the next layout. The pin positions do not.
 
 Pin positions
 -------------

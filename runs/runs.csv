@@ -90,3 +90,4 @@ spare_cells sp7,c8333ef313f1,2026-12-26,global and detailed route,,,,389,not jud
 spare_cells sp8,c8333ef313f1,2026-12-26,global and detailed route,,,,185,not judged,,
 spare_cells sp9,c8333ef313f1,2026-12-26,global and detailed route,-0.04,,,110,not judged,,
 spare_cells sp10 (no spare cells),no spare cells,2026-12-26,global and detailed route,,,,767,not judged,,
+release_1_6 s9,c8333ef313f1,2026-12-26,sign-off (SIGNOFF PASS; make signoff passed),0.276,0.00,0.045,105,0,3200857,49

@@ -1,15 +1,15 @@
 name,figure,value
 tangier_oca,bench_alignment_cycles,26860
-tangier_oca,cell_area_um2,670209
+tangier_oca,cell_area_um2,671757
 tangier_oca,core_area_um2,6.57646e+06
 tangier_oca,die_area_um2,6.83341e+06
 tangier_oca,excepted_endpoints,112
 tangier_oca,exceptions,23
-tangier_oca,hold_slack_ns,0.056581
+tangier_oca,hold_slack_ns,0.045113
 tangier_oca,max_delays_ns,48.775
 tangier_oca,period_ns,10.85
-tangier_oca,power_mw,130.347
-tangier_oca,setup_slack_ns,0.587104
-tangier_oca,synth_cells,51472
-tangier_oca,timed_endpoints,37180
-tangier_oca,wire_length_um,4.49157e+06
+tangier_oca,power_mw,130.055
+tangier_oca,setup_slack_ns,0.276412
+tangier_oca,synth_cells,52928
+tangier_oca,timed_endpoints,37226
+tangier_oca,wire_length_um,4.30564e+06
