@@ -316,7 +316,7 @@ conb_1               3      tie cell with both levels (HI and LO), one free site
 
 A group is 15 cells, 120.1 um2 of Liberty area and 98 sites, laid out as four rows of about 25 sites (11.5 by 10.9 um). Every input is tied to the group's conb_1, to LO except the flop's RESET_B, which is tied to HI, so the flop's clock is held low and its reset inactive. Every output is left open. A fix reconnects inputs to the nets of the fix, or to the other level of the tie, and takes outputs to their loads, all in metal.
 
-The radius is chosen first. An ECO gate taken from a group R away from the logic it fixes adds, at worst, a wire of about 1.41 R (x plus y) from the path's driver to the group and another back to the load. With the flow's met1 capacitance of 0.172 fF per um, a dfxtp_1 output that drives nand2_2 through that wire, which drives a flop's D through the other, loses 0.62 ns of setup slack at ss at R = 100 um, 0.93 ns at 150 um and 1.24 ns at 200 um, against the same two cells side by side (OpenSTA on the ss_100C_1v60 Liberty with the wire as a lumped load, whose own resistance adds under 10 ps). The radius is 150 um. Paths with less margin than that take a group nearer than the farthest one, or drive the ECO wire from the group's buf_8. The section "Spare cells" of the Tangier-OCA integration notes gives the setup margin of the layout's paths against these figures.
+The radius is chosen first. An ECO gate taken from a group R away from the logic it fixes adds, at worst, a wire of about 1.41 R (x plus y) from the path's driver to the group and another back to the load. With the flow's met1 capacitance of 0.172 fF per um, a dfxtp_1 output that drives nand2_2 through that wire, which drives a flop's D through the other, loses 0.62 ns of setup slack at ss at R = 100 um, 0.93 ns at 150 um and 1.24 ns at 200 um, against the same two cells side by side (OpenSTA on the ss_100C_1v60 Liberty with the wire as a lumped load, whose own resistance adds under 10 ps). The radius is 150 um. Paths with less margin than that take a group nearer than the farthest one, or drive the ECO wire from the group's buf_8. The section "Spare cells and metal revision" of the Tangier-OCA integration notes gives the setup margin of the layout's paths against these figures.
 
 The count follows from the radius and the area. Reaching every cell within 150 um takes 72 to 79 groups on the placements tried, since the logic lies in strips and channels between the macros, and the further groups follow the cell density. 96 groups are 1,440 cells and 11,531 um2, which is 1.7% of the standard cells of the final layout without fill, tap and decap cells, inside the 1 to 2% that a chip team expects.
 
@@ -452,6 +452,6 @@ spectrum_product          103  operand order
 
 The netlist of release 1.5 (7a4618a33e64) had 51,472 cells, 7,822 registers and 0.492 mm2 of standard cells. The shared multipliers form four partial products of 16 by 4 bits in their first stage instead of two of 16 by 8, and every lane keeps its own copy of the select register, because the routed layouts of the earlier netlist missed setup at ss by up to 1 ns on those lanes (run record route_inverter_trunk). That added 421 registers and about 1,370 cells to multiplier_array, and the slew limit on the whole design, which synthesis reads as well, about 440 buffers more.
 
-The current netlist (c8333ef313f1) has 52,937 cells and 7,918 registers. Of these, 1,440 cells and 96 registers are the spare cells (section "Spare cells"), and 51,497 cells, 7,822 registers and 0.493 mm2 serve the function, among them the eight tie cells of the metal revision in cfg_regs.
+The current netlist (c8333ef313f1) has 52,928 cells and 7,918 registers. Of these, 1,440 cells and 96 registers are the spare cells (section "Spare cells"), and 51,488 cells, 7,822 registers and 0.493 mm2 serve the function, among them the eight tie cells of the metal revision in cfg_regs.
 
 The count is 39% above the planned 37,000 with one butterfly, because the resampler needs six wide multipliers of its own and the window of the ACLR transform four more, beyond the shared array. A second butterfly would add a second complex multiplier, two more squarers, the four-bank mapping and its routing, roughly 5,000 cells, and move the count further from the plan. ``BUTTERFLIES`` is therefore 1, which meets the cycle limit with 4,140 cycles to spare (26,860 cycles measured by the testbench's workload run, against 31,000). The specification's ceiling of 74,000 cells is met.

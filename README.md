@@ -13,7 +13,7 @@ Figures come from run s9 (commit 591541d, netlist c8333ef313f1, final DEF 9d338b
 | target | specification | measured | run |
 |---|---|---|---|
 | alignment, trigger to done | at most 31,000 clk_core cycles | 26,860 | testbench run workload in s9 |
-| cells | about 37,000 (ceiling 74,000) | 52,937, of which 1,440 spare cells (51,472) | synthesis in s9 |
+| cells | about 37,000 (ceiling 74,000) | 52,928, of which 1,440 spare cells (51,472) | synthesis in s9 |
 | starting utilization | 45% | 45.2% with the spare cells (45.0%) | floorplan in s9 |
 | spare cells | 1 to 2% of the cell area, every cell within the derived radius | 1.72% (11,531 of 671,757 um2), 96 groups, every synthesized cell within 150 um (farthest 149.8 um) | floorplan check in s9 |
 | setup, func, ss / tt / ff | met | +0.276 / +2.634 / +3.547 ns (+0.587 / +1.538 / +1.778) | s9 |
