@@ -149,7 +149,7 @@ The chains are stitched by location at every layout, so their order is read from
 Spare cells and metal revision
 ------------------------------
 
-The layout carries 96 groups of spare cells for fixes that change the metal layers alone. Each group holds two inverters, two buffers, NAND2, NAND3, NOR2, NOR3, AOI21, OAI21, XOR2, XNOR2, a 2:1 mux and a dfrtp_1 flop, with every input tied to the group's own conb_1 and every output open (Tangier-OCA specification, section "Spare cells"). The cells are named ``g_spare[N].u_group.u_CELL``, with N from 0 to 95 and CELL one of inv_2, inv_4, buf_2, buf_8, nand2, nand3, nor2, nor3, a21oi, o21ai, xor2, xnor2, mux2, flop and tie, so that the pattern ``g_spare*`` matches all of them and no other cell. Every cell of the block except the repeaters under the east-end and channel blockages lies within 150 um of a group, and the final DEF gives each group's position. The spare flops are not on a scan chain.
+The layout carries 96 groups of spare cells for fixes that change the metal layers alone. Each group holds two inverters, two buffers, NAND2, NAND3, NOR2, NOR3, AOI21, OAI21, XOR2, XNOR2, a 2:1 mux and a dfrtp_1 flop, with every input tied to the group's own conb_1 and every output open (Tangier-OCA specification, section "Spare cells"). The cells are named ``g_spare[N].u_group.u_CELL``, with N from 0 to 95 and CELL one of inv_2, inv_4, buf_2, buf_8, nand2, nand3, nor2, nor3, a21oi, o21ai, xor2, xnor2, mux2, flop and tie, so that the pattern ``g_spare*`` matches all of them and no other cell. Every cell of the synthesized netlist outside the east-end and channel blockages lies within 150 um of a group (149.8 um at most in release run s9). Buffers that the flow added later follow their wires and may lie farther, up to 175 um for the stream's repeaters at the east-end blockage. The final DEF gives each group's position. The spare flops are not on a scan chain.
 
 The ID register's METAL_REVISION field (interface specification, section "Register map") comes from eight tie cells, ``u_cfg_regs.u_revision_tie_B.u_tie`` for bit B, in the west band next to the register interface. Each offers HI and LO, and the bit is wired to the one that gives its value, 0x01 in this release.
 

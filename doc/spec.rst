@@ -400,7 +400,7 @@ Each choice was paid for in the clock tree budget. A gate copy above its rib add
 Checks
 ^^^^^^
 
-``scripts/check_floorplan.py`` holds a placed DEF and ``flow/config.mk`` to the rules of this section, to the port edges of the interface specification and to the committed pin positions. It counts the core as the extent of the rows. Beyond the figures above it allows a starting utilization of 45% within 1.5 points, an outline within 5% of 3:1 and a placed utilization of at most 60%, and it requires MAX_ROUTING_LAYER = met4, no signal pin above met4 and no cell inside a macro halo. The twiddle bank must be centred under the second capture column within 1 um and stand at least 200 um from the spectrum block, the channels west of and inside the spectrum block must be at least 220 and 190 um wide, and the middle strip must be at least 40 um taller than the outer strips. ``make check-floorplan`` runs it.
+``scripts/check_floorplan.py`` holds a placed DEF and ``flow/config.mk`` to the rules of this section, to the port edges of the interface specification and to the committed pin positions. It counts the core as the extent of the rows. Beyond the figures above it allows a starting utilization of 45% within 1.5 points, an outline within 5% of 3:1 and a placed utilization of at most 60%, and it requires MAX_ROUTING_LAYER = met4, no signal pin above met4 and no cell inside a macro halo. Every spare cell must be fixed and clear of the blockages, every cell of the synthesized netlist outside the blockages must lie within 150 um of a spare group, and every flop but the spare flops must be on a chain. The twiddle bank must be centred under the second capture column within 1 um and stand at least 200 um from the spectrum block, the channels west of and inside the spectrum block must be at least 220 and 190 um wide, and the middle strip must be at least 40 um taller than the outer strips. ``make check-floorplan`` runs it.
 
 Power
 -----
