@@ -72,7 +72,7 @@ The clock tree check passed in both modes at every corner::
 
 The worst clock-pin slew, 0.705 ns at ss, is at the input of tap 2's branch inverter, against the SDC's 0.75 ns. The hold area check counted 2,102 cells and 11,391 um2, 1.70% of the standard-cell area, of which the 825 clock pads that the clock stage and the ECO round recorded are 0.79 points; without them the share is 0.91%. The floorplan check passed every item on the routed placement, the spare cells' included (all 1,440 fixed, none under a blockage, every synthesized cell outside the blockages within 150 um of a group, the farthest at 149.8 um). The placement check found it legal with both grids whole, the four-state checks passed on the RTL and the final netlist, and the scan shift passed through all eight chains (1,042 cycles) with the 96 spare flops off them. The hold check passed at every crossing and SRAM pin, least +0.156 ns from clk_core to clk_cfg in shift at ff and +0.190 ns at the SRAM pins (estimate), and the crossing setup report's least slack was +2.253 ns at ss, from clk_cfg to clk_core. Every hand-off model agreed with flat timing within 0.038 ns in func and 0.046 ns in shift, the clk_core tree of the func models fell from 3.211 to 1.851 to 1.270 ns, and the load test met every path, with the top's registers at the insertion table of release 1.5, which the integration notes held at that commit. With the table brought to s9 it met every path again, least hold 0.417 ns in func and 0.409 ns in shift at ff (integration notes, section "Load test").
 
-``make setup-margin`` on the same build counted 18,651 endpoints in func at ss, 40 of them with less than 0.62 ns of setup slack, 329 with less than 0.93 ns and 909 with less than 1.24 ns, the slack that an ECO wire to a spare group 100, 150 and 200 um away costs a drive-1 gate. ``make checks-selftest`` then rejected 17 of its 18 bad inputs in 7 minutes 45 s. The load test's hold case raised ref_valid's hold arc by 2.5 ns, within the 3.26 ns of slack that s9's model has there, and passed. The case now raises it by 10 ns, and ``make selftest-load-test`` rejected both of its bad models (``doc/verification.rst``, section "Self-test"). ``make rtl-equivalence`` proved the netlist c8333ef313f1 equal to the RTL of release 1.5 (commit 87de74f), and ``make equivalence`` proved it equal to this release's RTL.
+``make setup-margin`` on the same build counted 18,651 endpoints in func at ss, 40 of them with less than 0.62 ns of setup slack, 329 with less than 0.93 ns and 909 with less than 1.24 ns, the slack that an ECO wire to a spare group 100, 150 and 200 um away costs a drive-1 gate. ``make checks-selftest`` then rejected 17 of its 18 bad inputs in 7 minutes 45 s. The load test's hold case raised ref_valid's hold arc by 2.5 ns, within the 3.26 ns of slack that s9's model has there, and passed. The case now raises it by 10 ns, and the whole self-test, run again on the same build, rejected 18 of 18 (``doc/verification.rst``, section "Self-test"). ``make rtl-equivalence`` proved the netlist c8333ef313f1 equal to the RTL of release 1.5 (commit 87de74f), and ``make equivalence`` proved it equal to this release's RTL.
 
 What got worse
 --------------

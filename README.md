@@ -40,7 +40,7 @@ The worst setup path at ss runs from u_multiplier_array.g_lane[4].full[1] into t
 
 Passed in the sign-off command: run s9 ended SIGNOFF PASS with 29 classes passed, among them the locked limits and the locked testbench, the testbench on the RTL and the netlists, coverage, mutants, equivalence, the rtl check, crossings, setup and hold in both modes at ss, tt and ff, clock slew at tt, slew and capacitance, placement, routing, antennas, the power grid, power, IR drop with the met5 straps fed only at the die's west and east edges (the only feed a chip can give on this kit, whose top metal is met5), DRC and LVS (`runs/release_1_6.rst`).
 
-Closed besides: the specification and interface (`doc/`), the design review table (`doc/design_review.rst`, findings R1 to R12, S1 to S3, C1 to C11, P1, P2, E1 and E2, each with its test or run), the bit-exact reference model (`model/`) and its generated cases (`tests/cases/`), the RTL (`rtl/`) and its lint, the proof that it keeps release 1.5's function (`make rtl-equivalence`), the self-checking testbench (twelve runs, all passing, mutant bars 29 of 30 and 19 of 20, both survivors proved equivalent by `make proofs`), the constraints of both modes (`constraints/`), the project's own checks, each seen to fail on a bad input (`make checks-selftest` rejected 17 of 18 on s9's build; its one miss, a load-test case whose bad model was not bad enough for s9's slack, now raises the arc by 10 ns and is rejected), the spare cells' placement, which the floorplan check holds to the radius, the insertion delays, skews and latency spread of the clock trees, measured by the project's clock tree check, the clock power budget (`runs/cts_clock_power.rst`), the hold-buffer area with the clock pads counted from the flow's records, the hold and setup reports at the crossings and the hold report at the SRAM pins, the pin positions, which the floorplan script fixes and the floorplan check holds, and the hand-off views with their comparison against flat timing, the interface timing that the models give and a load test that clocks the top's registers as the integration notes ask of the chip and meets every path (`doc/integration.rst`).
+Closed besides: the specification and interface (`doc/`), the design review table (`doc/design_review.rst`, findings R1 to R12, S1 to S3, C1 to C11, P1, P2, E1 and E2, each with its test or run), the bit-exact reference model (`model/`) and its generated cases (`tests/cases/`), the RTL (`rtl/`) and its lint, the proof that it keeps release 1.5's function (`make rtl-equivalence`), the self-checking testbench (twelve runs, all passing, mutant bars 29 of 30 and 19 of 20, both survivors proved equivalent by `make proofs`), the constraints of both modes (`constraints/`), the project's own checks, each seen to fail on a bad input (`make checks-selftest` rejected 17 of 18 on s9's build; its one miss, a load-test case whose bad model was not bad enough for s9's slack, now raises the arc by 10 ns, and the run again rejected 18 of 18), the spare cells' placement, which the floorplan check holds to the radius, the insertion delays, skews and latency spread of the clock trees, measured by the project's clock tree check, the clock power budget (`runs/cts_clock_power.rst`), the hold-buffer area with the clock pads counted from the flow's records, the hold and setup reports at the crossings and the hold report at the SRAM pins, the pin positions, which the floorplan script fixes and the floorplan check holds, and the hand-off views with their comparison against flat timing, the interface timing that the models give and a load test that clocks the top's registers as the integration notes ask of the chip and meets every path (`doc/integration.rst`).
 
 Open, with its figure in `signoff/pending`: the global route overflows on 105 gcell edges before detailed routing, 124 tracks in all (89 edges one track over, fifteen two and one five), in the middle strip, at its west mouth by the lower-left corner of u_spec_bank1, at the north-east corner of u_twiddle_bank and in the channel between the spectrum columns. It was 47 edges (56 tracks) in release 1.5 and 30 in release 1.4. Ten placements of the spare groups gave 69 to 389 edges, and the same RTL without spare cells gave 767, so the overflow follows the state that the timing-driven placement ends in, not the groups, which lie within 30 um of five of the edges (`runs/spare_cells.rst`). Detailed routing closes with no marker.
 
