@@ -189,10 +189,20 @@ module align_sequencer (
         end
     end
 
+    // busy decides twiddle writes from the register interface, so it changes on clock edges only
+    always_ff @(posedge clk) begin
+        if (!sync_rst_n) begin
+            busy <= 1'b0;
+        end else if (accept) begin
+            busy <= 1'b1;
+        end else if (finish) begin
+            busy <= 1'b0;
+        end
+    end
+
     // status, cycle count and capture progress
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            busy <= 1'b0;
             alignment_done <= 1'b0;
             alignment_error <= 1'b0;
             error_code <= NO_ERROR;
@@ -205,7 +215,6 @@ module align_sequencer (
                 elapsed <= elapsed + 32'd1;
             end
             if (accept) begin
-                busy <= 1'b1;
                 alignment_done <= 1'b0;
                 alignment_error <= 1'b0;
                 error_code <= NO_ERROR;
@@ -214,7 +223,6 @@ module align_sequencer (
                 ref_complete <= 1'b0;
                 fb_complete <= 1'b0;
             end else if (finish) begin
-                busy <= 1'b0;
                 alignment_done <= finish_code == NO_ERROR;
                 alignment_error <= finish_code != NO_ERROR;
                 error_code <= finish_code;

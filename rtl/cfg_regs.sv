@@ -106,6 +106,13 @@ module cfg_regs (
     } core_state_t;
 
     axi_state_t  axi_state;
+    logic        cfg_reset_seen;
+    logic        halted;
+    logic        accept_write;
+    logic        accept_read;
+    logic        respond;
+    logic        response_taken;
+    logic        register_write;
     logic        core_rst_synced_n;
     logic        core_in_reset;
     logic        core_reset_seen;
@@ -123,6 +130,8 @@ module cfg_regs (
     logic [2:0]  irq_status;
     logic [2:0]  irq_set;
     logic [2:0]  irq_clear;
+    logic [2:0]  irq_status_next;
+    logic [2:0]  irq_enable_next;
 
     core_state_t core_state;
     logic [1:0]  read_wait;
@@ -231,9 +240,50 @@ module cfg_regs (
                        || request_word[9:8] == 2'b01;
 
     // axi4-lite channels
+    // the handshake outputs drop as soon as rst_cfg_n falls, while the state machine stops on clock
+    // edges only: at the first edge that sees the reset, through one sampling register, and then
+    // until the synchronously asserted reset releases
+    always_ff @(posedge clk_cfg) begin
+        cfg_reset_seen <= !cfg_rst_n;
+    end
+
+    assign halted = cfg_reset_seen || !cfg_sync_rst_n;
+    assign accept_write = axi_state == AXI_IDLE && !halted && s_axil_awvalid && s_axil_wvalid;
+    assign accept_read = axi_state == AXI_IDLE && !halted && !(s_axil_awvalid && s_axil_wvalid) && s_axil_arvalid;
+    assign respond = !halted && (axi_state == AXI_ACCEPT && !core_word
+                                 || axi_state == AXI_CORE && (core_reset_seen || request && ack));
+    assign response_taken = axi_state == AXI_RESPOND && (request_write ? s_axil_bready : s_axil_rready);
+
+    always_ff @(posedge clk_cfg) begin
+        if (halted) begin
+            axi_state <= AXI_IDLE;
+        end else begin
+            case (axi_state)
+                AXI_IDLE: begin
+                    if (accept_write || accept_read) begin
+                        axi_state <= AXI_ACCEPT;
+                    end
+                end
+                AXI_ACCEPT: begin
+                    axi_state <= core_word ? AXI_CORE : AXI_RESPOND;
+                end
+                AXI_CORE: begin
+                    if (respond) begin
+                        axi_state <= AXI_RESPOND;
+                    end
+                end
+                AXI_RESPOND: begin
+                    if (response_taken) begin
+                        axi_state <= AXI_IDLE;
+                    end
+                end
+                default: axi_state <= AXI_IDLE;
+            endcase
+        end
+    end
+
     always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
-            axi_state <= AXI_IDLE;
             s_axil_awready <= 1'b0;
             s_axil_wready <= 1'b0;
             s_axil_arready <= 1'b0;
@@ -243,77 +293,43 @@ module cfg_regs (
             s_axil_rresp <= OKAY;
             s_axil_rdata <= '0;
         end else begin
-            case (axi_state)
-                AXI_IDLE: begin
-                    // accept nothing until the synchronously reset registers have left reset too
-                    if (!cfg_sync_rst_n) begin
-                        axi_state <= AXI_IDLE;
-                    end else if (s_axil_awvalid && s_axil_wvalid) begin
-                        s_axil_awready <= 1'b1;
-                        s_axil_wready <= 1'b1;
-                        axi_state <= AXI_ACCEPT;
-                    end else if (s_axil_arvalid) begin
-                        s_axil_arready <= 1'b1;
-                        axi_state <= AXI_ACCEPT;
-                    end
-                end
-                AXI_ACCEPT: begin
-                    s_axil_awready <= 1'b0;
-                    s_axil_wready <= 1'b0;
-                    s_axil_arready <= 1'b0;
-                    if (core_word) begin
-                        axi_state <= AXI_CORE;
-                    end else begin
-                        axi_state <= AXI_RESPOND;
-                        s_axil_bvalid <= request_write;
-                        s_axil_rvalid <= !request_write;
-                        s_axil_bresp <= cfg_word ? OKAY : SLVERR;
-                        s_axil_rresp <= cfg_word ? OKAY : SLVERR;
-                        case (request_word)
-                            WORD_ID:         s_axil_rdata <= {ID_BASE, revision};
-                            WORD_CTRL:       s_axil_rdata <= {28'd0, irq_enable, trigger_enable};
-                            WORD_IRQ_STATUS: s_axil_rdata <= {29'd0, irq_status};
-                            default:         s_axil_rdata <= '0;
-                        endcase
-                    end
-                end
-                AXI_CORE: begin
-                    if (core_reset_seen || request && ack) begin
-                        axi_state <= AXI_RESPOND;
-                        s_axil_bvalid <= request_write;
-                        s_axil_rvalid <= !request_write;
-                        s_axil_bresp <= core_in_reset || core_reset_seen || ack_error ? SLVERR : OKAY;
-                        s_axil_rresp <= core_in_reset || core_reset_seen || ack_error ? SLVERR : OKAY;
-                        s_axil_rdata <= core_reset_seen ? 32'd0 : ack_rdata;
-                    end
-                end
-                AXI_RESPOND: begin
-                    if (s_axil_bvalid && s_axil_bready) begin
-                        s_axil_bvalid <= 1'b0;
-                        axi_state <= AXI_IDLE;
-                    end
-                    if (s_axil_rvalid && s_axil_rready) begin
-                        s_axil_rvalid <= 1'b0;
-                        axi_state <= AXI_IDLE;
-                    end
-                end
-                default: axi_state <= AXI_IDLE;
-            endcase
+            s_axil_awready <= accept_write;
+            s_axil_wready <= accept_write;
+            s_axil_arready <= accept_read;
+            if (respond) begin
+                s_axil_bvalid <= request_write;
+                s_axil_rvalid <= !request_write;
+            end else if (response_taken) begin
+                s_axil_bvalid <= 1'b0;
+                s_axil_rvalid <= 1'b0;
+            end
+            if (respond && axi_state == AXI_ACCEPT) begin
+                s_axil_bresp <= cfg_word ? OKAY : SLVERR;
+                s_axil_rresp <= cfg_word ? OKAY : SLVERR;
+                case (request_word)
+                    WORD_ID:         s_axil_rdata <= {ID_BASE, revision};
+                    WORD_CTRL:       s_axil_rdata <= {28'd0, irq_enable, trigger_enable};
+                    WORD_IRQ_STATUS: s_axil_rdata <= {29'd0, irq_status};
+                    default:         s_axil_rdata <= '0;
+                endcase
+            end else if (respond) begin
+                s_axil_bresp <= core_in_reset || core_reset_seen || ack_error ? SLVERR : OKAY;
+                s_axil_rresp <= core_in_reset || core_reset_seen || ack_error ? SLVERR : OKAY;
+                s_axil_rdata <= core_reset_seen ? 32'd0 : ack_rdata;
+            end
         end
     end
 
     // request fields, which change only while no request is raised and so need no reset
     always_ff @(posedge clk_cfg) begin
-        if (axi_state == AXI_IDLE) begin
-            if (s_axil_awvalid && s_axil_wvalid) begin
-                request_write <= 1'b1;
-                request_word <= s_axil_awaddr[11:2];
-                request_wdata <= s_axil_wdata;
-                request_wstrb <= s_axil_wstrb;
-            end else if (s_axil_arvalid) begin
-                request_write <= 1'b0;
-                request_word <= s_axil_araddr[11:2];
-            end
+        if (accept_write) begin
+            request_write <= 1'b1;
+            request_word <= s_axil_awaddr[11:2];
+            request_wdata <= s_axil_wdata;
+            request_wstrb <= s_axil_wstrb;
+        end else if (accept_read) begin
+            request_write <= 1'b0;
+            request_word <= s_axil_araddr[11:2];
         end
     end
 
@@ -322,7 +338,7 @@ module cfg_regs (
         if (!cfg_sync_rst_n) begin
             request <= 1'b0;
         end else begin
-            if (axi_state != AXI_CORE || core_in_reset || core_reset_seen) begin
+            if (axi_state != AXI_CORE || halted || core_in_reset || core_reset_seen) begin
                 request <= 1'b0;
             end else if (!request && !ack) begin
                 request <= 1'b1;
@@ -333,10 +349,12 @@ module cfg_regs (
     end
 
     // control, read by clk_core
+    assign register_write = axi_state == AXI_ACCEPT && !halted && request_write;
+
     always_ff @(posedge clk_cfg) begin
         if (!cfg_sync_rst_n) begin
             trigger_enable <= 1'b0;
-        end else if (axi_state == AXI_ACCEPT && request_write && request_word == WORD_CTRL && request_wstrb[0]) begin
+        end else if (register_write && request_word == WORD_CTRL && request_wstrb[0]) begin
             trigger_enable <= request_wdata[0];
         end
     end
@@ -344,25 +362,36 @@ module cfg_regs (
     always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             irq_enable <= '0;
-        end else if (axi_state == AXI_ACCEPT && request_write && request_word == WORD_CTRL && request_wstrb[0]) begin
-            irq_enable <= request_wdata[3:1];
+        end else begin
+            irq_enable <= irq_enable_next;
         end
     end
 
     // interrupt status, a bit being set wins over its clear
-    assign irq_set = {refused_event, error_event, done_event};
-    assign irq_clear = axi_state == AXI_ACCEPT && request_write && request_word == WORD_IRQ_STATUS
-                       && request_wstrb[0] ? request_wdata[2:0] : 3'd0;
+    // events are dropped while clk_core is in reset, because its event registers clear two edges after
+    // the reset falls and can carry a false event until then
+    assign irq_set = core_in_reset ? 3'd0 : {refused_event, error_event, done_event};
+    assign irq_clear = register_write && request_word == WORD_IRQ_STATUS && request_wstrb[0] ? request_wdata[2:0] : 3'd0;
+    assign irq_status_next = irq_set | (irq_status & ~irq_clear);
+    assign irq_enable_next = register_write && request_word == WORD_CTRL && request_wstrb[0] ? request_wdata[3:1] : irq_enable;
 
     always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
             irq_status <= '0;
         end else begin
-            irq_status <= irq_set | (irq_status & ~irq_clear);
+            irq_status <= irq_status_next;
         end
     end
 
-    assign irq = |(irq_status & irq_enable);
+    // irq is sampled by the interrupt controller's own clock, so it comes from a register, which
+    // changes at the edge at which IRQ_STATUS or CTRL changes
+    always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            irq <= 1'b0;
+        end else begin
+            irq <= |(irq_status_next & irq_enable_next);
+        end
+    end
 
     // clk_core side of the handshake
     assign twiddle_word = request_word[9:8] == 2'b01;

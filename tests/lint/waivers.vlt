@@ -37,3 +37,6 @@ lint_off -rule WIDTHEXPAND -file "*rtl/multiplier_array.sv" -match "*VARREF 'ful
 
 // assertions are disabled by rst_n, which the registers use as an asynchronous reset
 lint_off -rule SYNCASYNCNET -file "*rtl/tangier_oca.sv" -match "*'tangier_oca.rst_n'"
+
+// the register interface samples its reset in one register, to stop its state machine on a clock edge
+lint_off -rule SYNCASYNCNET -file "*rtl/tangier_oca.sv" -match "*'tangier_oca.cfg_rst_n'"
