@@ -93,6 +93,23 @@ lint-selftest:
 	else $(call no_input,lint,the RTL with the magnitude index of lag_correlator out of range); fi
 	@grep -q '^SELFTEST lint PASS: ' $(SELFTEST_DIR)/results.txt
 
+# reset structure of the synthesized netlist
+# every reset port is checked in func, with the scan controls low; only the twiddle bank's contents
+# outlive a reset, and its port 0 is the one that writes them
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+RESET_REPORT ?= build/checks/reset_structure.rpt
+RESET_PORTS := rst_core_n rst_tx_n rst_cfg_n rst_orx_n
+RESET_PERSISTENT := u_twiddle_bank.u_sram:csb0,web0,wmask0,addr0,din0
+RESET_ASYNC_OUTPUTS := irq
+
+.PHONY: reset-structure
+
+reset-structure: $(RESET_NETLIST) $(SRAM_LIBS)
+	mkdir -p $(dir $(RESET_REPORT))
+	timeout 600 python3 scripts/reset_structure.py $(RESET_NETLIST) --liberty $(LIB_SLOW) $(SRAM_LIBS) \
+		--constant scan_mode=0 scan_en=0 --reset $(RESET_PORTS) --persistent $(RESET_PERSISTENT) \
+		--async-output $(RESET_ASYNC_OUTPUTS) --report $(RESET_REPORT)
+
 # proofs
 # the divider's gate with scan_en inverted at SCE (mutant clock_gate.sv:8) changes no output: the design
 # holds the divider idle whenever its gate is closed, and an idle divider ignores the extra edges
@@ -125,6 +142,8 @@ $(PROOF_DIR)/fft_tail/PASS: $(PROOF_SOURCES)
 # what CI runs on every landing
 test:
 	$(MAKE) lint
+	$(MAKE) reset-structure
+	$(MAKE) reset-structure-selftest
 	$(MAKE) bench
 	$(MAKE) check-floorplan
 	$(MAKE) check-place
