@@ -339,6 +339,29 @@ checks-selftest: $(SRAM_LIBS)
 	@passed=$$(grep -c '^SELFTEST .* PASS: ' $(SELFTEST_DIR)/results.txt || true); \
 	echo "SELFTEST $$passed of $(SELFTEST_COUNT) bad inputs rejected as expected"; test $$passed -eq $(SELFTEST_COUNT)
 
+# the reset structure check must reject the register interface as it stood before its state machine
+# stopped on clock edges and irq came from a register; the netlist is synthesized here from the patched RTL
+RESET_SELFTEST_DIR = $(CHECKS_DIR)/selftest_reset
+RESET_SELFTEST_RTL = $(patsubst rtl/cfg_regs.sv,$(RESET_SELFTEST_DIR)/inputs/cfg_regs.sv,$(RTL_FILES))
+
+.PHONY: reset-structure-selftest
+
+reset-structure-selftest: SELFTEST_DIR = $(RESET_SELFTEST_DIR)
+reset-structure-selftest: $(SRAM_LIBS)
+	rm -rf $(RESET_SELFTEST_DIR)
+	mkdir -p $(RESET_SELFTEST_DIR)/inputs $(RESET_SELFTEST_DIR)/synth $(RESET_SELFTEST_DIR)/check
+	@if test -n "$(filter rtl/cfg_regs.sv,$(RTL_FILES))" \
+		&& patch -s -o - rtl/cfg_regs.sv < $(SELFTEST_CASES)/cfg_regs_async_handshake.patch > $(RESET_SELFTEST_DIR)/inputs/cfg_regs.sv \
+		&& $(SYNTH_ENV) SYNTH_RTL="$(RESET_SELFTEST_RTL)" SYNTH_OUT=$(RESET_SELFTEST_DIR)/synth $(GATESYN) tools/synth.tcl \
+			> $(RESET_SELFTEST_DIR)/synth/synth.log 2>&1; then \
+		$(SELFTEST_MAKE) reset-structure RESET_NETLIST=$(RESET_SELFTEST_DIR)/synth/$(TOP).v \
+			RESET_REPORT=$(RESET_SELFTEST_DIR)/check/reset_structure.rpt > $(RESET_SELFTEST_DIR)/check/check.log 2>&1 && rc=0 || rc=$$?; \
+		$(call judge,reset-structure,check,^FAIL  u_cfg_regs.request. cleared by rst_cfg_n two edges later. samples u_cfg_regs.axi_state,the RTL with axi_state cleared at once by rst_cfg_n); \
+		$(call judge,reset-structure,check,^FAIL  irq comes from logic,the RTL with irq formed from IRQ_STATUS and CTRL by logic); \
+	else $(call no_input,reset-structure,the RTL of the register interface before its reset mend); fi
+	@passed=$$(grep -c '^SELFTEST reset-structure PASS: ' $(RESET_SELFTEST_DIR)/results.txt || true); \
+	echo "SELFTEST $$passed of 2 faults found by the reset structure check"; test $$passed -eq 2
+
 # the load test's cases need the hand-off views only, so they also run on their own
 selftest-load-test:
 	mkdir -p $(SELFTEST_INPUTS) $(SELFTEST_DIR)/model-load-test $(SELFTEST_DIR)/model-load-test-hold
