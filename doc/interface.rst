@@ -79,13 +79,13 @@ The trigger comes from the chip's timing controller on clk_core and takes the st
 Trigger and capture
 -------------------
 
-An alignment starts on a rising edge of ``trigger``, seen by its port register at clk_core edge E, or on a write of 1 to COMMAND.START. It is accepted only when CTRL.ENABLE is 1 (for the trigger port), no alignment is running and no domain is in reset. Otherwise it is refused: nothing starts and IRQ_STATUS.REFUSED is set.
+An alignment starts on a rising edge of ``trigger``, seen by its port register at clk_core edge E, or on a write of 1 to COMMAND.START. It is accepted only when CTRL.ENABLE is 1 (for the trigger port), no alignment is running and no domain is in reset. Otherwise it is refused: nothing starts and IRQ_STATUS.REFUSED is set. A write of START acts, for its phase and every capture rule, as a trigger seen at edge E, the third clk_core edge after the clk_cfg edge that accepts the write (the coincident edge not counted).
 
-The reference side receives every sample. The sample presented at clk_tx edge j is received by the clk_core side at the first clk_core edge that comes strictly after clk_tx edge j + 1 (coincident edges do not count). The trigger phase p is E modulo 3, counted so that p = 0 at a clk_core edge that coincides with a clk_tx edge. The first reference sample written is the latest one received by clk_core edge E + 3, which is the sample of the clk_tx edge at E, E + 5.425 ns or E + 10.85 ns for p = 0, 1 and 2. Its write request is launched at clk_core edge E + 4 and reaches the macro at edge E + 5, for every phase. STATUS.PHASE reports p, and the delay result is corrected by p/3 of a sample. A software start has no phase of its own: it takes the phase of the clk_core edge at which the start reaches the sequencer.
+The reference side receives every sample. The sample presented at clk_tx edge j is received by the clk_core side at the first clk_core edge that comes strictly after clk_tx edge j + 1 (coincident edges do not count). The trigger phase p is E modulo 3, counted so that p = 0 at a clk_core edge that coincides with a clk_tx edge. The first reference sample written is the latest one received by clk_core edge E + 3, which is the sample of the clk_tx edge at E, E + 5.425 ns or E + 10.85 ns for p = 0, 1 and 2. Its write request is launched at clk_core edge E + 4 and reaches the macro at edge E + 5, for every phase. STATUS.PHASE reports p, and the delay result is corrected by p/3 of a sample.
 
 The feedback side reads its FIFO continuously on clk_core and discards every word while no capture is open. The first feedback sample written is the first word read from the FIFO at a clk_core edge after E + 3. A sample whose clk_orx edge lies at time t is read at the second clk_core edge after the first one that comes strictly after t + T_orx, where T_orx is the clk_orx period. Its clk_orx edge therefore lies more than T_orx + 2 T_core and at most T_orx + 3 T_core before the clk_core edge that reads it (38.0 to 48.8 ns, or 2.33 to 3.0 clk_orx periods, at the nominal rate), and the first sample written is the first one whose clk_orx edge lies no more than T_orx + 3 T_core before clk_core edge E + 4. These figures hold in simulation. In silicon the first synchronizer stage can take one more clk_core period, so the feedback start is known to about one clk_orx cycle.
 
-Every sample of both captures must have its valid bit high. A capture that contains a sample with valid low ends the alignment with error code 3 once both captures are complete. A capture that is not complete 2,048 clk_core cycles after E ends it with error code 4 (the sample clock stopped). A reset of clk_tx or clk_orx during the capture ends it at once with error code 2. A FIFO that fills while a capture is open ends it with error code 5.
+Every sample of both captures must have its valid bit high. A capture that contains a sample with valid low ends the alignment with error code 3 once both captures are complete. A capture that is not complete 2,048 clk_core cycles after E ends it with error code 4 (the sample clock stopped), and ALIGN_CYCLES reads 2,048. A capture whose last sample is received (reference) or read from the FIFO (feedback) within two clk_core cycles of that limit may end either way. A reset of clk_tx or clk_orx during the capture ends it at once with error code 2. A FIFO that fills while a capture is open ends it with error code 5.
 
 Registers REF_FIRST and FB_FIRST hold the first word written to each capture bank, so that a test can find which samples were captured.
 
@@ -110,7 +110,7 @@ m_axis_tdata and m_axis_tlast are registers of the stream unit, whose clock runs
 Register map
 ------------
 
-Byte addresses, 32-bit registers. Bits 1:0 of s_axil_awaddr and s_axil_araddr are ignored, so an access reaches the register whose word holds the addressed byte. Reads of write-only bits return 0. Writes to read-only registers are ignored and answered OKAY. An address outside this map is answered SLVERR for reads and writes. The registers marked core live in the clk_core domain, so an access to them during rst_core_n, and for a few clk_cfg cycles after it, is answered SLVERR (section "Core registers and rst_core_n").
+Byte addresses, 32-bit registers. Bits 1:0 of s_axil_awaddr and s_axil_araddr are ignored, so an access reaches the register whose word holds the addressed byte. Reads of write-only bits and of bits that the map does not name return 0. Writes to read-only registers are ignored and answered OKAY. An address outside this map is answered SLVERR for reads and writes. The registers marked core live in the clk_core domain, so an access to them during rst_core_n, and for a few clk_cfg cycles after it, is answered SLVERR (section "Core registers and rst_core_n").
 
 ======  ============  ======  ====  ==========================================================================================
 offset  name          access  dom.  contents
@@ -137,7 +137,7 @@ offset  name          access  dom.  contents
 
 ID reads 0x0CA1_0001 in this release. DESIGN and BASE_REVISION are constants of the RTL. Each bit of METAL_REVISION comes from a tie cell of its own, which offers both levels, so that a change of the metal layers alone can give a revision of the layout a new value that firmware can tell apart from the base layers.
 
-STATUS.DONE and STATUS.ERROR are cleared when an alignment starts. DONE is set when it ends without an error and ERROR when it ends with one, and IRQ_STATUS.DONE and IRQ_STATUS.ERROR are set at the same moments. ERROR_CODE holds 0 (none), 1 (lag out of range), 2 (capture-side reset), 3 (invalid sample), 4 (capture timeout) or 5 (FIFO full). Result registers keep the values of the last alignment until the next one writes them, and all clear to 0 on rst_core_n. An alignment that ends with an error leaves every result it has not reached at 0. EXPONENTS is written once, when the alignment ends, with the nibbles of the transforms that it ran and 0 in the others. irq is high while any bit of IRQ_STATUS is set together with its enable in CTRL.
+STATUS.DONE, STATUS.ERROR and ERROR_CODE are cleared when an alignment starts. DONE is set when it ends without an error and ERROR when it ends with one, and IRQ_STATUS.DONE and IRQ_STATUS.ERROR are set at the same moments. ERROR_CODE holds 0 (none), 1 (lag out of range), 2 (capture-side reset), 3 (invalid sample), 4 (capture timeout) or 5 (FIFO full). Result registers keep the values of the last alignment until the next one writes them, and all clear to 0 on rst_core_n. An alignment that ends with an error leaves every result it has not reached, REF_FIRST and FB_FIRST included, at 0. EXPONENTS is written once, when the alignment ends, with the nibbles of the transforms that it ran and 0 in the others. irq is high while any bit of IRQ_STATUS is set together with its enable in CTRL.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -151,8 +151,14 @@ read of TWIDDLE while BUSY                     performed, answered OKAY
 read of a result register while BUSY           returns the previous alignment's value or, once the phase that
                                                writes it has passed, the new one, never a mixture
 START or trigger while BUSY                    refused, IRQ_STATUS.REFUSED set, the running alignment goes on
-trigger and START in the same cycle            one alignment starts, with the trigger's phase
-trigger while any domain is in reset           refused; a refusal during rst_cfg_n is not recorded
+trigger and START with the same E              one alignment starts, with the phase of E, and no refusal is
+                                               recorded
+trigger while any domain is in reset           refused; a refusal during rst_cfg_n, during rst_core_n or at the
+                                               first three clk_core edges after rst_core_n rises is not
+                                               recorded (a trigger high at the third is seen there as a
+                                               rising edge)
+trigger and CTRL write                         a trigger seen at edge E uses ENABLE as written by the last
+                                               CTRL write accepted at E or earlier
 IRQ_STATUS write in the cycle that sets a bit  the bit stays set
 stream tready low                              the alignment waits; the ACLR phase starts after the last beat
 =============================================  ==============================================================
@@ -174,8 +180,9 @@ rst_core_n  16 clk_core cycles  stops a running alignment without an error, clea
                                 clears both sides of the feedback FIFO, drops tvalid, and makes the register
                                 interface answer SLVERR to core registers, including a request in flight
 rst_cfg_n   16 clk_cfg cycles   clears CTRL and IRQ_STATUS, drops irq and every AXI4-Lite handshake, and ends any
-                                transaction in flight with no response; a running alignment goes on and its
-                                results can be read afterwards
+                                transaction in flight with no response (a write so ended may have been
+                                performed, and a TWIDDLE word is then unchanged or written whole); a running
+                                alignment goes on and its results can be read afterwards
 rst_tx_n    16 clk_tx cycles    clears the reference port registers and both sides of the reference crossing;
                                 a capture in progress ends with error code 2
 rst_orx_n   16 clk_orx cycles   clears the feedback port registers and both sides of the feedback FIFO; a capture in
