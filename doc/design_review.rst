@@ -202,3 +202,33 @@ This round read the records of release run s8 (the README, the run records of th
      - The views' load test passed on release 1.5's models while its path into the block missed hold by 0.787 ns in func and by 1.613 ns in shift at ss, because it asked only that the paths be timed, and its top clocked its registers straight from the clock ports, not at the block's insertion delay as the integration notes ask of the chip.
      - The test's top clocks its registers at the mean insertion that the notes' section "Clocks" gives the chip, times a register at every pin of each port group and fails on any negative setup or hold slack in either mode at any corner.
      - ``make views-load-test`` on release 1.5's six models (every path met) and on release run s9's; ``make selftest-load-test`` rejects a model whose hold arc at ref_valid is raised past its slack.
+
+Findings after release 1.6
+--------------------------
+
+This round read the register interface's RTL against the reset rules of the specification (section "Resets") and of the interface specification (sections "Resets" and "Port timing"), at the asynchronous boundaries of each reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - A1
+     - serious
+     - rst_cfg_n alone falls between the clk_cfg edge that accepts a read of STATUS and the next, while a TWIDDLE write waits on the write channel. axi_state clears at once, but request, cleared two edges later, can still rise at the next edge while the request fields, which have no reset, load the waiting write, torn where the clear reaches their enable inside its setup window. clk_core then writes the twiddle bank with a word that no transfer carried.
+     - The AXI4-Lite state machine is cleared on clock edges only and held idle from the first edge that sees rst_cfg_n until the synchronously asserted reset releases. Its readies, valids and responses are registers of their own, cleared at once and never read back (specification, section "Resets"; interface specification, section "Resets").
+     - ``make reset-structure`` on the synthesized netlist in CI, and its self-test, which rejects the register interface as it stood; the locked testbench (bench, coverage and mutants); release run s10.
+   * - A2
+     - moderate
+     - A CTRL write that clears IRQ_DONE_EN is accepted at the clk_cfg edge at which the end of an alignment sets IRQ_STATUS.DONE. irq, formed by logic from both registers, can pulse high between the edges, and the interrupt controller's synchronizer can take an interrupt that firmware had just disabled.
+     - irq is a clk_cfg register cleared by rst_cfg_n, which takes the next values of IRQ_STATUS and of the enables and so changes at the edge at which they change (interface specification, section "Register map").
+     - ``make reset-structure`` (irq from a register) and its self-test; the locked testbench.
+   * - A3
+     - moderate
+     - rst_core_n alone falls while an alignment ends. The sequencer's done, error and refusal event registers are cleared two clk_core edges later but sample registers that clear at once, so a false event can set IRQ_STATUS. BUSY, which three registers of the twiddle write path sample at once, could split a write request the same way.
+     - IRQ_STATUS takes no event while the register interface sees clk_core in reset, and BUSY is cleared by the synchronously asserted reset.
+     - ``make reset-structure``, which found both on the first run of the check.

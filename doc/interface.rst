@@ -137,7 +137,7 @@ offset  name          access  dom.  contents
 
 ID reads 0x0CA1_0001 in this release. DESIGN and BASE_REVISION are constants of the RTL. Each bit of METAL_REVISION comes from a tie cell of its own, which offers both levels, so that a change of the metal layers alone can give a revision of the layout a new value that firmware can tell apart from the base layers.
 
-STATUS.DONE, STATUS.ERROR and ERROR_CODE are cleared when an alignment starts. DONE is set when it ends without an error and ERROR when it ends with one, and IRQ_STATUS.DONE and IRQ_STATUS.ERROR are set at the same moments. ERROR_CODE holds 0 (none), 1 (lag out of range), 2 (capture-side reset), 3 (invalid sample), 4 (capture timeout) or 5 (FIFO full). Result registers keep the values of the last alignment until the next one writes them, and all clear to 0 on rst_core_n. An alignment that ends with an error leaves every result it has not reached, REF_FIRST and FB_FIRST included, at 0. EXPONENTS is written once, when the alignment ends, with the nibbles of the transforms that it ran and 0 in the others. irq is high while any bit of IRQ_STATUS is set together with its enable in CTRL.
+STATUS.DONE, STATUS.ERROR and ERROR_CODE are cleared when an alignment starts. DONE is set when it ends without an error and ERROR when it ends with one, and IRQ_STATUS.DONE and IRQ_STATUS.ERROR are set at the same moments. ERROR_CODE holds 0 (none), 1 (lag out of range), 2 (capture-side reset), 3 (invalid sample), 4 (capture timeout) or 5 (FIFO full). Result registers keep the values of the last alignment until the next one writes them, and all clear to 0 on rst_core_n. An alignment that ends with an error leaves every result it has not reached, REF_FIRST and FB_FIRST included, at 0. EXPONENTS is written once, when the alignment ends, with the nibbles of the transforms that it ran and 0 in the others. irq is high while any bit of IRQ_STATUS is set together with its enable in CTRL. It comes from a clk_cfg register and changes at the clk_cfg edge at which IRQ_STATUS or CTRL changes.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
