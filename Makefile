@@ -159,6 +159,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) xcheck xcheck-netlist XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) reset-structure RESET_NETLIST=$(FINAL_NETLIST) RESET_REPORT=build/checks/reset_structure_final.rpt || status=1; \
 	$(MAKE) check-floorplan check-place || status=1; \
 	$(MAKE) checks FINAL_DEF=$(FINAL_DEF) SPEF_ss=$(SIGNOFF_SPEF)/ss_100C_1v60.spef \
 	  SPEF_tt=$(SIGNOFF_SPEF)/tt_025C_1v80.spef SPEF_ff=$(SIGNOFF_SPEF)/ff_n40C_1v95.spef || status=1; \

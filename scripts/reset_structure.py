@@ -301,7 +301,9 @@ class Design:
         for cell_name, name, connections in instances:
             cell = cells.get(cell_name)
             if cell is None:
-                missing.add(cell_name)
+                # fill and tap cells have no signal pins and no timing view
+                if any(nets for nets in connections.values()):
+                    missing.add(cell_name)
                 continue
             self.instances[name] = (cell, connections)
             for pin, nets in connections.items():
