@@ -3,7 +3,7 @@ Tangier-OCA integration notes
 
 ``tangier_oca`` is one hard block of 4,434.40 by 1,541.00 um in sky130hd. It fills the channel between the transmit datapath to the north and the observation receiver to the south, with its long side east-west. The sizes are derived in the Tangier-OCA specification (section "Floorplan derivation"), and the ports are specified in the Tangier-OCA interface specification (section "Ports").
 
-The figures below are those of sign-off run s9 of the final layout of release 1.6 (DEF 9d338b9e289b, netlist 28a75a92e84c, recorded in the run record release_1_6), with the parasitics that sign-off extracted. Its pins and met5 straps are those of release 1.3, its floorplan that of release 1.5 with the east-end blockage counted from the clk_core pin, and its clk_core tree is built to the stage and power budgets of the Tangier-OCA specification (sections "Clock tree budget" and "Clock power budget"). The SRAM macros have a typical timing view only, so every figure at ss or ff that rests on a path through an SRAM or into its pins is an estimate, and so are the power and the IR drop. Such figures are marked below.
+The figures below are those of sign-off run s10 of the final layout of release 1.7 (DEF 2c82f9ff1180, netlist 3f2469c9eb0c, recorded in the run record release_1_7), with the parasitics that sign-off extracted. Its pins and met5 straps are those of release 1.3, its floorplan that of release 1.5 with the east-end blockage counted from the clk_core pin, and its clk_core tree is built to the stage and power budgets of the Tangier-OCA specification (sections "Clock tree budget" and "Clock power budget"). The SRAM macros have a typical timing view only, so every figure at ss or ff that rests on a path through an SRAM or into its pins is an estimate, and so are the power and the IR drop. Such figures are marked below.
 
 Outline and pins
 ----------------
@@ -35,7 +35,7 @@ VSS  135 + 180 k                              8       180
 
 The chip grid's met5 pitch is 180 um. The block must be placed with its south edge on a multiple of 180 um of the chip grid, so that its straps continue the chip's straps of the same net. Inside the block, met4 straps at 54.28 um and met1 rails carry the supply down to the cells, and the nine SRAMs take vccd1 and vssd1 from the met5 straps that cross their supply rings.
 
-met5 is the kit's top metal and the block blocks every layer below it, so the chip can feed the straps only where they meet the block's west and east edges, by continuing its own met5 straps into them at both edges. Sign-off's IR check is given that feed, a point on each strap's centre line 0.8 um inside the die at both ends. It read 0.85% on VDD and 0.98% (17.6 mV) on VSS at tt on the power of 130.05 mW that sign-off computed in release run s9, an estimate. That power counts the nine SRAMs at the specification's 6 mW each (54.0 mW) and the cells at 76.05 mW, of which the clock group is 13.16 mW. Release 1.5 read 0.85% and 0.97% on 130.35 mW, with a clock group of 12.35 mW. The straps were widened from 3.2 to 9.6 um for this feed, since the project's earlier estimate put VSS at 3.02% with 3.2 um straps (run record power_strap_width). The chip's grid therefore has 2.0% of the specification's 3% left for its own drop up to the block's edges, on each rail and at both edges.
+met5 is the kit's top metal and the block blocks every layer below it, so the chip can feed the straps only where they meet the block's west and east edges, by continuing its own met5 straps into them at both edges. Sign-off's IR check is given that feed, a point on each strap's centre line 0.8 um inside the die at both ends. It read 0.85% on VDD and 0.98% (17.6 mV) on VSS at tt on the power of 130.72 mW that sign-off computed in release run s10, an estimate. That power counts the nine SRAMs at the specification's 6 mW each (54.0 mW) and the cells at 76.72 mW, of which the clock group is 13.21 mW. Release 1.6 read the same drops on 130.05 mW, with a clock group of 13.16 mW. The straps were widened from 3.2 to 9.6 um for this feed, since the project's earlier estimate put VSS at 3.02% with 3.2 um straps (run record power_strap_width). The chip's grid therefore has 2.0% of the specification's 3% left for its own drop up to the block's edges, on each rail and at both edges.
 
 Routing
 -------
@@ -52,58 +52,58 @@ The block's trees are balanced against each other, so that the mean arrivals of 
 ========  ============  =============  =========  ===========
 clock     corner        earliest (ns)  mean (ns)  latest (ns)
 ========  ============  =============  =========  ===========
-clk_core  ss_100C_1v60  2.932          3.115      3.437
-clk_core  tt_025C_1v80  1.609          1.759      1.977
-clk_core  ff_n40C_1v95  1.078          1.190      1.356
-clk_tx    ss_100C_1v60  2.992          2.999      3.009
-clk_tx    tt_025C_1v80  1.688          1.695      1.701
-clk_tx    ff_n40C_1v95  1.125          1.130      1.132
-clk_cfg   ss_100C_1v60  2.919          3.003      3.016
-clk_cfg   tt_025C_1v80  1.622          1.670      1.678
-clk_cfg   ff_n40C_1v95  1.079          1.114      1.121
-clk_orx   ss_100C_1v60  1.681          1.690      1.697
-clk_orx   tt_025C_1v80  0.944          0.957      0.965
-clk_orx   ff_n40C_1v95  0.631          0.645      0.651
-clk_scan  ss_100C_1v60  4.844          5.035      5.506
-clk_scan  tt_025C_1v80  2.675          2.830      3.083
-clk_scan  ff_n40C_1v95  1.779          1.893      2.056
+clk_core  ss_100C_1v60  2.845          3.053      3.345
+clk_core  tt_025C_1v80  1.543          1.725      1.946
+clk_core  ff_n40C_1v95  1.025          1.164      1.329
+clk_tx    ss_100C_1v60  2.946          2.951      2.967
+clk_tx    tt_025C_1v80  1.666          1.670      1.677
+clk_tx    ff_n40C_1v95  1.096          1.100      1.106
+clk_cfg   ss_100C_1v60  2.841          2.950      2.959
+clk_cfg   tt_025C_1v80  1.587          1.657      1.664
+clk_cfg   ff_n40C_1v95  1.054          1.111      1.116
+clk_orx   ss_100C_1v60  1.817          1.825      1.848
+clk_orx   tt_025C_1v80  1.032          1.038      1.051
+clk_orx   ff_n40C_1v95  0.691          0.695      0.704
+clk_scan  ss_100C_1v60  4.558          4.782      5.299
+clk_scan  tt_025C_1v80  2.505          2.695      2.969
+clk_scan  ff_n40C_1v95  1.660          1.804      1.965
 ========  ============  =============  =========  ===========
 
-In shift, clk_scan reaches every register through the four clock muxes and the same trees. In func at ss every functional domain meets the specification's 3.5 ns of insertion and 0.6 ns of skew (clk_core 0.505 ns, latest 3.437 ns), and the means of clk_core, clk_tx and clk_cfg lie within 0.116 ns. The figures come from the project's clock tree check on sign-off's parasitics of each corner in release run s9.
+In shift, clk_scan reaches every register through the four clock muxes and the same trees. In func at ss every functional domain meets the specification's 3.5 ns of insertion and 0.6 ns of skew (clk_core 0.500 ns, latest 3.345 ns), and the means of clk_core, clk_tx and clk_cfg lie within 0.103 ns. The figures come from the project's clock tree check on sign-off's parasitics of each corner in release run s10.
 
 Crossings of the synchronous clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-clk_tx to clk_core is the timed crossing of the reference samples. A clk_tx register launches at a clk_tx edge and the clk_core register captures at the next clk_core edge, so the worst setup window is 5.425 ns (clk_tx edge at 16.275 ns, clk_core edge at 21.700 ns), and hold is checked at coincident edges. The launch and capture registers stand together at the north edge. The hold slack of each crossing, per direction, is given below for both modes (``make hold-crossings``). No path runs from clk_tx to clk_cfg. From clk_cfg to clk_tx only a scan chain passes, through a lockup latch into the scan input of u_ref_capture.hold_valid, and from clk_core to clk_tx likewise, into the scan input of u_ref_capture.hold_data[23].
+clk_tx to clk_core is the timed crossing of the reference samples. A clk_tx register launches at a clk_tx edge and the clk_core register captures at the next clk_core edge, so the worst setup window is 5.425 ns (clk_tx edge at 16.275 ns, clk_core edge at 21.700 ns), and hold is checked at coincident edges. The launch and capture registers stand together at the north edge. The hold slack of each crossing, per direction, is given below for both modes (``make hold-crossings``). No path runs from clk_tx to clk_cfg. From clk_cfg to clk_tx only a scan chain passes, through a lockup latch into the scan input of u_ref_capture.port_valid, and from clk_core to clk_tx likewise, into the scan inputs of u_ref_capture.hold_data[7] and u_ref_capture.hold_toggle.
 
 ===================  =======  =======  =======  ========  ========  ========
 crossing             func ss  func tt  func ff  shift ss  shift tt  shift ff
 ===================  =======  =======  =======  ========  ========  ========
-clk_tx to clk_core   0.827    0.414    0.221    1.173     0.599     0.333
-clk_core to clk_tx   1.048    0.511    0.306    25.033    24.949    24.950
-clk_cfg to clk_core  1.050    0.473    0.250    1.017     0.495     0.269
-clk_core to clk_cfg  1.079    0.552    0.318    0.732     0.314     0.156
-clk_cfg to clk_tx    1.130    0.506    0.296    25.200    25.025    24.993
+clk_tx to clk_core   0.764    0.305    0.136    1.161     0.513     0.255
+clk_core to clk_tx   0.691    0.323    0.194    24.735    24.800    24.868
+clk_cfg to clk_core  0.916    0.399    0.207    0.902     0.430     0.233
+clk_core to clk_cfg  1.214    0.601    0.349    0.886     0.373     0.193
+clk_cfg to clk_tx    1.194    0.511    0.302    25.326    25.072    25.030
 ===================  =======  =======  =======  ========  ========  ========
 
-The figures are hold slacks in ns with the constraints' 50 ps hold uncertainty. In shift the paths from clk_core to clk_tx start at a lockup latch, which opens on the other edge of clk_scan. The setup slack of each crossing in func is given below (``make crossing-setup`` on sign-off's parasitics of s9), as the worst path of each pair of clocks, apart for the data inputs, the scan inputs (the paths through the lockup latches, timed in func as well) and the reset synchronizers' recovery.
+The figures are hold slacks in ns with the constraints' 50 ps hold uncertainty. In shift the paths from clk_core to clk_tx start at a lockup latch, which opens on the other edge of clk_scan. The setup slack of each crossing in func is given below (``make crossing-setup`` on sign-off's parasitics of s10), as the worst path of each pair of clocks, apart for the data inputs, the scan inputs (the paths through the lockup latches, timed in func as well) and the reset synchronizers' recovery.
 
 ===================  ==========  =====  =====  =====
 crossing             end         ss     tt     ff
 ===================  ==========  =====  =====  =====
-clk_tx to clk_core   data        2.265  3.703  4.233
-clk_tx to clk_core   recovery    2.807  3.933  4.356
-clk_core to clk_tx   scan input  2.686  3.790  4.242
-clk_cfg to clk_core  data        2.253  6.455  8.021
-clk_cfg to clk_core  recovery    5.509  7.811  8.816
-clk_core to clk_cfg  data        6.218  8.200  8.963
-clk_core to clk_cfg  scan input  2.307  3.453  3.954
-clk_core to clk_cfg  recovery    7.206  8.582  9.132
-clk_cfg to clk_tx    scan input  2.633  3.814  4.265
+clk_tx to clk_core   data        2.277  3.652  4.212
+clk_tx to clk_core   recovery    3.011  3.979  4.396
+clk_core to clk_tx   scan input  2.677  3.816  4.257
+clk_cfg to clk_core  data        1.974  6.299  7.916
+clk_cfg to clk_core  recovery    5.889  8.127  9.011
+clk_core to clk_cfg  data        5.099  7.522  8.519
+clk_core to clk_cfg  scan input  2.361  3.511  3.997
+clk_core to clk_cfg  recovery    7.152  8.500  9.081
+clk_cfg to clk_tx    scan input  2.594  3.820  4.273
 ===================  ==========  =====  =====  =====
 
 
-The figures are setup slacks in ns with the constraints' uncertainties. The reference crossing (clk_tx to clk_core, data) keeps 2.265 ns of its 5.425 ns window at ss. A phase offset between two clock pins moves these slacks one for one. At ff the block allows clk_core to reach its pin at most 0.221 ns after clk_tx and 0.306 ns before it, and at most 0.250 ns after clk_cfg and 0.156 ns before it (the last in shift).
+The figures are setup slacks in ns with the constraints' uncertainties. The reference crossing (clk_tx to clk_core, data) keeps 2.277 ns of its 5.425 ns window at ss. A phase offset between two clock pins moves these slacks one for one. At ff the block allows clk_core to reach its pin at most 0.136 ns after clk_tx and 0.194 ns before it, and at most 0.207 ns after clk_cfg and 0.193 ns before it (the last in shift).
 
 clk_orx and the feedback FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -139,9 +139,9 @@ chain  flops  latches
 2      978    2
 3      978    0
 4      978    1
-5      978    2
-6      977    2
-7      977    1
+5      978    1
+6      978    2
+7      978    1
 =====  =====  =======
 
 The chains are stitched by location at every layout, so their order is read from the chain report that ``make scan-shift`` writes (``build/checks/scan/scan_chains.rpt``), never fixed in the chip's test program.
@@ -149,11 +149,11 @@ The chains are stitched by location at every layout, so their order is read from
 Spare cells and metal revision
 ------------------------------
 
-The layout carries 96 groups of spare cells for fixes that change the metal layers alone. Each group holds two inverters, two buffers, NAND2, NAND3, NOR2, NOR3, AOI21, OAI21, XOR2, XNOR2, a 2:1 mux and a dfrtp_1 flop, with every input tied to the group's own conb_1 and every output open (Tangier-OCA specification, section "Spare cells"). The cells are named ``g_spare[N].u_group.u_CELL``, with N from 0 to 95 and CELL one of inv_2, inv_4, buf_2, buf_8, nand2, nand3, nor2, nor3, a21oi, o21ai, xor2, xnor2, mux2, flop and tie, so that the pattern ``g_spare*`` matches all of them and no other cell. Every cell of the synthesized netlist outside the east-end and channel blockages lies within 150 um of a group (149.8 um at most in release run s9). Buffers that the flow added later follow their wires and may lie farther, up to 175 um for the stream's repeaters at the east-end blockage. The final DEF gives each group's position. The spare flops are not on a scan chain.
+The layout carries 96 groups of spare cells for fixes that change the metal layers alone. Each group holds two inverters, two buffers, NAND2, NAND3, NOR2, NOR3, AOI21, OAI21, XOR2, XNOR2, a 2:1 mux and a dfrtp_1 flop, with every input tied to the group's own conb_1 and every output open (Tangier-OCA specification, section "Spare cells"). The cells are named ``g_spare[N].u_group.u_CELL``, with N from 0 to 95 and CELL one of inv_2, inv_4, buf_2, buf_8, nand2, nand3, nor2, nor3, a21oi, o21ai, xor2, xnor2, mux2, flop and tie, so that the pattern ``g_spare*`` matches all of them and no other cell. Every cell of the synthesized netlist outside the east-end and channel blockages lies within 150 um of a group (145.9 um at most in release run s10). Buffers that the flow added later follow their wires and may lie farther, up to 175 um for the stream's repeaters at the east-end blockage. The final DEF gives each group's position. The spare flops are not on a scan chain.
 
 The ID register's METAL_REVISION field (interface specification, section "Register map") comes from eight tie cells, ``u_cfg_regs.u_revision_tie_B.u_tie`` for bit B, in the west band next to the register interface. Each offers HI and LO, and the bit is wired to the one that gives its value, 0x01 in this release.
 
-A fix that uses them is made on the routed database of this release, not by a new layout. It takes the gates it needs from the nearest groups, cuts their inputs from the tie net and joins them and their outputs to the nets of the fix, and cuts the connections that the fix replaces, in met1 to met4 and their vias only. A new revision value moves each changed bit's wire from one pin of its tie cell to the other. A path that the fix lengthens loses setup slack to the ECO wire, about 0.93 ns at ss for a drive-1 gate 150 um away and 0.62 ns at 100 um. In release run s9, 329 of the 18,651 endpoints timed in func at ss (1.76%) have less than 0.93 ns of setup slack and 40 (0.21%) less than 0.62 ns (``make setup-margin``, which lists every endpoint's slack in ``build/checks/setup_margin/func_ss.txt``), so a fix on one of those paths takes a nearer group or drives the wire from a buf_8. Half the cells lie within about 65 um of a group. The RTL of this release and its scripts stay as they are, so that make rebuilds the base layout. The fix is a script on that database, with any RTL or test change as a patch that make applies to a copy, and it has a sign-off configuration of its own with the same limits, its own targets and a ``[frozen]`` table whose start is this release's final DEF and whose keep list holds ``base_layers`` (the same cells in the same places, fill included), so that sign-off's frozen class proves the change is in metal alone.
+A fix that uses them is made on the routed database of this release, not by a new layout. It takes the gates it needs from the nearest groups, cuts their inputs from the tie net and joins them and their outputs to the nets of the fix, and cuts the connections that the fix replaces, in met1 to met4 and their vias only. A new revision value moves each changed bit's wire from one pin of its tie cell to the other. A path that the fix lengthens loses setup slack to the ECO wire, about 0.93 ns at ss for a drive-1 gate 150 um away and 0.62 ns at 100 um. In release run s10, 310 of the 18,646 endpoints timed in func at ss (1.66%) have less than 0.93 ns of setup slack and 6 (0.03%) less than 0.62 ns (``make setup-margin``, which lists every endpoint's slack in ``build/checks/setup_margin/func_ss.txt``), so a fix on one of those paths takes a nearer group or drives the wire from a buf_8. Half the placed cells lie within about 67 um of a group's centre. The RTL of this release and its scripts stay as they are, so that make rebuilds the base layout. The fix is a script on that database, with any RTL or test change as a patch that make applies to a copy, and it has a sign-off configuration of its own with the same limits, its own targets and a ``[frozen]`` table whose start is this release's final DEF and whose keep list holds ``base_layers`` (the same cells in the same places, fill included), so that sign-off's frozen class proves the change is in metal alone.
 
 Hand-off views
 --------------
@@ -215,13 +215,13 @@ Each model is compared with flat timing of the final netlist on the same SPEF (`
 =====  ============  ============  ============
 mode   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =====  ============  ============  ============
-func   0.038         0.022         0.010
-shift  0.046         0.027         0.014
+func   0.032         0.021         0.011
+shift  0.035         0.023         0.013
 =====  ============  ============  ============
 
-The table gives the largest difference in ns over the setup and hold figures of the ports, 486 in ``func`` and 506 in ``shift``, in release run s9. Every model whose path passes through an SRAM is an estimate at ss and ff.
+The table gives the largest difference in ns over the setup and hold figures of the ports, 486 in ``func`` and 506 in ``shift``, in release run s10. Every model whose path passes through an SRAM is an estimate at ss and ff.
 
-The step also fails if a model's nominal temperature and voltage are not those of its corner, if a model has no clock-to-output arc, or if the clk_core tree delay of the ``func`` models does not fall from ss to tt to ff (3.211, 1.851 and 1.270 ns in s9).
+The step also fails if a model's nominal temperature and voltage are not those of its corner, if a model has no clock-to-output arc, or if the clk_core tree delay of the ``func`` models does not fall from ss to tt to ff (3.124, 1.821 and 1.245 ns in s10).
 
 Interface timing
 ~~~~~~~~~~~~~~~~
@@ -246,95 +246,95 @@ Clock tree delay from each clock pin to the registers, rising edge (ns):
 ========  =====  ==============  ==============  ==============
 clock     mode   ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ========  =====  ==============  ==============  ==============
-clk_cfg   func   2.762 to 2.855  1.542 to 1.595  1.028 to 1.068
-clk_core  func   2.751 to 3.232  1.516 to 1.868  1.020 to 1.283
-clk_orx   func   1.558 to 1.573  0.883 to 0.903  0.594 to 0.612
-clk_tx    func   2.826 to 2.843  1.602 to 1.614  1.070 to 1.077
-clk_scan  shift  4.203 to 4.804  2.332 to 2.706  1.559 to 1.823
+clk_cfg   func   2.685 to 2.798  1.507 to 1.580  1.004 to 1.063
+clk_core  func   2.669 to 3.145  1.455 to 1.838  0.969 to 1.258
+clk_orx   func   1.673 to 1.703  0.958 to 0.976  0.644 to 0.657
+clk_tx    func   2.786 to 2.806  1.582 to 1.593  1.043 to 1.053
+clk_scan  shift  4.120 to 4.818  2.269 to 2.705  1.507 to 1.797
 ========  =====  ==============  ==============  ==============
 
 Setup and hold arcs of the inputs in ``func``, the worst pin of each group (ns):
 
-=======================  ========  ============  ========================  ========================  =========================
+=======================  ========  ============  ========================  ========================  ========================
 ports                    clock     check         ss_100C_1v60              tt_025C_1v80              ff_n40C_1v95
-=======================  ========  ============  ========================  ========================  =========================
-ref_valid, ref_i, ref_q  clk_tx    setup         0.800 (ref_i[3])          0.266 (ref_i[3])          0.143 (ref_i[3])
-ref_valid, ref_i, ref_q  clk_tx    hold          0.578 (ref_i[4])          0.409 (ref_q[10])         0.283 (ref_i[4])
-fb_valid, fb_i, fb_q     clk_orx   setup         1.463 (fb_i[4])           0.696 (fb_i[4])           0.398 (fb_i[4])
-fb_valid, fb_i, fb_q     clk_orx   hold          0.119 (fb_q[2])           0.057 (fb_q[2])           0.061 (fb_q[2])
-m_axis_tready            clk_core  setup         1.128                     0.723                     0.290
-m_axis_tready            clk_core  hold          0.980                     0.596                     0.386
-trigger                  clk_core  setup         -1.139                    -0.754                    -0.553
-trigger                  clk_core  hold          2.038                     1.178                     0.815
-s_axil_* inputs          clk_cfg   setup         0.858 (s_axil_wvalid)     0.552 (s_axil_wvalid)     0.200 (s_axil_wvalid)
-s_axil_* inputs          clk_cfg   hold          1.992 (s_axil_wdata[25])  1.188 (s_axil_wdata[25])  0.824 (s_axil_awaddr[10])
-rst_core_n               clk_core  setup         -1.009                    -0.560                    -0.389
-rst_core_n               clk_core  hold          2.361                     1.285                     0.860
-rst_core_n               clk_orx   setup, bound  2.363                     1.283                     0.874
-rst_tx_n                 clk_tx    setup         0.566                     0.242                     0.145
-rst_tx_n                 clk_tx    hold          0.545                     0.348                     0.237
-rst_tx_n                 clk_core  setup, bound  3.431                     1.867                     1.227
-rst_cfg_n                clk_cfg   setup         -0.704                    -0.318                    -0.204
-rst_cfg_n                clk_cfg   hold          1.436                     0.712                     0.463
-rst_cfg_n                clk_core  setup, bound  2.302                     1.356                     0.915
-rst_orx_n                clk_orx   setup         1.261                     0.675                     0.465
-rst_orx_n                clk_orx   hold          -0.550                    -0.299                    -0.217
-rst_orx_n                clk_core  setup, bound  1.994                     1.145                     0.766
-scan_in                  clk_core  hold          2.341 (scan_in[4])        1.321 (scan_in[4])        0.894 (scan_in[4])
-=======================  ========  ============  ========================  ========================  =========================
+=======================  ========  ============  ========================  ========================  ========================
+ref_valid, ref_i, ref_q  clk_tx    setup         0.827 (ref_q[5])          0.183 (ref_q[11])         0.090 (ref_q[11])
+ref_valid, ref_i, ref_q  clk_tx    hold          0.816 (ref_q[10])         0.489 (ref_q[10])         0.334 (ref_q[10])
+fb_valid, fb_i, fb_q     clk_orx   setup         2.114 (fb_q[8])           1.066 (fb_q[8])           0.634 (fb_q[8])
+fb_valid, fb_i, fb_q     clk_orx   hold          0.211 (fb_i[12])          0.166 (fb_q[0])           0.135 (fb_i[12])
+m_axis_tready            clk_core  setup         0.779                     0.619                     0.243
+m_axis_tready            clk_core  hold          1.156                     0.714                     0.433
+trigger                  clk_core  setup         -1.034                    -0.756                    -0.549
+trigger                  clk_core  hold          1.902                     1.170                     0.804
+s_axil_* inputs          clk_cfg   setup         1.138 (s_axil_wvalid)     0.526 (s_axil_wvalid)     0.151 (s_axil_wvalid)
+s_axil_* inputs          clk_cfg   hold          1.818 (s_axil_wdata[18])  1.105 (s_axil_wdata[18])  0.772 (s_axil_wdata[18])
+rst_core_n               clk_core  setup         -1.006                    -0.614                    -0.420
+rst_core_n               clk_core  hold          2.076                     1.197                     0.803
+rst_core_n               clk_orx   setup, bound  2.648                     1.370                     0.909
+rst_tx_n                 clk_tx    setup         0.377                     0.144                     0.091
+rst_tx_n                 clk_tx    hold          0.718                     0.439                     0.286
+rst_tx_n                 clk_core  setup, bound  2.965                     1.626                     1.070
+rst_cfg_n                clk_cfg   setup         -0.993                    -0.553                    -0.361
+rst_cfg_n                clk_cfg   hold          1.786                     1.012                     0.652
+rst_cfg_n                clk_core  setup, bound  1.940                     1.036                     0.714
+rst_orx_n                clk_orx   setup         0.965                     0.402                     0.259
+rst_orx_n                clk_orx   hold          -0.252                    -0.033                    -0.018
+rst_orx_n                clk_core  setup, bound  1.523                     0.816                     0.531
+scan_in                  clk_core  hold          2.165 (scan_in[2])        1.284 (scan_in[2])        0.871 (scan_in[2])
+=======================  ========  ============  ========================  ========================  ========================
 
 Clock-to-output delays in ``func``, the latest and the earliest pin of each group (ns):
 
 =========================================  ========  ========  ========================  ========================  ========================
 ports                                      clock     delay     ss_100C_1v60              tt_025C_1v80              ff_n40C_1v95
 =========================================  ========  ========  ========================  ========================  ========================
-m_axis_tdata, m_axis_tvalid, m_axis_tlast  clk_core  latest    7.533 (m_axis_tdata[47])  4.145 (m_axis_tdata[47])  2.761 (m_axis_tdata[47])
-m_axis_tdata, m_axis_tvalid, m_axis_tlast  clk_core  earliest  5.165 (m_axis_tdata[53])  2.831 (m_axis_tdata[53])  1.862 (m_axis_tdata[53])
-s_axil_* outputs                           clk_cfg   latest    5.949 (s_axil_rdata[0])   3.163 (s_axil_rdata[0])   2.093 (s_axil_rdata[0])
-s_axil_* outputs                           clk_cfg   earliest  4.738 (s_axil_rdata[1])   2.559 (s_axil_rdata[2])   1.682 (s_axil_rdata[2])
-irq                                        clk_cfg   latest    5.804                     3.097                     1.973
-irq                                        clk_cfg   earliest  4.781                     2.582                     1.691
+m_axis_tdata, m_axis_tvalid, m_axis_tlast  clk_core  latest    7.064 (m_axis_tdata[14])  3.839 (m_axis_tdata[14])  2.547 (m_axis_tdata[14])
+m_axis_tdata, m_axis_tvalid, m_axis_tlast  clk_core  earliest  5.296 (m_axis_tdata[32])  2.953 (m_axis_tdata[27])  1.955 (m_axis_tdata[27])
+s_axil_* outputs                           clk_cfg   latest    5.519 (s_axil_rdata[15])  2.942 (s_axil_bresp[0])   1.967 (s_axil_bresp[0])
+s_axil_* outputs                           clk_cfg   earliest  4.400 (s_axil_rdata[21])  2.425 (s_axil_rdata[19])  1.601 (s_axil_rdata[9])
+irq                                        clk_cfg   latest    5.545                     2.964                     1.969
+irq                                        clk_cfg   earliest  4.902                     2.666                     1.766
 =========================================  ========  ========  ========================  ========================  ========================
 
 Setup and hold arcs of the inputs in ``shift``, the worst pin of each group (ns):
 
-===============  ========  =====  ========================  ========================  =========================
+===============  ========  =====  ========================  ========================  ========================
 ports            clock     check  ss_100C_1v60              tt_025C_1v80              ff_n40C_1v95
-===============  ========  =====  ========================  ========================  =========================
-scan_in          clk_scan  setup  -1.072 (scan_in[0])       -0.703 (scan_in[0])       -0.563 (scan_in[0])
-scan_in          clk_scan  hold   3.866 (scan_in[4])        2.177 (scan_in[4])        1.461 (scan_in[4])
-ref_*            clk_scan  setup  -1.063 (ref_i[3])         -0.772 (ref_i[3])         -0.534 (ref_i[3])
-ref_*            clk_scan  hold   2.638 (ref_i[4])          1.556 (ref_q[10])         1.032 (ref_i[4])
-fb_*             clk_scan  setup  -1.253 (fb_i[4])          -0.827 (fb_i[4])          -0.599 (fb_i[4])
-fb_*             clk_scan  hold   3.121 (fb_q[2])           1.741 (fb_q[2])           1.164 (fb_q[2])
-m_axis_tready    clk_scan  setup  -0.252                    -0.052                    -0.223
-m_axis_tready    clk_scan  hold   2.505                     1.452                     0.953
-s_axil_* inputs  clk_scan  setup  -0.650 (s_axil_wvalid)    -0.335 (s_axil_wvalid)    -0.391 (s_axil_wvalid)
-s_axil_* inputs  clk_scan  hold   3.657 (s_axil_wdata[25])  2.168 (s_axil_wdata[25])  1.477 (s_axil_awaddr[10])
-trigger          clk_scan  setup  -2.519                    -1.529                    -1.065
-trigger          clk_scan  hold   3.563                     2.035                     1.381
-rst_*            clk_scan  setup  5.875 (rst_core_n)        3.104 (rst_core_n)        1.992 (rst_core_n)
-rst_*            clk_scan  hold   3.886 (rst_core_n)        2.141 (rst_core_n)        1.426 (rst_core_n)
-===============  ========  =====  ========================  ========================  =========================
+===============  ========  =====  ========================  ========================  ========================
+scan_in          clk_scan  setup  -1.730 (scan_in[0])       -1.043 (scan_in[0])       -0.749 (scan_in[0])
+scan_in          clk_scan  hold   3.688 (scan_in[2])        2.139 (scan_in[2])        1.436 (scan_in[2])
+ref_*            clk_scan  setup  -1.084 (ref_q[5])         -0.873 (ref_q[11])        -0.593 (ref_q[11])
+ref_*            clk_scan  hold   2.928 (ref_q[10])         1.656 (ref_q[10])         1.088 (ref_q[10])
+fb_*             clk_scan  setup  -0.639 (fb_q[8])          -0.467 (fb_q[8])          -0.363 (fb_q[8])
+fb_*             clk_scan  hold   3.253 (fb_i[12])          1.861 (fb_q[0])           1.237 (fb_i[12])
+m_axis_tready    clk_scan  setup  -0.599                    -0.155                    -0.269
+m_axis_tready    clk_scan  hold   2.680                     1.570                     0.999
+s_axil_* inputs  clk_scan  setup  -0.370 (s_axil_wvalid)    -0.361 (s_axil_wvalid)    -0.440 (s_axil_wvalid)
+s_axil_* inputs  clk_scan  hold   3.485 (s_axil_wdata[18])  2.085 (s_axil_wdata[18])  1.425 (s_axil_wdata[18])
+trigger          clk_scan  setup  -2.412                    -1.529                    -1.060
+trigger          clk_scan  hold   3.425                     2.026                     1.369
+rst_*            clk_scan  setup  5.270 (rst_core_n)        2.447 (rst_core_n)        1.429 (rst_core_n)
+rst_*            clk_scan  hold   3.682 (rst_orx_n)         2.102 (rst_orx_n)         1.401 (rst_orx_n)
+===============  ========  =====  ========================  ========================  ========================
 
 Clock-to-output delays in ``shift``, the latest and the earliest pin of each group (ns):
 
 ================  ========  ========  ========================  ========================  ========================
 ports             clock     delay     ss_100C_1v60              tt_025C_1v80              ff_n40C_1v95
 ================  ========  ========  ========================  ========================  ========================
-scan_out          clk_scan  latest    7.724 (scan_out[4])       4.082 (scan_out[4])       2.650 (scan_out[4])
-scan_out          clk_scan  earliest  5.977 (scan_out[0])       3.298 (scan_out[2])       2.162 (scan_out[1])
-m_axis_* outputs  clk_scan  latest    9.061 (m_axis_tdata[47])  5.002 (m_axis_tdata[47])  3.327 (m_axis_tdata[47])
-m_axis_* outputs  clk_scan  earliest  6.544 (m_axis_tdata[53])  3.607 (m_axis_tdata[53])  2.373 (m_axis_tdata[53])
-s_axil_* outputs  clk_scan  latest    7.614 (s_axil_rdata[0])   4.142 (s_axil_rdata[0])   2.746 (s_axil_rdata[0])
-s_axil_* outputs  clk_scan  earliest  6.246 (s_axil_rdata[1])   3.446 (s_axil_rdata[2])   2.272 (s_axil_rdata[2])
-irq               clk_scan  latest    7.469                     4.076                     2.626
-irq               clk_scan  earliest  6.288                     3.469                     2.281
+scan_out          clk_scan  latest    7.769 (scan_out[7])       4.301 (scan_out[7])       2.794 (scan_out[7])
+scan_out          clk_scan  earliest  5.520 (scan_out[3])       3.018 (scan_out[3])       1.996 (scan_out[3])
+m_axis_* outputs  clk_scan  latest    8.590 (m_axis_tdata[14])  4.695 (m_axis_tdata[14])  3.112 (m_axis_tdata[14])
+m_axis_* outputs  clk_scan  earliest  6.675 (m_axis_tdata[32])  3.728 (m_axis_tdata[27])  2.466 (m_axis_tdata[27])
+s_axil_* outputs  clk_scan  latest    7.184 (s_axil_rdata[15])  3.922 (s_axil_bresp[0])   2.620 (s_axil_bresp[0])
+s_axil_* outputs  clk_scan  earliest  5.908 (s_axil_rdata[21])  3.312 (s_axil_rdata[19])  2.192 (s_axil_rdata[9])
+irq               clk_scan  latest    7.210                     3.942                     2.623
+irq               clk_scan  earliest  6.411                     3.553                     2.356
 ================  ========  ========  ========================  ========================  ========================
 
-The tables are printed by ``python3 scripts/interface_timing.py --groups tests/cases/views/ports.txt build/flow/views/tangier_oca_*.lib`` from the six models of release run s9, and are printed again for each release.
+The tables are printed by ``python3 scripts/interface_timing.py --groups tests/cases/views/ports.txt build/flow/views/tangier_oca_*.lib`` from the six models of release run s10, and are printed again for each release.
 
-The hold arc at ref_valid is the late clk_tx arrival at its port register, u_ref_capture.port_valid, plus that flop's hold time less the early delay from the pin to the flop's D input (3.07 - 0.21 - 1.39 ns at ss in release run s8), so it moves one for one with the delay that hold repair leaves on the input path. It was -0.51 ns at ss in release 1.4, 1.473 ns in release 1.5 and is 0.384 ns in s9. The constraints bound it from above only, since the minimum input delay of 0.0 ns from the mean clk_tx arrival lets it rise by the block's own hold slack at the pin (1.262 ns at ss and 0.395 ns at ff in s8), and that is the bound a chip needs. A chip that clocks its registers at the mean insertion meets hold at ref_valid anywhere below it, so the constraints need no tighter bound, which would only add hold buffers to the block.
+The hold arc at ref_valid is the late clk_tx arrival at its port register, u_ref_capture.port_valid, plus that flop's hold time less the early delay from the pin to the flop's D input (3.07 - 0.21 - 1.39 ns at ss in release run s8), so it moves one for one with the delay that hold repair leaves on the input path. It was -0.51 ns at ss in release 1.4, 1.473 ns in release 1.5 and 0.384 ns in release 1.6, and is 0.804 ns in s10. The constraints bound it from above only, since the minimum input delay of 0.0 ns from the mean clk_tx arrival lets it rise by the block's own hold slack at the pin (1.262 ns at ss and 0.395 ns at ff in s8), and that is the bound a chip needs. A chip that clocks its registers at the mean insertion meets hold at ref_valid anywhere below it, so the constraints need no tighter bound, which would only add hold buffers to the block.
 
 Load test
 ~~~~~~~~~
@@ -387,12 +387,12 @@ Sign-off's SPEF of a corner is handed over only when sign-off was run on the fin
 Estimates
 ---------
 
-The SRAMs' typical view is used at every corner with the constraints' 10% derate. The following figures rest on it and are estimates: every model arc at ss and ff whose path passes through an SRAM, the hold slack at the SRAM input pins at ss and ff (least 0.190 ns at ff, on din0[9] of u_fb_bank0), and the power and IR drop.
+The SRAMs' typical view is used at every corner with the constraints' 10% derate. The following figures rest on it and are estimates: every model arc at ss and ff whose path passes through an SRAM, the hold slack at the SRAM input pins at ss and ff (least 0.156 ns at ff, on din0[9] of u_fb_bank0), and the power and IR drop.
 
 Open items
 ----------
 
-- The chains, the reference pins of the hand-off SDC and every figure above are those of s9, and change with the next layout. The pin positions do not.
+- The chains, the reference pins of the hand-off SDC and every figure above are those of s10, and change with the next layout. The pin positions do not.
 
 Pin positions
 -------------
