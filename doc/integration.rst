@@ -355,17 +355,17 @@ scan_out                                   func   held low by scan_mode, so the 
 s_axil_araddr[1:0], s_axil_awaddr[1:0]     both   the register interface decodes word addresses from bit 2 up
 =========================================  =====  ==========================================================
 
-The report gives one line for each group, check and direction with the worst pin and its slack, then a FAIL line for each pin that misses or is not timed, and ends with ``LOAD TEST PASS`` or ``LOAD TEST FAIL`` and the mode and corner. The top of each run is written beside its report. On the six models of release run s9, with the table of the section "Clocks" brought to s9, every pin met both checks. The least slacks were:
+The report gives one line for each group, check and direction with the worst pin and its slack, then a FAIL line for each pin that misses or is not timed, and ends with ``LOAD TEST PASS`` or ``LOAD TEST FAIL`` and the mode and corner. The top of each run is written beside its report. On the six models of release run s10, with the table of the section "Clocks" brought to s10, every pin met both checks. The least slacks were:
 
 =====  ============  ==========================  =======================
 mode   corner        least setup (ns)            least hold (ns)
 =====  ============  ==========================  =======================
-func   ss_100C_1v60  5.606 (m_axis_tready)       1.305 (scan_in[4])
-func   tt_025C_1v80  7.713 (m_axis_tready)       0.666 (scan_in[4])
-func   ff_n40C_1v95  8.839 (m_axis_tready)       0.417 (scan_in[4])
-shift  ss_100C_1v60  37.058 (rst_core_n)         1.321 (scan_in[4])
-shift  tt_025C_1v80  42.315 (rst_core_n)         0.675 (scan_in[4])
-shift  ff_n40C_1v95  44.468 (rst_core_n)         0.409 (s_axil_awaddr[10])
+func   ss_100C_1v60  5.247 (m_axis_tready)       1.462 (scan_in[2])
+func   tt_025C_1v80  7.616 (m_axis_tready)       0.693 (scan_in[2])
+func   ff_n40C_1v95  8.762 (m_axis_tready)       0.431 (scan_in[2])
+shift  ss_100C_1v60  37.993 (rst_core_n)         1.083 (scan_out[3])
+shift  tt_025C_1v80  43.155 (rst_core_n)         0.480 (scan_out[3])
+shift  ff_n40C_1v95  45.146 (rst_core_n)         0.275 (scan_out[3])
 =====  ============  ==========================  =======================
 
 The test top of release 1.5 clocked its registers straight from the clock ports with no latency and timed one path into the block and one out of it in each mode. The block's trees then delayed the capture inside the block by their whole insertion, and its paths into the block missed hold. The hold slack of the same pins on release 1.5's models, in ns, under the earlier and the present top:
