@@ -91,3 +91,5 @@ spare_cells sp8,c8333ef313f1,2026-12-26,global and detailed route,,,,185,not jud
 spare_cells sp9,c8333ef313f1,2026-12-26,global and detailed route,-0.04,,,110,not judged,,
 spare_cells sp10 (no spare cells),no spare cells,2026-12-26,global and detailed route,,,,767,not judged,,
 release_1_6 s9,c8333ef313f1,2026-12-26,sign-off (SIGNOFF PASS; make signoff passed),0.276,0.00,0.045,105,0,3200857,49
+release_1_7 t1 (trial),eeb7bf3e356d,2026-12-26,final layout; sign-off's parasitics slack clocks electrical power and routing classes passed,0.531,0.00,0.073,286,not run (DEF equal to s10's),3212017,49
+release_1_7 s10,eeb7bf3e356d,2026-12-26,sign-off (SIGNOFF PASS; make signoff passed),0.531,0.00,0.073,286,0,3212017,49
