@@ -5,7 +5,12 @@ Run s10 is the release run of Tangier-OCA 1.7: release 1.6's floorplan, pins, st
 
 Commit 43920eb was cloned into an empty folder beside the project's working folder and ``make signoff SIGNOFF_ARGS=--record`` was run once, from synthesis to GDS, then the whole sign-off with ``--record``, the floorplan and placement checks, the project's checks and the hand-off views. The synthesized netlist is eeb7bf3e356d, the final DEF 2c82f9ff1180 and the final netlist 3f2469c9eb0c. Trial t1, run from the working folder on the same RTL about an hour earlier, gave the same final DEF byte for byte, and its sign-off classes parasitics, slack, clocks, electrical, power and routing had passed.
 
-``make signoff`` passed: the sign-off command, the floorplan and placement checks on the routed placement, every project check, the reset structure check on the final netlist among them, and the hand-off views. The run took 5,636 s (1 hour 34 minutes) on 15 cores, while a landing check ran beside it for its first 10 minutes.
+``make signoff`` passed: the sign-off command, the floorplan and placement checks on the routed placement, every project check, the reset structure check on the final netlist among them, and the hand-off views. The run took 5,636 s (1 hour 34 minutes) on 15 cores, while a landing check ran beside it for its first 10 minutes. ``signoff run signoff/tangier_oca.toml --release`` was then run on the same build, after the sign-off record of the first run had been committed, beside ``make checks-selftest`` and the reports below, and ended in 3,316 s::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tangier_oca: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal those of the first run, and the record class found them within the tolerance of the ``runs/signoff.csv`` that the first run wrote.
 
 Sign-off
 --------
