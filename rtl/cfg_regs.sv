@@ -117,6 +117,7 @@ module cfg_regs (
     logic        core_in_reset;
     logic        core_reset_seen;
     logic        cfg_core_sync_rst_n;
+    logic        response_error;
 
     logic        request;
     logic        request_write;
@@ -128,7 +129,7 @@ module cfg_regs (
 
     logic [2:0]  irq_enable;
     logic [2:0]  irq_status;
-    logic [2:0]  irq_set;
+    logic [2:0]  core_events;
     logic [2:0]  irq_clear;
     logic [2:0]  irq_status_next;
     logic [2:0]  irq_enable_next;
@@ -217,8 +218,8 @@ module cfg_regs (
 
     assign core_in_reset = !core_rst_synced_n;
 
-    // core_in_reset is asserted between clk_cfg edges, so only single registers sample it,
-    // and the handshake states move on this copy
+    // core_in_reset is asserted between clk_cfg edges, so of the registers that run on through
+    // rst_core_n only response_error samples it, and the handshake states move on this copy
     always_ff @(posedge clk_cfg) begin
         core_reset_seen <= core_in_reset;
     end
@@ -288,9 +289,8 @@ module cfg_regs (
             s_axil_wready <= 1'b0;
             s_axil_arready <= 1'b0;
             s_axil_bvalid <= 1'b0;
-            s_axil_bresp <= OKAY;
             s_axil_rvalid <= 1'b0;
-            s_axil_rresp <= OKAY;
+            response_error <= 1'b0;
             s_axil_rdata <= '0;
         end else begin
             s_axil_awready <= accept_write;
@@ -304,8 +304,7 @@ module cfg_regs (
                 s_axil_rvalid <= 1'b0;
             end
             if (respond && axi_state == AXI_ACCEPT) begin
-                s_axil_bresp <= cfg_word ? OKAY : SLVERR;
-                s_axil_rresp <= cfg_word ? OKAY : SLVERR;
+                response_error <= !cfg_word;
                 case (request_word)
                     WORD_ID:         s_axil_rdata <= {ID_BASE, revision};
                     WORD_CTRL:       s_axil_rdata <= {28'd0, irq_enable, trigger_enable};
@@ -313,12 +312,15 @@ module cfg_regs (
                     default:         s_axil_rdata <= '0;
                 endcase
             end else if (respond) begin
-                s_axil_bresp <= core_in_reset || core_reset_seen || ack_error ? SLVERR : OKAY;
-                s_axil_rresp <= core_in_reset || core_reset_seen || ack_error ? SLVERR : OKAY;
+                response_error <= core_in_reset || core_reset_seen || ack_error;
                 s_axil_rdata <= core_reset_seen ? 32'd0 : ack_rdata;
             end
         end
     end
+
+    // both responses from one register, since core_in_reset may reach only one
+    assign s_axil_bresp = response_error ? SLVERR : OKAY;
+    assign s_axil_rresp = response_error ? SLVERR : OKAY;
 
     // request fields, which change only while no request is raised and so need no reset
     always_ff @(posedge clk_cfg) begin
@@ -367,12 +369,21 @@ module cfg_regs (
         end
     end
 
-    // interrupt status, a bit being set wins over its clear
+    // core events
     // events are dropped while clk_core is in reset, because its event registers clear two edges after
-    // the reset falls and can carry a false event until then
-    assign irq_set = core_in_reset ? 3'd0 : {refused_event, error_event, done_event};
+    // the reset falls and can carry a false event until then. The mask is applied in a register of its
+    // own, so that IRQ_STATUS and irq see every event from registers that change on clock edges only.
+    always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
+        if (!cfg_rst_n) begin
+            core_events <= '0;
+        end else begin
+            core_events <= core_in_reset ? 3'd0 : {refused_event, error_event, done_event};
+        end
+    end
+
+    // interrupt status, a bit being set wins over its clear
     assign irq_clear = register_write && request_word == WORD_IRQ_STATUS && request_wstrb[0] ? request_wdata[2:0] : 3'd0;
-    assign irq_status_next = irq_set | (irq_status & ~irq_clear);
+    assign irq_status_next = core_events | (irq_status & ~irq_clear);
     assign irq_enable_next = register_write && request_word == WORD_CTRL && request_wstrb[0] ? request_wdata[3:1] : irq_enable;
 
     always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin

@@ -38,6 +38,9 @@ module fb_capture (
     logic [3:0]  read_gray;
     logic [3:0]  read_binary_next;
     logic [3:0]  write_gray_synced;
+    logic [3:0]  write_binary_synced;
+    logic [3:0]  backlog;
+    logic        outrun;
     logic        overflow_synced;
     logic        overflow_seen;
     logic        available;
@@ -123,6 +126,12 @@ module fb_capture (
     );
 
     assign available = read_gray != write_gray_synced;
+    assign write_binary_synced = {write_gray_synced[3], ^write_gray_synced[3:2], ^write_gray_synced[3:1], ^write_gray_synced};
+    assign backlog = write_binary_synced - read_binary;
+
+    // clk_orx is slower than clk_core, so at most one word waits in normal operation; a capture
+    // that would open on more starts with words from before the trigger, and ends as a full fifo
+    assign outrun = arm && backlog > 4'd1;
     assign read_binary_next = read_binary + 4'd1;
     assign word = entries[read_binary[2:0]];
 
@@ -134,7 +143,7 @@ module fb_capture (
             overflow <= 1'b0;
         end else begin
             overflow_seen <= overflow_synced;
-            overflow <= overflow_synced ^ overflow_seen;
+            overflow <= overflow_synced ^ overflow_seen || outrun;
             if (available) begin
                 read_binary <= read_binary_next;
                 read_gray <= read_binary_next ^ (read_binary_next >> 1);
@@ -163,7 +172,7 @@ module fb_capture (
                 invalid <= 1'b0;
             end else begin
                 if (arm) begin
-                    open <= 1'b1;
+                    open <= !outrun;
                 end else if (write_now && count == 10'd1023) begin
                     open <= 1'b0;
                 end
