@@ -626,6 +626,22 @@ def main():
                     if running(target, pin, reset):
                         through[(reset, short_name(name))].add((short_name(target), ", ".join(sorted(sources)[:3])))
 
+    # a value that a reset changes between clock edges, a synchronizer's stages included, may reach one
+    # register that runs on through that reset, since two such registers can resolve it at different
+    # edges and disagree for a cycle
+    spread = {}
+    for reset in arguments.reset:
+        for name, resets in cleared.items():
+            if reset not in resets:
+                continue
+            targets = set()
+            for net in design.output_nets(name):
+                for target, pin in design.endpoints(net, base):
+                    if running(target, pin, reset):
+                        targets.add(target)
+            if len(targets) > 1:
+                spread[(reset, short_name(name))] = sorted({short_name(target) for target in targets})
+
     async_failures = []
     for port in arguments.async_output:
         net = port
@@ -662,12 +678,16 @@ def main():
         lines.append(f"FAIL  {window_name}, cleared by {reset} two edges later, samples {'; '.join(sources)} "
                      f"(cleared at once) and feeds registers that run on through {reset}: "
                      + ", ".join(sorted({target for target, _ in targets})[:6]))
+    for (reset, source), targets in sorted(spread.items()):
+        lines.append(f"FAIL  {source}, changed by {reset} between clock edges, is sampled by "
+                     f"{len(targets)} registers that run on through {reset}: " + ", ".join(targets[:6])
+                     + (" ..." if len(targets) > 6 else ""))
     for text in async_failures:
         lines.append(f"FAIL  {text}")
     for port in arguments.async_output:
         if not any(text.startswith(port + " ") for text in async_failures):
             lines.append(f"pass  {port} comes from a register")
-    failed = len(direct) + len(through)
+    failed = len(direct) + len(through) + len(spread)
     verdict = "RESET STRUCTURE PASS" if not failed and not async_failures else \
         f"RESET STRUCTURE FAIL: {failed} reset faults, {len(async_failures)} outputs not from a register"
     lines.append(verdict)
