@@ -340,27 +340,35 @@ checks-selftest: $(SRAM_LIBS)
 	echo "SELFTEST $$passed of $(SELFTEST_COUNT) bad inputs rejected as expected"; test $$passed -eq $(SELFTEST_COUNT)
 
 # the reset structure check must reject the register interface as it stood before its state machine
-# stopped on clock edges and irq came from a register; the netlist is synthesized here from the patched RTL
+# stopped on clock edges and irq came from a register, and as it stood before its core event mask moved
+# into a register of its own; each netlist is synthesized here from the patched RTL
 RESET_SELFTEST_DIR = $(CHECKS_DIR)/selftest_reset
-RESET_SELFTEST_RTL = $(patsubst rtl/cfg_regs.sv,$(RESET_SELFTEST_DIR)/inputs/cfg_regs.sv,$(RTL_FILES))
+RESET_SELFTEST_CASES := async_handshake event_mask
+
+# $(call reset_case,CASE) synthesizes the design with cfg_regs_CASE.patch applied and checks the netlist
+reset_case = mkdir -p $(RESET_SELFTEST_DIR)/$(1)/inputs $(RESET_SELFTEST_DIR)/$(1)/synth $(RESET_SELFTEST_DIR)/$(1)/check \
+	&& test -n "$(filter rtl/cfg_regs.sv,$(RTL_FILES))" \
+	&& patch -s -o - rtl/cfg_regs.sv < $(SELFTEST_CASES)/cfg_regs_$(1).patch > $(RESET_SELFTEST_DIR)/$(1)/inputs/cfg_regs.sv \
+	&& $(SYNTH_ENV) SYNTH_RTL="$(patsubst rtl/cfg_regs.sv,$(RESET_SELFTEST_DIR)/$(1)/inputs/cfg_regs.sv,$(RTL_FILES))" \
+		SYNTH_OUT=$(RESET_SELFTEST_DIR)/$(1)/synth $(GATESYN) tools/synth.tcl > $(RESET_SELFTEST_DIR)/$(1)/synth/synth.log 2>&1 \
+	&& { $(SELFTEST_MAKE) reset-structure RESET_NETLIST=$(RESET_SELFTEST_DIR)/$(1)/synth/$(TOP).v \
+		RESET_REPORT=$(RESET_SELFTEST_DIR)/$(1)/check/reset_structure.rpt > $(RESET_SELFTEST_DIR)/$(1)/check/check.log 2>&1 && rc=0 || rc=$$?; }
 
 .PHONY: reset-structure-selftest
 
 reset-structure-selftest: SELFTEST_DIR = $(RESET_SELFTEST_DIR)
 reset-structure-selftest: $(SRAM_LIBS)
 	rm -rf $(RESET_SELFTEST_DIR)
-	mkdir -p $(RESET_SELFTEST_DIR)/inputs $(RESET_SELFTEST_DIR)/synth $(RESET_SELFTEST_DIR)/check
-	@if test -n "$(filter rtl/cfg_regs.sv,$(RTL_FILES))" \
-		&& patch -s -o - rtl/cfg_regs.sv < $(SELFTEST_CASES)/cfg_regs_async_handshake.patch > $(RESET_SELFTEST_DIR)/inputs/cfg_regs.sv \
-		&& $(SYNTH_ENV) SYNTH_RTL="$(RESET_SELFTEST_RTL)" SYNTH_OUT=$(RESET_SELFTEST_DIR)/synth $(GATESYN) tools/synth.tcl \
-			> $(RESET_SELFTEST_DIR)/synth/synth.log 2>&1; then \
-		$(SELFTEST_MAKE) reset-structure RESET_NETLIST=$(RESET_SELFTEST_DIR)/synth/$(TOP).v \
-			RESET_REPORT=$(RESET_SELFTEST_DIR)/check/reset_structure.rpt > $(RESET_SELFTEST_DIR)/check/check.log 2>&1 && rc=0 || rc=$$?; \
-		$(call judge,reset-structure,check,^FAIL  u_cfg_regs.request. cleared by rst_cfg_n two edges later. samples u_cfg_regs.axi_state,the RTL with axi_state cleared at once by rst_cfg_n); \
-		$(call judge,reset-structure,check,^FAIL  irq comes from logic,the RTL with irq formed from IRQ_STATUS and CTRL by logic); \
+	mkdir -p $(RESET_SELFTEST_DIR)
+	@if $(call reset_case,async_handshake); then \
+		$(call judge,reset-structure,async_handshake/check,^FAIL  u_cfg_regs.request. cleared by rst_cfg_n two edges later. samples u_cfg_regs.axi_state,the RTL with axi_state cleared at once by rst_cfg_n); \
+		$(call judge,reset-structure,async_handshake/check,^FAIL  irq comes from logic,the RTL with irq formed from IRQ_STATUS and CTRL by logic); \
 	else $(call no_input,reset-structure,the RTL of the register interface before its reset mend); fi
+	@if $(call reset_case,event_mask); then \
+		$(call judge,reset-structure,event_mask/check,^FAIL  u_cfg_regs.u_core_reset_sync.release_stages. changed by rst_core_n between clock edges. is sampled by 4 registers,the RTL with the core event mask in the logic of IRQ_STATUS and irq); \
+	else $(call no_input,reset-structure,the RTL of the register interface before its core event mask moved into a register); fi
 	@passed=$$(grep -c '^SELFTEST reset-structure PASS: ' $(RESET_SELFTEST_DIR)/results.txt || true); \
-	echo "SELFTEST $$passed of 2 faults found by the reset structure check"; test $$passed -eq 2
+	echo "SELFTEST $$passed of 3 faults found by the reset structure check"; test $$passed -eq 3
 
 # the load test's cases need the hand-off views only, so they also run on their own
 selftest-load-test:
