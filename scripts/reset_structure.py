@@ -631,11 +631,11 @@ def main():
     # edges and disagree for a cycle
     spread = {}
     for reset in arguments.reset:
-        for name, resets in cleared.items():
-            if reset not in resets:
-                continue
+        changed = [(name, design.output_nets(name)) for name, resets in cleared.items() if reset in resets]
+        changed.append((reset, [reset]))
+        for name, nets in changed:
             targets = set()
-            for net in design.output_nets(name):
+            for net in nets:
                 for target, pin in design.endpoints(net, base):
                     if running(target, pin, reset):
                         targets.add(target)
