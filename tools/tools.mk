@@ -51,7 +51,7 @@ $(EQ_DIR)/passed: build/stamps/eq_$(EQ_NAME).sha | $(SYNTH_NETLIST)
 	touch $@
 
 # equivalence of the RTL with the RTL of an earlier commit, for a change that must keep the function
-FROZEN_COMMIT ?= b41d0a1
+FROZEN_COMMIT ?= 66c8cfa
 RTL_EQ_DIR := build/eq/rtl_$(FROZEN_COMMIT)
 
 RTL_EQ_ENV = TOP=$(TOP) STAGES=$(SYNTH_DIR)/stages FROZEN_COMMIT=$(FROZEN_COMMIT) \
