@@ -85,7 +85,7 @@ The reference side receives every sample. The sample presented at clk_tx edge j 
 
 The feedback side reads its FIFO continuously on clk_core and discards every word while no capture is open. The first feedback sample written is the first word read from the FIFO at a clk_core edge after E + 3. A sample whose clk_orx edge lies at time t is read at the second clk_core edge after the first one that comes strictly after t + T_orx, where T_orx is the clk_orx period. Its clk_orx edge therefore lies more than T_orx + 2 T_core and at most T_orx + 3 T_core before the clk_core edge that reads it (38.0 to 48.8 ns, or 2.33 to 3.0 clk_orx periods, at the nominal rate), and the first sample written is the first one whose clk_orx edge lies no more than T_orx + 3 T_core before clk_core edge E + 4. These figures hold in simulation. In silicon the first synchronizer stage can take one more clk_core period, so the feedback start is known to about one clk_orx cycle.
 
-Every sample of both captures must have its valid bit high. A capture that contains a sample with valid low ends the alignment with error code 3 once both captures are complete. A capture that is not complete 2,048 clk_core cycles after E ends it with error code 4 (the sample clock stopped), and ALIGN_CYCLES reads 2,048. A capture whose last sample is received (reference) or read from the FIFO (feedback) within two clk_core cycles of that limit may end either way. A reset of clk_tx or clk_orx during the capture ends it at once with error code 2. A FIFO that fills while a capture is open ends it with error code 5.
+Every sample of both captures must have its valid bit high. A capture that contains a sample with valid low ends the alignment with error code 3 once both captures are complete. A capture that is not complete 2,048 clk_core cycles after E ends it with error code 4 (the sample clock stopped), and ALIGN_CYCLES reads 2,048. A capture whose last sample is received (reference) or read from the FIFO (feedback) within two clk_core cycles of that limit may end either way. A reset of clk_tx or clk_orx during the capture ends it at once with error code 2. A FIFO that fills while a capture is open ends it with error code 5. So does a FIFO that holds more than one word when the capture would open, which only a clk_orx faster than clk_core can cause, and the capture then writes no feedback word.
 
 Registers REF_FIRST and FB_FIRST hold the first word written to each capture bank, so that a test can find which samples were captured.
 
@@ -137,7 +137,7 @@ offset  name          access  dom.  contents
 
 ID reads 0x0CA1_0001 in this release. DESIGN and BASE_REVISION are constants of the RTL. Each bit of METAL_REVISION comes from a tie cell of its own, which offers both levels, so that a change of the metal layers alone can give a revision of the layout a new value that firmware can tell apart from the base layers.
 
-STATUS.DONE, STATUS.ERROR and ERROR_CODE are cleared when an alignment starts. DONE is set when it ends without an error and ERROR when it ends with one, and IRQ_STATUS.DONE and IRQ_STATUS.ERROR are set at the same moments. ERROR_CODE holds 0 (none), 1 (lag out of range), 2 (capture-side reset), 3 (invalid sample), 4 (capture timeout) or 5 (FIFO full). Result registers keep the values of the last alignment until the next one writes them, and all clear to 0 on rst_core_n. An alignment that ends with an error leaves every result it has not reached, REF_FIRST and FB_FIRST included, at 0. EXPONENTS is written once, when the alignment ends, with the nibbles of the transforms that it ran and 0 in the others. irq is high while any bit of IRQ_STATUS is set together with its enable in CTRL. It comes from a clk_cfg register and changes at the clk_cfg edge at which IRQ_STATUS or CTRL changes.
+STATUS.DONE, STATUS.ERROR and ERROR_CODE are cleared when an alignment starts. DONE is set when it ends without an error and ERROR when it ends with one. IRQ_STATUS.DONE or IRQ_STATUS.ERROR is set at the second clk_cfg edge after the clk_core edge that sets DONE or ERROR, and IRQ_STATUS.REFUSED at the second clk_cfg edge after clk_core edge E + 1 of a refused trigger or START (a coincident edge not counted). ERROR_CODE holds 0 (none), 1 (lag out of range), 2 (capture-side reset), 3 (invalid sample), 4 (capture timeout) or 5 (FIFO full). Result registers keep the values of the last alignment until the next one writes them, and all clear to 0 on rst_core_n. An alignment that ends with an error leaves every result it has not reached, REF_FIRST and FB_FIRST included, at 0. EXPONENTS is written once, when the alignment ends, with the nibbles of the transforms that it ran and 0 in the others. irq is high while any bit of IRQ_STATUS is set together with its enable in CTRL. It comes from a clk_cfg register and changes at the clk_cfg edge at which IRQ_STATUS or CTRL changes.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

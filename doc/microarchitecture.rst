@@ -513,6 +513,8 @@ Feedback capture
 
 The clk_orx side registers the port and pushes one word (valid, q, i) into an 8-entry FIFO at every clk_orx edge. The pointers are 4-bit Gray codes, each passed through a ``bit_sync`` of four bits, and the FIFO words are read only once the synchronized write pointer shows them. A push into a full FIFO is dropped and flips a toggle, which a third ``bit_sync`` brings to clk_core as ``overflow``. The read side reads a word at every clk_core edge at which one is present, whether or not a capture is open.
 
+clk_orx is slower than clk_core, so in normal operation at most one word waits in the FIFO as the read side sees it (the synchronized write pointer less the read pointer). A capture that would open with more than one word waiting would write words from before the trigger first, so it does not open, and ``overflow`` is raised as for a full FIFO. Only a clk_orx faster than clk_core before the trigger causes this.
+
 A word pushed at clk_orx edge t + T_orx (the sample of edge t) is seen by the first synchronizer stage at the first clk_core edge strictly after it and read two clk_core edges later. The read edge is also the edge that launches the write request, so the sample's clk_orx edge lies more than T_orx + 2 T_core and at most T_orx + 3 T_core before its write request. The unit testbench measured 38.0 to 48.8 ns at clk_orx periods of 16.2, 16.275 and 16.35 ns with random phase. The capture opens at E + 3, so the first word read at E + 4 or later is written first.
 
 Either reset clears both pointer sets. The read side stays in reset until two clk_core edges after the write side's sync_rst_n releases, so the write pointer is back at 0 on both sides of its synchronizer first. ``orx_reset`` is the read side's reset seen as a level on clk_core.
@@ -564,11 +566,11 @@ TWIDDLE read              4 (a port 0 read, then rdata registered into the respo
 TWIDDLE write             1 (the write request is launched in the same cycle)
 ========================  ================================================================
 
-Every access to a core register passes to the handshake state, where the clk_cfg side answers SLVERR without a request while the core reset is seen on clk_cfg, and ends a waiting request with SLVERR when it appears. That view of the core reset is asserted between clk_cfg edges, so it is sampled only by the request register, by the response codes and by ``core_reset_seen``, and the state machine moves on ``core_reset_seen`` one edge later. A request is raised only while neither shows the reset, and a response raised while either does is SLVERR, even when the clk_core side has already acknowledged the request. The core side refuses a TWIDDLE write with SLVERR while BUSY is set and turns a write of 1 to COMMAND.START into a one-cycle ``software_start``. The request fields are registers without reset, loaded only at the edge that accepts a transfer.
+Every access to a core register passes to the handshake state, where the clk_cfg side answers SLVERR without a request while the core reset is seen on clk_cfg, and ends a waiting request with SLVERR when it appears. That view of the core reset is asserted between clk_cfg edges, so it is sampled only by the request register, by ``response_error`` (one register behind both bresp and rresp), by ``core_events`` and by ``core_reset_seen``, and the state machine moves on ``core_reset_seen`` one edge later. Of these, only response_error runs on through rst_core_n, because the reset settles the others to fixed values. A request is raised only while neither shows the reset, and a response raised while either does is SLVERR, even when the clk_core side has already acknowledged the request. The core side refuses a TWIDDLE write with SLVERR while BUSY is set and turns a write of 1 to COMMAND.START into a one-cycle ``software_start``. The request fields are registers without reset, loaded only at the edge that accepts a transfer.
 
 The AXI4-Lite state machine is cleared on clock edges only, because clk_core acts on the request and the request fields that it controls. One register, ``cfg_reset_seen``, samples ``cfg_rst_n``, and from the first edge after rst_cfg_n falls until cfg_sync_rst_n releases the machine is held in IDLE, raises no request and writes no register. It accepts nothing until cfg_sync_rst_n has released, so that a write of CTRL.ENABLE, which clk_core reads and which is therefore reset synchronously, is never lost. awready, wready, arready, bvalid, rvalid and the responses are registers of their own that ``cfg_rst_n`` clears at once and that the machine never reads back. A transfer whose ready has risen when rst_cfg_n falls may be performed or not, and a transfer still waiting for its ready is not performed. Where rst_cfg_n falls inside the setup window of the edge that would raise the ready, the machine can still take a waiting CTRL or IRQ_STATUS write one edge later. It then writes only registers that the reset clears, and clk_core has refused every trigger by the time it could see such an ENABLE, because its own view of rst_cfg_n is asserted two clk_core edges after the fall.
 
-IRQ_STATUS takes no event while the core reset is seen on clk_cfg. The event registers of the sequencer are cleared two clk_core edges after rst_core_n falls and can show a false event until then, and every clk_cfg edge that samples one comes a full clk_core period or more after the fall. irq is a register that takes the next values of IRQ_STATUS and of the CTRL enables, so it changes at the same edge as they do and never between edges.
+The done, error and refusal events enter clk_cfg through ``core_events``, a register that takes no event while the core reset is seen on clk_cfg. The event registers of the sequencer are cleared two clk_core edges after rst_core_n falls and can show a false event until then, and every clk_cfg edge that samples one comes a full clk_core period or more after the fall. IRQ_STATUS and irq both take the events from core_events, so a fall of rst_core_n near the edge that samples an event can lose it but never makes them disagree. irq is a register that takes the next values of IRQ_STATUS and of the CTRL enables, so it changes at the same edge as they do and never between edges.
 
 Ports
 ~~~~~

@@ -202,7 +202,7 @@ In functional mode the clock of a gated unit runs only in the sequencer phases t
 Resets
 ------
 
-Each domain has its own active-low reset input, asserted asynchronously and released through a two-stage ``reset_sync`` on the domain's clock. Registers that feed logic outside their own reset, and registers that drive SRAM pins, are cleared synchronously by a second reset whose assertion is also synchronized, so no logic that is still running sees them change between clock edges. A register that a reset clears at once therefore feeds, through logic, only registers that the same reset clears at once, a single synchronizing register, or data registers that no reset clears. A register that the second reset clears may sample it only where nothing that runs on through the reset acts on the result. An output that must fall as soon as its reset asserts (the AXI4-Lite readies, valids and responses) is a register that the logic behind it never reads back. Every output that another clock samples asynchronously comes straight from a register. Each reset reaches both sides of every crossing that its domain takes part in, each side through a reset_sync on its own clock. What each reset does alone, and the minimum length of each, are given in the interface specification (section "Resets").
+Each domain has its own active-low reset input, asserted asynchronously and released through a two-stage ``reset_sync`` on the domain's clock. Registers that feed logic outside their own reset, and registers that drive SRAM pins, are cleared synchronously by a second reset whose assertion is also synchronized, so no logic that is still running sees them change between clock edges. A register that a reset clears at once therefore feeds, through logic, only registers that the same reset clears at once, a single synchronizing register, or data registers that no reset clears. Any value that a reset changes between clock edges, a reset synchronizer's output included, reaches at most one register that runs on through that reset, because two such registers can take the change at different edges and disagree for a cycle. A register that the second reset clears may sample it only where nothing that runs on through the reset acts on the result. An output that must fall as soon as its reset asserts (the AXI4-Lite readies, valids and responses) is a register that the logic behind it never reads back. Every output that another clock samples asynchronously comes straight from a register. Each reset reaches both sides of every crossing that its domain takes part in, each side through a reset_sync on its own clock. What each reset does alone, and the minimum length of each, are given in the interface specification (section "Resets").
 
 Floorplan
 ---------
