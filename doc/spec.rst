@@ -253,23 +253,23 @@ u_fb_bank1      south, flush          758.54    32.64     MX           west band
 u_twiddle_bank  west band, low        860.20    527.90    MX           west band on every side
 u_spec_bank0    spectrum, south-west  1661.98   232.86    R0           south and middle strips, channels
 u_spec_bank1    spectrum, north-west  1661.98   909.06    R0           middle and north strips, channels
-u_spec_bank2    spectrum, south-east  2535.52   232.86    R0           south and middle strips, channel, datapath
-u_spec_bank3    spectrum, north-east  2535.52   909.06    MY           middle and north strips, channel, datapath
+u_spec_bank2    spectrum, south-east  2565.42   232.86    R0           south and middle strips, channel, datapath
+u_spec_bank3    spectrum, north-east  2565.42   909.06    MY           middle and north strips, channel, datapath
 ==============  ====================  ========  ========  ===========  ==========================================
 
 Positions are the lower-left corners of the placed macros. The twiddle bank is centred under the second capture column, 101.66 um from either side of it, so that it stands clear of the channel between the capture columns and leaves 322.00 um of logic between itself and the spectrum block. Every wire between the west band and the rest of the block passes above or below it, and the gaps beside it are the busiest cut of the floorplan. It is mirrored (MX), so that its port 0 (data, mask and part of the address) faces the gap above it and its port 1 read data the gap below, which also holds the port 0 pins of u_fb_bank1. It stands 78.72 um above u_fb_bank1 and 183.98 um below u_ref_bank1, on the tile rule. In R0 with 92.52 um below it, both port 0 rows shared the lower gap and the global route after the tree stage overflowed at its west end, and centred on the band's height it left too little room above for the wires to the port 0 pins of u_ref_bank1 and to the north strip. The gap below is narrower than 100 um and gets a soft blockage, so it carries only wires. When the twiddle bank stood at the east end of the west band, the global route overflowed at the cut from its lower-left corner to the lower-right corner of u_spec_bank1, because the whole west band reached the middle strip only through the 60 um channel in front of it.
 
-The spectrum rows are moved 20 um from an even split towards the core edges before the tile rule is applied, so the strips are 200.22 um (south), 259.66 um (middle) and 200.32 um (north). The middle strip carries the west band's traffic to the datapath as well as the transform engine. u_spec_bank3 is mirrored (MY) so that its clk1 pin stands at its west end, 3,110 um from the clk_core pin, instead of 3,735 um at its east end. The spectrum block's east edge is 1,201 um from the core's east edge.
+The spectrum rows are moved 20 um from an even split towards the core edges before the tile rule is applied, so the strips are 200.22 um (south), 259.66 um (middle) and 200.32 um (north). The middle strip carries the west band's traffic to the datapath as well as the transform engine. u_spec_bank3 is mirrored (MY) so that its clk1 pin stands at its west end, 3,140 um from the clk_core pin, instead of 3,765 um at its east end. The spectrum block's east edge is 1,171 um from the core's east edge.
 
 Channels and halo
 ^^^^^^^^^^^^^^^^^
 
-The two capture columns are 60.26 um apart (131 sites). The channel between the capture banks and the spectrum block is 220.34 um (479 sites), and the channel between the two spectrum columns is 190.44 um (414 sites). Both carry the vertical traffic between the outer strips, the middle strip and the west band, and the second also holds much of the transform engine. At 60 um they overflowed. At 120 and 100 um the global route after the tree stage still overflowed by about 6,200 tracks, most of it in the channel beside u_ref_bank1, and the clock branches to the north strip that ran round the crowded channel arrived up to 0.8 ns after the rest once routed. At 140 um the channel between the spectrum columns overflowed at its mouths on the middle strip. Rows are cut 10 um around every macro, which keeps cells off the macro pins and leaves 40 um of rows in a channel, well above the 14 um under which a row piece gets no tap. A soft placement blockage covers every channel where two macros face each other across less than 100 um, because the placer otherwise fills the channels and global routing overflows at their mouths. Only the channels between the capture columns and the gap below the twiddle bank are that narrow now. Repair buffers may still be placed there.
+The two capture columns are 60.26 um apart (131 sites). The channel between the capture banks and the spectrum block is 220.34 um (479 sites), and the channel between the two spectrum columns is 220.34 um (479 sites). Both carry the vertical traffic between the outer strips, the middle strip and the west band, and the second also holds much of the transform engine. At 60 um they overflowed. At 120 and 100 um the global route after the tree stage still overflowed by about 6,200 tracks, most of it in the channel beside u_ref_bank1, and the clock branches to the north strip that ran round the crowded channel arrived up to 0.8 ns after the rest once routed. At 140 um the channel between the spectrum columns overflowed at its mouths on the middle strip, and at 190 um the final global route overflowed on 201 gcell edges, 57 of them in the top four gcell rows of that channel, where its vertical traffic meets the middle strip (run record release_1_8). Rows are cut 10 um around every macro, which keeps cells off the macro pins and leaves 40 um of rows in a channel, well above the 14 um under which a row piece gets no tap. A soft placement blockage covers every channel where two macros face each other across less than 100 um, because the placer otherwise fills the channels and global routing overflows at their mouths. Only the channels between the capture columns and the gap below the twiddle bank are that narrow now. Repair buffers may still be placed there.
 
 East end
 ^^^^^^^^
 
-Every clk_core sink must lie within 3.5 mm of the clk_core pin, counted as x plus y, and that includes the clock pins of the macros. The farthest of those is clk0 of u_spec_bank3, 3,389 um away. The pin is fixed on the west edge at y = 779.62 um, on the met3 track nearest the middle of the west band (779.28 um). A placement blockage covers the core beyond 3,410 um from the pin's centre (0.40, 779.62 um), which is 3,490 um less a margin of 80 um, in steps of 40.8 um (15 rows), from x = 2,662 um at the south edge and 2,663 um at the north edge to x = 3,381 um level with the pin. Releases 1.3 to 1.5 measured the blockage from the band's middle at the die edge, which put the edges of 20 of the 37 steps one or two sites (0.46 or 0.92 um) further east than the pin allows, and release 1.6 measures it from the pin. The distance of 3,490 um keeps the datapath area east of the spectrum block as large as it was before the channels were widened. A step may start over a macro, because the spectrum block's east edge lies beyond the radius near the north and south edges, and a trial whose steps began east of the macro placed 13 registers beyond the radius. The 80 um margin covers legalization, which runs after the blockage has turned soft and once moved a register 65 um into it. The blockage is hard up to global placement, so that the timing-driven placer can pull no register into it, and soft from detailed placement on, because the taps under a hard blockage fail the placement check. Repair and clock buffers may therefore stand there later. Every input port but the clocks gets a buf_4 at its pin once the tree is built. Output buffers are left out, because the repair keeps a port buffer at its first size and the stream's output buffers would stand at the blockage, 900 um from their pins.
+Every clk_core sink must lie within 3.5 mm of the clk_core pin, counted as x plus y, and that includes the clock pins of the macros. The farthest of those is clk0 of u_spec_bank3, 3,419 um away. The pin is fixed on the west edge at y = 779.62 um, on the met3 track nearest the middle of the west band (779.28 um). A placement blockage covers the core beyond 3,410 um from the pin's centre (0.40, 779.62 um), which is 3,490 um less a margin of 80 um, in steps of 40.8 um (15 rows), from x = 2,662 um at the south edge and 2,663 um at the north edge to x = 3,381 um level with the pin. Releases 1.3 to 1.5 measured the blockage from the band's middle at the die edge, which put the edges of 20 of the 37 steps one or two sites (0.46 or 0.92 um) further east than the pin allows, and release 1.6 measures it from the pin. The distance of 3,490 um kept the datapath area east of the spectrum block as large as it was before the channels were first widened, and the channel between the spectrum columns took 30 um of it when it went from 190 to 220 um. A step may start over a macro, because the spectrum block's east edge lies beyond the radius near the north and south edges, and a trial whose steps began east of the macro placed 13 registers beyond the radius. The 80 um margin covers legalization, which runs after the blockage has turned soft and once moved a register 65 um into it. The blockage is hard up to global placement, so that the timing-driven placer can pull no register into it, and soft from detailed placement on, because the taps under a hard blockage fail the placement check. Repair and clock buffers may therefore stand there later. Every input port but the clocks gets a buf_4 at its pin once the tree is built. Output buffers are left out, because the repair keeps a port buffer at its first size and the stream's output buffers would stand at the blockage, 900 um from their pins.
 
 Pins
 ^^^^
@@ -277,8 +277,8 @@ Pins
 =====  ================================  ===============================  =====
 edge   ports                             span (um)                        layer
 =====  ================================  ===============================  =====
-north  ref_valid, ref_i, ref_q, clk_tx   x 1,661.98 to 3,218.62           met2
-south  fb_valid, fb_i, fb_q, clk_orx     x 1,661.98 to 3,218.62           met2
+north  ref_valid, ref_i, ref_q, clk_tx   x 1,661.98 to 3,248.52           met2
+south  fb_valid, fb_i, fb_q, clk_orx     x 1,661.98 to 3,248.52           met2
 east   m_axis_*                          y 32.64 to 1,525.92              met3
 west   all others                        y 459.18 to 1,099.38             met3
 =====  ================================  ===============================  =====
@@ -400,7 +400,7 @@ Each choice was paid for in the clock tree budget. A gate copy above its rib add
 Checks
 ^^^^^^
 
-``scripts/check_floorplan.py`` holds a placed DEF and ``flow/config.mk`` to the rules of this section, to the port edges of the interface specification and to the committed pin positions. It counts the core as the extent of the rows. Beyond the figures above it allows a starting utilization of 45% within 1.5 points, an outline within 5% of 3:1 and a placed utilization of at most 60%, and it requires MAX_ROUTING_LAYER = met4, no signal pin above met4 and no cell inside a macro halo. Every spare cell must be fixed and clear of the blockages, every cell of the synthesized netlist outside the blockages must lie within 150 um of a spare group, and every flop but the spare flops must be on a chain. The twiddle bank must be centred under the second capture column within 1 um and stand at least 200 um from the spectrum block, the channels west of and inside the spectrum block must be at least 220 and 190 um wide, and the middle strip must be at least 40 um taller than the outer strips. ``make check-floorplan`` runs it.
+``scripts/check_floorplan.py`` holds a placed DEF and ``flow/config.mk`` to the rules of this section, to the port edges of the interface specification and to the committed pin positions. It counts the core as the extent of the rows. Beyond the figures above it allows a starting utilization of 45% within 1.5 points, an outline within 5% of 3:1 and a placed utilization of at most 60%, and it requires MAX_ROUTING_LAYER = met4, no signal pin above met4 and no cell inside a macro halo. Every spare cell must be fixed and clear of the blockages, every cell of the synthesized netlist outside the blockages must lie within 150 um of a spare group, and every flop but the spare flops must be on a chain. The twiddle bank must be centred under the second capture column within 1 um and stand at least 200 um from the spectrum block, the channels west of and inside the spectrum block must each be at least 220 um wide, and the middle strip must be at least 40 um taller than the outer strips. ``make check-floorplan`` runs it.
 
 Power
 -----
