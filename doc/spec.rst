@@ -264,7 +264,7 @@ The spectrum rows are moved 20 um from an even split towards the core edges befo
 Channels and halo
 ^^^^^^^^^^^^^^^^^
 
-The two capture columns are 60.26 um apart (131 sites). The channel between the capture banks and the spectrum block is 220.34 um (479 sites), and the channel between the two spectrum columns is 220.34 um (479 sites). Both carry the vertical traffic between the outer strips, the middle strip and the west band, and the second also holds much of the transform engine. At 60 um they overflowed. At 120 and 100 um the global route after the tree stage still overflowed by about 6,200 tracks, most of it in the channel beside u_ref_bank1, and the clock branches to the north strip that ran round the crowded channel arrived up to 0.8 ns after the rest once routed. At 140 um the channel between the spectrum columns overflowed at its mouths on the middle strip, and at 190 um the final global route overflowed on 201 gcell edges, 57 of them in the top four gcell rows of that channel, where its vertical traffic meets the middle strip (run record release_1_8). Rows are cut 10 um around every macro, which keeps cells off the macro pins and leaves 40 um of rows in a channel, well above the 14 um under which a row piece gets no tap. A soft placement blockage covers every channel where two macros face each other across less than 100 um, because the placer otherwise fills the channels and global routing overflows at their mouths. Only the channels between the capture columns and the gap below the twiddle bank are that narrow now. Repair buffers may still be placed there.
+The two capture columns are 60.26 um apart (131 sites). The channel between the capture banks and the spectrum block is 220.34 um (479 sites), and the channel between the two spectrum columns is 220.34 um (479 sites). Both carry the vertical traffic between the outer strips, the middle strip and the west band, and the second also holds much of the transform engine. At 60 um they overflowed. At 120 and 100 um the global route after the tree stage still overflowed by about 6,200 tracks, most of it in the channel beside u_ref_bank1, and the clock branches to the north strip that ran round the crowded channel arrived up to 0.8 ns after the rest once routed. At 140 um the channel between the spectrum columns overflowed at its mouths on the middle strip, and at 190 um the final global route overflowed on 201 gcell edges, 45 of them in the top 28 um of that channel, where its vertical traffic meets the middle strip (run record release_1_8). Rows are cut 10 um around every macro, which keeps cells off the macro pins and leaves 40 um of rows in a channel, well above the 14 um under which a row piece gets no tap. A soft placement blockage covers every channel where two macros face each other across less than 100 um, because the placer otherwise fills the channels and global routing overflows at their mouths. Only the channels between the capture columns and the gap below the twiddle bank are that narrow now. Repair buffers may still be placed there.
 
 East end
 ^^^^^^^^
