@@ -76,6 +76,27 @@ repair_design_with_test_ports -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence $::env(ECO_SETUP_MOVES) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# outputs that share a net get a buffer each, beside their pins; a timing model takes each
+# output with its own load alone, so a shared net's other loads would be missing from it
+set core [$block getCoreArea]
+set shared {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+  set outputs [lmap other [$net getBTerms] {expr {[$other getIoType] eq "OUTPUT" ? $other : [continue]}}]
+  if {[llength $outputs] > 1} {
+    lappend shared $bterm
+  }
+}
+foreach bterm $shared {
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double([$block getDefUnits])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double([$block getDefUnits])}]
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins [get_ports [$bterm getName]] -location [list $x $y] \
+    -buffer_name port_buffer
+}
+utl::info FLW 978 "eco: [llength $shared] outputs on shared nets buffered"
+
 # scan order at the synchronizers
 # the stitching orders each clock's flops by place and can end a clock's group on the first
 # stage of a synchronizer, which then drives a lockup latch, and the crossings check rejects
