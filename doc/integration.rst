@@ -353,6 +353,7 @@ clk_core, clk_tx, clk_cfg, clk_orx         shift  the clock muxes select clk_sca
 scan_mode, scan_en                         both   held by case analysis, so the models have no arcs
 scan_out                                   func   held low by scan_mode, so the model has no arc
 s_axil_araddr[1:0], s_axil_awaddr[1:0]     both   the register interface decodes word addresses from bit 2 up
+s_axil_bresp[0], s_axil_rresp[0]           both   tied low, because the slave answers OKAY or SLVERR only
 =========================================  =====  ==========================================================
 
 The report gives one line for each group, check and direction with the worst pin and its slack, then a FAIL line for each pin that misses or is not timed, and ends with ``LOAD TEST PASS`` or ``LOAD TEST FAIL`` and the mode and corner. The top of each run is written beside its report. On the six models of release run s10, with the table of the section "Clocks" brought to s10, every pin met both checks. The least slacks were:

@@ -114,6 +114,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a chain that passes from one clock tree to another goes through a lockup latch (sky130_fd_sc_hd__dlxtn) clocked by the earlier tree"
 
+# the register interface gives two responses only
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) and no other response, so bit 0 of bresp and rresp is tied to 0 (interface specification, section \"AXI4-Lite\")"
+
 # the register interface decodes whole words
 [[allow]]
 what = "unread_input"
