@@ -269,7 +269,7 @@ The two capture columns are 60.26 um apart (131 sites). The channel between the 
 East end
 ^^^^^^^^
 
-Every clk_core sink must lie within 3.5 mm of the clk_core pin, counted as x plus y, and that includes the clock pins of the macros. The farthest of those is clk0 of u_spec_bank3, 3,419 um away. The pin is fixed on the west edge at y = 779.62 um, on the met3 track nearest the middle of the west band (779.28 um). A placement blockage covers the core beyond 3,410 um from the pin's centre (0.40, 779.62 um), which is 3,490 um less a margin of 80 um, in steps of 40.8 um (15 rows), from x = 2,662 um at the south edge and 2,663 um at the north edge to x = 3,381 um level with the pin. Releases 1.3 to 1.5 measured the blockage from the band's middle at the die edge, which put the edges of 20 of the 37 steps one or two sites (0.46 or 0.92 um) further east than the pin allows, and release 1.6 measures it from the pin. The distance of 3,490 um kept the datapath area east of the spectrum block as large as it was before the channels were first widened, and the channel between the spectrum columns took 30 um of it when it went from 190 to 220 um. A step may start over a macro, because the spectrum block's east edge lies beyond the radius near the north and south edges, and a trial whose steps began east of the macro placed 13 registers beyond the radius. The 80 um margin covers legalization, which runs after the blockage has turned soft and once moved a register 65 um into it. The blockage is hard up to global placement, so that the timing-driven placer can pull no register into it, and soft from detailed placement on, because the taps under a hard blockage fail the placement check. Repair and clock buffers may therefore stand there later. Every input port but the clocks gets a buf_4 at its pin once the tree is built. Output buffers are left out, because the repair keeps a port buffer at its first size and the stream's output buffers would stand at the blockage, 900 um from their pins.
+Every clk_core sink must lie within 3.5 mm of the clk_core pin, counted as x plus y, and that includes the clock pins of the macros. The farthest of those is clk0 of u_spec_bank3, 3,419 um away. The pin is fixed on the west edge at y = 779.62 um, on the met3 track nearest the middle of the west band (779.28 um). A placement blockage covers the core beyond 3,410 um from the pin's centre (0.40, 779.62 um), which is 3,490 um less a margin of 80 um, in steps of 40.8 um (15 rows), from x = 2,662 um at the south edge and 2,663 um at the north edge to x = 3,381 um level with the pin. Releases 1.3 to 1.5 measured the blockage from the band's middle at the die edge, which put the edges of 20 of the 37 steps one or two sites (0.46 or 0.92 um) further east than the pin allows, and release 1.6 measures it from the pin. The distance of 3,490 um kept the datapath area east of the spectrum block as large as it was before the channels were first widened, and the channel between the spectrum columns took 30 um of it when it went from 190 to 220 um. A step may start over a macro, because the spectrum block's east edge lies beyond the radius near the north and south edges, and a trial whose steps began east of the macro placed 13 registers beyond the radius. The 80 um margin covers legalization, which runs after the blockage has turned soft and once moved a register 65 um into it. The blockage is hard up to global placement, so that the timing-driven placer can pull no register into it, and soft from detailed placement on, because the taps under a hard blockage fail the placement check. Repair and clock buffers may therefore stand there later. Every input port but the clocks gets a buf_4 at its pin once the tree is built. Output buffers are left out, because the repair keeps a port buffer at its first size and the stream's output buffers would stand at the blockage, 900 um from their pins. An output that shares its net with another output (bit 1 of bresp and rresp, which one register drives) gets a buf_4 beside its pin in the ECO round, because a timing model takes each output with its own load alone and would miss the other pin's.
 
 Pins
 ^^^^
