@@ -566,9 +566,9 @@ TWIDDLE read              4 (a port 0 read, then rdata registered into the respo
 TWIDDLE write             1 (the write request is launched in the same cycle)
 ========================  ================================================================
 
-Every access to a core register passes to the handshake state, where the clk_cfg side answers SLVERR without a request while the core reset is seen on clk_cfg, and ends a waiting request with SLVERR when it appears. That view of the core reset is asserted between clk_cfg edges, so it is sampled only by the request register, by ``response_error`` (one register behind both bresp and rresp), by ``core_events`` and by ``core_reset_seen``, and the state machine moves on ``core_reset_seen`` one edge later. Of these, only response_error runs on through rst_core_n, because the reset settles the others to fixed values. A request is raised only while neither shows the reset, and a response raised while either does is SLVERR, even when the clk_core side has already acknowledged the request. The core side refuses a TWIDDLE write with SLVERR while BUSY is set and turns a write of 1 to COMMAND.START into a one-cycle ``software_start``. The request fields are registers without reset, loaded only at the edge that accepts a transfer.
+Every access to a core register passes to the handshake state, where the clk_cfg side answers SLVERR without a request while the core reset is seen on clk_cfg, and ends a waiting request with SLVERR when it appears. That view of the core reset is asserted between clk_cfg edges, so it is sampled only by the request register, by ``response_error`` (one register behind bit 1 of both bresp and rresp, whose bit 0 is tied low), by ``core_events`` and by ``core_reset_seen``, and the state machine moves on ``core_reset_seen`` one edge later. Of these, only response_error runs on through rst_core_n, because the reset settles the others to fixed values. A request is raised only while neither shows the reset, and a response raised while either does is SLVERR, even when the clk_core side has already acknowledged the request. The core side refuses a TWIDDLE write with SLVERR while BUSY is set and turns a write of 1 to COMMAND.START into a one-cycle ``software_start``. The request fields are registers without reset, loaded only at the edge that accepts a transfer.
 
-The AXI4-Lite state machine is cleared on clock edges only, because clk_core acts on the request and the request fields that it controls. One register, ``cfg_reset_seen``, samples ``cfg_rst_n``, and from the first edge after rst_cfg_n falls until cfg_sync_rst_n releases the machine is held in IDLE, raises no request and writes no register. It accepts nothing until cfg_sync_rst_n has released, so that a write of CTRL.ENABLE, which clk_core reads and which is therefore reset synchronously, is never lost. awready, wready, arready, bvalid, rvalid and the responses are registers of their own that ``cfg_rst_n`` clears at once and that the machine never reads back. A transfer whose ready has risen when rst_cfg_n falls may be performed or not, and a transfer still waiting for its ready is not performed. Where rst_cfg_n falls inside the setup window of the edge that would raise the ready, the machine can still take a waiting CTRL or IRQ_STATUS write one edge later. It then writes only registers that the reset clears, and clk_core has refused every trigger by the time it could see such an ENABLE, because its own view of rst_cfg_n is asserted two clk_core edges after the fall.
+The AXI4-Lite state machine is cleared on clock edges only, because clk_core acts on the request and the request fields that it controls. One register, ``cfg_reset_seen``, samples ``cfg_rst_n``, and from the first edge after rst_cfg_n falls until cfg_sync_rst_n releases the machine is held in IDLE, raises no request and writes no register. It accepts nothing until cfg_sync_rst_n has released, so that a write of CTRL.ENABLE, which clk_core reads and which is therefore reset synchronously, is never lost. awready, wready, arready, bvalid, rvalid and response_error are registers of their own that ``cfg_rst_n`` clears at once and that the machine never reads back. A transfer whose ready has risen when rst_cfg_n falls may be performed or not, and a transfer still waiting for its ready is not performed. Where rst_cfg_n falls inside the setup window of the edge that would raise the ready, the machine can still take a waiting CTRL or IRQ_STATUS write one edge later. It then writes only registers that the reset clears, and clk_core has refused every trigger by the time it could see such an ENABLE, because its own view of rst_cfg_n is asserted two clk_core edges after the fall.
 
 The done, error and refusal events enter clk_cfg through ``core_events``, a register that takes no event while the core reset is seen on clk_cfg. The event registers of the sequencer are cleared two clk_core edges after rst_core_n falls and can show a false event until then, and every clk_cfg edge that samples one comes a full clk_core period or more after the fall. IRQ_STATUS and irq both take the events from core_events, so a fall of rst_core_n near the edge that samples an event can lose it but never makes them disagree. irq is a register that takes the next values of IRQ_STATUS and of the CTRL enables, so it changes at the same edge as they do and never between edges.
 
