@@ -57,7 +57,7 @@ PLACE_INPUTS = $(RESULTS_BASE)/2_floorplan.odb $(RESULTS_BASE)/2_floorplan.sdc $
   $(FLOW_DIR)/spare_place.tcl $(FLOW_DIR)/spare_plan.py
 PLACE_MADE = $(FLOORPLAN_DIR)/pins.tcl
 # settings of other steps given on the command line (equivalence, early sign-off) leave the layout alone
-STAMP_SETTINGS = $(LAYOUT_CORES) $(OPENROAD_EXE) $(filter-out EQ_% EARLY_% ROUTE_% FINAL_% ECO_% HANDOFF_% SIGNOFF_% CLOCK_% CTS_% PORT_BUFFER=% SETUP_% HOLD_% SPEF% XCHECK_% CHECK_% CHECKS_% SCAN_% SELFTEST_%,$(MAKEOVERRIDES))
+STAMP_SETTINGS = $(LAYOUT_CORES) $(OPENROAD_EXE) $(filter-out EQ_% EARLY_% ROUTE_% FINAL_% ECO_% HANDOFF_% SIGNOFF_% CLOCK_% CTS_% PORT_BUFFER=% SETUP_% HOLD_% SPEF% XCHECK_% RESET_% CHECK_% CHECKS_% SCAN_% SELFTEST_%,$(MAKEOVERRIDES))
 
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOORPLAN_MADE),$(STAMP_SETTINGS)))
 $(eval $(call content_stamp,place,$(PLACE_INPUTS),$(PLACE_MADE),$(STAMP_SETTINGS)))
