@@ -3,7 +3,7 @@ Tangier-OCA integration notes
 
 ``tangier_oca`` is one hard block of 4,434.40 by 1,541.00 um in sky130hd. It fills the channel between the transmit datapath to the north and the observation receiver to the south, with its long side east-west. The sizes are derived in the Tangier-OCA specification (section "Floorplan derivation"), and the ports are specified in the Tangier-OCA interface specification (section "Ports").
 
-The figures below are those of sign-off run s10 of the final layout of release 1.7 (DEF 2c82f9ff1180, netlist 3f2469c9eb0c, recorded in the run record release_1_7), with the parasitics that sign-off extracted. Its pins and met5 straps are those of release 1.3, its floorplan that of release 1.5 with the east-end blockage counted from the clk_core pin, and its clk_core tree is built to the stage and power budgets of the Tangier-OCA specification (sections "Clock tree budget" and "Clock power budget"). The SRAM macros have a typical timing view only, so every figure at ss or ff that rests on a path through an SRAM or into its pins is an estimate, and so are the power and the IR drop. Such figures are marked below.
+The figures below are those of sign-off run s11 of the final layout of release 1.8 (DEF 1f1654667c72, netlist 67a43e8b5b81, recorded in the run record release_1_8), with the parasitics that sign-off extracted. Its pins and met5 straps are those of release 1.3, its floorplan that of release 1.5 with the east-end blockage counted from the clk_core pin and the channel between the spectrum columns widened to 220 um, and its clk_core tree is built to the stage and power budgets of the Tangier-OCA specification (sections "Clock tree budget" and "Clock power budget"). The SRAM macros have a typical timing view only, so every figure at ss or ff that rests on a path through an SRAM or into its pins is an estimate, and so are the power and the IR drop. Such figures are marked below.
 
 Outline and pins
 ----------------
@@ -35,7 +35,7 @@ VSS  135 + 180 k                              8       180
 
 The chip grid's met5 pitch is 180 um. The block must be placed with its south edge on a multiple of 180 um of the chip grid, so that its straps continue the chip's straps of the same net. Inside the block, met4 straps at 54.28 um and met1 rails carry the supply down to the cells, and the nine SRAMs take vccd1 and vssd1 from the met5 straps that cross their supply rings.
 
-met5 is the kit's top metal and the block blocks every layer below it, so the chip can feed the straps only where they meet the block's west and east edges, by continuing its own met5 straps into them at both edges. Sign-off's IR check is given that feed, a point on each strap's centre line 0.8 um inside the die at both ends. It read 0.85% on VDD and 0.98% (17.6 mV) on VSS at tt on the power of 130.72 mW that sign-off computed in release run s10, an estimate. That power counts the nine SRAMs at the specification's 6 mW each (54.0 mW) and the cells at 76.72 mW, of which the clock group is 13.21 mW. Release 1.6 read the same drops on 130.05 mW, with a clock group of 13.16 mW. The straps were widened from 3.2 to 9.6 um for this feed, since the project's earlier estimate put VSS at 3.02% with 3.2 um straps (run record power_strap_width). The chip's grid therefore has 2.0% of the specification's 3% left for its own drop up to the block's edges, on each rail and at both edges.
+met5 is the kit's top metal and the block blocks every layer below it, so the chip can feed the straps only where they meet the block's west and east edges, by continuing its own met5 straps into them at both edges. Sign-off's IR check is given that feed, a point on each strap's centre line 0.8 um inside the die at both ends. It read 0.85% on VDD and 0.96% (17.4 mV) on VSS at tt on the power of 130.06 mW that sign-off computed in release run s11, an estimate. That power counts the nine SRAMs at the specification's 6 mW each (54.0 mW) and the cells at 76.06 mW, of which the clock group is 12.99 mW. Release 1.7 read 0.85% and 0.98% on 130.72 mW, with a clock group of 13.21 mW. The straps were widened from 3.2 to 9.6 um for this feed, since the project's earlier estimate put VSS at 3.02% with 3.2 um straps (run record power_strap_width). The chip's grid therefore has 2.0% of the specification's 3% left for its own drop up to the block's edges, on each rail and at both edges.
 
 Routing
 -------
@@ -52,58 +52,58 @@ The block's trees are balanced against each other, so that the mean arrivals of 
 ========  ============  =============  =========  ===========
 clock     corner        earliest (ns)  mean (ns)  latest (ns)
 ========  ============  =============  =========  ===========
-clk_core  ss_100C_1v60  2.845          3.053      3.345
-clk_core  tt_025C_1v80  1.543          1.725      1.946
-clk_core  ff_n40C_1v95  1.025          1.164      1.329
-clk_tx    ss_100C_1v60  2.946          2.951      2.967
-clk_tx    tt_025C_1v80  1.666          1.670      1.677
-clk_tx    ff_n40C_1v95  1.096          1.100      1.106
-clk_cfg   ss_100C_1v60  2.841          2.950      2.959
-clk_cfg   tt_025C_1v80  1.587          1.657      1.664
-clk_cfg   ff_n40C_1v95  1.054          1.111      1.116
-clk_orx   ss_100C_1v60  1.817          1.825      1.848
-clk_orx   tt_025C_1v80  1.032          1.038      1.051
-clk_orx   ff_n40C_1v95  0.691          0.695      0.704
-clk_scan  ss_100C_1v60  4.558          4.782      5.299
-clk_scan  tt_025C_1v80  2.505          2.695      2.969
-clk_scan  ff_n40C_1v95  1.660          1.804      1.965
+clk_core  ss_100C_1v60  2.834          3.047      3.333
+clk_core  tt_025C_1v80  1.558          1.716      1.922
+clk_core  ff_n40C_1v95  1.040          1.158      1.306
+clk_tx    ss_100C_1v60  2.960          2.968      2.974
+clk_tx    tt_025C_1v80  1.661          1.683      1.687
+clk_tx    ff_n40C_1v95  1.101          1.124      1.129
+clk_cfg   ss_100C_1v60  2.965          3.046      3.054
+clk_cfg   tt_025C_1v80  1.643          1.693      1.699
+clk_cfg   ff_n40C_1v95  1.091          1.129      1.134
+clk_orx   ss_100C_1v60  1.759          1.767      1.774
+clk_orx   tt_025C_1v80  1.000          1.004      1.008
+clk_orx   ff_n40C_1v95  0.674          0.677      0.680
+clk_scan  ss_100C_1v60  4.642          4.863      5.285
+clk_scan  tt_025C_1v80  2.573          2.734      2.960
+clk_scan  ff_n40C_1v95  1.711          1.829      1.977
 ========  ============  =============  =========  ===========
 
-In shift, clk_scan reaches every register through the four clock muxes and the same trees. In func at ss every functional domain meets the specification's 3.5 ns of insertion and 0.6 ns of skew (clk_core 0.500 ns, latest 3.345 ns), and the means of clk_core, clk_tx and clk_cfg lie within 0.103 ns. The figures come from the project's clock tree check on sign-off's parasitics of each corner in release run s10.
+In shift, clk_scan reaches every register through the four clock muxes and the same trees. In func at ss every functional domain meets the specification's 3.5 ns of insertion and 0.6 ns of skew (clk_core 0.499 ns, latest 3.333 ns), and the means of clk_core, clk_tx and clk_cfg lie within 0.078 ns. The figures come from the project's clock tree check on sign-off's parasitics of each corner in release run s11.
 
 Crossings of the synchronous clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-clk_tx to clk_core is the timed crossing of the reference samples. A clk_tx register launches at a clk_tx edge and the clk_core register captures at the next clk_core edge, so the worst setup window is 5.425 ns (clk_tx edge at 16.275 ns, clk_core edge at 21.700 ns), and hold is checked at coincident edges. The launch and capture registers stand together at the north edge. The hold slack of each crossing, per direction, is given below for both modes (``make hold-crossings``). No path runs from clk_tx to clk_cfg. From clk_cfg to clk_tx only a scan chain passes, through a lockup latch into the scan input of u_ref_capture.port_valid, and from clk_core to clk_tx likewise, into the scan inputs of u_ref_capture.hold_data[7] and u_ref_capture.hold_toggle.
+clk_tx to clk_core is the timed crossing of the reference samples. A clk_tx register launches at a clk_tx edge and the clk_core register captures at the next clk_core edge, so the worst setup window is 5.425 ns (clk_tx edge at 16.275 ns, clk_core edge at 21.700 ns), and hold is checked at coincident edges. The launch and capture registers stand together at the north edge. The hold slack of each crossing, per direction, is given below for both modes (``make hold-crossings``). No path runs from clk_tx to clk_cfg. From clk_cfg to clk_tx only a scan chain passes, through a lockup latch into the scan input of u_ref_capture.u_tx_reset_sync.release_stages[1], and from clk_core to clk_tx likewise, into scan inputs of the reference capture (the worst at u_ref_capture.hold_data[12]).
 
 ===================  =======  =======  =======  ========  ========  ========
 crossing             func ss  func tt  func ff  shift ss  shift tt  shift ff
 ===================  =======  =======  =======  ========  ========  ========
-clk_tx to clk_core   0.764    0.305    0.136    1.161     0.513     0.255
-clk_core to clk_tx   0.691    0.323    0.194    24.735    24.800    24.868
-clk_cfg to clk_core  0.916    0.399    0.207    0.902     0.430     0.233
-clk_core to clk_cfg  1.214    0.601    0.349    0.886     0.373     0.193
-clk_cfg to clk_tx    1.194    0.511    0.302    25.326    25.072    25.030
+clk_tx to clk_core   0.829    0.408    0.217    1.112     0.544     0.294
+clk_core to clk_tx   0.895    0.414    0.242    25.014    24.940    24.942
+clk_cfg to clk_core  1.264    0.560    0.301    1.258     0.594     0.328
+clk_core to clk_cfg  0.998    0.478    0.279    0.641     0.236     0.115
+clk_cfg to clk_tx    1.246    0.548    0.321    25.469    25.163    25.080
 ===================  =======  =======  =======  ========  ========  ========
 
-The figures are hold slacks in ns with the constraints' 50 ps hold uncertainty. In shift the paths from clk_core to clk_tx start at a lockup latch, which opens on the other edge of clk_scan. The setup slack of each crossing in func is given below (``make crossing-setup`` on sign-off's parasitics of s10), as the worst path of each pair of clocks, apart for the data inputs, the scan inputs (the paths through the lockup latches, timed in func as well) and the reset synchronizers' recovery.
+The figures are hold slacks in ns with the constraints' 50 ps hold uncertainty. In shift the paths from clk_core to clk_tx start at a lockup latch, which opens on the other edge of clk_scan. The setup slack of each crossing in func is given below (``make crossing-setup`` on sign-off's parasitics of s11), as the worst path of each pair of clocks, apart for the data inputs, the scan inputs (the paths through the lockup latches, timed in func as well) and the reset synchronizers' recovery.
 
 ===================  ==========  =====  =====  =====
 crossing             end         ss     tt     ff
 ===================  ==========  =====  =====  =====
-clk_tx to clk_core   data        2.277  3.652  4.212
-clk_tx to clk_core   recovery    3.011  3.979  4.396
-clk_core to clk_tx   scan input  2.677  3.816  4.257
-clk_cfg to clk_core  data        1.974  6.299  7.916
-clk_cfg to clk_core  recovery    5.889  8.127  9.011
-clk_core to clk_cfg  data        5.099  7.522  8.519
-clk_core to clk_cfg  scan input  2.361  3.511  3.997
-clk_core to clk_cfg  recovery    7.152  8.500  9.081
-clk_cfg to clk_tx    scan input  2.594  3.820  4.273
+clk_tx to clk_core   data        2.300  3.681  4.209
+clk_tx to clk_core   recovery    2.744  3.911  4.336
+clk_core to clk_tx   scan input  2.911  3.933  4.335
+clk_cfg to clk_core  data        1.250  6.027  7.758
+clk_cfg to clk_core  recovery    5.551  7.962  8.905
+clk_core to clk_cfg  data        6.759  8.436  9.113
+clk_core to clk_cfg  scan input  2.404  3.511  3.988
+clk_core to clk_cfg  recovery    6.841  8.355  8.978
+clk_cfg to clk_tx    scan input  2.577  3.801  4.261
 ===================  ==========  =====  =====  =====
 
 
-The figures are setup slacks in ns with the constraints' uncertainties. The reference crossing (clk_tx to clk_core, data) keeps 2.277 ns of its 5.425 ns window at ss. A phase offset between two clock pins moves these slacks one for one. At ff the block allows clk_core to reach its pin at most 0.136 ns after clk_tx and 0.194 ns before it, and at most 0.207 ns after clk_cfg and 0.193 ns before it (the last in shift).
+The figures are setup slacks in ns with the constraints' uncertainties. The reference crossing (clk_tx to clk_core, data) keeps 2.300 ns of its 5.425 ns window at ss. A phase offset between two clock pins moves these slacks one for one. At ff the block allows clk_core to reach its pin at most 0.217 ns after clk_tx and 0.242 ns before it, and at most 0.301 ns after clk_cfg and 0.115 ns before it (the last in shift).
 
 clk_orx and the feedback FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -149,11 +149,11 @@ The chains are stitched by location at every layout, so their order is read from
 Spare cells and metal revision
 ------------------------------
 
-The layout carries 96 groups of spare cells for fixes that change the metal layers alone. Each group holds two inverters, two buffers, NAND2, NAND3, NOR2, NOR3, AOI21, OAI21, XOR2, XNOR2, a 2:1 mux and a dfrtp_1 flop, with every input tied to the group's own conb_1 and every output open (Tangier-OCA specification, section "Spare cells"). The cells are named ``g_spare[N].u_group.u_CELL``, with N from 0 to 95 and CELL one of inv_2, inv_4, buf_2, buf_8, nand2, nand3, nor2, nor3, a21oi, o21ai, xor2, xnor2, mux2, flop and tie, so that the pattern ``g_spare*`` matches all of them and no other cell. Every cell of the synthesized netlist outside the east-end and channel blockages lies within 150 um of a group (145.9 um at most in release run s10). Buffers that the flow added later follow their wires and may lie farther, up to 175 um for the stream's repeaters at the east-end blockage. The final DEF gives each group's position. The spare flops are not on a scan chain.
+The layout carries 96 groups of spare cells for fixes that change the metal layers alone. Each group holds two inverters, two buffers, NAND2, NAND3, NOR2, NOR3, AOI21, OAI21, XOR2, XNOR2, a 2:1 mux and a dfrtp_1 flop, with every input tied to the group's own conb_1 and every output open (Tangier-OCA specification, section "Spare cells"). The cells are named ``g_spare[N].u_group.u_CELL``, with N from 0 to 95 and CELL one of inv_2, inv_4, buf_2, buf_8, nand2, nand3, nor2, nor3, a21oi, o21ai, xor2, xnor2, mux2, flop and tie, so that the pattern ``g_spare*`` matches all of them and no other cell. Every cell of the synthesized netlist outside the east-end and channel blockages lies within 150 um of a group (144.0 um at most in release run s11). Buffers that the flow added later follow their wires and may lie farther, up to 175 um for the stream's repeaters at the east-end blockage. The final DEF gives each group's position. The spare flops are not on a scan chain.
 
 The ID register's METAL_REVISION field (interface specification, section "Register map") comes from eight tie cells, ``u_cfg_regs.u_revision_tie_B.u_tie`` for bit B, in the west band next to the register interface. Each offers HI and LO, and the bit is wired to the one that gives its value, 0x01 in this release.
 
-A fix that uses them is made on the routed database of this release, not by a new layout. It takes the gates it needs from the nearest groups, cuts their inputs from the tie net and joins them and their outputs to the nets of the fix, and cuts the connections that the fix replaces, in met1 to met4 and their vias only. A new revision value moves each changed bit's wire from one pin of its tie cell to the other. A path that the fix lengthens loses setup slack to the ECO wire, about 0.93 ns at ss for a drive-1 gate 150 um away and 0.62 ns at 100 um. In release run s10, 310 of the 18,646 endpoints timed in func at ss (1.66%) have less than 0.93 ns of setup slack and 6 (0.03%) less than 0.62 ns (``make setup-margin``, which lists every endpoint's slack in ``build/checks/setup_margin/func_ss.txt``), so a fix on one of those paths takes a nearer group or drives the wire from a buf_8. Half the placed cells lie within about 67 um of a group's centre. The RTL of this release and its scripts stay as they are, so that make rebuilds the base layout. The fix is a script on that database, with any RTL or test change as a patch that make applies to a copy, and it has a sign-off configuration of its own with the same limits, its own targets and a ``[frozen]`` table whose start is this release's final DEF and whose keep list holds ``base_layers`` (the same cells in the same places, fill included), so that sign-off's frozen class proves the change is in metal alone.
+A fix that uses them is made on the routed database of this release, not by a new layout. It takes the gates it needs from the nearest groups, cuts their inputs from the tie net and joins them and their outputs to the nets of the fix, and cuts the connections that the fix replaces, in met1 to met4 and their vias only. A new revision value moves each changed bit's wire from one pin of its tie cell to the other. A path that the fix lengthens loses setup slack to the ECO wire, about 0.93 ns at ss for a drive-1 gate 150 um away and 0.62 ns at 100 um. In release run s11, 206 of the 18,654 endpoints timed in func at ss (1.10%) have less than 0.93 ns of setup slack and 7 (0.04%) less than 0.62 ns (``make setup-margin``, which lists every endpoint's slack in ``build/checks/setup_margin/func_ss.txt``), so a fix on one of those paths takes a nearer group or drives the wire from a buf_8. Half the placed cells lie within about 67 um of a group's centre. The RTL of this release and its scripts stay as they are, so that make rebuilds the base layout. The fix is a script on that database, with any RTL or test change as a patch that make applies to a copy, and it has a sign-off configuration of its own with the same limits, its own targets and a ``[frozen]`` table whose start is this release's final DEF and whose keep list holds ``base_layers`` (the same cells in the same places, fill included), so that sign-off's frozen class proves the change is in metal alone.
 
 Hand-off views
 --------------
@@ -215,13 +215,13 @@ Each model is compared with flat timing of the final netlist on the same SPEF (`
 =====  ============  ============  ============
 mode   ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 =====  ============  ============  ============
-func   0.032         0.021         0.011
-shift  0.035         0.023         0.013
+func   0.015         0.009         0.006
+shift  0.022         0.013         0.010
 =====  ============  ============  ============
 
-The table gives the largest difference in ns over the setup and hold figures of the ports, 486 in ``func`` and 506 in ``shift``, in release run s10. Every model whose path passes through an SRAM is an estimate at ss and ff.
+The table gives the largest difference in ns over the setup and hold figures of the ports, 482 in ``func`` and 502 in ``shift``, in release run s11. Every model whose path passes through an SRAM is an estimate at ss and ff.
 
-The step also fails if a model's nominal temperature and voltage are not those of its corner, if a model has no clock-to-output arc, or if the clk_core tree delay of the ``func`` models does not fall from ss to tt to ff (3.124, 1.821 and 1.245 ns in s10).
+The step also fails if a model's nominal temperature and voltage are not those of its corner, if a model has no clock-to-output arc, or if the clk_core tree delay of the ``func`` models does not fall from ss to tt to ff (3.108, 1.796 and 1.222 ns in s11).
 
 Interface timing
 ~~~~~~~~~~~~~~~~
@@ -246,11 +246,11 @@ Clock tree delay from each clock pin to the registers, rising edge (ns):
 ========  =====  ==============  ==============  ==============
 clock     mode   ss_100C_1v60    tt_025C_1v80    ff_n40C_1v95
 ========  =====  ==============  ==============  ==============
-clk_cfg   func   2.685 to 2.798  1.507 to 1.580  1.004 to 1.063
-clk_core  func   2.669 to 3.145  1.455 to 1.838  0.969 to 1.258
-clk_orx   func   1.673 to 1.703  0.958 to 0.976  0.644 to 0.657
-clk_tx    func   2.786 to 2.806  1.582 to 1.593  1.043 to 1.053
-clk_scan  shift  4.120 to 4.818  2.269 to 2.705  1.507 to 1.797
+clk_cfg   func   2.801 to 2.887  1.559 to 1.612  1.038 to 1.079
+clk_core  func   2.654 to 3.129  1.467 to 1.813  0.983 to 1.236
+clk_orx   func   1.633 to 1.647  0.937 to 0.945  0.635 to 0.640
+clk_tx    func   2.797 to 2.810  1.576 to 1.601  1.048 to 1.074
+clk_scan  shift  4.107 to 4.706  2.284 to 2.642  1.523 to 1.776
 ========  =====  ==============  ==============  ==============
 
 Setup and hold arcs of the inputs in ``func``, the worst pin of each group (ns):
@@ -258,29 +258,29 @@ Setup and hold arcs of the inputs in ``func``, the worst pin of each group (ns):
 =======================  ========  ============  ========================  ========================  ========================
 ports                    clock     check         ss_100C_1v60              tt_025C_1v80              ff_n40C_1v95
 =======================  ========  ============  ========================  ========================  ========================
-ref_valid, ref_i, ref_q  clk_tx    setup         0.827 (ref_q[5])          0.183 (ref_q[11])         0.090 (ref_q[11])
-ref_valid, ref_i, ref_q  clk_tx    hold          0.816 (ref_q[10])         0.489 (ref_q[10])         0.334 (ref_q[10])
-fb_valid, fb_i, fb_q     clk_orx   setup         2.114 (fb_q[8])           1.066 (fb_q[8])           0.634 (fb_q[8])
-fb_valid, fb_i, fb_q     clk_orx   hold          0.211 (fb_i[12])          0.166 (fb_q[0])           0.135 (fb_i[12])
-m_axis_tready            clk_core  setup         0.779                     0.619                     0.243
-m_axis_tready            clk_core  hold          1.156                     0.714                     0.433
-trigger                  clk_core  setup         -1.034                    -0.756                    -0.549
-trigger                  clk_core  hold          1.902                     1.170                     0.804
-s_axil_* inputs          clk_cfg   setup         1.138 (s_axil_wvalid)     0.526 (s_axil_wvalid)     0.151 (s_axil_wvalid)
-s_axil_* inputs          clk_cfg   hold          1.818 (s_axil_wdata[18])  1.105 (s_axil_wdata[18])  0.772 (s_axil_wdata[18])
-rst_core_n               clk_core  setup         -1.006                    -0.614                    -0.420
-rst_core_n               clk_core  hold          2.076                     1.197                     0.803
-rst_core_n               clk_orx   setup, bound  2.648                     1.370                     0.909
-rst_tx_n                 clk_tx    setup         0.377                     0.144                     0.091
-rst_tx_n                 clk_tx    hold          0.718                     0.439                     0.286
-rst_tx_n                 clk_core  setup, bound  2.965                     1.626                     1.070
-rst_cfg_n                clk_cfg   setup         -0.993                    -0.553                    -0.361
-rst_cfg_n                clk_cfg   hold          1.786                     1.012                     0.652
-rst_cfg_n                clk_core  setup, bound  1.940                     1.036                     0.714
-rst_orx_n                clk_orx   setup         0.965                     0.402                     0.259
-rst_orx_n                clk_orx   hold          -0.252                    -0.033                    -0.018
-rst_orx_n                clk_core  setup, bound  1.523                     0.816                     0.531
-scan_in                  clk_core  hold          2.165 (scan_in[2])        1.284 (scan_in[2])        0.871 (scan_in[2])
+ref_valid, ref_i, ref_q  clk_tx    setup         0.751 (ref_q[11])         0.142 (ref_i[5])          0.051 (ref_i[5])
+ref_valid, ref_i, ref_q  clk_tx    hold          0.929 (ref_i[15])         0.642 (ref_i[15])         0.436 (ref_i[15])
+fb_valid, fb_i, fb_q     clk_orx   setup         1.884 (fb_q[3])           0.898 (fb_q[3])           0.509 (fb_q[3])
+fb_valid, fb_i, fb_q     clk_orx   hold          0.191 (fb_i[1])           0.120 (fb_i[1])           0.119 (fb_i[1])
+m_axis_tready            clk_core  setup         1.043                     0.673                     0.275
+m_axis_tready            clk_core  hold          1.220                     0.815                     0.488
+trigger                  clk_core  setup         -1.080                    -0.735                    -0.541
+trigger                  clk_core  hold          1.832                     1.102                     0.770
+s_axil_* inputs          clk_cfg   setup         1.451 (s_axil_wvalid)     0.528 (s_axil_wvalid)     0.260 (s_axil_wvalid)
+s_axil_* inputs          clk_cfg   hold          1.834 (s_axil_wdata[29])  1.110 (s_axil_awaddr[9])  0.776 (s_axil_awaddr[9])
+rst_core_n               clk_core  setup         -1.024                    -0.641                    -0.416
+rst_core_n               clk_core  hold          2.102                     1.194                     0.803
+rst_core_n               clk_orx   setup, bound  2.489                     1.294                     0.863
+rst_tx_n                 clk_tx    setup         -0.324                    -0.203                    -0.117
+rst_tx_n                 clk_tx    hold          1.048                     0.591                     0.374
+rst_tx_n                 clk_core  setup, bound  2.592                     1.452                     0.986
+rst_cfg_n                clk_cfg   setup         -0.603                    -0.393                    -0.245
+rst_cfg_n                clk_cfg   hold          1.356                     0.786                     0.504
+rst_cfg_n                clk_core  setup, bound  2.218                     1.184                     0.811
+rst_orx_n                clk_orx   setup         0.786                     0.323                     0.205
+rst_orx_n                clk_orx   hold          -0.095                    0.038                     0.031
+rst_orx_n                clk_core  setup, bound  1.174                     0.647                     0.426
+scan_in                  clk_core  hold          2.260 (scan_in[3])        1.258 (scan_in[3])        0.857 (scan_in[3])
 =======================  ========  ============  ========================  ========================  ========================
 
 Clock-to-output delays in ``func``, the latest and the earliest pin of each group (ns):
@@ -288,12 +288,12 @@ Clock-to-output delays in ``func``, the latest and the earliest pin of each grou
 =========================================  ========  ========  ========================  ========================  ========================
 ports                                      clock     delay     ss_100C_1v60              tt_025C_1v80              ff_n40C_1v95
 =========================================  ========  ========  ========================  ========================  ========================
-m_axis_tdata, m_axis_tvalid, m_axis_tlast  clk_core  latest    7.064 (m_axis_tdata[14])  3.839 (m_axis_tdata[14])  2.547 (m_axis_tdata[14])
-m_axis_tdata, m_axis_tvalid, m_axis_tlast  clk_core  earliest  5.296 (m_axis_tdata[32])  2.953 (m_axis_tdata[27])  1.955 (m_axis_tdata[27])
-s_axil_* outputs                           clk_cfg   latest    5.519 (s_axil_rdata[15])  2.942 (s_axil_bresp[0])   1.967 (s_axil_bresp[0])
-s_axil_* outputs                           clk_cfg   earliest  4.400 (s_axil_rdata[21])  2.425 (s_axil_rdata[19])  1.601 (s_axil_rdata[9])
-irq                                        clk_cfg   latest    5.545                     2.964                     1.969
-irq                                        clk_cfg   earliest  4.902                     2.666                     1.766
+m_axis_tdata, m_axis_tvalid, m_axis_tlast  clk_core  latest    7.224 (m_axis_tdata[34])  3.895 (m_axis_tdata[34])  2.522 (m_axis_tdata[34])
+m_axis_tdata, m_axis_tvalid, m_axis_tlast  clk_core  earliest  4.848 (m_axis_tdata[32])  2.702 (m_axis_tdata[61])  1.772 (m_axis_tdata[61])
+s_axil_* outputs                           clk_cfg   latest    5.724 (s_axil_rvalid)     3.049 (s_axil_rvalid)     2.029 (s_axil_rvalid)
+s_axil_* outputs                           clk_cfg   earliest  4.429 (s_axil_rdata[27])  2.403 (s_axil_rdata[27])  1.583 (s_axil_rdata[6])
+irq                                        clk_cfg   latest    5.317                     2.854                     1.905
+irq                                        clk_cfg   earliest  4.790                     2.561                     1.694
 =========================================  ========  ========  ========================  ========================  ========================
 
 Setup and hold arcs of the inputs in ``shift``, the worst pin of each group (ns):
@@ -301,20 +301,20 @@ Setup and hold arcs of the inputs in ``shift``, the worst pin of each group (ns)
 ===============  ========  =====  ========================  ========================  ========================
 ports            clock     check  ss_100C_1v60              tt_025C_1v80              ff_n40C_1v95
 ===============  ========  =====  ========================  ========================  ========================
-scan_in          clk_scan  setup  -1.730 (scan_in[0])       -1.043 (scan_in[0])       -0.749 (scan_in[0])
-scan_in          clk_scan  hold   3.688 (scan_in[2])        2.139 (scan_in[2])        1.436 (scan_in[2])
-ref_*            clk_scan  setup  -1.084 (ref_q[5])         -0.873 (ref_q[11])        -0.593 (ref_q[11])
-ref_*            clk_scan  hold   2.928 (ref_q[10])         1.656 (ref_q[10])         1.088 (ref_q[10])
-fb_*             clk_scan  setup  -0.639 (fb_q[8])          -0.467 (fb_q[8])          -0.363 (fb_q[8])
-fb_*             clk_scan  hold   3.253 (fb_i[12])          1.861 (fb_q[0])           1.237 (fb_i[12])
-m_axis_tready    clk_scan  setup  -0.599                    -0.155                    -0.269
-m_axis_tready    clk_scan  hold   2.680                     1.570                     0.999
-s_axil_* inputs  clk_scan  setup  -0.370 (s_axil_wvalid)    -0.361 (s_axil_wvalid)    -0.440 (s_axil_wvalid)
-s_axil_* inputs  clk_scan  hold   3.485 (s_axil_wdata[18])  2.085 (s_axil_wdata[18])  1.425 (s_axil_wdata[18])
-trigger          clk_scan  setup  -2.412                    -1.529                    -1.060
-trigger          clk_scan  hold   3.425                     2.026                     1.369
-rst_*            clk_scan  setup  5.270 (rst_core_n)        2.447 (rst_core_n)        1.429 (rst_core_n)
-rst_*            clk_scan  hold   3.682 (rst_orx_n)         2.102 (rst_orx_n)         1.401 (rst_orx_n)
+scan_in          clk_scan  setup  -1.364 (scan_in[1])       -0.845 (scan_in[1])       -0.627 (scan_in[1])
+scan_in          clk_scan  hold   3.785 (scan_in[3])        2.115 (scan_in[3])        1.424 (scan_in[3])
+ref_*            clk_scan  setup  -1.050 (ref_q[11])        -0.848 (ref_i[5])         -0.593 (ref_i[5])
+ref_*            clk_scan  hold   2.919 (ref_i[15])         1.736 (ref_i[15])         1.147 (ref_i[15])
+fb_*             clk_scan  setup  -0.667 (fb_q[3])          -0.483 (fb_q[3])          -0.389 (fb_q[3])
+fb_*             clk_scan  hold   3.011 (fb_i[1])           1.647 (fb_i[1])           1.112 (fb_i[1])
+m_axis_tready    clk_scan  setup  -0.338                    -0.103                    -0.238
+m_axis_tready    clk_scan  hold   2.746                     1.673                     1.055
+s_axil_* inputs  clk_scan  setup  -0.075 (s_axil_wvalid)    -0.368 (s_axil_wvalid)    -0.337 (s_axil_wvalid)
+s_axil_* inputs  clk_scan  hold   3.520 (s_axil_wdata[29])  2.100 (s_axil_awaddr[9])  1.435 (s_axil_awaddr[9])
+trigger          clk_scan  setup  -2.460                    -1.511                    -1.054
+trigger          clk_scan  hold   3.357                     1.960                     1.337
+rst_*            clk_scan  setup  5.400 (rst_core_n)        2.744 (rst_core_n)        1.640 (rst_core_n)
+rst_*            clk_scan  hold   3.767 (rst_orx_n)         2.125 (rst_orx_n)         1.421 (rst_orx_n)
 ===============  ========  =====  ========================  ========================  ========================
 
 Clock-to-output delays in ``shift``, the latest and the earliest pin of each group (ns):
@@ -322,19 +322,19 @@ Clock-to-output delays in ``shift``, the latest and the earliest pin of each gro
 ================  ========  ========  ========================  ========================  ========================
 ports             clock     delay     ss_100C_1v60              tt_025C_1v80              ff_n40C_1v95
 ================  ========  ========  ========================  ========================  ========================
-scan_out          clk_scan  latest    7.769 (scan_out[7])       4.301 (scan_out[7])       2.794 (scan_out[7])
-scan_out          clk_scan  earliest  5.520 (scan_out[3])       3.018 (scan_out[3])       1.996 (scan_out[3])
-m_axis_* outputs  clk_scan  latest    8.590 (m_axis_tdata[14])  4.695 (m_axis_tdata[14])  3.112 (m_axis_tdata[14])
-m_axis_* outputs  clk_scan  earliest  6.675 (m_axis_tdata[32])  3.728 (m_axis_tdata[27])  2.466 (m_axis_tdata[27])
-s_axil_* outputs  clk_scan  latest    7.184 (s_axil_rdata[15])  3.922 (s_axil_bresp[0])   2.620 (s_axil_bresp[0])
-s_axil_* outputs  clk_scan  earliest  5.908 (s_axil_rdata[21])  3.312 (s_axil_rdata[19])  2.192 (s_axil_rdata[9])
-irq               clk_scan  latest    7.210                     3.942                     2.623
-irq               clk_scan  earliest  6.411                     3.553                     2.356
+scan_out          clk_scan  latest    7.326 (scan_out[7])       4.037 (scan_out[7])       2.642 (scan_out[7])
+scan_out          clk_scan  earliest  5.607 (scan_out[3])       3.058 (scan_out[3])       2.027 (scan_out[3])
+m_axis_* outputs  clk_scan  latest    8.752 (m_axis_tdata[34])  4.754 (m_axis_tdata[34])  3.090 (m_axis_tdata[34])
+m_axis_* outputs  clk_scan  earliest  6.229 (m_axis_tdata[32])  3.479 (m_axis_tdata[61])  2.284 (m_axis_tdata[61])
+s_axil_* outputs  clk_scan  latest    7.409 (s_axil_rvalid)     4.039 (s_axil_rvalid)     2.689 (s_axil_rvalid)
+s_axil_* outputs  clk_scan  earliest  5.955 (s_axil_rdata[27])  3.300 (s_axil_rdata[27])  2.179 (s_axil_rdata[6])
+irq               clk_scan  latest    7.002                     3.843                     2.563
+irq               clk_scan  earliest  6.316                     3.458                     2.290
 ================  ========  ========  ========================  ========================  ========================
 
-The tables are printed by ``python3 scripts/interface_timing.py --groups tests/cases/views/ports.txt build/flow/views/tangier_oca_*.lib`` from the six models of release run s10, and are printed again for each release.
+The tables are printed by ``python3 scripts/interface_timing.py --groups tests/cases/views/ports.txt build/flow/views/tangier_oca_*.lib`` from the six models of release run s11, and are printed again for each release.
 
-The hold arc at ref_valid is the late clk_tx arrival at its port register, u_ref_capture.port_valid, plus that flop's hold time less the early delay from the pin to the flop's D input (3.07 - 0.21 - 1.39 ns at ss in release run s8), so it moves one for one with the delay that hold repair leaves on the input path. It was -0.51 ns at ss in release 1.4, 1.473 ns in release 1.5 and 0.384 ns in release 1.6, and is 0.804 ns in s10. The constraints bound it from above only, since the minimum input delay of 0.0 ns from the mean clk_tx arrival lets it rise by the block's own hold slack at the pin (1.262 ns at ss and 0.395 ns at ff in s8), and that is the bound a chip needs. A chip that clocks its registers at the mean insertion meets hold at ref_valid anywhere below it, so the constraints need no tighter bound, which would only add hold buffers to the block.
+The hold arc at ref_valid is the late clk_tx arrival at its port register, u_ref_capture.port_valid, plus that flop's hold time less the early delay from the pin to the flop's D input (3.07 - 0.21 - 1.39 ns at ss in release run s8), so it moves one for one with the delay that hold repair leaves on the input path. It was -0.51 ns at ss in release 1.4, 1.473 ns in release 1.5 and 0.384 ns in release 1.6 and 0.804 ns in release 1.7, and is 0.429 ns in s11. The constraints bound it from above only, since the minimum input delay of 0.0 ns from the mean clk_tx arrival lets it rise by the block's own hold slack at the pin (1.262 ns at ss and 0.395 ns at ff in s8), and that is the bound a chip needs. A chip that clocks its registers at the mean insertion meets hold at ref_valid anywhere below it, so the constraints need no tighter bound, which would only add hold buffers to the block.
 
 Load test
 ~~~~~~~~~
@@ -356,17 +356,17 @@ s_axil_araddr[1:0], s_axil_awaddr[1:0]     both   the register interface decodes
 s_axil_bresp[0], s_axil_rresp[0]           both   tied low, because the slave answers OKAY or SLVERR only
 =========================================  =====  ==========================================================
 
-The report gives one line for each group, check and direction with the worst pin and its slack, then a FAIL line for each pin that misses or is not timed, and ends with ``LOAD TEST PASS`` or ``LOAD TEST FAIL`` and the mode and corner. The top of each run is written beside its report. On the six models of release run s10, with the table of the section "Clocks" brought to s10, every pin met both checks. The least slacks were:
+The report gives one line for each group, check and direction with the worst pin and its slack, then a FAIL line for each pin that misses or is not timed, and ends with ``LOAD TEST PASS`` or ``LOAD TEST FAIL`` and the mode and corner. The top of each run is written beside its report. On the six models of release run s11, with the table of the section "Clocks" brought to s11, every pin met both checks. The least slacks were:
 
 =====  ============  ==========================  =======================
 mode   corner        least setup (ns)            least hold (ns)
 =====  ============  ==========================  =======================
-func   ss_100C_1v60  5.247 (m_axis_tready)       1.462 (scan_in[2])
-func   tt_025C_1v80  7.616 (m_axis_tready)       0.693 (scan_in[2])
-func   ff_n40C_1v95  8.762 (m_axis_tready)       0.431 (scan_in[2])
-shift  ss_100C_1v60  37.993 (rst_core_n)         1.083 (scan_out[3])
-shift  tt_025C_1v80  43.155 (rst_core_n)         0.480 (scan_out[3])
-shift  ff_n40C_1v95  45.146 (rst_core_n)         0.275 (scan_out[3])
+func   ss_100C_1v60  5.793 (m_axis_tready)       1.318 (scan_in[3])
+func   tt_025C_1v80  7.839 (m_axis_tready)       0.693 (scan_in[3])
+func   ff_n40C_1v95  8.905 (m_axis_tready)       0.426 (scan_in[3])
+shift  ss_100C_1v60  37.989 (rst_core_n)         1.182 (scan_out[3])
+shift  tt_025C_1v80  42.915 (rst_core_n)         0.531 (scan_out[3])
+shift  ff_n40C_1v95  44.970 (rst_core_n)         0.314 (scan_out[3])
 =====  ============  ==========================  =======================
 
 The test top of release 1.5 clocked its registers straight from the clock ports with no latency and timed one path into the block and one out of it in each mode. The block's trees then delayed the capture inside the block by their whole insertion, and its paths into the block missed hold. The hold slack of the same pins on release 1.5's models, in ns, under the earlier and the present top:
@@ -393,7 +393,7 @@ The SRAMs' typical view is used at every corner with the constraints' 10% derate
 Open items
 ----------
 
-- The chains, the reference pins of the hand-off SDC and every figure above are those of s10, and change with the next layout. The pin positions do not.
+- The chains, the reference pins of the hand-off SDC and every figure above are those of s11, and change with the next layout. The pin positions do not.
 
 Pin positions
 -------------
