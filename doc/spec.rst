@@ -223,7 +223,7 @@ The arrangement follows the data flow. Reference samples enter at the north edge
 Core and die
 ^^^^^^^^^^^^
 
-The outline is sized for the cell area of the netlist 7a4618a33e64, the sum of the ss_100C_1v60 Liberty areas of its cells, 0.492 mm2. The nine macros add 2.467 mm2 (eight banks of 683.10 by 416.54 um and one of 479.78 by 397.50 um). At 45% utilization the core is 6.576 mm2, which at 3:1 gives a height of 1,481 um. The floorplan script keeps that cell area as a constant, so that later netlists keep the die, the pins and the met5 straps. The current netlist has 0.495 mm2 of cells for the function and 0.012 mm2 of spare cells, a starting utilization of 45.2%.
+The outline is sized for the cell area of the netlist 7a4618a33e64, the sum of the ss_100C_1v60 Liberty areas of its cells, 0.492 mm2. The nine macros add 2.467 mm2 (eight banks of 683.10 by 416.54 um and one of 479.78 by 397.50 um). At 45% utilization the core is 6.576 mm2, which at 3:1 gives a height of 1,481 um. The floorplan script keeps that cell area as a constant, so that later netlists keep the die, the pins and the met5 straps. The current netlist has 0.494 mm2 of cells for the function and 0.012 mm2 of spare cells, a starting utilization of 45.2%.
 
 The global router works in tiles of 6.9 um, and an SRAM whose top edge lies 0.8 um above a tile line routes, while edges 2.5 and 3.6 um above one overflowed. Every SRAM top edge is therefore placed within 0.25 um of that position. The capture banks are flush with both the north and the south core edges, and the rows are 2.72 um high, so the core must start on a row whose position plus 416.54 um meets the rule and end on a row that meets it too. The nearest such height is 549 rows (1,493.28 um), starting 12 rows (32.64 um) above the die's south edge. The width is the area over that height, rounded up to whole 0.46 um sites, 4,404.04 um, which makes the core 2.95:1. The die is 4,434.40 by 1,541.00 um. Scan flops, taps and the repairs of placement and the tree stage raise the utilization to 48.6% in the final layout (run s5). The placer spreads the cells at a target density of 0.40, the lowest of the densities tried and the one with the least overflow in a trial global route. Its routability mode swells cells wherever its trial routes need more than 80% of the capacity, not the default 100%, because the tree stage and repair add wires after placement, and at 100% the global route after the tree stage overflowed at the west ends of the gaps beside the twiddle bank.
 
@@ -452,6 +452,6 @@ spectrum_product          103  operand order
 
 The netlist of release 1.5 (7a4618a33e64) had 51,472 cells, 7,822 registers and 0.492 mm2 of standard cells. The shared multipliers form four partial products of 16 by 4 bits in their first stage instead of two of 16 by 8, and every lane keeps its own copy of the select register, because the routed layouts of the earlier netlist missed setup at ss by up to 1 ns on those lanes (run record route_inverter_trunk). That added 421 registers and about 1,370 cells to multiplier_array, and the slew limit on the whole design, which synthesis reads as well, about 440 buffers more.
 
-The current netlist (eeb7bf3e356d) has 53,127 cells and 7,920 registers. Of these, 1,440 cells and 96 registers are the spare cells (section "Spare cells"), and 51,687 cells, 7,824 registers and 0.495 mm2 serve the function, among them the eight tie cells of the metal revision in cfg_regs.
+The current netlist (baa7e3bbc878) has 52,944 cells and 7,920 registers. Of these, 1,440 cells and 96 registers are the spare cells (section "Spare cells"), and 51,504 cells, 7,824 registers and 0.494 mm2 serve the function, among them the eight tie cells of the metal revision in cfg_regs.
 
 The count is 39% above the planned 37,000 with one butterfly, because the resampler needs six wide multipliers of its own and the window of the ACLR transform four more, beyond the shared array. A second butterfly would add a second complex multiplier, two more squarers, the four-bank mapping and its routing, roughly 5,000 cells, and move the count further from the plan. ``BUTTERFLIES`` is therefore 1, which meets the cycle limit with 4,140 cycles to spare (26,860 cycles measured by the testbench's workload run, against 31,000). The specification's ceiling of 74,000 cells is met.
