@@ -93,3 +93,8 @@ spare_cells sp10 (no spare cells),no spare cells,2026-12-26,global and detailed 
 release_1_6 s9,c8333ef313f1,2026-12-26,sign-off (SIGNOFF PASS; make signoff passed),0.276,0.00,0.045,105,0,3200857,49
 release_1_7 t1 (trial),eeb7bf3e356d,2026-12-26,final layout; sign-off's parasitics slack clocks electrical power and routing classes passed,0.531,0.00,0.073,286,not run (DEF equal to s10's),3212017,49
 release_1_7 s10,eeb7bf3e356d,2026-12-26,sign-off (SIGNOFF PASS; make signoff passed),0.531,0.00,0.073,286,0,3212017,49
+release_1_8 b0 (trial),baa7e3bbc878,2026-12-26,final layout with release 1.7's floorplan and settings; flow's timing,0.09,,0.12,201,0,3204094,49
+release_1_8 a1 (trial),baa7e3bbc878,2026-12-26,global route before detailed routing (density caps at both hot spots),0.03,,0.06,405,not routed,,
+release_1_8 a2 (trial),baa7e3bbc878,2026-12-26,final layout (routability aim 70%); sign-off's parasitics slack and clocks classes passed and electrical failed,0.182,0.00,0.048,101,0,3210069,49
+release_1_8 a3 (trial),baa7e3bbc878,2026-12-26,final layout (channel between the spectrum columns at 220 um); sign-off's parasitics slack clocks and electrical classes passed,0.534,0.00,0.056,71,0,3209504,49
+release_1_8 s11,baa7e3bbc878,2026-12-26,sign-off (SIGNOFF PASS; make signoff passed),0.534,0.00,0.057,71,0,3209504,49
