@@ -251,9 +251,9 @@ This round followed the clk_cfg view of the core reset, which is asserted betwee
      - moderate
      - CTRL is 0x3 and IRQ_STATUS is clear when an alignment ends, and rst_core_n alone falls shortly before the clk_cfg edge that samples the done event. The reset view masks the event in the logic of IRQ_STATUS.DONE and, through a deeper cone, of irq. Where the mask reaches IRQ_STATUS.DONE before that edge and irq only after it, irq is high for one clk_cfg cycle while IRQ_STATUS reads 0, and firmware takes an interrupt with nothing set. The same view also reached bresp and rresp in two registers.
      - The mask is applied in core_events, a clk_cfg register that the reset settles to zero, and IRQ_STATUS and irq take the events from it. bresp and rresp come from one register. No value that a reset changes between clock edges reaches two registers that run on through it (specification, section "Resets").
-     - ``make reset-structure``, which holds every reset port, register cleared at once and synchronizer stage to one such register, and its self-test, which rejects the register interface of release 1.7; the locked testbench.
+     - ``make reset-structure``, which holds every reset port, register cleared at once and synchronizer stage to one such register, and its self-test, which rejects the register interface of release 1.7; the locked testbench; release run s11.
    * - A5
      - moderate
      - clk_orx runs faster than clk_core from 30 samples before a trigger, so the FIFO is full when the capture opens. Its first word was pushed before the trigger and is written to the feedback bank as the first sample, and FB_FIRST holds it while the alignment ends with error code 5. The locked testbench's reset_capture run met this once the register interface raised irq one clk_cfg edge later, which moved the run's later triggers against clk_orx.
      - A capture that would open with more than one word waiting, which normal operation never shows, does not open and ends as a full FIFO (interface specification, section "Trigger and capture").
-     - The locked testbench's reset_capture run (clk_orx faster than clk_core at the trigger).
+     - The locked testbench's reset_capture run (clk_orx faster than clk_core at the trigger); release run s11.
