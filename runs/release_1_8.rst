@@ -7,6 +7,13 @@ Commit 28b4d10 was cloned into an empty folder beside the project's working fold
 
 ``make signoff`` passed: the sign-off command, the checks on the final netlist, the floorplan and placement checks on the routed placement, every project check and the hand-off views. The run took 6,350 s (1 hour 46 minutes) on 15 cores. The reset structure check on the final netlist was called with its netlist and report on the command line, which the layout stamps counted as changed settings, so the floorplan and placement were made twice more within the run. Both came out as before, the final DEF was the one that sign-off had judged, and commit 4d7a2fd leaves those settings out of the stamps.
 
+``signoff run signoff/tangier_oca.toml --release`` was then run on the same build, after the sign-off record of the first run had been committed, beside ``make checks-selftest``, ``make rtl-equivalence``, a landing check and the reports below, and ended in 3,577 s::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tangier_oca: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal those of the first run, and the record class found them within the tolerance of the ``runs/signoff.csv`` that the first run wrote.
+
 A first release run from commit 5bce411 was stopped after sign-off's structure class failed::
 
     fail constant_output: 2 constant outputs not listed under [[allow]] what = "constant_output": s_axil_bresp[0], s_axil_rresp[0]
